@@ -12,6 +12,8 @@ package azi_pkg;
   localparam int LINE_PRIS = 512;
   localparam int LAST_TAP_PRI = 510;
   localparam int BANK_WORDS = 256;
+  localparam int PRI_BITS = 9;
+  localparam int BANK_ADDR_BITS = 8;
 
   // sample, word and weight formats
   localparam int SAMPLE_BITS = 24;
@@ -21,6 +23,7 @@ package azi_pkg;
   localparam int WEIGHT_FRAC = 10;
   localparam int SET_BITS = TAPS * WEIGHT_BITS;
   localparam int RESULT_BITS = 32;
+  localparam int ACC_BITS = 2 * PART_BITS + 3;
 
   // settings formats
   localparam int POS_BITS = 32;
@@ -60,7 +63,7 @@ package azi_pkg;
 
   // partition pipeline, cycles after the command at the partition pins
   localparam int TAP_TO_WEIGHT = 3;
-  localparam int PART_RESULT_LATENCY = 10;
+  localparam int PART_RESULT_LATENCY = 8 + MAC_PASSES;
 
   // scan
   localparam int PART_SCAN_CHAINS = 8;
