@@ -1,0 +1,146 @@
+Kuchipudi-AZI design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Findings
+R1 to R9 come from that review. A second review of the revised plan found S1
+to S5. Every finding was fixed in the plan, and the fix column gives the
+design as it is now specified.
+
+The covering runs are runs of the top-level testbench, selected by its
+plusargs. A run named with a figure is judged by the locked goal on that
+figure. The status column records what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - New block settings and a start arrive while segment k still runs on
+       table A. The rest of segment k takes its tap positions from the new
+       geometry and its weights from A, so its outputs are wrong.
+     - high
+     - Two settings banks, one bound to each table. Writes go to the fill
+       table's bank, the solver latches it at its start, and rounds read only
+       the active bank.
+     - midsegment
+     - not run yet
+   * - R2
+     - With ``out_tready`` behind a register, the ready pattern 1, 1, 0, 1
+       repeats one beat and loses another.
+     - high
+     - ``out_tready`` drives the output register's load and the FIFO pop
+       directly.
+     - backpressure
+     - not run yet
+   * - R3
+     - "Select B, start" at the start of a round that still reads A. The
+       solver either writes A during the reads or overwrites B.
+     - high
+     - Tables are free, solving, ready or active. A start fills a free table
+       only, is held until the running round ends when a select is pending,
+       and is refused otherwise.
+     - swap
+     - not run yet
+   * - R4
+     - At 64 cycles a set and 180 cycles of fill, the last set is written at
+       32,884 cycles, over the 32,768 goal.
+     - high
+     - Solver designed to at most 56 cycles a set and 200 cycles of fill
+       (28,816 cycles).
+     - workload (``solver_table_cycles``)
+     - not run yet
+   * - R5
+     - An ingest-only reset clears the write pointer while the read pointer
+       is 6, so stale beats are replayed. A core-only reset makes the router
+       decode a payload beat as a header.
+     - high
+     - Either reset clears both FIFO sides and the router's packet state.
+       ``ingest_tready`` stays low until both sides are out of reset, and the
+       rest of a packet cut by a core-only reset is dropped.
+     - reset_core, reset_ingest
+     - not run yet
+   * - R6
+     - After a core reset, two line groups arrive before any configuration.
+       The second waits for a round that needs a table, and the start sits
+       behind it.
+     - high
+     - A line group that arrives while the banks are full, no table is active
+       and no select is pending is dropped and flagged.
+     - early_groups
+     - not run yet
+   * - R7
+     - t0 = 0 with an offset of +0.5 gives a tap index of -1, sent as 511, and
+       the fetch wraps to word 0. The kernel index wraps past 4 PRIs.
+     - medium
+     - Tap index clamped to 0 to 510 with weights for the taps used, kernel
+       index saturated, ``status_clamp`` set. The model matches.
+     - line_ends
+     - not run yet
+   * - R8
+     - Two rounds allow 1,984 compute cycles, but first-to-last over both
+       measures about 3,030 with the reload, a ratio of 1.53.
+     - high
+     - Both compute figures are sums of per-round spans. Loading is outside
+       both.
+     - workload (``compute_cycles`` ratio)
+     - not run yet
+   * - R9
+     - A credit loop of 14 to 15 cycles against a 16-entry merger FIFO left
+       one or two entries to spare.
+     - low
+     - The loop is derived in the specification (15 cycles) and the FIFO
+       holds the loop plus two (17 entries).
+     - backpressure, workload (no credit stall)
+     - not run yet
+   * - S1
+     - A second line group that arrives before the select command hangs the
+       stream.
+     - high
+     - A new group is dropped and flagged when the banks are full and no
+       table is active or selected. A select that arrives during solving is
+       remembered.
+     - early_groups
+     - not run yet
+   * - S2
+     - Settings for the next block overwrite the bank that the current round
+       uses.
+     - high
+     - Such writes and starts are held until the round's last result has
+       left the partitions. They are refused and flagged when both tables are
+       occupied and no select is pending. A select acts at once when no round
+       runs.
+     - midsegment
+     - not run yet
+   * - S3
+     - Each reset asynchronously clears registers that feed running logic in
+       the other domain.
+     - high
+     - Each domain sees the other's reset through a synchronizer and clears
+       its share on its own edge. The FIFO pointers are cleared under a
+       handshake, ``ingest_tready`` falls on an ``ingest_clk`` edge, and the
+       packet-boundary bit is fed from registers that the core reset does not
+       clear.
+     - reset_core, reset_ingest, crossings check of sign-off
+     - not run yet
+   * - S4
+     - After an ingest-only reset, the rest of a cut packet can be decoded as
+       a new packet.
+     - high
+     - Packet type in header bits 255:240, and zeros required there in every
+       payload beat.
+     - reset_ingest, bad_packets
+     - not run yet
+   * - S5
+     - Coincident phase centres give a zero or negative Cholesky pivot.
+     - medium
+     - The minimum positive pivot is substituted and flagged, and the
+       weights are saturated to 12 bits.
+     - line_ends
+     - not run yet
