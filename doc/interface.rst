@@ -208,7 +208,8 @@ Line group
 A line group carries one range bin for each partition, all four channels, 512
 PRIs a channel. The payload is 4096 words of 48 bits, five words a beat in
 bits 239:0 (word k of a beat in bits 48k+47:48k). The last beat holds one word
-in bits 47:0 and zeros above it.
+in bits 47:0. Its bits 239:48 are ignored, and bits 255:240 must be zero as in
+every payload beat.
 
 Word w (counted over the whole payload) goes to partition ``w mod 4``, channel
 ``(w div 4) mod 4`` and bank address ``w div 16``. Bank address a holds PRIs
@@ -253,7 +254,8 @@ core reset are given in the table.
      - ``COUNT``
      - unsigned, bits 9:0
      - 512
-     - Outputs per round, 1 to 512. Other values are refused
+     - Outputs per round, 1 to 512. A write whose 32-bit data is outside
+       that range is refused
    * - ``0x0003``
      - ``SHIFT``
      - unsigned, bits 3:0
@@ -276,7 +278,7 @@ core reset are given in the table.
      - Change of ``OFFSET[c]`` per output
    * - ``0x0100`` + e
      - ``KERNEL[e]``
-     - two signed Q1.14
+     - two signed Q2.14
      - none
      - Kernel entry e: value in bits 31:16, slope per 1/64 PRI in bits 15:0
    * - ``0x0200``
@@ -295,7 +297,7 @@ Geometry and weights
 For output j of a round (0 to ``COUNT`` - 1) and channel c:
 
 * ``t(j) = T0 + j * SPACING``, Q16.16, 32-bit two's complement.
-* ``o(c, j) = OFFSET[c] + floor(j * DRIFT[c] / 256)``, Q16.16.
+* ``o(c, j) = OFFSET[c] + floor(j * DRIFT[c] / 256)``, Q16.16, modulo 2^32.
 * ``x(c, j) = t(j) - o(c, j)``, formed without overflow.
 * ``n(c, j) = floor(x(c, j))``, clamped to 0 to 510. A clamp sets
   ``status_clamp``.
@@ -365,9 +367,9 @@ core reset and alternates at every accepted start.
    * - ``SELECT``
      - the last started table is ready
      - it becomes active at once if no round is running, else when the
-       current round ends; the table it replaces becomes free
+       current round ends; the other table becomes free
    * - ``SELECT``
-     - no table is solving or ready
+     - the last started table is neither solving nor ready
      - refused, ``status_err_refused``
    * - line group header
      - the banks hold a complete group, no table is active and no select is
@@ -388,6 +390,10 @@ becomes due while rounds run takes effect at the end of the round then
 running. Which round that is depends on the solver's time, so a source that
 needs a given line group processed on the new table waits for
 ``status_table_ready`` before it sends the select.
+
+A table that becomes ready always shows in ``status_table_ready`` for at
+least one cycle, even when a remembered select makes it active in the next
+cycle.
 
 The last rule keeps the stream moving: a configuration packet behind a line
 group that no table can use is still read. A source that sends ``SELECT``
@@ -414,12 +420,13 @@ Resets
        ``ingest_clk`` edge within three cycles; beats accepted up to then are
        discarded with the FIFO. The ingest side keeps track of packet
        boundaries across this reset and drops the rest of a packet that the
-       reset cut, up to its ``tlast``.
+       reset cut, up to its ``tlast``, without a flag.
    * - ``ingest_rst_n`` alone
      - ``ingest_tready`` falls at once. The FIFO and the router's packet state
        are cleared, on ``core_clk`` edges, by a synchronized copy of the
        reset. A line group that was loading is discarded and the banks are
-       empty. Register writes already carried out stay. Tables, settings, a
+       empty. A complete line group already in the banks stays. Register
+       writes already carried out stay. Tables, settings, a
        round in progress and its outputs are untouched.
    * - release
      - ``ingest_tready`` rises only when both domains are out of reset and

@@ -65,6 +65,9 @@ package azi_pkg;
   localparam int TAP_TO_WEIGHT = 3;
   localparam int PART_RESULT_LATENCY = 8 + MAC_PASSES;
 
+  // geometry unit, cycles from the load or advance edge
+  localparam int GEOMETRY_LATENCY = 1;
+
   // scan
   localparam int PART_SCAN_CHAINS = 8;
   localparam int TOP_CORE_SCAN_CHAINS = 16;

@@ -1,0 +1,340 @@
+module azi_backsub (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  output logic                         ready,
+  input  logic                         load,
+  input  logic signed [7:0][7:0][21:0] factor,
+  input  logic signed [7:0][21:0]      right,
+  input  logic [7:0][23:0]             scales,
+  input  logic [8:0]                   set,
+  input  logic                         clamp,
+  input  logic                         pivot,
+  output logic                         out_valid,
+  output logic [8:0]                   out_set,
+  output logic [95:0]                  out_weights,
+  output logic                         out_clamp,
+  output logic                         out_pivot
+);
+
+  localparam int TAPS = 8;
+  localparam int FACTORS = TAPS * (TAPS - 1) / 2;
+  localparam logic signed [25:0] MATRIX_MAX = 26'sd2097151;
+  localparam logic signed [25:0] MATRIX_MIN = -26'sd2097152;
+  localparam logic signed [28:0] FACTOR_MAX = 29'sd1048575;
+  localparam logic signed [28:0] FACTOR_MIN = -29'sd1048576;
+
+  // L[i][m] for m < i, row by row
+  function automatic logic [4:0] factor_index(input logic [2:0] row, input logic [2:0] column);
+    logic [4:0] first;
+
+    case (row)
+      3'd2: first = 5'd1;
+      3'd3: first = 5'd3;
+      3'd4: first = 5'd6;
+      3'd5: first = 5'd10;
+      3'd6: first = 5'd15;
+      3'd7: first = 5'd21;
+      default: first = 5'd0;
+    endcase
+    return first + 5'(column);
+  endfunction
+
+  logic                      busy_q;
+  logic                      finish_q;
+  logic signed [20:0]        factor_q [FACTORS];
+  logic [23:0]               scale_q [TAPS];
+  logic signed [25:0]        total_q [TAPS];
+  logic signed [20:0]        solution_q [TAPS];
+  logic [TAPS-1:0]           solved_q;
+  logic [2:0]                done_q [TAPS];
+  logic [8:0]                set_q;
+  logic                      clamp_q;
+  logic                      pivot_q;
+
+  // non-critical products (m, i) for m = 7 down to 2 and i = m - 2 down to 0
+  logic [2:0]                other_m_q;
+  logic [2:0]                other_i_q;
+  logic                      other_active_q;
+  logic                      other_issue;
+
+  assign other_issue = busy_q && other_active_q && solved_q[other_m_q];
+
+  // critical chain: scale of total m, then update of total m - 1
+  logic                      chain_wait_q;
+  logic [2:0]                chain_target_q;
+
+  // multiplier pipelines, critical (0) and non-critical (1)
+  logic [1:0]                input_valid_q;
+  logic                      input_update_q;
+  logic [2:0]                input_target_q [2];
+  logic signed [21:0]        multiplicand_q [2];
+  logic signed [24:0]        multiplier_q [2];
+  logic [1:0]                partial_valid_q;
+  logic                      partial_update_q;
+  logic [2:0]                partial_target_q [2];
+  logic signed [34:0]        low_q [2];
+  logic signed [34:0]        high_q [2];
+  logic signed [28:0]        rounded [2];
+  logic signed [25:0]        updated [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_multiplier
+    logic signed [46:0] product;
+    logic signed [12:0] multiplier_low;
+    logic signed [12:0] multiplier_high;
+
+    assign multiplier_low = signed'({1'b0, multiplier_q[p][11:0]});
+    assign multiplier_high = multiplier_q[p][24:12];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        partial_valid_q[p] <= 1'b0;
+        partial_target_q[p] <= '0;
+        low_q[p] <= '0;
+        high_q[p] <= '0;
+      end else begin
+        partial_valid_q[p] <= input_valid_q[p];
+        if (input_valid_q[p]) begin
+          partial_target_q[p] <= input_target_q[p];
+          low_q[p] <= multiplicand_q[p] * multiplier_low;
+          high_q[p] <= multiplicand_q[p] * multiplier_high;
+        end
+      end
+    end
+
+    assign product = (47'(high_q[p]) <<< 12) + 47'(low_q[p]) + 47'sd131072;
+    assign rounded[p] = product[46:18];
+    assign updated[p] = total_q[partial_target_q[p]] - 26'(rounded[p]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_update_q <= 1'b0;
+    end else if (input_valid_q[0]) begin
+      partial_update_q <= input_update_q;
+    end
+  end
+
+  // critical results
+  logic                      chain_scaled;
+  logic                      chain_updated;
+  logic [2:0]                chain_result_target;
+  logic signed [20:0]        solution;
+  logic signed [21:0]        total_saturated;
+
+  assign chain_scaled = partial_valid_q[0] && !partial_update_q;
+  assign chain_updated = partial_valid_q[0] && partial_update_q;
+  assign chain_result_target = partial_target_q[0];
+
+  always_comb begin
+    if (rounded[0] > FACTOR_MAX) begin
+      solution = 21'(FACTOR_MAX);
+    end else if (rounded[0] < FACTOR_MIN) begin
+      solution = 21'(FACTOR_MIN);
+    end else begin
+      solution = rounded[0][20:0];
+    end
+    if (updated[0] > MATRIX_MAX) begin
+      total_saturated = 22'(MATRIX_MAX);
+    end else if (updated[0] < MATRIX_MIN) begin
+      total_saturated = 22'(MATRIX_MIN);
+    end else begin
+      total_saturated = updated[0][21:0];
+    end
+  end
+
+  // next critical operation
+  // A scale follows its update directly, from the update's result. An update
+  // of total i waits until the non-critical products into it are in.
+  logic [2:0]                chain_next;
+  logic                      chain_complete;
+  logic                      chain_update_issue;
+  logic signed [20:0]        chain_solution;
+
+  assign chain_next = chain_scaled ? chain_result_target - 3'd1 : chain_target_q;
+  assign chain_complete = done_q[chain_next] == (chain_next <= 3'd5 ? 3'd6 - chain_next : 3'd0);
+  assign chain_update_issue = busy_q && ((chain_scaled && chain_result_target != 3'd0) || chain_wait_q) && chain_complete;
+  assign chain_solution = chain_scaled ? solution : solution_q[chain_next + 3'd1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid_q <= '0;
+      input_update_q <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        input_target_q[p] <= '0;
+        multiplicand_q[p] <= '0;
+        multiplier_q[p] <= '0;
+      end
+    end else begin
+      input_valid_q[0] <= 1'b0;
+      if (load) begin
+        input_valid_q[0] <= 1'b1;
+        input_update_q <= 1'b0;
+        input_target_q[0] <= 3'd7;
+        multiplicand_q[0] <= right[7];
+        multiplier_q[0] <= signed'({1'b0, scales[7]});
+      end else if (chain_updated) begin
+        input_valid_q[0] <= 1'b1;
+        input_update_q <= 1'b0;
+        input_target_q[0] <= chain_result_target;
+        multiplicand_q[0] <= total_saturated;
+        multiplier_q[0] <= signed'({1'b0, scale_q[chain_result_target]});
+      end else if (chain_update_issue) begin
+        input_valid_q[0] <= 1'b1;
+        input_update_q <= 1'b1;
+        input_target_q[0] <= chain_next;
+        multiplicand_q[0] <= 22'(factor_q[factor_index(chain_next + 3'd1, chain_next)]);
+        multiplier_q[0] <= 25'(chain_solution);
+      end
+
+      input_valid_q[1] <= other_issue;
+      if (other_issue) begin
+        input_target_q[1] <= other_i_q;
+        multiplicand_q[1] <= 22'(factor_q[factor_index(other_m_q, other_i_q)]);
+        multiplier_q[1] <= 25'(solution_q[other_m_q]);
+      end
+    end
+  end
+
+  // set state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      finish_q <= 1'b0;
+      chain_wait_q <= 1'b0;
+      chain_target_q <= '0;
+      other_active_q <= 1'b0;
+      other_m_q <= '0;
+      other_i_q <= '0;
+      solved_q <= '0;
+      set_q <= '0;
+      clamp_q <= 1'b0;
+      pivot_q <= 1'b0;
+      for (int i = 0; i < TAPS; i++) begin
+        done_q[i] <= '0;
+      end
+    end else begin
+      finish_q <= 1'b0;
+      if (load) begin
+        busy_q <= 1'b1;
+        chain_wait_q <= 1'b0;
+        other_active_q <= 1'b1;
+        other_m_q <= 3'd7;
+        other_i_q <= 3'd5;
+        solved_q <= '0;
+        set_q <= set;
+        clamp_q <= clamp;
+        pivot_q <= pivot;
+        for (int i = 0; i < TAPS; i++) begin
+          done_q[i] <= '0;
+        end
+      end else begin
+        if (chain_scaled) begin
+          solved_q[chain_result_target] <= 1'b1;
+          if (chain_result_target == 3'd0) begin
+            busy_q <= 1'b0;
+            finish_q <= 1'b1;
+          end
+        end
+        if (chain_update_issue) begin
+          chain_wait_q <= 1'b0;
+        end else if (chain_scaled && chain_result_target != 3'd0) begin
+          chain_wait_q <= 1'b1;
+          chain_target_q <= chain_result_target - 3'd1;
+        end
+        if (other_issue) begin
+          if (other_i_q != 3'd0) begin
+            other_i_q <= other_i_q - 3'd1;
+          end else if (other_m_q != 3'd2) begin
+            other_m_q <= other_m_q - 3'd1;
+            other_i_q <= other_m_q - 3'd3;
+          end else begin
+            other_active_q <= 1'b0;
+          end
+        end
+        if (partial_valid_q[1]) begin
+          done_q[partial_target_q[1]] <= done_q[partial_target_q[1]] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // factor, scales, totals and solutions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TAPS; i++) begin
+        scale_q[i] <= '0;
+        total_q[i] <= '0;
+        solution_q[i] <= '0;
+      end
+      for (int f = 0; f < FACTORS; f++) begin
+        factor_q[f] <= '0;
+      end
+    end else if (load) begin
+      for (int i = 0; i < TAPS; i++) begin
+        scale_q[i] <= scales[i];
+        total_q[i] <= 26'(signed'(right[i]));
+        for (int m = 0; m < i; m++) begin
+          factor_q[factor_index(3'(i), 3'(m))] <= factor[i][m][20:0];
+        end
+      end
+    end else begin
+      if (chain_updated) begin
+        total_q[chain_result_target] <= updated[0];
+      end
+      if (partial_valid_q[1]) begin
+        total_q[partial_target_q[1]] <= updated[1];
+      end
+      if (chain_scaled) begin
+        solution_q[chain_result_target] <= solution;
+      end
+    end
+  end
+
+  assign ready = !busy_q && !finish_q;
+
+  // weights in Q2.10, saturated
+  logic [95:0] weights;
+  logic        saturated;
+
+  always_comb begin
+    saturated = 1'b0;
+    for (int i = 0; i < TAPS; i++) begin
+      logic signed [13:0] scaled;
+
+      scaled = 14'((22'(solution_q[i]) + 22'sd128) >>> 8);
+      if (scaled > 14'sd2047) begin
+        weights[12*i +: 12] = 12'h7FF;
+        saturated = 1'b1;
+      end else if (scaled < -14'sd2048) begin
+        weights[12*i +: 12] = 12'h800;
+        saturated = 1'b1;
+      end else begin
+        weights[12*i +: 12] = scaled[11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_set <= '0;
+      out_weights <= '0;
+      out_clamp <= 1'b0;
+      out_pivot <= 1'b0;
+    end else begin
+      out_valid <= finish_q;
+      if (finish_q) begin
+        out_set <= set_q;
+        out_weights <= weights;
+        out_clamp <= clamp_q;
+        out_pivot <= pivot_q || saturated;
+      end
+    end
+  end
+
+  // totals are written by one pipeline at a time
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(chain_updated && partial_valid_q[1] && partial_target_q[0] == partial_target_q[1]))
+    else $error("both pipelines wrote total %0d", partial_target_q[1]);
+
+endmodule

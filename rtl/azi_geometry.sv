@@ -1,0 +1,94 @@
+module azi_geometry (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     load,
+  input  logic                     advance,
+  input  logic signed [31:0]       t0,
+  input  logic signed [31:0]       spacing,
+  input  logic signed [3:0][31:0]  offset,
+  input  logic signed [3:0][31:0]  drift,
+  output logic signed [31:0]       position,
+  output logic signed [3:0][31:0]  centre,
+  output logic [3:0][8:0]          pri,
+  output logic [3:0]               clamped
+);
+
+  localparam int CHANNELS = 4;
+  localparam int LAST_PRI = 510;
+
+  logic signed [31:0] position_state_q;
+  logic [39:0]        drift_total_q [CHANNELS];
+  logic signed [31:0] centre_state_q [CHANNELS];
+
+  // state of output j
+  // The drift is summed over 40 bits, so bits 39:8 of the sum are
+  // floor(j * drift / 256) modulo 2^32 for every j.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_state_q <= '0;
+    end else if (load) begin
+      position_state_q <= t0;
+    end else if (advance) begin
+      position_state_q <= position_state_q + spacing;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_state
+    logic [39:0] drift_next;
+
+    assign drift_next = drift_total_q[c] + {{8{drift[c][31]}}, drift[c]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drift_total_q[c] <= '0;
+        centre_state_q[c] <= '0;
+      end else if (load) begin
+        drift_total_q[c] <= '0;
+        centre_state_q[c] <= offset[c];
+      end else if (advance) begin
+        drift_total_q[c] <= drift_next;
+        centre_state_q[c] <= offset[c] + signed'(drift_next[39:8]);
+      end
+    end
+  end
+
+  // tap index and clamp
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_output
+    logic signed [32:0] x;
+    logic signed [16:0] whole;
+    logic               below;
+    logic               above;
+
+    assign x = 33'(position_state_q) - 33'(centre_state_q[c]);
+    assign whole = x[32:16];
+    assign below = whole < 0;
+    assign above = whole > 17'(LAST_PRI);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        centre[c] <= '0;
+        pri[c] <= '0;
+        clamped[c] <= 1'b0;
+      end else begin
+        centre[c] <= centre_state_q[c];
+        clamped[c] <= below || above;
+        if (below) begin
+          pri[c] <= '0;
+        end else if (above) begin
+          pri[c] <= 9'(LAST_PRI);
+        end else begin
+          pri[c] <= whole[8:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else begin
+      position <= position_state_q;
+    end
+  end
+
+endmodule
