@@ -35,7 +35,9 @@ Stimulus records (``NAME.case``), carried out in order:
      - Check now that ``status_NAME`` equals V
    * - ``R core N`` / ``R ingest N``
      - Assert that reset, between clock edges, for N cycles of its own clock,
-       and release it; the expected stream moves to its next segment
+       and release it. A core reset moves the expected stream to its next
+       segment. An ingest reset leaves the outputs untouched and does not
+       move it
    * - ``T MODE``
      - ``out_tready`` from now on: ``high``, or ``random`` (a seeded pattern
        with long low stretches)
@@ -61,7 +63,7 @@ Expected records (``NAME.expect``):
    * - ``O L HEX``
      - Next output beat, ``tlast`` = L, ``tdata`` = HEX (32 hex digits)
    * - ``X``
-     - End of a segment. A reset in the stimulus ends the current segment:
+     - End of a segment. A core reset in the stimulus ends the current segment:
        the beats received before it must be a prefix of the segment's beats,
        and the beats after it are matched from the next segment
    * - ``A COUNT STRADDLED``
@@ -82,3 +84,129 @@ The workload run prints, as its last lines before ``BENCH PASS``:
   0 to ``COUNT`` - 2 of each round, with ``MAC_PASSES`` from ``azi_pkg``.
 
 Loading between rounds is outside both compute figures.
+
+Runs
+----
+
+The testbench is built once in Verilator and run once for each line of the
+table below, from the project's root. ``tb/run.sh`` builds it and runs the
+named runs, or all of them, and prints each verdict and the total time. The
+sign-off command adds ``+period_ns`` (the ``core_clk`` period, 6.4516 ns by
+default). ``ingest_clk`` runs at 8.0 ns, and ``+seed`` moves its phase against
+``core_clk`` and seeds the ``out_tready`` pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 26 10
+
+   * - Run
+     - Plusargs
+     - Applies
+     - Checks
+     - Finding
+   * - smoke
+     - ``+test=smoke``
+     - Kernel table, settings, one table fill, one line group and one round
+     - Every beat, status waits
+     -
+   * - workload
+     - ``+test=workload``
+     - Sustained rounds with ``out_tready`` high
+     - Every beat, ``solver_table_cycles``, ``compute_cycles`` and
+       ``compute_cycles_allowed``
+     - R4, R8, R9
+   * - backpressure
+     - ``+test=backpressure +seed=1``
+     - Rounds with random ``out_tready`` and long low stretches
+     - Every beat exactly once and in order, output stream rules
+     - R2, R9
+   * - midsegment
+     - ``+test=midsegment``
+     - The next block's settings and start arrive while rounds run on the
+       active table
+     - Every output of the remaining rounds, ``status_wait``
+     - R1, S2
+   * - swap
+     - ``+test=swap``
+     - Select and start together at a round boundary
+     - Outputs of both tables, the status wait
+     - R3
+   * - reset_core
+     - ``+test=reset_core``
+     - ``core_rst_n`` alone during a round, while a line group loads and
+       right after a ``tlast``, then the rest of the cut group
+     - Segments, reset behaviour of the ports, recovery
+     - R5, S3
+   * - reset_ingest
+     - ``+test=reset_ingest``
+     - ``ingest_rst_n`` alone during a round with the next group waiting,
+       and while a line group loads
+     - Outputs of the running round, ``status_err_packet``, reset behaviour
+       of the ports
+     - R5, S3, S4
+   * - early_groups
+     - ``+test=early_groups``
+     - After a core reset, two line groups before the select, and a select
+       before the line groups
+     - ``status_err_dropped``, recovery and its outputs
+     - R6, S1
+   * - line_ends
+     - ``+test=line_ends``
+     - ``t - o`` of -0.5 at the first output and 511.5 at the last, and
+       coincident phase centres
+     - Outputs, ``status_clamp``, ``status_pivot``
+     - R7, S5
+   * - bad_packets
+     - ``+test=bad_packets``
+     - Unknown types, nonzero spare bits in payload beats, early and late
+       ``tlast``, an empty configuration packet, an unmapped address, refused
+       writes and commands
+     - ``status_err_packet``, ``status_err_refused``, outputs of the packets
+       that follow
+     - S4
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+Outputs are sampled just before each rising edge, and inputs change at least
+0.5 ns away from the rising edges of both clocks. A failed check prints a
+``MISMATCH`` line, and the run then ends with ``BENCH FAIL``. Every run checks
+the following.
+
+* Every output beat is compared with the expected file, in order, and none
+  may be missing, repeated or extra. The segment rule applies at each core
+  reset.
+* While ``out_tvalid`` is high and ``out_tready`` low, ``out_tvalid`` must
+  stay high and ``out_tdata`` and ``out_tlast`` must hold, except across a
+  core reset.
+* ``out_tvalid`` must be low at every ``core_clk`` edge from the one that
+  ends the cycle in which ``core_rst_n`` is asserted until its release.
+* ``ingest_tready`` must be low at every ``ingest_clk`` edge from the one
+  that ends the cycle in which either reset is asserted until that reset is
+  released.
+* Once a reset has acted, no control output (``out_tvalid``,
+  ``ingest_tready``, ``status_*``) may be unknown, and neither may
+  ``out_tdata`` and ``out_tlast`` while ``out_tvalid`` is high.
+* The ``S`` and ``K`` records of the case file must hold.
+
+The ``ingest_tready`` rule follows the requirement that no port accepts a
+transfer while the logic behind it is in reset. It is stricter than the
+interface specification, section Resets, which lets ``ingest_tready`` fall up
+to three ``ingest_clk`` edges after a core reset alone is asserted.
+
+Case rules
+~~~~~~~~~~
+
+The testbench holds both resets for ten ``ingest_clk`` cycles at the start of
+every run. A reset, this first one included, must be followed by a ``B``
+record before any record that waits (``T``, ``M``, ``F`` and ``K`` may come
+between), so that a beat is offered in the first cycle after the release. An
+``R`` record must hold its reset for at least 32 ns. The rounds measured by
+``M`` are those in which ``status_round_active`` rises between ``M begin`` and
+``M end``, and their beat counts must match the ``A`` records. A case that
+breaks these rules fails.
+
+A run also fails when no beat moves and no record completes for 100,000
+``core_clk`` cycles, or when it passes 1,000,000 cycles. The random
+``out_tready`` pattern alternates high stretches of 1 to 40 cycles with low
+stretches of 1 to 3 cycles (70%), 4 to 30 (20%) and 100 to 600 (10%).
