@@ -161,9 +161,9 @@ Top-level ports
 
 Every status output is registered. The sticky flags are cleared by a core
 reset and by the ``CLEAR`` command. ``status_solving`` rises in the cycle after
-the solver accepts a start, and ``status_table_ready`` rises in the cycle
-after the last weight set of that table is written, so the distance between
-the two rising edges is the solver's table time.
+the solver accepts a start, and ``status_table_ready`` rises within two cycles
+after the last weight set of that table is written. The distance between the
+two rising edges is taken as the solver's table time.
 
 Except for ``out_tready``, every port has a register directly behind its pin
 buffer, with no logic between.
@@ -426,7 +426,8 @@ Resets
        are cleared, on ``core_clk`` edges, by a synchronized copy of the
        reset. A line group that was loading is discarded and the banks are
        empty. A complete line group already in the banks stays. Register
-       writes already carried out stay. Tables, settings, a
+       writes already carried out stay, and the rest of a configuration beat,
+       a held write or start included, is discarded. Tables, settings, a
        round in progress and its outputs are untouched.
    * - release
      - ``ingest_tready`` rises only when both domains are out of reset and

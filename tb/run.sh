@@ -46,7 +46,7 @@ fi
 # build
 mkdir -p "$bench_dir"
 start=$(date +%s%N)
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -DFUNCTIONAL --top-module azi_tb -Mdir "$bench_dir/obj" -o azi_tb \
   "$project/rtl/azi_pkg.sv" "${design[@]}" "$project/tb/azi_tb.sv" > "$bench_dir/build.log" 2>&1 || {
   tail -n 30 "$bench_dir/build.log"

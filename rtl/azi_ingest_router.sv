@@ -1,0 +1,333 @@
+module azi_ingest_router
+  import azi_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_rst_sync_n,
+  input  logic                  core_open,
+  input  logic                  fifo_not_empty,
+  input  logic [256:0]          fifo_rdata,
+  output logic                  fifo_read,
+  output logic                  cfg_valid,
+  output logic [239:0]          cfg_pairs,
+  input  logic                  cfg_ready,
+  input  logic                  decoder_idle,
+  input  logic                  banks_full,
+  input  logic                  table_active,
+  input  logic                  select_pending,
+  output logic                  group_done,
+  output logic [3:0]            lb_valid,
+  output logic [3:0][1:0]       lb_channel,
+  output logic [3:0][7:0]       lb_addr,
+  output logic [3:0][47:0]      lb_data,
+  output logic                  err_packet,
+  output logic                  err_dropped
+);
+
+  typedef enum logic [2:0] {
+    HEADER,
+    LINE,
+    CONFIG,
+    DROP,
+    FINISH,
+    SETTLE
+  } state_t;
+
+  localparam logic [9:0] LAST_BEAT = 10'(GROUP_BEATS - 1);
+
+  state_t state;
+  state_t state_next;
+  logic [9:0] beat_count;
+  logic [2:0] stage_valid;
+  logic [2:0][256:0] stage_beat;
+  logic [2:0] stage_free;
+  logic take;
+  logic push;
+  logic flush;
+  logic [256:0] beat;
+  logic [15:0] type_field;
+  logic last;
+  logic payload_ok;
+  logic final_beat;
+  logic space_ok;
+  logic buffers_empty;
+  logic [4:0][47:0] words;
+  logic [1:0] beat_phase;
+  logic [3:0][1:0] push_count;
+  logic [3:0][47:0] first_word;
+  logic [3:0][1:0] count;
+  logic [3:0][1:0] kept;
+  logic [3:0][47:0] head;
+  logic [3:0][47:0] tail;
+  logic [3:0][47:0] kept_word;
+  logic [3:0][9:0] word_count;
+  logic [3:0] pop;
+
+  // read pipeline
+  // a beat is acted upon two cycles after it is read. If an ingest reset cut
+  // the read, the synchronized ingest flag has dropped core_open by then and
+  // the beat is flushed instead of being decoded.
+  assign beat = stage_beat[2];
+  assign stage_free[2] = ~stage_valid[2] | take;
+  assign stage_free[1] = ~stage_valid[1] | stage_free[2];
+  assign stage_free[0] = ~stage_valid[0] | stage_free[1];
+  assign fifo_read = core_open & fifo_not_empty & stage_free[0];
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      stage_valid <= '0;
+    end else if (!core_open) begin
+      stage_valid <= '0;
+    end else begin
+      if (stage_free[2]) begin
+        stage_valid[2] <= stage_valid[1];
+      end
+      if (stage_free[1]) begin
+        stage_valid[1] <= stage_valid[0];
+      end
+      if (stage_free[0]) begin
+        stage_valid[0] <= fifo_read;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      stage_beat <= '0;
+    end else begin
+      if (stage_free[2]) begin
+        stage_beat[2] <= stage_beat[1];
+      end
+      if (stage_free[1]) begin
+        stage_beat[1] <= stage_beat[0];
+      end
+      if (stage_free[0]) begin
+        stage_beat[0] <= fifo_rdata;
+      end
+    end
+  end
+
+  // beat fields
+  assign type_field = beat[255:240];
+  assign last = beat[256];
+  assign payload_ok = type_field == 16'd0;
+
+  for (genvar k = 0; k < WORDS_PER_BEAT; k++) begin : g_word
+    assign words[k] = beat[WORD_BITS * k +: WORD_BITS];
+  end
+
+  // words of this beat per partition
+  // word k of beat b goes to partition (b + k) mod 4, so partition b mod 4
+  // takes words 0 and 4 and every other partition one word.
+  assign beat_phase = beat_count[1:0];
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_share
+    logic [1:0] first_index;
+
+    assign first_index = 2'(p) - beat_phase;
+    assign first_word[p] = words[first_index];
+
+    always_comb begin
+      if (final_beat) begin
+        push_count[p] = (2'(p) == beat_phase) ? 2'd1 : 2'd0;
+      end else begin
+        push_count[p] = (2'(p) == beat_phase) ? 2'd2 : 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    space_ok = 1'b1;
+    buffers_empty = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (kept[p] + push_count[p] > 2'd2) begin
+        space_ok = 1'b0;
+      end
+      if (count[p] != 2'd0) begin
+        buffers_empty = 1'b0;
+      end
+    end
+  end
+
+  // packet state
+  always_comb begin
+    state_next = state;
+    take = 1'b0;
+    push = 1'b0;
+    flush = 1'b0;
+    cfg_valid = 1'b0;
+    group_done = 1'b0;
+    err_packet = 1'b0;
+    err_dropped = 1'b0;
+
+    case (state)
+      HEADER: begin
+        if (stage_valid[2]) begin
+          if (type_field == TYPE_LINE_GROUP) begin
+            if (decoder_idle && !banks_full) begin
+              take = 1'b1;
+              if (last) begin
+                err_packet = 1'b1;
+              end else begin
+                state_next = LINE;
+              end
+            end else if (decoder_idle && !table_active && !select_pending) begin
+              take = 1'b1;
+              err_dropped = 1'b1;
+              if (!last) begin
+                state_next = DROP;
+              end
+            end
+          end else if (type_field == TYPE_CONFIG) begin
+            take = 1'b1;
+            if (!last) begin
+              state_next = CONFIG;
+            end
+          end else begin
+            take = 1'b1;
+            err_packet = 1'b1;
+            if (!last) begin
+              state_next = DROP;
+            end
+          end
+        end
+      end
+
+      LINE: begin
+        if (stage_valid[2]) begin
+          if (!payload_ok) begin
+            take = 1'b1;
+            flush = 1'b1;
+            err_packet = 1'b1;
+            state_next = last ? HEADER : DROP;
+          end else if (final_beat && !last) begin
+            take = 1'b1;
+            flush = 1'b1;
+            err_packet = 1'b1;
+            state_next = DROP;
+          end else if (last && !final_beat) begin
+            take = 1'b1;
+            flush = 1'b1;
+            err_packet = 1'b1;
+            state_next = HEADER;
+          end else if (space_ok) begin
+            take = 1'b1;
+            push = 1'b1;
+            if (final_beat) begin
+              state_next = FINISH;
+            end
+          end
+        end
+      end
+
+      CONFIG: begin
+        if (stage_valid[2]) begin
+          if (!payload_ok) begin
+            take = 1'b1;
+            err_packet = 1'b1;
+            state_next = last ? HEADER : DROP;
+          end else if (cfg_ready) begin
+            take = 1'b1;
+            cfg_valid = 1'b1;
+            if (last) begin
+              state_next = HEADER;
+            end
+          end
+        end
+      end
+
+      DROP: begin
+        if (stage_valid[2]) begin
+          take = 1'b1;
+          if (last) begin
+            state_next = HEADER;
+          end
+        end
+      end
+
+      // the next beat waits until the round-start decision for this group
+      // has been registered, so that later commands see it.
+      FINISH: begin
+        if (buffers_empty) begin
+          group_done = 1'b1;
+          state_next = SETTLE;
+        end
+      end
+
+      SETTLE: begin
+        if (banks_full) begin
+          state_next = HEADER;
+        end
+      end
+
+      default: begin
+        state_next = HEADER;
+      end
+    endcase
+  end
+
+  assign cfg_pairs = beat[239:0];
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      state <= HEADER;
+      beat_count <= '0;
+      final_beat <= 1'b0;
+    end else if (!core_open) begin
+      state <= HEADER;
+      beat_count <= '0;
+      final_beat <= 1'b0;
+    end else begin
+      state <= state_next;
+      if (state_next != LINE) begin
+        beat_count <= '0;
+        final_beat <= 1'b0;
+      end else if (push) begin
+        beat_count <= beat_count + 10'd1;
+        final_beat <= beat_count == LAST_BEAT - 10'd1;
+      end
+    end
+  end
+
+  // partition buffers, two words each
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_buffer
+    assign pop[p] = count[p] != 2'd0;
+    assign kept[p] = count[p] - {1'b0, pop[p]};
+    assign kept_word[p] = (count[p] == 2'd2) ? tail[p] : head[p];
+
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        count[p] <= '0;
+        head[p] <= '0;
+        tail[p] <= '0;
+        word_count[p] <= '0;
+      end else if (!core_open || flush) begin
+        count[p] <= '0;
+        word_count[p] <= '0;
+      end else begin
+        if (push) begin
+          count[p] <= kept[p] + push_count[p];
+        end else begin
+          count[p] <= kept[p];
+        end
+        if (kept[p] != 2'd0) begin
+          head[p] <= kept_word[p];
+          if (push) begin
+            tail[p] <= first_word[p];
+          end
+        end else if (push) begin
+          head[p] <= first_word[p];
+          tail[p] <= words[4];
+        end
+        if (pop[p]) begin
+          word_count[p] <= word_count[p] + 10'd1;
+        end
+      end
+    end
+
+    assign lb_valid[p] = pop[p];
+    assign lb_channel[p] = word_count[p][1:0];
+    assign lb_addr[p] = word_count[p][9:2];
+    assign lb_data[p] = head[p];
+  end
+
+endmodule

@@ -1,0 +1,236 @@
+module azi_sequencer
+  import azi_pkg::*;
+#(
+  parameter int CREDITS = 18
+) (
+  input  logic                         core_clk,
+  input  logic                         core_rst_sync_n,
+  input  logic                         group_done,
+  output logic                         banks_full,
+  input  logic                         active_valid,
+  input  logic                         active_table,
+  input  settings_t [1:0]              bank,
+  output logic                         round_start,
+  output logic                         round_open,
+  output logic                         round_active,
+  input  logic                         round_end,
+  input  logic                         credit_return,
+  output logic                         issue_valid,
+  output logic                         issue_last,
+  output logic                         issue_table,
+  output logic [8:0]                   issue_set,
+  output logic [CHANNELS*9-1:0]        issue_pri,
+  output logic [SHIFT_BITS-1:0]        cfg_shift,
+  output logic                         clamp
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int CREDIT_BITS = 6;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    DRAIN,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic round_table;
+  logic signed [31:0] round_t0;
+  logic signed [31:0] round_spacing;
+  logic signed [3:0][31:0] round_offset;
+  logic signed [3:0][31:0] round_drift;
+  logic [COUNT_BITS-1:0] round_count;
+  logic [9:0] requested;
+  logic [9:0] issued;
+  logic request;
+  logic [1:0] strobe;
+  logic [2:0] in_flight;
+  logic [3:0][8:0] geometry_pri;
+  logic [3:0] geometry_clamped;
+  logic [QUEUE_DEPTH-1:0][CHANNELS*9-1:0] queue;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [2:0] queue_count;
+  logic [CHANNELS*9-1:0] head;
+  logic straddle;
+  logic [2:0] gap;
+  logic [2:0] gap_count;
+  logic [CREDIT_BITS-1:0] credits;
+  logic issue;
+  logic final_issue;
+
+  // round start and bank ownership
+  assign round_start = (state == IDLE) & banks_full & active_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      state <= IDLE;
+      round_table <= 1'b0;
+      banks_full <= 1'b0;
+      round_open <= 1'b0;
+      round_active <= 1'b0;
+    end else begin
+      if (group_done) begin
+        banks_full <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          if (round_start) begin
+            state <= RUN;
+            round_table <= active_table;
+            round_open <= 1'b1;
+          end
+        end
+        RUN: begin
+          if (issue) begin
+            round_active <= 1'b1;
+          end
+          if (issue && final_issue) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (gap_count == 3'd0) begin
+            banks_full <= 1'b0;
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (round_end) begin
+            round_open <= 1'b0;
+            round_active <= 1'b0;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // settings of the round
+  // the active bank is copied at the round start so that the geometry and
+  // the partitions see registers, not the bank multiplexer.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      round_t0 <= '0;
+      round_spacing <= '0;
+      round_offset <= '0;
+      round_drift <= '0;
+      round_count <= '0;
+      cfg_shift <= '0;
+    end else if (round_start) begin
+      round_t0 <= bank[active_table].t0;
+      round_spacing <= bank[active_table].spacing;
+      round_offset <= bank[active_table].offset;
+      round_drift <= bank[active_table].drift;
+      round_count <= bank[active_table].count;
+      cfg_shift <= bank[active_table].shift;
+    end
+  end
+
+  // geometry, run ahead of issue through a small queue
+  // the geometry answers two edges after a request, so requests count the
+  // answers still in flight against the free queue entries.
+  assign in_flight = {2'd0, strobe[0]} + {2'd0, strobe[1]};
+  assign request = (state == RUN) & (requested != round_count) &
+                   (queue_count + in_flight < 3'(QUEUE_DEPTH));
+
+  azi_geometry u_geometry (
+    .clk      (core_clk),
+    .rst_n    (core_rst_sync_n),
+    .load     (request & (requested == 10'd0)),
+    .advance  (request & (requested != 10'd0)),
+    .t0       (round_t0),
+    .spacing  (round_spacing),
+    .offset   (round_offset),
+    .drift    (round_drift),
+    .position (),
+    .centre   (),
+    .pri      (geometry_pri),
+    .clamped  (geometry_clamped)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      strobe <= '0;
+      requested <= '0;
+    end else begin
+      strobe <= {strobe[0], request};
+      if (state == IDLE) begin
+        requested <= '0;
+      end else if (request) begin
+        requested <= requested + 10'd1;
+      end
+    end
+  end
+
+  assign clamp = strobe[1] & (|geometry_clamped);
+
+  // command queue
+  assign head = queue[queue_read];
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      queue <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (strobe[1]) begin
+        queue[queue_write] <= geometry_pri;
+        queue_write <= queue_write + 2'd1;
+      end
+      if (issue) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, strobe[1]} - {2'd0, issue};
+    end
+  end
+
+  // issue, one command a slot
+  assign straddle = head[0] | head[9] | head[18] | head[27];
+  assign gap = (straddle && MAC_PASSES < 2) ? 3'd2 : 3'(MAC_PASSES);
+  assign final_issue = issued == round_count - 10'd1;
+  assign issue = (state == RUN) & (queue_count != 3'd0) & (credits != '0) & (gap_count == 3'd0);
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      issued <= '0;
+      gap_count <= '0;
+      issue_valid <= 1'b0;
+      issue_last <= 1'b0;
+      issue_table <= 1'b0;
+      issue_set <= '0;
+      issue_pri <= '0;
+    end else begin
+      issue_valid <= issue;
+      issue_last <= issue & final_issue;
+      if (state == IDLE) begin
+        issued <= '0;
+      end else if (issue) begin
+        issued <= issued + 10'd1;
+      end
+      if (issue) begin
+        gap_count <= gap - 3'd1;
+        issue_table <= round_table;
+        issue_set <= issued[8:0];
+        issue_pri <= head;
+      end else if (gap_count != 3'd0) begin
+        gap_count <= gap_count - 3'd1;
+      end
+    end
+  end
+
+  // credits against the merger fifo
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      credits <= CREDIT_BITS'(CREDITS);
+    end else begin
+      credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(issue);
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+`verilator_config
+
+// package constants that other levels use
+lint_off -rule UNUSEDPARAM -file "*/azi_pkg.sv"
+
+// the geometry's position and centre serve the solver, not the sequencer
+lint_off -rule PINCONNECTEMPTY -file "*/azi_sequencer.sv" -match "*'position'*"
+lint_off -rule PINCONNECTEMPTY -file "*/azi_sequencer.sv" -match "*'centre'*"
+
+// scan ports of the partition are stitched after synthesis
+lint_off -rule UNUSEDSIGNAL -file "*/azi_part.sv" -match "*'test_mode'*"
+lint_off -rule UNUSEDSIGNAL -file "*/azi_part.sv" -match "*'scan_in'*"
+
+// the partition reset is also sampled by the assertions' disable clause
+lint_off -rule SYNCASYNCNET -file "*/azi_part.sv" -match "*core_rst_n'*"
+
+// kit models
+lint_off -file "*/sg13g2_sram/verilog/*"
+lint_off -file "*/sg13g2_stdcell/verilog/*"
+
+// the core reset is also sampled by the assertions' disable clauses
+lint_off -rule SYNCASYNCNET -file "*/azi_top.sv" -match "*core_rst_sync_n'*"
+lint_off -rule SYNCASYNCNET -file "*/azi_merger.sv" -match "*core_rst_sync_n'*"
+lint_off -rule SYNCASYNCNET -file "*/azi_weight_table.sv" -match "*core_rst_sync_n'*"
