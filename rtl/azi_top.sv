@@ -335,27 +335,85 @@ module azi_top
   end
 
   // partitions
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_part
-    azi_part u_part (
-      .core_clk   (core_clk),
-      .core_rst_n (core_rst_sync_n),
-      .lb_valid   (part_lb_valid[p]),
-      .lb_channel (part_lb_channel[p]),
-      .lb_addr    (part_lb_addr[p]),
-      .lb_data    (part_lb_data[p]),
-      .tap_valid  (part_tap_valid[p]),
-      .tap_pri    (part_tap_pri[p]),
-      .wt_valid   (part_wt_valid[p]),
-      .wt_data    (part_wt_data[p]),
-      .cfg_shift  (part_cfg_shift[p]),
-      .res_valid  (part_res_valid[p]),
-      .res_data   (part_res_data[p]),
-      .scan_en    (scan_en),
-      .test_mode  (test_mode),
-      .scan_in    (scan_in[TOP_CHAINS + PART_SCAN_CHAINS * p +: PART_SCAN_CHAINS]),
-      .scan_out   (scan_out[TOP_CHAINS + PART_SCAN_CHAINS * p +: PART_SCAN_CHAINS])
-    );
-  end
+  azi_part u_part0 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_sync_n),
+    .lb_valid   (part_lb_valid[0]),
+    .lb_channel (part_lb_channel[0]),
+    .lb_addr    (part_lb_addr[0]),
+    .lb_data    (part_lb_data[0]),
+    .tap_valid  (part_tap_valid[0]),
+    .tap_pri    (part_tap_pri[0]),
+    .wt_valid   (part_wt_valid[0]),
+    .wt_data    (part_wt_data[0]),
+    .cfg_shift  (part_cfg_shift[0]),
+    .res_valid  (part_res_valid[0]),
+    .res_data   (part_res_data[0]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + PART_SCAN_CHAINS * 0 +: PART_SCAN_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + PART_SCAN_CHAINS * 0 +: PART_SCAN_CHAINS])
+  );
+
+  azi_part u_part1 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_sync_n),
+    .lb_valid   (part_lb_valid[1]),
+    .lb_channel (part_lb_channel[1]),
+    .lb_addr    (part_lb_addr[1]),
+    .lb_data    (part_lb_data[1]),
+    .tap_valid  (part_tap_valid[1]),
+    .tap_pri    (part_tap_pri[1]),
+    .wt_valid   (part_wt_valid[1]),
+    .wt_data    (part_wt_data[1]),
+    .cfg_shift  (part_cfg_shift[1]),
+    .res_valid  (part_res_valid[1]),
+    .res_data   (part_res_data[1]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + PART_SCAN_CHAINS * 1 +: PART_SCAN_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + PART_SCAN_CHAINS * 1 +: PART_SCAN_CHAINS])
+  );
+
+  azi_part u_part2 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_sync_n),
+    .lb_valid   (part_lb_valid[2]),
+    .lb_channel (part_lb_channel[2]),
+    .lb_addr    (part_lb_addr[2]),
+    .lb_data    (part_lb_data[2]),
+    .tap_valid  (part_tap_valid[2]),
+    .tap_pri    (part_tap_pri[2]),
+    .wt_valid   (part_wt_valid[2]),
+    .wt_data    (part_wt_data[2]),
+    .cfg_shift  (part_cfg_shift[2]),
+    .res_valid  (part_res_valid[2]),
+    .res_data   (part_res_data[2]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + PART_SCAN_CHAINS * 2 +: PART_SCAN_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + PART_SCAN_CHAINS * 2 +: PART_SCAN_CHAINS])
+  );
+
+  azi_part u_part3 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_sync_n),
+    .lb_valid   (part_lb_valid[3]),
+    .lb_channel (part_lb_channel[3]),
+    .lb_addr    (part_lb_addr[3]),
+    .lb_data    (part_lb_data[3]),
+    .tap_valid  (part_tap_valid[3]),
+    .tap_pri    (part_tap_pri[3]),
+    .wt_valid   (part_wt_valid[3]),
+    .wt_data    (part_wt_data[3]),
+    .cfg_shift  (part_cfg_shift[3]),
+    .res_valid  (part_res_valid[3]),
+    .res_data   (part_res_data[3]),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in[TOP_CHAINS + PART_SCAN_CHAINS * 3 +: PART_SCAN_CHAINS]),
+    .scan_out   (scan_out[TOP_CHAINS + PART_SCAN_CHAINS * 3 +: PART_SCAN_CHAINS])
+  );
 
   // result links back from the partitions
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin

@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# ingest_clk
+create_clock -name ingest_clk -period 40.0 [get_ports ingest_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks ingest_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ingest_clk]
+
+# The flow sets clock_tree_built once the tree is built and reads this file
+# again, so that the port delays follow the measured clock arrival.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# shift mode, scan flip-flops take scan_in and clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+# shift mode, resets bypass their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+# ingest stream
+set ingest [at_mean_arrival ingest_clk]
+set ingest_inputs [get_ports {ingest_tdata* ingest_tvalid ingest_tlast}]
+set_input_delay {*}$ingest -max 3.6 $ingest_inputs
+set_input_delay {*}$ingest -min 0.0 $ingest_inputs
+set_output_delay {*}$ingest -max 3.6 [get_ports ingest_tready]
+set_output_delay {*}$ingest -min 0.0 [get_ports ingest_tready]
+
+# output stream
+set core [at_mean_arrival core_clk]
+set out_outputs [get_ports {out_tdata* out_tvalid out_tlast}]
+set_input_delay {*}$core -max 2.6 [get_ports out_tready]
+set_input_delay {*}$core -min 0.0 [get_ports out_tready]
+set_output_delay {*}$core -max 2.6 $out_outputs
+set_output_delay {*}$core -min 0.0 $out_outputs
+
+# status
+set_output_delay {*}$core -max 3.5 [get_ports status_*]
+set_output_delay {*}$core -min 0.0 [get_ports status_*]
+
+# scan chains
+# Chains 16 to 19 shift on ingest_clk and every other chain on core_clk.
+set scan_budget 10.0
+set core_chains {}
+set ingest_chains {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain >= 16 && $chain < 20} {
+    lappend ingest_chains $chain
+  } else {
+    lappend core_chains $chain
+  }
+}
+foreach {clock chains} [list $core $core_chains $ingest $ingest_chains] {
+  set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+  set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
+  set_input_delay {*}$clock -max $scan_budget $inputs
+  set_input_delay {*}$clock -min 0.0 $inputs
+  set_output_delay {*}$clock -max $scan_budget $outputs
+  set_output_delay {*}$clock -min 0.0 $outputs
+}
+
+# clock crossing
+# The clocks are asynchronous in this mode as well. The functional paths
+# between them stay bounded as in the functional mode, and hold between
+# unrelated edges is cut.
+set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks ingest_clk] -to [get_clocks core_clk]
+set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ingest_clk]
+set_false_path -hold -from [get_clocks ingest_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ingest_clk]
+
+# resets
+# With test_mode high both resets bypass their synchronizers and reach every
+# register and partition directly. The tester must change them only while
+# the clocks are stopped, so they are bounded to half a shift period and their
+# hold check is cut.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n ingest_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ingest_rst_n}]

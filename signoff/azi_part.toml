@@ -1,0 +1,56 @@
+include = "signoff/azi_part.limits.toml"
+design = "designs/azi_part.json"
+
+[files]
+synth = "build/azi_part/synth.v"
+def = "build/azi_part/final.def"
+gds = "build/azi_part/final.gds"
+
+# line banks
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# the top's kernel table, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/azi_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/azi_part.shift.sdc"]
+
+# Every partition input comes from a register of the top and every output
+# goes to one, over links of up to 1.3 mm, as the timing constraints document
+# derives in its section Partition ports.
+[[timing.port]]
+name = ["core_rst_n", "lb_*", "tap_*", "wt_*", "cfg_*", "res_*"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+# chain ends are timed as links in func, and as the top's scan pins in shift
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+
+# the last repeater of a link drives each input, and each output sees one link segment
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after placement; scan_out is tied low in the RTL"

@@ -1,0 +1,90 @@
+include = "signoff/azi_top.limits.toml"
+design = "designs/azi_top.json"
+
+[files]
+synth = "build/azi_top/synth.v"
+def = "build/azi_top/final.def"
+gds = "build/azi_top/final.gds"
+
+# weight table
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# kernel table
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the four partitions, u_part0 to u_part3
+[[macro]]
+name = "azi_part"
+lef = "build/azi_part/views/azi_part.lef"
+gds = "build/azi_part/final.gds"
+lib = { slow = "build/azi_part/views/azi_part_slow.lib", typical = "build/azi_part/views/azi_part_typ.lib", fast = "build/azi_part/views/azi_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/azi_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/azi_top.shift.sdc"]
+
+# functional paths stay live through the scan flip-flops' data pins in shift
+[[timing.port]]
+name = ["ingest_t*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["out_t*"]
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["status_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+# chain pins reach the chip's test access
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# a neighbour's pin buffer drives each input, and each output drives one within 120 um
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+# clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest_fifo.write_gray", "u_ingest_fifo.read_gray", "u_reset_ctrl.core_up", "u_reset_ctrl.core_cleared", "u_reset_ctrl.ingest_up", "u_reset_ctrl.ingest_cleared"]
+reason = "Gray-coded FIFO pointers and the flags of the reset handshake, each through a two-stage azi_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ingest_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through azi_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ingest_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester must change the resets only while the clocks are stopped"
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after placement; the top's own scan_out bits are tied low in the RTL"
