@@ -1,0 +1,44 @@
+# synthesis: gatesyn, placement: laypnr, pictures: openroad
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+PICTURE_TOOL := openroad
+VIEW_THREADS ?= 2
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
+# $(1) level
+define synthesize
+	mkdir -p $(BUILD)/$(1)/logs
+	SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_SDC=$(SDC_$(1)) SYNTH_OUT=$(BUILD)/$(1) \
+	SYNTH_MACROS="$(MACROS_$(1))" \
+	SYNTH_BLOCKS="$(foreach block,$(BLOCKS_$(1)),$(block):$(BUILD)/$(block)/views/$(block)_slow.lib:$(BUILD)/$(block)/views/$(block).lef)" \
+	KIT_DIR=$(KIT) THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]" $(BUILD)/$(1)/logs/synth.log || true
+	cat $(BUILD)/$(1)/counts.txt
+endef
+
+# $(1) level, $(2) stage, $(3) corner
+layout_env = LEVEL=$(1) STAGE=$(2) CORNER=$(or $(3),slow) BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) \
+	SDC=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" FLOW_HOOKS=tools/hooks
+
+layout = mkdir -p $(BUILD)/$(1)/logs && $(layout_env) \
+	$(PNR_TOOL) -exit -no_splash -threads $(if $(3),$(VIEW_THREADS),$(THREADS)) \
+	-log $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log flow/$(2).tcl > /dev/null \
+	|| { tail -30 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
+
+# The checker and the picture read DEF, because openroad can't read the
+# placer's own database.
+check_floorplan = $(layout_env) $(PICTURE_TOOL) -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+
+define picture
+	mkdir -p $(BUILD)/$(1)/logs
+	$(layout_env) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -threads 1 \
+		flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) -version
+	@$(PICTURE_TOOL) -version
