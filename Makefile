@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := build
+KIT := $(BUILD)/kit
+THREADS ?= 8
+SIGNOFF_JOBS ?= 8
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+PART := azi_part
+TOP := azi_top
+
+# kit SRAMs used at each level
+MACROS_azi_part := RM_IHPSG13_1P_256x48_c2_bm_bist
+MACROS_azi_top := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# hardened blocks at each level
+BLOCKS_azi_part :=
+BLOCKS_azi_top := $(PART)
+
+# sources from the design description, else every RTL file with the package first
+rtl_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),rtl/azi_pkg.sv $(filter-out rtl/azi_pkg.sv,$(wildcard rtl/*.sv)))
+
+# constraints of the functional mode, and every file they read
+SDC_azi_part ?= constraints/azi_part.func.sdc
+SDC_azi_top ?= constraints/azi_top.func.sdc
+constraint_files = $(SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
+
+CORNERS := slow typ fast
+
+include tools/tools.mk
+
+.PHONY: all kit synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
+	flow check-floorplan check-floorplan-fault picture early function ci clean FORCE
+
+all: flow
+
+# content stamps
+# A stamp file is rewritten only when the hash of its inputs changes, so a
+# stage reruns on new content and not on a newer date.
+define hash_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# kit set-up
+KIT_FILES := $(KIT)/views.tcl $(KIT)/dont_use.txt $(KIT)/clock_cells.txt $(KIT)/hold_cells.txt $(KIT)/layer_rc.tcl \
+	$(KIT)/layers_$(PART).tcl $(KIT)/layers_$(TOP).tcl $(KIT)/tracks_$(PART).tcl $(KIT)/tracks_$(TOP).tcl
+
+kit: $(KIT)/kit.done
+
+$(KIT)/kit.hash: flow/kit/views.tcl flow/kit/cells.tcl flow/kit/layers.tcl FORCE
+	$(hash_stamp)
+
+$(KIT)/kit.done: $(KIT)/kit.hash
+	tclsh flow/kit/views.tcl $(KIT)
+	tclsh flow/kit/cells.tcl $(KIT)
+	tclsh flow/kit/layers.tcl $(KIT)
+	touch $@
+
+$(KIT_FILES): $(KIT)/kit.done
+
+# stages of one level
+# $(1) level
+define level_rules
+$(BUILD)/$(1)/synth.hash: $(call rtl_files,$(1)) $(call constraint_files,$(1)) tools/synth.tcl $(KIT)/views.tcl $(KIT)/dont_use.txt $(KIT)/layer_rc.tcl \
+		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	$$(call synthesize,$(1))
+
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $(call constraint_files,$(1)) flow/load.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl \
+		flow/$(1)/pdn.tcl flow/scan_swap.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(KIT_FILES) \
+		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
+	$$(call layout,$(1),floorplan)
+
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/load.tcl flow/place.tcl flow/settings.tcl flow/scan_stitch.tcl flow/sram_capture.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
+	$$(call layout,$(1),place)
+
+$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/place.odb flow/load.tcl flow/views.tcl $(call constraint_files,$(1)) FORCE
+	$$(hash_stamp)
+
+# one corner a session, so that no view takes another corner's delays
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.hash
+	status=0; pids=""; \
+	$$(foreach corner,$(CORNERS),{ $$(call layout,$(1),views,$$(corner)); } & pids="$$$$pids $$$$!";) \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; exit $$$$status
+	$$(foreach corner,$(CORNERS),test -s $(BUILD)/$(1)/views/$(1)_$$(corner).lib &&) test -s $$@
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(eval $(call level_rules,$(PART)))
+$(eval $(call level_rules,$(TOP)))
+
+synth-part: $(BUILD)/$(PART)/synth.v
+floorplan-part: $(BUILD)/$(PART)/floorplan.odb
+place-part: $(BUILD)/$(PART)/place.odb
+views-part: $(BUILD)/$(PART)/views/$(PART).lef
+synth-top: $(BUILD)/$(TOP)/synth.v
+floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
+place-top: $(BUILD)/$(TOP)/place.odb
+
+flow: place-part views-part place-top
+
+# floorplan and scan targets of the placed levels
+check-floorplan: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
+	$(call check_floorplan,$(PART))
+	$(call check_floorplan,$(TOP))
+
+# The checker must refuse a placed partition whose first MX bank is turned to R0.
+check-floorplan-fault: $(BUILD)/$(PART)/place.def
+	mkdir -p $(BUILD)/ci
+	sed -f tests/cases/floorplan_flipped_bank.sed $< > $(BUILD)/ci/floorplan_flipped_bank.def
+	if CHECK_DEF=$(BUILD)/ci/floorplan_flipped_bank.def $(call check_floorplan,$(PART)); then \
+		echo "check_floorplan passed a flipped bank"; exit 1; fi
+
+# layout pictures, committed under runs/
+picture: runs/$(PART)_placed.png runs/$(TOP)_placed.png
+
+runs/%_placed.png: $(BUILD)/%/place.def flow/picture.tcl
+	$(call picture,$*)
+
+# sign-off's early checks on the placed DEF of each level
+early: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --early $(BUILD)/$(PART)/place.def --out $(BUILD)/ci/$(PART)-early
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def --out $(BUILD)/ci/$(TOP)-early
+
+function:
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench --out $(BUILD)/ci/$(PART)-function
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/ci/$(TOP)-function
+
+ci: function flow early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
+
+FORCE:

@@ -1,0 +1,13 @@
+source flow/load.tcl
+source flow/settings.tcl
+
+read_verilog $build/synth.v
+link_design $level
+read_sdc $env(SDC)
+
+source flow/$level/floorplan.tcl
+source flow/scan_swap.tcl
+source flow/$level/pdn.tcl
+run_hook floorplan
+
+write_db $build/floorplan.odb

@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/settings.tcl
+
+read_sdc $env(SDC)
+set_wire_rc -signal -layers $signal_layers
+set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+run_hook place
+
+# global placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# scan chains
+source flow/scan_stitch.tcl
+
+# SRAM read capture
+source flow/sram_capture.tcl
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# legal placement
+detailed_placement
+
+# setup repair of the few ends that placement left short
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_wns -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+report_design_area
+run_hook place_reports
+
+write_db $build/place.odb
+write_def $build/place.def

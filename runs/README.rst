@@ -1,0 +1,164 @@
+Runs
+====
+
+Each row is one run of the flow at full size, through placement at the
+slow corner (1.08 V, 125 C) with 5% derates and the setup uncertainty of the
+constraints. Slack is read after detailed placement with ideal clocks and
+placement parasitics. Hold, global-route overflow and router DRC are not
+measured before the clock tree and routing exist, so those columns say so.
+Area is the placed standard-cell area, and utilization is that area over the
+core less the macros grown by their 12 um halos, as
+``scripts/check_floorplan.tcl`` computes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - 1
+     - azi_part, 2040 um wide
+     - placement
+     - 0.000 (worst +0.205)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 222,043
+     - 31.3%
+   * - 2
+     - azi_top, partitions 2040 um wide
+     - global placement failed
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - 123% of the strip
+   * - 3
+     - azi_part, 1350.72 um wide
+     - placement
+     - 0.000 (worst +0.199)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 222,019
+     - 61.8%
+   * - 4
+     - azi_top, repair_design only
+     - placement
+     - -0.490
+     - -8.794
+     - not run
+     - not run
+     - not run
+     - 2,316,742
+     - 77%
+   * - 5
+     - azi_top, with setup repair
+     - placement
+     - -0.242
+     - -0.242
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+   * - 6
+     - azi_part, final flow
+     - placement
+     - 0.000 (worst +0.276)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 221,493
+     - 61.7%
+   * - 7
+     - azi_top, final flow
+     - placement
+     - 0.000 (worst +0.230)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2,320,436
+     - 75.8%
+
+The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
+each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
+and CI ran them with the sign-off early checks and the floorplan check, all
+passing, in about three minutes.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - Logic
+     - Buffers
+     - Flops
+     - Tie cells
+     - Macros
+   * - azi_part
+     - synthesis
+     - 11,311
+     - 302
+     - 1,492
+     - (in logic)
+     - 4
+   * - azi_part
+     - placement
+     - 11,878
+     - 1,105
+     - 1,492
+     - 633
+     - 4
+   * - azi_top
+     - synthesis
+     - 76,575
+     - 6,461
+     - 17,733
+     - (in logic)
+     - 13
+   * - azi_top
+     - placement
+     - 78,624
+     - 43,274
+     - 17,733
+     - 1,376
+     - 13
+
+Buffers include the delay cells, and flops are scan flops after placement. The
+top's 13 macros are the four partitions, eight weight table SRAMs and the
+kernel table.
+
+Records
+-------
+
+* ``2026-12-22-partition-early-views.rst``: sign-off could not read the
+  placed DEF until the flow took its views from the same copy of the kit.
+* ``2026-12-22-top-outline.rst``: the top did not fit beside partitions of
+  the planned width, and the partition width was derived from its cells.
+* ``2026-12-22-top-placement-timing.rst``: the placed top's worst paths and
+  the steps that closed them.
+* ``2026-12-22-scan-check.rst``: the floorplan check against broken scan
+  traces and a flipped SRAM.
+
+Pictures
+--------
+
+``azi_part_placed.png`` and ``azi_top_placed.png`` show the placed levels of
+runs 6 and 7, with the Metal1 rails left out (``make picture``).
