@@ -140,8 +140,8 @@ early: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def --out $(BUILD)/ci/$(TOP)-early
 
 function:
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench --out $(BUILD)/ci/$(PART)-function
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/ci/$(TOP)-function
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
 ci: function flow early check-floorplan
 
