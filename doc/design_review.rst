@@ -3,17 +3,22 @@ Kuchipudi-AZI design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
-R1 to R9 come from that review. A second review of the revised plan found S1
-to S5. Every finding was fixed in the plan, and the fix column gives the
-design as it is now specified.
+R1 to R9 come from that review and were fixed in the plan. A second review of
+the revised plan found S1 to S5, which were settled in the specification.
+Findings P1 and P2 were found after the plan's review, by the first synthesis
+and placement at full size. Their fixes change the floorplan and the solver,
+and have not yet been through a review of the same kind. The fix column gives
+the design as it is now specified.
 
 The covering runs are runs of the top-level testbench, selected by its
 plusargs. A run named with a figure is judged by the locked goal on that
-figure. The status column records what has been run.
+figure. The status column records the result at commit dad95ca, at which all
+ten runs pass under ``signoff run --only lock,design,bench`` at both levels,
+with the RTL assertions on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 35 14 8
+   :widths: 5 28 7 30 14 16
 
    * - ID
      - Failing case
@@ -30,7 +35,7 @@ figure. The status column records what has been run.
        table's bank, the solver latches it at its start, and rounds read only
        the active bank.
      - midsegment
-     - not run yet
+     - pass
    * - R2
      - With ``out_tready`` behind a register, the ready pattern 1, 1, 0, 1
        repeats one beat and loses another.
@@ -38,7 +43,7 @@ figure. The status column records what has been run.
      - ``out_tready`` drives the output register's load and the FIFO pop
        directly.
      - backpressure
-     - not run yet
+     - pass
    * - R3
      - "Select B, start" at the start of a round that still reads A. The
        solver either writes A during the reads or overwrites B.
@@ -47,7 +52,7 @@ figure. The status column records what has been run.
        only, is held until the running round ends when a select is pending,
        and is refused otherwise.
      - swap
-     - not run yet
+     - pass
    * - R4
      - At 64 cycles a set and 180 cycles of fill, the last set is written at
        32,884 cycles, over the 32,768 goal.
@@ -55,7 +60,7 @@ figure. The status column records what has been run.
      - Solver designed to at most 56 cycles a set and 200 cycles of fill
        (28,816 cycles).
      - workload (``solver_table_cycles``)
-     - not run yet
+     - pass, 25,219 cycles against 32,768
    * - R5
      - An ingest-only reset clears the write pointer while the read pointer
        is 6, so stale beats are replayed. A core-only reset makes the router
@@ -65,7 +70,7 @@ figure. The status column records what has been run.
        ``ingest_tready`` stays low until both sides are out of reset, and the
        rest of a packet cut by a core-only reset is dropped.
      - reset_core, reset_ingest
-     - not run yet
+     - pass
    * - R6
      - After a core reset, two line groups arrive before any configuration.
        The second waits for a round that needs a table, and the start sits
@@ -74,7 +79,7 @@ figure. The status column records what has been run.
      - A line group that arrives while the banks are full, no table is active
        and no select is pending is dropped and flagged.
      - early_groups
-     - not run yet
+     - pass
    * - R7
      - t0 = 0 with an offset of +0.5 gives a tap index of -1, sent as 511, and
        the fetch wraps to word 0. The kernel index wraps past 4 PRIs.
@@ -82,7 +87,7 @@ figure. The status column records what has been run.
      - Tap index clamped to 0 to 510 with weights for the taps used, kernel
        index saturated, ``status_clamp`` set. The model matches.
      - line_ends
-     - not run yet
+     - pass
    * - R8
      - Two rounds allow 1,984 compute cycles, but first-to-last over both
        measures about 3,030 with the reload, a ratio of 1.53.
@@ -90,7 +95,7 @@ figure. The status column records what has been run.
      - Both compute figures are sums of per-round spans. Loading is outside
        both.
      - workload (``compute_cycles`` ratio)
-     - not run yet
+     - pass, 2,865 cycles against 2,865 allowed
    * - R9
      - A credit loop of 14 to 15 cycles against a 16-entry merger FIFO left
        one or two entries to spare.
@@ -98,7 +103,7 @@ figure. The status column records what has been run.
      - The loop is derived in the specification (15 cycles) and the FIFO
        holds the loop plus two (17 entries).
      - backpressure, workload (no credit stall)
-     - not run yet
+     - pass
    * - S1
      - A second line group that arrives before the select command hangs the
        stream.
@@ -107,7 +112,7 @@ figure. The status column records what has been run.
        table is active or selected. A select that arrives during solving is
        remembered.
      - early_groups
-     - not run yet
+     - pass
    * - S2
      - Settings for the next block overwrite the bank that the current round
        uses.
@@ -117,7 +122,7 @@ figure. The status column records what has been run.
        occupied and no select is pending. A select acts at once when no round
        runs.
      - midsegment
-     - not run yet
+     - pass
    * - S3
      - Each reset asynchronously clears registers that feed running logic in
        the other domain.
@@ -128,7 +133,9 @@ figure. The status column records what has been run.
        packet-boundary bit is fed from registers that the core reset does not
        clear.
      - reset_core, reset_ingest, crossings check of sign-off
-     - not run yet
+     - The reset runs pass. The crossings check has passed only on a
+       scratch netlist of the top, with every crossing under a listed
+       entry, and is open on a routed netlist.
    * - S4
      - After an ingest-only reset, the rest of a cut packet can be decoded as
        a new packet.
@@ -136,11 +143,32 @@ figure. The status column records what has been run.
      - Packet type in header bits 255:240, and zeros required there in every
        payload beat.
      - reset_ingest, bad_packets
-     - not run yet
+     - pass
    * - S5
      - Coincident phase centres give a zero or negative Cholesky pivot.
      - medium
      - The minimum positive pivot is substituted and flagged, and the
        weights are saturated to 12 bits.
      - line_ends
-     - not run yet
+     - pass
+   * - P1
+     - With the partition outline at 2040 x 515 um the top strip was 925 um
+       wide. The top's measured cells needed 123% of the strip's free area,
+       and global placement stopped, while each partition's cells filled
+       only 31% of its own free core.
+     - high
+     - The partition width is derived from its placed cells at 62%
+       utilization, which gives 1350.72 x 515 um. The die, the partition
+       height and pitch and the column position stay, and the strip widens
+       to 1613.92 um.
+     - floorplan check, placement runs 3, 6 and 7
+     - pass, partition at 61.7% and top placed at 75.8%
+   * - P2
+     - The top's own logic synthesizes to 100,782 cells against 30,000
+       estimated, about three times the estimate. The solver takes about
+       64,600 of them, because a pivot step of 15 to 16 cycles needs three
+       sets in flight.
+     - high
+     - Reduction of the solver, under way.
+     - size check of sign-off
+     - open, listed as pending

@@ -93,9 +93,9 @@ Pins and supplies
    * - East, below the weight table
      - ``out_t*``, ``status_*``
    * - South, at the south-west corner
-     - ``core_clk``, ``core_rst_n``
+     - ``core_clk``
    * - South, under the east strip
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
    * - West and east
      - ``VDD`` and ``VSS`` strap ends on TopMetal2
 
@@ -113,34 +113,73 @@ share and must be budgeted by the chip.
 Hand-off views
 --------------
 
-Make writes the views of each level into ``build/LEVEL/views/`` (for example
-``build/azi_part/views/``). The partition's LEF and Liberty views are built
-by ``make views-part``, because the top's flow reads them too, and
-``make handoff`` builds all six views of both levels from the routed
-databases.
+The views of each level are written into ``build/LEVEL/views/`` (for example
+``build/azi_part/views/``). The flow reaches placement at both levels, so only
+the partition's abstract and timing models are built now, from its placed
+database, because the top's flow reads them. GDS, SPEF and the netlists come
+with routing, and there is no make target for the whole hand-off yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - Built now
    * - GDS
      - Full layout, with the standard cells, SRAMs and, for the top, the
        partitions merged in
+     - no, comes with routing
    * - LEF
-     - Abstract with pins, obstructions on every routing layer, and supply pins
+     - Abstract with pins, obstructions on every routing layer, and supply
+       pins
+     - partition only (``azi_part.lef``)
    * - Liberty
-     - Timing models at the slow (1.08 V, 125 C), typical and fast corners,
-       made from the routed database with extracted parasitics
+     - Timing models at the slow (1.08 V, 125 C), typical and fast corners
+     - partition only (``azi_part_slow.lib``, ``azi_part_typ.lib``,
+       ``azi_part_fast.lib``), with placement parasitics
    * - Netlist
      - Routed Verilog netlist with scan chains stitched
+     - no, comes with routing
    * - SPEF
      - Extracted parasitics of the routed netlist
+     - no, comes with routing
    * - SDC
      - Constraints of the functional and the shift mode
+     - yes, ``constraints/LEVEL.MODE.sdc``
 
-Timing figures that rest on an abstract or a typical-only
-SRAM model are estimates, and the runs table marks them as such.
+The partition's Liberty views rest on placement parasitics and ideal clocks,
+so every timing figure of the top that uses them is an estimate. Timing
+figures that rest on an abstract or a typical-only SRAM model are estimates
+too, and the runs table marks them as such.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Builds or runs
+   * - ``kit``
+     - Kit set-up: view selection, don't-use, clock-cell and hold-cell
+       lists, layer sets, tracks and the layer RC table
+   * - ``synth-part``, ``synth-top``
+     - Synthesized netlist of the level
+   * - ``floorplan-part``, ``floorplan-top``
+     - Floorplan, scan flip-flop swap and power grid
+   * - ``place-part``, ``place-top``
+     - Placement with scan stitching, SRAM capture placement and repair
+   * - ``views-part``
+     - Partition LEF and Liberty at three corners, from placement
+   * - ``check-floorplan``
+     - Floorplan and scan targets of both placed levels
+   * - ``picture``
+     - Pictures of both placed levels
+   * - ``early``
+     - Early sign-off checks on both placed levels
+   * - ``function``
+     - Sign-off's lock, design, bench, coverage and mutant checks at both
+       levels
+   * - ``ci``
+     - ``function``, the flow through placement, ``early`` and
+       ``check-floorplan``
 
 Scan
 ----

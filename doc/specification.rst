@@ -129,7 +129,7 @@ Top units
      - 5 stages
    * - Merger
      - Equalizing registers, output FIFO and output register
-     - 17 entries of 129 bits
+     - 17 entries of 129 bits at 8 columns
 
 Ingest FIFO and router
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -168,17 +168,17 @@ For each output j the solver forms the tap positions and fractions of the
 four channels, reads 36 kernel entries (8 for the right-hand side and 28 for
 the off-diagonal Gram terms), and builds the Gram matrix with the
 regularization on its diagonal. The single kernel table port is therefore busy
-36 cycles of every 56.
+36 cycles of every 49.
 
 The factorization engine runs Cholesky on the bordered 9x9 matrix, which gives
 the factor and the forward solution together in eight pivot steps. Each pivot
-needs a square root and a reciprocal, which run in parallel in pipelined
-digit-recurrence units. Four pipelined multipliers carry the column scaling
-and the trailing updates. A pivot step takes about 12 cycles, so one set takes
-about 100 cycles, and two sets are interleaved in the engine to reach about
-one set per 50 cycles. Back substitution takes about 40 cycles in a unit of
-its own while the engine works on later sets. The weights are rounded to 12
-bits and written as one 96-bit set.
+needs its inverse square root from a pipelined digit-recurrence unit, and four
+pipelined multiplier lanes carry the column scaling and the trailing updates.
+A pivot step takes 15 to 16 cycles, so the engine holds three sets at once to
+reach one set every 49 cycles. Back substitution runs in a unit of its own
+while the engine works on later sets. The weights are rounded to 12 bits and
+written as one 96-bit set. The engine's schedule is given in the weight solver
+arithmetic specification, sections Factorization engine and Cycle figures.
 
 A tap index outside 0 to 510 is clamped, and a pivot below the minimum
 positive pivot is replaced by it. The weights are saturated to 12 bits. Each
@@ -221,20 +221,27 @@ for a credit.
 
    * - Credit loop step
      - Cycles
-   * - Command from the sequencer to the partition pins
+   * - Command issue to the tap link register
      - 1
-   * - Command to result at the partition pins (``PART_RESULT_LATENCY``)
-     - 10
-   * - Result capture and transport to the merger
-     - 2
+   * - Command at the partition pins to result at the partition pins
+       (``PART_RESULT_LATENCY`` = 8 + ``MAC_PASSES``)
+     - 9
+   * - Result link register
+     - 1
+   * - Equalizing register
+     - 1
    * - FIFO write
      - 1
-   * - Pop and credit return to the sequencer
+   * - Pop
+     - 1
+   * - Registered credit return to the sequencer
      - 1
    * - Loop
      - 15
 
-A stage added to this loop adds an entry to the FIFO.
+The loop is 15 cycles and the FIFO 17 entries at 8 columns. At 4 columns they
+are 16 and 18, and at 2 columns 18 and 20. A stage added to this loop adds an
+entry to the FIFO.
 
 Partition units
 ---------------
@@ -283,12 +290,13 @@ Throughput and latency
    * - Partition rate at 2 columns
      - one output per four cycles
    * - Solver, sustained
-     - at most 56 cycles a set (design target)
+     - at most 56 cycles a set (design target), 49 measured
    * - Solver, fill
      - at most 200 cycles from the start to the first set written (design
        target)
    * - Table of 512 sets
-     - at most 32,768 core cycles from the start (locked goal)
+     - at most 32,768 core cycles from the start (locked goal), 25,219
+       measured
    * - Weight broadcast
      - exactly 5 cycles, equal for the four partitions
    * - Line group load
@@ -380,23 +388,25 @@ Floorplan
 
 The partitions form a column along the west edge, and the top owns a strip on
 the east side over the full height. Every partition is placed R0 with all its
-pins on its east edge, facing the strip.
+pins on its east edge, facing the strip. Only the macros and the pins are
+placed by script. The logic is placed by the placer, drawn toward its pins and
+macros.
 
 ::
 
    north edge: ingest pins over the strip
-   +--------------------------------------------+---------------------------+
-   | u_part3  [bank][bank]       tap, MAC  pins | ingest FIFO, router,      |
-   |          [bank][bank]                      | decoder, table control    |
-   +------------------ 60 um channel -----------+                           |
-   | u_part2                                    | sequencer,   weight table |
-   +--------------------------------------------+ broadcast    4 pairs      |
-   | u_part1                                    | registers                 |
-   +--------------------------------------------+                           |
-   | u_part0                                    | solver, kernel table,     |
-   |                                            | merger, east edge pins    |
-   +--------------------------------------------+---------------------------+
-   south-west corner: core_clk       south edge: test pins under the strip
+   +----------------------------+----------------------------------------+
+   | u_part3 [bank]    [bank]   | ingest port and FIFO, router, decoder  |
+   |         tap fetch, MAC  -> |                                        |
+   |         [bank]    [bank]   |                      +---------------+ |
+   +------ 59.56 um channel ----+ sequencer,           | weight table, | |
+   | u_part2                    | broadcast   solver   | 4 pairs       | |
+   +----------------------------+ registers            |               | |
+   | u_part1                    |                      |               | |
+   +----------------------------+                      +---------------+ |
+   | u_part0                    | [kernel table]   merger      east pins |
+   +----------------------------+----------------------------------------+
+   south-west corner: core_clk      south edge: reset and test pins
 
 Die
 ~~~
@@ -408,37 +418,44 @@ Die
      - Derivation
      - um
    * - Partition
-     - planned outline
-     - 2040 x 515
+     - width from its placed cells at 62% (below)
+     - 1350.72 x 515
+   * - Partition pitch
+     - 515 + 59.56 (channel), 152 rows
+     - 574.56
    * - Die height
-     - 30 (south margin) + 4 x 515 + 3 x 60 (channels) + 20 (north margin)
+     - 30.24 (south margin) + 4 x 515 + 3 x 59.56 + 21.08 (north margin)
      - 2290
    * - Die width
-     - 15 (west margin) + 2040 + 925 (top strip)
+     - 15.36 (west margin) + 1350.72 + 1613.92 (top strip)
      - 2980
-   * - Partition pitch
-     - 515 + 60
-     - 575
 
 The die is 6.82 mm2 with an aspect ratio of 1.30:1, which leaves 2.6% of area
-before the 7 mm2 limit. The south margin is 30 um because its rows hold the
-clock root buffer. The channels and margins carry routing and power straps
-only. The outline is replaced at RTL freeze, as described under Outline at RTL
-freeze below.
+before the 7 mm2 limit. The column origin (15.36, 30.24) and the pitch are
+whole numbers of sites and rows, so the partitions' rows and tracks line up
+with the top's. The south margin holds three rows below the partition halos
+for the clock root buffer. Each channel keeps eight rows between the
+partition halos, which the placer uses for link registers and repeaters. The
+outline is replaced at RTL freeze, as described under Outline at RTL freeze
+below.
 
 Partition
 ~~~~~~~~~
 
 The core is inset from the partition outline by six sites (2.88 um) on the
-west and east and by one row (3.78 um) on the south and north. The four line
-banks sit at the partition's west end, two along the north edge (R0, pins
-facing south) and two along the south edge (MX, pins facing north). They are
-placed 4.8 um from the outline with 19.2 um between the two banks of a row,
-so they span x = 4.8 to 1216.96 um, the south banks y = 4.8 to 123.58 um and
-the north banks y = 391.42 to 510.2 um. Each bank keeps a 12 um halo, and no
-cell is placed between the two banks of a row. The 243.84 um band between the
-halos holds the bank read capture registers and the tap fetch. The MAC array
-and the output stage fill the 808 um east of the halos up to the pins.
+west and east and by one row (3.78 um) on the south, and holds 134 rows of
+2,802 sites. The four line banks are placed at the partition's west end, two
+along the north edge (R0, pins facing south) and two along the south edge
+(MX, pins facing north), 4.8 um from the outline with 19.2 um between the two
+banks of a row. Aligned to the routing grid, they span x = 5.22 to
+1217.06 um, the south banks y = 4.8 to 123.58 um and the north banks
+y = 391.42 to 510.2 um. Each bank keeps a 12 um halo, and no row is left
+between the two banks of a row.
+
+The logic is placed in the 243.84 um band between the bank halos and in the
+118.78 um column between the halos' east end and the pins. The read capture
+registers stand at the bank pin edges, and the tap fetch and the MAC array
+spread along the band.
 
 .. list-table::
    :header-rows: 1
@@ -447,41 +464,47 @@ and the output stage fill the 808 um east of the halos up to the pins.
      - Derivation
      - um2
    * - Core
-     - 2034.24 x 507.44
-     - 1,032,255
+     - 1344.96 x 506.52 (134 rows)
+     - 681,249
    * - Banks with halos
-     - 2 x 1226.08 x 131.8
-     - 323,195
+     - 1226.18 x (131.80 + 130.88), cut at the core edge
+     - 322,093
    * - Free area
      - difference
-     - 709,060
+     - 359,156
    * - Cell area at 62%
-     - 0.62 x 709,060
-     - 439,600
+     - 0.62 x 359,156
+     - 222,677
 
 Utilization is standard-cell area over the core less the macro footprints and
-halos. At 26,000 instances the free area allows an average of 16.9 um2 an
-instance.
+halos. The width was derived from the partition's first placement, whose
+cells took 222,019 um2. A core 1344.96 um wide holds them at 61.8%, and the
+outline is a whole number of sites (2,814).
 
 Top strip
 ~~~~~~~~~
 
-The weight table is placed on the strip's east side, 20 um from the east edge
-(x = 2363.52 to 2960 um). It is built of four facing pairs, each a lower macro
-placed MX and an upper macro placed R0, with 60 um between them. The pins of
-both macros face that gap, and the pair's 96-bit capture and write registers
-sit in the 36 um left between the 12 um halos, so each pair has its own
-channel that opens west toward the select register. A pair is 297.56 um tall,
-the pairs are 19.2 um apart, and the stack of 1,247.84 um is centred on the
-partition column (y = 526.08 to 1773.92 um). Pair p, counted from the south,
-holds SRAMs ``2p`` and ``2p + 1``.
+The strip runs from x = 1366.08 um to the east edge, 1613.92 um wide. The
+weight table stands on its east side, 4.7 um from the east edge
+(x = 2378.82 to 2975.3 um). It is built of four facing pairs, each a lower
+macro placed MX and an upper macro placed R0 with a capture channel of 16
+rows (60.48 um) between them. The pins of both macros face that channel, and
+the pair's 96-bit capture and write registers stand in the 36.48 um left
+between the halos, so each pair has its own channel that opens west toward
+the select register. A pair is 298.04 um tall, the pairs are 10 rows
+(37.8 um) apart, and the stack of 1,305.56 um is centred on the partition
+column (y = 496.8 to 1802.36 um). Pair p, counted from the south, holds SRAMs
+``2p`` and ``2p + 1``.
 
-The sequencer and the broadcast registers lie in the 300 um west of the
-weight table, beside the partition pins. The ingest FIFO, router, decoder and
-table control are placed north of the weight table, under the ingest pins.
-The solver and the kernel table are at the south end. The kernel table is
-placed MX with its pins facing north toward the solver. The merger is at the
-south-east, with its output register beside the east-edge pins.
+The kernel table is placed MX at the south end of the strip, two halos east of
+the partition column (x = 1390.5 um, y = 4.8 um), with its pins facing north
+toward the solver.
+
+The placer keeps the strip's logic together at a target density of 0.88. In
+the placed top the ingest port and FIFO lie under the ingest pins with the
+router and decoder beside them, the sequencer and the broadcast registers on
+the strip's west side beside the partition pins, the solver over the middle
+of the strip, and the merger along the south edge toward the east pins.
 
 .. list-table::
    :header-rows: 1
@@ -489,30 +512,36 @@ south-east, with its output register beside the east-edge pins.
    * - Item
      - Derivation
      - um2
-   * - Strip area
-     - 925 x 2290
-     - 2,118,250
+   * - Core
+     - 2974.08 x 2279.34 (603 rows)
+     - 6,778,940
+   * - Partitions with halos
+     - 4 x 1374.72 x 539
+     - 2,963,896
    * - Weight table with halos
-     - 8 x 620.48 x 142.78, less the halo overlap between pairs
-     - 699,802
+     - 8 x 610.14 x 142.78, east halos cut at the core edge
+     - 696,926
    * - Kernel table with halo
-     - 440.64 x 142.78
-     - 62,915
+     - 440.64 x 131.80
+     - 58,076
    * - Free area
      - difference
-     - 1,355,533
-   * - Cell area at 62%
-     - 0.62 x 1,355,533
-     - 840,400
+     - 3,060,041
+   * - Free area in the strip
+     - east of x = 1366.08
+     - 2,890,870
 
-At the partition's average of 16.9 um2 an instance, the top's 30,000
-instances need about 507,000 um2, which is 60% of that room. The rest is kept
-for buffers on the long broadcast, result and line-bank wires.
+The top has no utilization target of its own. Its cells must fit the free
+area at a density that the placer can reach. With the partitions at their
+planned 2040 um the strip was 925 um wide, and the top's cells needed 123% of
+its free area. The measured figures are in the runs table.
 
 Pins
 ~~~~
 
-Pins are placed by script from port-name queries.
+Pins are placed by script from port-name queries. The pin placer puts each
+pin within its group's range, near the logic that it connects, and at least
+the given pitch from its neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -521,57 +550,69 @@ Pins are placed by script from port-name queries.
      - Count
      - Edge
      - Layer
-     - Pitch (um)
-     - Span (um)
-   * - ``ingest_t*``, ``ingest_clk``, ``ingest_rst_n``
-     - 261
-     - top, north, over the strip
+     - Pitch at least (um)
+     - Range (um)
+   * - ``ingest_t*``, ``ingest_rst_n``
+     - 260
+     - top, north
      - Metal4
-     - 2.88
-     - 749
+     - 1.92
+     - x = 1376.08 to 2970
+   * - ``ingest_clk``
+     - 1
+     - top, north
+     - Metal4
+     -
+     - x = 2173, the strip's middle
    * - ``out_t*``, ``status_*``
      - 140
-     - top, east, below the weight table
+     - top, east
      - Metal3
-     - 2.52
-     - 350
-   * - ``core_clk``, ``core_rst_n``
-     - 2
-     - top, south, at the south-west corner
+     - 1.68
+     - y = 10 to 484.8, below the weight table
+   * - ``core_clk``
+     - 1
+     - top, south
      - Metal4
      -
-     -
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 106
-     - top, south, under the strip
+     - x = 7.68, the south-west corner
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 107
+     - top, south
      - Metal4
-     - 2.88
-     - 302
+     - 1.92
+     - x = 1366.08 to 2970, under the strip
    * - ``lb_*``
      - 59
-     - partition, east, y = 367.5 to 505
+     - partition, east
      - Metal3
-     - at least 0.84
-     -
-   * - ``wt_*``, and ``core_clk`` at y = 257.5
-     - 98
-     - partition, east, y = 152.5 to 362.5
+     - 0.84
+     - y = 367.5 to 505
+   * - ``wt_*``
+     - 97
+     - partition, east
      - Metal3
-     - at least 0.84
+     - 0.84
+     - y = 152.5 to 362.5
+   * - ``core_clk``
+     - 1
+     - partition, east
+     - Metal3
      -
-   * - ``tap_*``, ``cfg_*``, ``res_*``, ``core_rst_n``, test ports
+     - y = 257.5, mid-height
+   * - ``tap_*``, ``cfg_*``, ``res_*``, ``core_rst_n``, ``scan_*``,
+       ``test_mode``
      - 93
-     - partition, east, y = 10 to 147.5
+     - partition, east
      - Metal3
-     - at least 0.84
-     -
+     - 0.84
+     - y = 10 to 147.5
 
-Each top pitch is a whole number of routing tracks (six Metal4 tracks of
-0.48 um, or six Metal3 tracks of 0.42 um). The partition's pins are spread by
-the pin placer within their group's range, at least two Metal3 tracks apart,
-and the clock pin sits at mid-height so that the partition's tree starts on
-its centre line. Every macro keeps its pin edge toward logic that
-can be reached on Metal2 and Metal4.
+The top's pitches are four routing tracks (Metal4 tracks of 0.48 um, Metal3
+tracks of 0.42 um) and the partition's are two Metal3 tracks. The partition's
+clock pin sits at mid-height so that its tree starts on the partition's centre
+line. Every macro keeps its pin edge toward logic that can be reached on
+Metal2 and Metal4.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -595,10 +636,10 @@ balances its registers and SRAMs to the partition pin delay plus the
 partition's internal insertion delay, which the partition's timing model
 carries.
 
-The farthest partition clock pin (``u_part3``, at 2,055 um east and 2,012.5 um
-north of the corner) is about 4.1 mm of wire from the root, and the farthest
-top register about 5.2 mm. The trunk and spine were estimated at 2.5 to 3.5 ns
-of insertion delay.
+The farthest partition clock pin (``u_part3``, at 1,366 um east and 2,011 um
+north of the clock pin) is about 3.4 mm of wire from the root, and the
+farthest top register, at the north-east corner, about 5.3 mm. The trunk and
+spine were estimated at 2.5 to 3.5 ns of insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -695,44 +736,73 @@ in its own constraint file. A simulation shifts a pattern through every chain.
 Sizes
 -----
 
+The planned sizes were estimates. The figures below were measured at the
+first synthesis, at commit dad95ca.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Plan
+     - Estimate
+     - Measured
+     - Planned now
    * - ``azi_part`` instances
-     - 26,000 (estimate)
+     - 26,000
+     - 13,109 (11,311 logic, 302 buffers, 1,492 flip-flops, 4 SRAMs)
+     - about 13,100
    * - ``azi_top`` instances, own logic
-     - 30,000 (estimate)
+     - 30,000
+     - 100,782 (76,575 logic, 6,461 buffers, 17,733 flip-flops, 9 SRAMs
+       and the 4 partitions)
+     - about 100,800, as measured at commit dad95ca
+   * - Weight solver, within ``azi_top``
+     -
+     - about 64,600
+     -
    * - Whole block
-     - about 134,000 instances
+     - about 134,000
+     - about 153,000
+     -
    * - ``MAC_COLUMNS``
      - 8, accepted 2, 4 or 8
+     - 8
+     - 8
 
-The instance counts are estimates until the first full synthesis, whose
-counts replace them in the runs table. ``MAC_COLUMNS`` sets most of the
-partition's size. At 4 columns the output rate is halved and at 2 it falls to
-a quarter.
+``MAC_COLUMNS`` sets most of the partition's size and is already at 8, the
+highest accepted value, so the partition cannot grow toward its estimate and
+its planned size is corrected to the measured one. At 4 columns the output
+rate is halved and at 2 it falls to a quarter.
+
+The top's own logic is about three times its estimate, and the weight solver
+accounts for most of the difference. A pivot step takes 15 to 16 cycles
+instead of the 12 that the estimate assumed, so the engine holds three sets in
+flight instead of two, each with its own copy of the matrix. Work to reduce
+the solver is under way, and the top's planned figure will be replaced by the
+next measured one. Until then the top is over its sign-off size limit, and
+the floorplan was widened for it as described under Top strip.
 
 Outline at RTL freeze
 ---------------------
 
-At RTL freeze the outline is derived from the measured cell area of the
-partition, and it joins the locked limits as a goal on the die area. The
-partition utilization stays at 62%, the aspect ratio at 1.3:1 and the
-channels at 60 um, with the margins, core inset and bank placement above.
-For a partition of width W and height H and a strip of width S, the die is
-4H + 230 um high and 15 + W + S um wide. An aspect ratio of 1.3:1 then gives
+At RTL freeze the outline is derived from the measured cell areas, and it
+joins the locked limits as a goal on the die area. The partition utilization
+stays at 62%, the aspect ratio at 1.3:1 and the channels at 59.56 um (at most
+60 um), with the margins, core inset and bank placement above. For a partition
+of width W and height H and a strip of width S, the die is 4H + 230 um high
+and 15.36 + W + S um wide. An aspect ratio of 1.3:1 then gives
 
-   W = 5.2 H + 284 - S,
+   W + S = 5.2 H + 283.64,
 
-and the measured cell area C fixes H through
+and the partition's measured cell area C fixes W for a given H through
 
-   C = 0.62 x ((W - 5.76) x (H - 7.56) - 323,195 um2).
+   C = 0.62 x ((W - 5.76) x (H - 7.56) - 323,200 um2).
 
-With S = 925 um and H = 515 um this gives W = 2037 um and C = 438,700 um2,
-which agrees with the planned outline. The die must stay within 7 mm2, which
-allows at most about 461,000 um2 of cells in each partition (H = 522.6 um,
-W = 2076.6 um, die 3017 x 2320 um). A larger partition needs a
-lower ``MAC_COLUMNS`` or a narrower strip. The strip keeps its 925 um unless
-the top's measured cell area exceeds 62% of its free area.
+The floorplan check counts whole rows, which gives a free area within 0.1% of
+this.
+The strip takes the rest of the width, and it must hold the top's measured
+cells at a density that the placer reaches (75.8% at commit dad95ca). The
+bank rows with their halos are 1229 um long, so W cannot fall below about
+1232 um. The die must stay within 7 mm2, which allows a height of at most
+2320 um (H = 522.6 um) and a width of 3017 um. That is about 176,000 um2 more
+than the present die, which would let the top's placed cells grow by about 5%
+at the same density. A larger top needs a smaller solver.
