@@ -175,7 +175,7 @@ about 14 ps of wire delay.
 
 The budget leaves about 0.6 ns for detours around the top's SRAMs and for a
 weaker repeater. Inside the partition 6.4516 - 0.194 - 2.4 = 3.86 ns remain
-from the pin to the first register, which is enough to cross the 2040 um
+from the pin to the first register, which is enough to cross the 1350 um
 partition once. Every minimum delay is 0.0 ns, below the clock-to-output of
 any launching register, and hold inside the partition is repaired against it.
 
