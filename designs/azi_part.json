@@ -17,6 +17,7 @@
   "bench": {
     "top": "azi_tb",
     "files": [
+      "rtl/azi_clock_gate.sv",
       "rtl/azi_sync.sv",
       "rtl/azi_reset_sync.sv",
       "rtl/azi_sram_256x32.sv",

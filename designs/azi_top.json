@@ -2,6 +2,7 @@
   "top": "azi_top",
   "files": [
     "rtl/azi_pkg.sv",
+    "rtl/azi_clock_gate.sv",
     "rtl/azi_sync.sv",
     "rtl/azi_reset_sync.sv",
     "rtl/azi_sram_256x48.sv",

@@ -24,7 +24,8 @@ module azi_config_decoder
   output settings_t [1:0]   bank,
   output logic              hold,
   output logic              err_packet,
-  output logic              err_refused
+  output logic              err_refused,
+  input  logic              scan_en
 );
 
   logic [239:0] pairs;
@@ -43,6 +44,9 @@ module azi_config_decoder
   logic write_setting;
   logic kernel_request;
   logic next_step;
+  logic pairs_load;
+  logic pairs_clk;
+  logic kernel_clk;
 
   // the beat shifts down one pair a step, so the current pair needs no
   // multiplexer
@@ -150,9 +154,27 @@ module azi_config_decoder
   assign idle = ~busy;
 
   // beat and pair position
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  assign pairs_load = core_open & (busy ? (advance & ~next_step) : cfg_valid);
+
+  azi_clock_gate u_pairs_gate (
+    .clk       (core_clk),
+    .enable    (pairs_load),
+    .scan_en   (scan_en),
+    .gated_clk (pairs_clk)
+  );
+
+  always_ff @(posedge pairs_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       pairs <= '0;
+    end else if (busy) begin
+      pairs <= pairs >> WORD_BITS;
+    end else begin
+      pairs <= cfg_pairs;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
       busy <= 1'b0;
       pair_index <= '0;
       start_step <= 1'b0;
@@ -163,7 +185,6 @@ module azi_config_decoder
     end else begin
       if (!busy) begin
         if (cfg_valid) begin
-          pairs <= cfg_pairs;
           busy <= 1'b1;
           pair_index <= '0;
         end
@@ -171,7 +192,6 @@ module azi_config_decoder
         start_step <= 1'b1;
       end else if (advance) begin
         start_step <= 1'b0;
-        pairs <= pairs >> WORD_BITS;
         if (pair_index == 3'(PAIRS_PER_BEAT - 1)) begin
           busy <= 1'b0;
           pair_index <= '0;
@@ -186,39 +206,131 @@ module azi_config_decoder
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       kernel_write <= 1'b0;
+    end else begin
+      kernel_write <= kernel_request;
+    end
+  end
+
+  azi_clock_gate u_kernel_gate (
+    .clk       (core_clk),
+    .enable    (kernel_request),
+    .scan_en   (scan_en),
+    .gated_clk (kernel_clk)
+  );
+
+  always_ff @(posedge kernel_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
       kernel_addr <= '0;
       kernel_wdata <= '0;
     end else begin
-      kernel_write <= kernel_request;
-      if (kernel_request) begin
-        kernel_addr <= address[7:0];
-        kernel_wdata <= data;
-      end
+      kernel_addr <= address[7:0];
+      kernel_wdata <= data;
     end
   end
 
   // settings banks
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      for (int b = 0; b < 2; b++) begin
-        bank[b] <= '0;
-        bank[b].count <= 10'(SETS);
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_write;
+    logic t0_clk;
+    logic spacing_clk;
+    logic regularization_clk;
+    logic [CHANNELS-1:0] offset_clk;
+    logic [CHANNELS-1:0] drift_clk;
+
+    assign bank_write = write_setting & (fill_table == 1'(b));
+
+    azi_clock_gate u_t0_gate (
+      .clk       (core_clk),
+      .enable    (bank_write & (address == REG_T0)),
+      .scan_en   (scan_en),
+      .gated_clk (t0_clk)
+    );
+
+    azi_clock_gate u_spacing_gate (
+      .clk       (core_clk),
+      .enable    (bank_write & (address == REG_SPACING)),
+      .scan_en   (scan_en),
+      .gated_clk (spacing_clk)
+    );
+
+    azi_clock_gate u_regularization_gate (
+      .clk       (core_clk),
+      .enable    (bank_write & (address == REG_REGULARIZATION)),
+      .scan_en   (scan_en),
+      .gated_clk (regularization_clk)
+    );
+
+    always_ff @(posedge t0_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        bank[b].t0 <= '0;
+      end else begin
+        bank[b].t0 <= data;
       end
-    end else if (write_setting) begin
-      case (address)
-        REG_T0: bank[fill_table].t0 <= data;
-        REG_SPACING: bank[fill_table].spacing <= data;
-        REG_COUNT: bank[fill_table].count <= data[COUNT_BITS-1:0];
-        REG_SHIFT: bank[fill_table].shift <= data[SHIFT_BITS-1:0];
-        REG_REGULARIZATION: bank[fill_table].regularization <= data[15:0];
-        default: begin
-          if (address[15:2] == REG_OFFSET[15:2]) begin
-            bank[fill_table].offset[address[1:0]] <= data;
-          end else begin
-            bank[fill_table].drift[address[1:0]] <= data;
-          end
+    end
+
+    always_ff @(posedge spacing_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        bank[b].spacing <= '0;
+      end else begin
+        bank[b].spacing <= data;
+      end
+    end
+
+    always_ff @(posedge regularization_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        bank[b].regularization <= '0;
+      end else begin
+        bank[b].regularization <= data[15:0];
+      end
+    end
+
+    // COUNT stays on the free clock because its reset value is not zero. A
+    // two-state simulation whose synchronized reset starts low sees no reset
+    // edge, and a closed gate gives no clock edge either.
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        bank[b].count <= 10'(SETS);
+        bank[b].shift <= '0;
+      end else if (bank_write) begin
+        if (address == REG_COUNT) begin
+          bank[b].count <= data[COUNT_BITS-1:0];
         end
-      endcase
+        if (address == REG_SHIFT) begin
+          bank[b].shift <= data[SHIFT_BITS-1:0];
+        end
+      end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+      azi_clock_gate u_offset_gate (
+        .clk       (core_clk),
+        .enable    (bank_write & (address == REG_OFFSET + 16'(c))),
+        .scan_en   (scan_en),
+        .gated_clk (offset_clk[c])
+      );
+
+      azi_clock_gate u_drift_gate (
+        .clk       (core_clk),
+        .enable    (bank_write & (address == REG_DRIFT + 16'(c))),
+        .scan_en   (scan_en),
+        .gated_clk (drift_clk[c])
+      );
+
+      always_ff @(posedge offset_clk[c] or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          bank[b].offset[c] <= '0;
+        end else begin
+          bank[b].offset[c] <= data;
+        end
+      end
+
+      always_ff @(posedge drift_clk[c] or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          bank[b].drift[c] <= '0;
+        end else begin
+          bank[b].drift[c] <= data;
+        end
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module azi_ingest_fifo (
   input  logic         write,
   input  logic [256:0] wdata,
   output logic [3:0]   used,
+  input  logic         scan_en,
   input  logic         core_clk,
   input  logic         core_rst_sync_n,
   input  logic         core_open,
@@ -23,6 +24,8 @@ module azi_ingest_fifo (
   logic [3:0] write_gray_seen;
   logic [3:0] write_pointer_next;
   logic [3:0] read_pointer_next;
+  logic [7:0] entry_write;
+  logic [7:0] entry_clk;
 
   // write side
   assign write_pointer_next = write_pointer + 4'd1;
@@ -40,11 +43,23 @@ module azi_ingest_fifo (
     end
   end
 
-  always_ff @(posedge ingest_clk or negedge ingest_rst_sync_n) begin
-    if (!ingest_rst_sync_n) begin
-      storage <= '0;
-    end else if (write) begin
-      storage[write_pointer[2:0]] <= wdata;
+  // storage, one gated clock per entry
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    assign entry_write[i] = write & (write_pointer[2:0] == 3'(i));
+
+    azi_clock_gate u_gate (
+      .clk       (ingest_clk),
+      .enable    (entry_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge ingest_rst_sync_n) begin
+      if (!ingest_rst_sync_n) begin
+        storage[i] <= '0;
+      end else begin
+        storage[i] <= wdata;
+      end
     end
   end
 

@@ -20,7 +20,8 @@ module azi_ingest_router
   output logic [3:0][7:0]       lb_addr,
   output logic [3:0][47:0]      lb_data,
   output logic                  err_packet,
-  output logic                  err_dropped
+  output logic                  err_dropped,
+  input  logic                  scan_en
 );
 
   typedef enum logic [2:0] {
@@ -61,6 +62,9 @@ module azi_ingest_router
   logic [3:0][47:0] kept_word;
   logic [3:0][9:0] word_count;
   logic [3:0] pop;
+  logic [2:0][256:0] stage_source;
+  logic [2:0] stage_clk;
+  logic buffer_open;
 
   // read pipeline
   // a beat is acted upon two cycles after it is read. If an ingest reset cut
@@ -90,18 +94,21 @@ module azi_ingest_router
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      stage_beat <= '0;
-    end else begin
-      if (stage_free[2]) begin
-        stage_beat[2] <= stage_beat[1];
-      end
-      if (stage_free[1]) begin
-        stage_beat[1] <= stage_beat[0];
-      end
-      if (stage_free[0]) begin
-        stage_beat[0] <= fifo_rdata;
+  assign stage_source = {stage_beat[1:0], fifo_rdata};
+
+  for (genvar i = 0; i < 3; i++) begin : g_stage
+    azi_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (stage_free[i]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[i])
+    );
+
+    always_ff @(posedge stage_clk[i] or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        stage_beat[i] <= '0;
+      end else begin
+        stage_beat[i] <= stage_source[i];
       end
     end
   end
@@ -289,7 +296,13 @@ module azi_ingest_router
   end
 
   // partition buffers, two words each
+  assign buffer_open = core_open & ~flush;
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_buffer
+    logic head_clk;
+    logic tail_clk;
+    logic word_count_clk;
+
     assign pop[p] = count[p] != 2'd0;
     assign kept[p] = count[p] - {1'b0, pop[p]};
     assign kept_word[p] = (count[p] == 2'd2) ? tail[p] : head[p];
@@ -297,30 +310,63 @@ module azi_ingest_router
     always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         count[p] <= '0;
-        head[p] <= '0;
-        tail[p] <= '0;
-        word_count[p] <= '0;
-      end else if (!core_open || flush) begin
+      end else if (!buffer_open) begin
         count[p] <= '0;
+      end else if (push) begin
+        count[p] <= kept[p] + push_count[p];
+      end else begin
+        count[p] <= kept[p];
+      end
+    end
+
+    azi_clock_gate u_head_gate (
+      .clk       (core_clk),
+      .enable    (buffer_open & ((kept[p] != 2'd0) | push)),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    azi_clock_gate u_tail_gate (
+      .clk       (core_clk),
+      .enable    (buffer_open & push),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    azi_clock_gate u_word_count_gate (
+      .clk       (core_clk),
+      .enable    (~buffer_open | pop[p]),
+      .scan_en   (scan_en),
+      .gated_clk (word_count_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        head[p] <= '0;
+      end else if (kept[p] != 2'd0) begin
+        head[p] <= kept_word[p];
+      end else begin
+        head[p] <= first_word[p];
+      end
+    end
+
+    always_ff @(posedge tail_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        tail[p] <= '0;
+      end else if (kept[p] != 2'd0) begin
+        tail[p] <= first_word[p];
+      end else begin
+        tail[p] <= words[4];
+      end
+    end
+
+    always_ff @(posedge word_count_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        word_count[p] <= '0;
+      end else if (!buffer_open) begin
         word_count[p] <= '0;
       end else begin
-        if (push) begin
-          count[p] <= kept[p] + push_count[p];
-        end else begin
-          count[p] <= kept[p];
-        end
-        if (kept[p] != 2'd0) begin
-          head[p] <= kept_word[p];
-          if (push) begin
-            tail[p] <= first_word[p];
-          end
-        end else if (push) begin
-          head[p] <= first_word[p];
-          tail[p] <= words[4];
-        end
-        if (pop[p]) begin
-          word_count[p] <= word_count[p] + 10'd1;
-        end
+        word_count[p] <= word_count[p] + 10'd1;
       end
     end
 

@@ -14,7 +14,8 @@ module azi_merger
   input  logic                                  out_tready,
   output logic                                  out_tvalid,
   output logic                                  out_tlast,
-  output logic [OUT_BITS-1:0]                   out_tdata
+  output logic [OUT_BITS-1:0]                   out_tdata,
+  input  logic                                  scan_en
 );
 
   localparam int INDEX_BITS = 5;
@@ -30,6 +31,9 @@ module azi_merger
   logic [OUT_BITS:0] head;
   logic load;
   logic pop;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+  logic output_clk;
 
   // last command of the round, carried beside the partitions
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -58,11 +62,28 @@ module azi_merger
   // result fifo
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      storage <= '0;
       write_index <= '0;
     end else if (equal_valid) begin
-      storage[write_index] <= {equal_last, equal_data};
       write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_write[i] = equal_valid & (write_index == INDEX_BITS'(i));
+
+    azi_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (entry_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        storage[i] <= '0;
+      end else begin
+        storage[i] <= {equal_last, equal_data};
+      end
     end
   end
 
@@ -96,10 +117,23 @@ module azi_merger
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       out_tvalid <= 1'b0;
-      out_tlast <= 1'b0;
-      out_tdata <= '0;
     end else if (load) begin
       out_tvalid <= count != '0;
+    end
+  end
+
+  azi_clock_gate u_output_gate (
+    .clk       (core_clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      out_tlast <= 1'b0;
+      out_tdata <= '0;
+    end else begin
       {out_tlast, out_tdata} <= head;
     end
   end

@@ -21,7 +21,8 @@ module azi_sequencer
   output logic [8:0]                   issue_set,
   output logic [CHANNELS*9-1:0]        issue_pri,
   output logic [SHIFT_BITS-1:0]        cfg_shift,
-  output logic                         clamp
+  output logic                         clamp,
+  input  logic                         scan_en
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -59,6 +60,14 @@ module azi_sequencer
   logic [CREDIT_BITS-1:0] credits;
   logic issue;
   logic final_issue;
+  logic settings_clk;
+  logic requested_load;
+  logic requested_clk;
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+  logic issued_load;
+  logic issued_clk;
+  logic command_clk;
 
   // round start and bank ownership
   assign round_start = (state == IDLE) & banks_full & active_valid;
@@ -113,7 +122,14 @@ module azi_sequencer
   // settings of the round
   // the active bank is copied at the round start so that the geometry and
   // the partitions see registers, not the bank multiplexer.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  azi_clock_gate u_settings_gate (
+    .clk       (core_clk),
+    .enable    (round_start),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       round_t0 <= '0;
       round_spacing <= '0;
@@ -121,7 +137,7 @@ module azi_sequencer
       round_drift <= '0;
       round_count <= '0;
       cfg_shift <= '0;
-    end else if (round_start) begin
+    end else begin
       round_t0 <= bank[active_table].t0;
       round_spacing <= bank[active_table].spacing;
       round_offset <= bank[active_table].offset;
@@ -156,14 +172,27 @@ module azi_sequencer
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       strobe <= '0;
-      requested <= '0;
     end else begin
       strobe <= {strobe[0], request};
-      if (state == IDLE) begin
-        requested <= '0;
-      end else if (request) begin
-        requested <= requested + 10'd1;
-      end
+    end
+  end
+
+  assign requested_load = (state == IDLE) | request;
+
+  azi_clock_gate u_requested_gate (
+    .clk       (core_clk),
+    .enable    (requested_load),
+    .scan_en   (scan_en),
+    .gated_clk (requested_clk)
+  );
+
+  always_ff @(posedge requested_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      requested <= '0;
+    end else if (state == IDLE) begin
+      requested <= '0;
+    end else begin
+      requested <= requested + 10'd1;
     end
   end
 
@@ -172,15 +201,32 @@ module azi_sequencer
   // command queue
   assign head = queue[queue_read];
 
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    assign entry_write[i] = strobe[1] & (queue_write == 2'(i));
+
+    azi_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (entry_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        queue[i] <= '0;
+      end else begin
+        queue[i] <= geometry_pri;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      queue <= '0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
     end else begin
       if (strobe[1]) begin
-        queue[queue_write] <= geometry_pri;
         queue_write <= queue_write + 2'd1;
       end
       if (issue) begin
@@ -198,29 +244,56 @@ module azi_sequencer
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      issued <= '0;
       gap_count <= '0;
       issue_valid <= 1'b0;
       issue_last <= 1'b0;
+    end else begin
+      issue_valid <= issue;
+      issue_last <= issue & final_issue;
+      if (issue) begin
+        gap_count <= gap - 3'd1;
+      end else if (gap_count != 3'd0) begin
+        gap_count <= gap_count - 3'd1;
+      end
+    end
+  end
+
+  assign issued_load = (state == IDLE) | issue;
+
+  azi_clock_gate u_issued_gate (
+    .clk       (core_clk),
+    .enable    (issued_load),
+    .scan_en   (scan_en),
+    .gated_clk (issued_clk)
+  );
+
+  always_ff @(posedge issued_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      issued <= '0;
+    end else if (state == IDLE) begin
+      issued <= '0;
+    end else begin
+      issued <= issued + 10'd1;
+    end
+  end
+
+  // command registers
+  azi_clock_gate u_command_gate (
+    .clk       (core_clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
       issue_table <= 1'b0;
       issue_set <= '0;
       issue_pri <= '0;
     end else begin
-      issue_valid <= issue;
-      issue_last <= issue & final_issue;
-      if (state == IDLE) begin
-        issued <= '0;
-      end else if (issue) begin
-        issued <= issued + 10'd1;
-      end
-      if (issue) begin
-        gap_count <= gap - 3'd1;
-        issue_table <= round_table;
-        issue_set <= issued[8:0];
-        issue_pri <= head;
-      end else if (gap_count != 3'd0) begin
-        gap_count <= gap_count - 3'd1;
-      end
+      issue_table <= round_table;
+      issue_set <= issued[8:0];
+      issue_pri <= head;
     end
   end
 

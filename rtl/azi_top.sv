@@ -160,6 +160,7 @@ module azi_top
     .write             (fifo_write),
     .wdata             (fifo_wdata),
     .used              (fifo_used),
+    .scan_en           (scan_en),
     .core_clk          (core_clk),
     .core_rst_sync_n   (core_rst_sync_n),
     .core_open         (core_open),
@@ -188,7 +189,8 @@ module azi_top
     .lb_addr         (lb_addr),
     .lb_data         (lb_data),
     .err_packet      (router_err_packet),
-    .err_dropped     (router_err_dropped)
+    .err_dropped     (router_err_dropped),
+    .scan_en         (scan_en)
   );
 
   // configuration and tables
@@ -216,7 +218,8 @@ module azi_top
     .bank            (bank),
     .hold            (hold),
     .err_packet      (decoder_err_packet),
-    .err_refused     (decoder_err_refused)
+    .err_refused     (decoder_err_refused),
+    .scan_en         (scan_en)
   );
 
   azi_table_control u_table_control (
@@ -283,7 +286,8 @@ module azi_top
     .issue_set       (issue_set),
     .issue_pri       (issue_pri),
     .cfg_shift       (cfg_shift),
-    .clamp           (geometry_clamp)
+    .clamp           (geometry_clamp),
+    .scan_en         (scan_en)
   );
 
   azi_weight_table u_weight_table (
@@ -441,7 +445,8 @@ module azi_top
     .out_tready      (out_tready),
     .out_tvalid      (out_tvalid),
     .out_tlast       (out_tlast),
-    .out_tdata       (out_tdata)
+    .out_tdata       (out_tdata),
+    .scan_en         (scan_en)
   );
 
   // status

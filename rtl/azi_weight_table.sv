@@ -21,21 +21,33 @@ module azi_weight_table
   logic [7:0] read_select;
   logic [7:0] write_select;
   logic [7:0][47:0] read_data;
+  logic request_clk;
 
   // solver write request
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       write_q <= 1'b0;
+    end else begin
+      write_q <= wt_write;
+    end
+  end
+
+  azi_clock_gate u_request_gate (
+    .clk       (core_clk),
+    .enable    (wt_write),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
       write_table_q <= 1'b0;
       write_set_q <= '0;
       write_data_q <= '0;
     end else begin
-      write_q <= wt_write;
-      if (wt_write) begin
-        write_table_q <= wt_table;
-        write_set_q <= wt_set;
-        write_data_q <= wt_data;
-      end
+      write_table_q <= wt_table;
+      write_set_q <= wt_set;
+      write_data_q <= wt_data;
     end
   end
 

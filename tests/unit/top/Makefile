@@ -3,15 +3,16 @@ BUILD ?= $(ROOT)/build/top_rtl/unit
 JOBS ?= 3
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
 
 # the whole top for lint, the units for the benches
 TOP_RTL := $(ROOT)/rtl/azi_pkg.sv $(filter-out $(ROOT)/rtl/azi_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
-INGEST_RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_sync.sv azi_reset_sync.sv azi_reset_ctrl.sv \
+INGEST_RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_sync.sv azi_reset_sync.sv azi_reset_ctrl.sv azi_clock_gate.sv \
 	azi_ingest_port.sv azi_ingest_fifo.sv azi_ingest_router.sv)
-DECODER_RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_config_decoder.sv azi_table_control.sv)
-SEQUENCER_RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_sram_256x48.sv azi_sequencer.sv azi_geometry.sv \
+DECODER_RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_clock_gate.sv azi_config_decoder.sv azi_table_control.sv)
+SEQUENCER_RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_clock_gate.sv azi_sram_256x48.sv azi_sequencer.sv azi_geometry.sv \
 	azi_weight_table.sv azi_weight_broadcast.sv azi_merger.sv)
 
 VERILATOR_FLAGS := -Wall --assert -DFUNCTIONAL --timescale 1ns/1ps lint.vlt
@@ -24,8 +25,14 @@ test: lint slang ingest decoder sequencer sequencer-2 wrong
 lint:
 	verilator --lint-only $(VERILATOR_FLAGS) ../solver/lint.vlt --top-module azi_top $(TOP_RTL) $(MODELS)
 
+# the cells come from their Liberty, because the reader refuses the specify
+# blocks of the kit's cell models
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 slang:
-	yosys -q -p 'read_slang -DFUNCTIONAL $(TOP_RTL) $(MODELS) --top azi_top; hierarchy -check -top azi_top'
+	yosys -q -p 'read_liberty -lib $(CELL_LIBERTY)' \
+	  -p 'read_slang -DFUNCTIONAL $(TOP_RTL) $(filter-out $(CELL_MODELS)/%,$(MODELS)) --top azi_top' \
+	  -p 'hierarchy -check -top azi_top'
 
 define bench
 $(BUILD)/$(1)/obj/V$(1)_tb: $(1)_tb.sv lint.vlt $(2)

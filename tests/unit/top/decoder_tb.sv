@@ -60,7 +60,8 @@ module decoder_tb;
     .bank            (bank),
     .hold            (hold),
     .err_packet      (err_packet),
-    .err_refused     (err_refused)
+    .err_refused     (err_refused),
+    .scan_en         (1'b0)
   );
 
   azi_table_control u_tables (

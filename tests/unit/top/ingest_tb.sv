@@ -76,6 +76,7 @@ module ingest_tb;
     .write             (fifo_write),
     .wdata             (fifo_wdata),
     .used              (fifo_used),
+    .scan_en           (1'b0),
     .core_clk          (core_clk),
     .core_rst_sync_n   (core_rst_sync_n),
     .core_open         (core_open),
@@ -104,7 +105,8 @@ module ingest_tb;
     .lb_addr         (lb_addr),
     .lb_data         (lb_data),
     .err_packet      (err_packet),
-    .err_dropped     (err_dropped)
+    .err_dropped     (err_dropped),
+    .scan_en         (1'b0)
   );
 
   // decoder and bank models

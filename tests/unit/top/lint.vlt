@@ -17,8 +17,19 @@ lint_off -rule SYNCASYNCNET -file "*/azi_part.sv" -match "*core_rst_n'*"
 // kit models
 lint_off -file "*/sg13g2_sram/verilog/*"
 lint_off -file "*/sg13g2_stdcell/verilog/*"
+lint_off -rule SPECIFYIGN -file "*/sg13g2_stdcell/verilog/*"
 
 // the core reset is also sampled by the assertions' disable clauses
 lint_off -rule SYNCASYNCNET -file "*/azi_top.sv" -match "*core_rst_sync_n'*"
 lint_off -rule SYNCASYNCNET -file "*/azi_merger.sv" -match "*core_rst_sync_n'*"
 lint_off -rule SYNCASYNCNET -file "*/azi_weight_table.sv" -match "*core_rst_sync_n'*"
+
+// each entry or field of a gated register group loads on its own gated clock
+lint_off -rule MULTIDRIVEN -file "*/azi_ingest_fifo.sv" -match "*.storage'"
+lint_off -rule MULTIDRIVEN -file "*/azi_merger.sv" -match "*.storage'"
+lint_off -rule MULTIDRIVEN -file "*/azi_sequencer.sv" -match "*.queue'"
+lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.stage_beat'"
+lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.head'"
+lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.tail'"
+lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.word_count'"
+lint_off -rule MULTIDRIVEN -file "*/azi_config_decoder.sv" -match "*bank'"

@@ -67,7 +67,8 @@ module sequencer_tb;
     .issue_set       (issue_set),
     .issue_pri       (issue_pri),
     .cfg_shift       (cfg_shift),
-    .clamp           (clamp)
+    .clamp           (clamp),
+    .scan_en         (1'b0)
   );
 
   azi_weight_table u_table (
@@ -106,7 +107,8 @@ module sequencer_tb;
     .out_tready      (out_tready),
     .out_tvalid      (out_tvalid),
     .out_tlast       (out_tlast),
-    .out_tdata       (out_tdata)
+    .out_tdata       (out_tdata),
+    .scan_en         (1'b0)
   );
 
   // links and four partitions with the contract's latencies
