@@ -217,8 +217,9 @@ steps when the mantissa was also cut to 14 bits.
 Implementation
 --------------
 
-The solver (``azi_solver``) latches the settings and the target table at
-``start``, and then runs five units as a pipeline:
+The solver (``azi_solver``) latches the spacing, drifts, regularization and
+target table at ``start``, and loads T0 and the offsets straight into the
+geometry unit at the same edge. It then runs five units as a pipeline:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +241,9 @@ The solver (``azi_solver``) latches the settings and the target table at
      - ``azi_backsub``
      - 36 products on two multipliers, about 33 cycles
    * - Weight writer
-     - ``azi_solver``
-     - one ``wt_write`` a set, in the order sets finish
+     - ``azi_backsub``
+     - one ``wt_write`` a set from its output registers, in the order sets
+       finish
 
 The kernel table (``u_kernel_table``) is read through an address register,
 and its data goes into a register at the macro with no logic between. Writes
@@ -250,41 +252,97 @@ from the configuration decoder reach it only while ``busy`` is low.
 Geometry unit
 ~~~~~~~~~~~~~
 
-``azi_geometry`` is shared with the sequencer. Its state (t, the four drift
-sums and o) moves to j = 0 at a ``load`` edge and to j + 1 at an ``advance``
-edge, and ``load`` wins when both are high. The outputs show the new j after
-the next edge:
+``azi_geometry`` is shared with the sequencer. Its state is t(j) and, for
+each channel, a 40-bit centre whose bits 39:8 are o(c, j). A ``load`` edge
+sets t(0) and the centres to ``OFFSET[c] * 2^8``, and an ``advance`` edge adds
+``SPACING`` and the sign-extended ``DRIFT[c]``. ``load`` wins when both are
+high, and ``OFFSET[c]`` is read only at a load. ``pri`` and ``clamped`` show
+the new j after the next edge:
 
 .. code-block:: systemverilog
 
    localparam int GEOMETRY_LATENCY = 1;
 
-``advance`` may be high in every cycle.
+``position`` and ``centre`` show the state itself, one edge earlier, so a
+reader takes all four outputs only while the state stands still. The kernel
+lookup waits two cycles after each ``advance``. ``advance`` may be high in
+every cycle.
+
+The kernel lookup keeps one distance a channel, ``d(2c)``, and forms
+``d(2c+1)`` as ``d(2c) - 2^16``. For row 8 it forms ``-d(b)``, which has the
+same magnitude.
 
 Factorization engine
 ~~~~~~~~~~~~~~~~~~~~
 
 The engine holds three sets at once, each in a slot with its own copy of the
-matrix. Four lanes, each with a two-stage multiplier, share the work. Lane l
-keeps rows l + 1 and 8 - l of every slot, which balances the work of the
-lanes. A step of a slot is issued as bundles of up to four operations, one
-operation a lane. Bundle 0 scales the lower rows, bundle 1 the upper rows, and
-the updates follow column by column. The pivot of the next step is always in
-bundle 2. In every cycle the oldest slot whose next bundle is ready issues.
+matrix. Four lanes share the work. Lane l keeps rows l + 1 and 8 - l of every
+slot, which balances the work of the lanes. A step of a slot is issued as
+bundles of up to four operations, one operation a lane. Bundle 0 scales the
+lower rows, bundle 1 the upper rows, and the updates follow column by column.
+The pivot of the next step is always in bundle 2. In every cycle the oldest
+slot whose next bundle is ready issues.
+
+Each lane has three pipeline stages. The first registers the operands. The
+second forms three partial products of the 25-bit multiplier, cut into pieces
+of 8, 8 and 9 bits. The third adds them with the rounding constant, and the
+difference and saturation are written into the slot at its end. The issue
+path is kept short in three ways:
+
+* A flag per pair of slots records which holds the older set, set at
+  allocation, so the pick compares no set indices.
+* Each slot's next operation for every lane is decoded a cycle ahead into a
+  register, and so are its two readiness conditions (kernel values loaded,
+  inverse root known). An assertion compares them with the slot state.
+* Each slot's operands are selected by one-hot registers set a cycle ahead
+  from its next operation, and the pick drives only the last multiplexer.
 
 A bundle is ready when its operands are in place:
 
 * A scaling bundle waits for the inverse root of its step.
-* The first update bundle comes three cycles after bundle 1, when the scaled
+* The first update bundle comes four cycles after bundle 1, when the scaled
   column is written.
+
+After the last bundle of step 7 the slot is handed to the back substitution
+four cycles later, in the cycle after its last result is written.
 * In step 0, a bundle waits until the kernel values it reads are loaded.
+
+Kernel values are written into the slot as they arrive. The diagonal of a new
+set is not written. A flag per diagonal entry makes its first read return the
+regularized ``K(0)`` of the table, and the first update clears the flag. The
+scaled column of a step is also kept per slot in Q3.18 (21 bits) for the
+update operands, and the hand-over to the back substitution copies the factor
+in the same width.
+
+Registers that hold a value for many cycles are clocked through their own
+clock gate (``azi_clock_gate``, with ``scan_en`` on the test enable), whose
+enable is the write decode of that word. This replaces a hold multiplexer on
+every bit. The gated words are:
+
+* every matrix entry of every slot in the lanes (129 gates),
+* the scaled column and the scales of every slot in the engine (45 gates),
+* the factor and scales taken by the back substitution (one gate), its
+  totals and solutions (16 gates) and its output registers (one gate),
+* the kernel lookup's tap distances and the latched settings (one gate each).
 
 The pivot unit takes one pivot a cycle and returns the inverse root nine
 cycles later (capture, normalization, six recurrence stages of three digits,
-and the product). A pivot step therefore takes 16 cycles for k = 1 to 3 and
-15 cycles for k = 4 to 7, where the step has no lower-row bundle. The pivot of step 0 is the same for every set of a
-table, and is computed once from entry 0 of the kernel table before the first
-set.
+and the product). A pivot step therefore takes 18 cycles for k = 1 to 3 and
+17 cycles for k = 4 to 7, where the step has no lower-row bundle. The pivot of
+step 0 is the same for every set of a table, and is computed once from entry
+0 of the kernel table before the first set.
+
+The back substitution has two multipliers. The one on the critical chain
+takes the scalings and the updates of ``total(i)`` from ``w(i+1)``, and is
+22 by 25 bits. The other takes the remaining products, factor times solution,
+and is 21 by 21 bits. Its operands are selected by a one-hot register that
+steps through the products in their fixed order, and the factor of the next
+chain update is taken into a register when the scaling before it issues. An
+update of a total is formed as ``floor((total * 2^18 - P + 2^17 - 1) / 2^18)``
+for the raw product P, which equals ``total - round(P, 18)`` and needs one
+carry chain instead of two. The output registers of the back substitution drive
+``wt_write``, ``wt_set`` and ``wt_data`` directly, and ``clamp_flag`` and
+``pivot_flag`` are its flag registers masked with ``wt_write``.
 
 Cycle figures
 ~~~~~~~~~~~~~
@@ -297,31 +355,78 @@ Cycle figures
      - Measured
    * - Start to first set written
      - at most 200 cycles
-     - 185 cycles
+     - 196 cycles
    * - Sustained interval
      - at most 56 cycles a set
-     - 49.0 cycles a set
+     - 53.3 cycles a set
    * - Start to ``done``, 512 sets
      - at most 28,816 cycles
-     - 25,220 cycles
+     - 27,439 cycles
    * - Kernel port
      - 36 reads a set
-     - busy 36 of 49 cycles
+     - busy 36 of 53 cycles
 
-The interval is set by the three slots. A set spends about 147 cycles in a
-slot (its 36 lookups, then seven steps of 15 or 16 cycles), and three slots
-give one set every 49 cycles. With two slots the same chain would give about
-74 cycles a set.
+The interval is set by the three slots. A set spends about 160 cycles in a
+slot (its 36 lookups, then seven steps of 17 or 18 cycles), and three slots
+give one set every 53 cycles. With two slots the same chain would give about
+80 cycles a set. The first set has 4 cycles to spare, so a further cycle in
+the lane or the pivot chain costs 7 cycles of fill and breaks the 200-cycle
+target.
 
-Size
-~~~~
+Size and timing
+~~~~~~~~~~~~~~~
 
-A trial synthesis of ``azi_solver`` alone at the slow corner gave 64,600
-cells, of which 8,118 are flip-flops, and a worst register-to-register slack
-of 1.35 ns before placement. The lanes take about 29,000 cells, the back
-substitution 11,600, the pivot unit 3,700, the kernel lookup 3,600 and the
-geometry 3,000. This is an estimate without placement, and it is larger than
-the plan allows for the whole top.
+The figures below come from synthesis of ``azi_solver`` alone at the slow
+corner (1.08 V, 125 C) with the top's clock: 6.4516 ns, 0.194 ns setup
+uncertainty and 5% derates. They are estimates without the top's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Clock gates
+   * - Lanes (four)
+     - 27,000
+     - 4,000
+     - 129
+   * - Back substitution
+     - 9,100
+     - 1,580
+     - 18
+   * - Engine control, scaled columns and scales
+     - 6,300
+     - 1,340
+     - 45
+   * - Pivot unit with root and reciprocal
+     - 4,700
+     - 510
+     - 0
+   * - Kernel lookup
+     - 2,900
+     - 330
+     - 1
+   * - Geometry
+     - 2,400
+     - 230
+     - 0
+   * - Settings and writer
+     - 340
+     - 220
+     - 1
+
+The unit figures come from a build that keeps the hierarchy, which gives
+53,100 cells in all. The flat build gives 51,700 cells, of which 8,220 are
+flip-flops, 194 are clock gates and 3,300 are buffers.
+
+Synthesis sizes each path to just meet the period, so margin is checked by a
+build that keeps 0.5 ns of the period free. That build meets the clock with
+0.51 ns to spare for 700 more cells. Two trial placements of the solver alone
+(two seeds, ideal clocks, after electrical repair) leave 0.40 and 0.66 ns on
+their worst register paths before timing repair. After timing repair every
+register path has at least 0.69 ns, and the kernel table's read capture has
+0.67 ns.
 
 Verification
 ------------
@@ -330,7 +435,9 @@ The unit bench (``tests/unit/solver``) loads a kernel table through the write
 port, starts a table and compares every written set, its table bit and its
 flags with the model. ``make test`` in that folder runs the lint, an
 elaboration check, the accuracy check, the bench and a run with one wrong
-expected weight, which must fail.
+expected weight, which must fail. The lint and the bench read the kit's cell
+models for the clock gates, and the elaboration check reads the cell library
+as black boxes.
 
 .. list-table::
    :header-rows: 1

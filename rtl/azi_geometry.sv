@@ -17,12 +17,12 @@ module azi_geometry (
   localparam int LAST_PRI = 510;
 
   logic signed [31:0] position_state_q;
-  logic [39:0]        drift_total_q [CHANNELS];
-  logic signed [31:0] centre_state_q [CHANNELS];
+  logic [39:0]        centre_state_q [CHANNELS];
 
   // state of output j
-  // The drift is summed over 40 bits, so bits 39:8 of the sum are
-  // floor(j * drift / 256) modulo 2^32 for every j.
+  // The centre is kept with eight more fractional bits and starts from the
+  // offset, so bits 39:8 of the sum are OFFSET + floor(j * DRIFT / 256)
+  // modulo 2^32 for every j. The offset is read only at a load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_state_q <= '0;
@@ -34,43 +34,38 @@ module azi_geometry (
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_state
-    logic [39:0] drift_next;
-
-    assign drift_next = drift_total_q[c] + {{8{drift[c][31]}}, drift[c]};
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        drift_total_q[c] <= '0;
         centre_state_q[c] <= '0;
       end else if (load) begin
-        drift_total_q[c] <= '0;
-        centre_state_q[c] <= offset[c];
+        centre_state_q[c] <= {offset[c], 8'h00};
       end else if (advance) begin
-        drift_total_q[c] <= drift_next;
-        centre_state_q[c] <= offset[c] + signed'(drift_next[39:8]);
+        centre_state_q[c] <= centre_state_q[c] + {{8{drift[c][31]}}, drift[c]};
       end
     end
   end
 
   // tap index and clamp
+  // Position and centre show the state itself, a cycle ahead of pri and
+  // clamped, so a reader takes all four only while the state stands still.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_output
     logic signed [32:0] x;
     logic signed [16:0] whole;
     logic               below;
     logic               above;
 
-    assign x = 33'(position_state_q) - 33'(centre_state_q[c]);
+    assign x = 33'(position_state_q) - 33'(signed'(centre_state_q[c][39:8]));
     assign whole = x[32:16];
     assign below = whole < 0;
     assign above = whole > 17'(LAST_PRI);
 
+    assign centre[c] = centre_state_q[c][39:8];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        centre[c] <= '0;
         pri[c] <= '0;
         clamped[c] <= 1'b0;
       end else begin
-        centre[c] <= centre_state_q[c];
         clamped[c] <= below || above;
         if (below) begin
           pri[c] <= '0;
@@ -83,12 +78,6 @@ module azi_geometry (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      position <= '0;
-    end else begin
-      position <= position_state_q;
-    end
-  end
+  assign position = position_state_q;
 
 endmodule

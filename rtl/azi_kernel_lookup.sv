@@ -1,9 +1,9 @@
 module azi_kernel_lookup (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      begin_table,
   input  logic [15:0]               regularization,
-  output logic                      geometry_load,
   output logic                      geometry_advance,
   input  logic signed [31:0]        position,
   input  logic signed [3:0][31:0]   centre,
@@ -26,7 +26,7 @@ module azi_kernel_lookup (
   output logic signed [21:0]        load_value
 );
 
-  localparam int TAPS = 8;
+  localparam int CHANNELS = 4;
   localparam int SETS = 512;
 
   // table progress
@@ -40,7 +40,6 @@ module azi_kernel_lookup (
   logic [1:0] slot_q;
   logic       prologue_q;
 
-  assign geometry_load = begin_table;
   assign set_start = running_q && diag_known_q && geometry_wait_q == 2'd0 && !reading_q
     && next_set_q != 10'(SETS) && slot_available;
   assign geometry_advance = set_start;
@@ -97,36 +96,54 @@ module azi_kernel_lookup (
     end
   end
 
-  // distance of each tap from the output position, Q.16
-  logic signed [33:0] distance_q [TAPS];
+  // distance of the first tap of each channel from the output position, Q.16
+  // The second tap of a channel lies exactly one PRI further.
+  logic signed [33:0] distance_q [CHANNELS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic distance_clk;
+
+  azi_clock_gate u_distance_gate (
+    .clk       (clk),
+    .enable    (set_start),
+    .scan_en   (scan_en),
+    .gated_clk (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < TAPS; i++) begin
-        distance_q[i] <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        distance_q[c] <= '0;
       end
-    end else if (set_start) begin
-      for (int i = 0; i < TAPS; i++) begin
-        distance_q[i] <= 34'(position) - 34'(signed'(centre[i / 2])) - signed'(34'({pri[i / 2] + 10'(i % 2), 16'h0000}));
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        distance_q[c] <= 34'(position) - 34'(signed'(centre[c])) - signed'(34'({pri[c], 16'h0000}));
       end
     end
   end
 
   // distance between two taps, or from a tap to the output for row 8
+  // Row 8 gives the negated distance, whose magnitude is the same.
   logic               delta_valid_q;
   logic signed [34:0] delta_q;
   logic [1:0]         delta_slot_q;
   logic [3:0]         delta_row_q;
   logic [2:0]         delta_column_q;
+  logic signed [34:0] row_distance;
+  logic signed [34:0] column_distance;
   logic signed [34:0] delta;
 
   always_comb begin
-    delta = 35'(distance_q[column_q]);
-    for (int i = 0; i < TAPS; i++) begin
-      if (row_q == 4'(i)) begin
-        delta = 35'(distance_q[i]) - 35'(distance_q[column_q]);
+    row_distance = '0;
+    column_distance = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (row_q[3:1] == 3'(c)) begin
+        row_distance = 35'(distance_q[c]) - (row_q[0] ? 35'sh10000 : 35'sh0);
+      end
+      if (column_q[2:1] == 2'(c)) begin
+        column_distance = 35'(distance_q[c]) - (column_q[0] ? 35'sh10000 : 35'sh0);
       end
     end
+    delta = row_distance - column_distance;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,12 +155,10 @@ module azi_kernel_lookup (
       delta_column_q <= '0;
     end else begin
       delta_valid_q <= reading_q;
-      if (reading_q) begin
-        delta_q <= delta;
-        delta_slot_q <= slot_q;
-        delta_row_q <= row_q;
-        delta_column_q <= column_q;
-      end
+      delta_q <= delta;
+      delta_slot_q <= slot_q;
+      delta_row_q <= row_q;
+      delta_column_q <= column_q;
     end
   end
 
@@ -174,16 +189,11 @@ module azi_kernel_lookup (
     end else begin
       address_valid_q <= delta_valid_q || prologue_q;
       address_prologue_q <= prologue_q;
-      if (prologue_q) begin
-        kernel_addr <= '0;
-        address_fraction_q <= '0;
-      end else if (delta_valid_q) begin
-        kernel_addr <= clipped[17:10];
-        address_fraction_q <= clipped[9:0];
-        address_slot_q <= delta_slot_q;
-        address_row_q <= delta_row_q;
-        address_column_q <= delta_column_q;
-      end
+      kernel_addr <= prologue_q ? '0 : clipped[17:10];
+      address_fraction_q <= prologue_q ? '0 : clipped[9:0];
+      address_slot_q <= delta_slot_q;
+      address_row_q <= delta_row_q;
+      address_column_q <= delta_column_q;
     end
   end
 
@@ -244,15 +254,11 @@ module azi_kernel_lookup (
     end else begin
       load_write <= access_valid_q[1] && !access_prologue_q[1];
       diag_valid <= access_valid_q[1] && access_prologue_q[1];
-      if (access_valid_q[1]) begin
-        load_slot <= access_slot_q[1];
-        load_row <= access_row_q[1];
-        load_column <= access_column_q[1];
-        load_value <= interpolated;
-      end
-      if (access_valid_q[1] && access_prologue_q[1]) begin
-        diag_value <= (22'(value) + 22'(regularization)) <<< 4;
-      end
+      load_slot <= access_slot_q[1];
+      load_row <= access_row_q[1];
+      load_column <= access_column_q[1];
+      load_value <= interpolated;
+      diag_value <= (22'(value) + 22'(regularization)) <<< 4;
     end
   end
 

@@ -21,37 +21,48 @@ module azi_solver
 );
 
   // table command
-  // Count and shift belong to the rounds and are not kept here.
-  logic signed [31:0]      t0_q;
+  // Count and shift belong to the rounds and are not kept here. The start
+  // loads t0 and the offsets straight into the geometry, because the fill
+  // table, and with it the settings bank, changes after an accepted start.
+  logic                    accept;
   logic signed [31:0]      spacing_q;
   logic [15:0]             regularization_q;
-  logic signed [3:0][31:0] offset_q;
   logic signed [3:0][31:0] drift_q;
-  logic                    table_q;
   logic                    begin_q;
   logic [9:0]              written_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign accept = start && !busy;
+
+  logic settings_clk;
+
+  azi_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
-      t0_q <= '0;
       spacing_q <= '0;
       regularization_q <= '0;
-      offset_q <= '0;
       drift_q <= '0;
-      table_q <= 1'b0;
+    end else begin
+      spacing_q <= settings.spacing;
+      regularization_q <= settings.regularization;
+      drift_q <= settings.drift;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       begin_q <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
-      begin_q <= start && !busy;
+      begin_q <= accept;
       done <= 1'b0;
-      if (start && !busy) begin
-        t0_q <= settings.t0;
-        spacing_q <= settings.spacing;
-        regularization_q <= settings.regularization;
-        offset_q <= settings.offset;
-        drift_q <= settings.drift;
-        table_q <= table_sel;
+      if (accept) begin
         busy <= 1'b1;
       end else if (written_q == 10'(SETS)) begin
         busy <= 1'b0;
@@ -61,7 +72,6 @@ module azi_solver
   end
 
   // geometry
-  logic                    geometry_load;
   logic                    geometry_advance;
   logic signed [31:0]      position;
   logic signed [3:0][31:0] centre;
@@ -71,11 +81,11 @@ module azi_solver
   azi_geometry u_geometry (
     .clk      (clk),
     .rst_n    (rst_n),
-    .load     (geometry_load),
+    .load     (accept),
     .advance  (geometry_advance),
-    .t0       (t0_q),
+    .t0       (settings.t0),
     .spacing  (spacing_q),
-    .offset   (offset_q),
+    .offset   (settings.offset),
     .drift    (drift_q),
     .position (position),
     .centre   (centre),
@@ -126,9 +136,9 @@ module azi_solver
   azi_kernel_lookup u_lookup (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .begin_table      (begin_q),
     .regularization   (regularization_q),
-    .geometry_load    (geometry_load),
     .geometry_advance (geometry_advance),
     .position         (position),
     .centre           (centre),
@@ -165,6 +175,7 @@ module azi_solver
   azi_solver_engine u_engine (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (begin_q),
     .diag_valid     (diag_valid),
     .diag_value     (diag_value),
@@ -191,15 +202,14 @@ module azi_solver
   assign factor_take = factor_valid && substitute_ready;
 
   // back substitution
-  logic                out_valid;
-  logic [8:0]          out_set;
-  logic [SET_BITS-1:0] out_weights;
-  logic                out_clamp;
-  logic                out_pivot;
+  // Its output registers drive the weight table directly.
+  logic out_clamp;
+  logic out_pivot;
 
   azi_backsub u_backsub (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .ready       (substitute_ready),
     .load        (factor_take),
     .factor      (factor),
@@ -208,33 +218,24 @@ module azi_solver
     .set         (factor_set),
     .clamp       (factor_clamp),
     .pivot       (factor_pivot),
-    .out_valid   (out_valid),
-    .out_set     (out_set),
-    .out_weights (out_weights),
+    .out_valid   (wt_write),
+    .out_set     (wt_set),
+    .out_weights (wt_data),
     .out_clamp   (out_clamp),
     .out_pivot   (out_pivot)
   );
 
+  assign clamp_flag = wt_write && out_clamp;
+  assign pivot_flag = wt_write && out_pivot;
+
   // weight writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wt_write <= 1'b0;
       wt_table <= 1'b0;
-      wt_set <= '0;
-      wt_data <= '0;
-      clamp_flag <= 1'b0;
-      pivot_flag <= 1'b0;
       written_q <= '0;
     end else begin
-      wt_write <= out_valid;
-      clamp_flag <= out_valid && out_clamp;
-      pivot_flag <= out_valid && out_pivot;
-      if (out_valid) begin
-        wt_table <= table_q;
-        wt_set <= out_set;
-        wt_data <= out_weights;
-      end
-      if (start && !busy) begin
+      if (accept) begin
+        wt_table <= table_sel;
         written_q <= '0;
       end else if (wt_write) begin
         written_q <= written_q + 10'd1;

@@ -3,6 +3,7 @@ module azi_solver_engine #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            start,
   input  logic                            diag_valid,
   input  logic signed [21:0]              diag_value,
@@ -28,6 +29,7 @@ module azi_solver_engine #(
 
   localparam int LANES = 4;
   localparam int STEPS = 8;
+  localparam int LANE_LATENCY = 3;
 
   typedef struct packed {
     logic       valid;
@@ -107,11 +109,6 @@ module azi_solver_engine #(
     endcase
   endfunction
 
-  // scales of steps 1 to 7 are kept per slot at index step - 1
-  function automatic logic [2:0] earlier(input logic [2:0] step);
-    return step == 3'd0 ? 3'd0 : step - 3'd1;
-  endfunction
-
   // slot state
   logic                    active_q [SLOTS];
   logic                    closing_q [SLOTS];
@@ -123,12 +120,17 @@ module azi_solver_engine #(
   logic [3:0]              bundle_q [SLOTS];
   logic [1:0]              wait_q [SLOTS];
   logic [5:0]              loaded_q [SLOTS];
+  logic [2:0]              step_next [SLOTS];
+  logic [3:0]              bundle_next [SLOTS];
   logic [23:0]             scale_q [SLOTS][STEPS-1];
   logic [STEPS-2:0]        scale_ready_q [SLOTS];
-  logic signed [21:0]      column_q [SLOTS][STEPS];
+  logic                    loaded_ok_q [SLOTS];
+  logic                    scale_known_q [SLOTS];
+  logic signed [20:0]      column_q [SLOTS][STEPS];
   logic signed [21:0]      diag_q;
   logic [23:0]             first_scale_q;
   logic                    first_ready_q;
+  logic                    first_ready_next;
   logic                    first_replaced_q;
 
   // pivot of step 0, the same for every set of a table
@@ -140,38 +142,82 @@ module azi_solver_engine #(
     end
   end
 
+  logic             set_init;
+
+  assign set_init = set_start && slot_available;
+
+  // age order of the slots
+  // Sets enter the slots in index order, so a flag per pair of slots, set at
+  // allocation, replaces a comparison of set indices on the issue path.
+  logic             older_q [SLOTS][SLOTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int t = 0; t < SLOTS; t++) begin
+          older_q[s][t] <= 1'b0;
+        end
+      end
+    end else if (set_init) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (free_slot == 2'(s)) begin
+          for (int t = 0; t < SLOTS; t++) begin
+            older_q[s][t] <= 1'b0;
+            older_q[t][s] <= t != s;
+          end
+        end
+      end
+    end
+  end
+
   // oldest slot ready to issue its next bundle
   logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] select;
   logic             issue;
   logic [1:0]       pick;
 
+  // The kernel and scale conditions come from registers that the slot
+  // sequencing sets a cycle ahead.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic scale_known;
-      logic loaded;
-
-      scale_known = step_q[s] == 3'd0 ? first_ready_q : scale_ready_q[s][earlier(step_q[s])];
-      loaded = step_q[s] != 3'd0 || loaded_q[s] >= entries_needed(bundle_q[s]);
-      ready[s] = active_q[s] && !closing_q[s] && !factored_q[s] && wait_q[s] == 2'd0 && loaded
-        && (bundle_q[s] >= 4'd2 || scale_known);
+      ready[s] = active_q[s] && !closing_q[s] && !factored_q[s] && wait_q[s] == 2'd0 && loaded_ok_q[s]
+        && (bundle_q[s] >= 4'd2 || scale_known_q[s]);
     end
-    issue = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      select[s] = ready[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && ready[t] && older_q[t][s]) begin
+          select[s] = 1'b0;
+        end
+      end
+    end
+    issue = ready != '0;
     pick = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (ready[s] && (!issue || set_q[s] < set_q[pick])) begin
-        issue = 1'b1;
+      if (select[s]) begin
         pick = 2'(s);
       end
     end
   end
 
-  logic [2:0]  issue_step;
-  logic [3:0]  issue_bundle;
+  // operands of each slot's next bundle
+  logic [23:0] slot_scale [SLOTS];
   logic [23:0] issue_scale;
 
-  assign issue_step = step_q[pick];
-  assign issue_bundle = bundle_q[pick];
-  assign issue_scale = issue_step == 3'd0 ? first_scale_q : scale_q[pick][earlier(issue_step)];
+  always_comb begin
+    issue_scale = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_scale[s] = first_scale_q;
+      for (int k = 1; k < STEPS; k++) begin
+        if (step_q[s] == 3'(k)) begin
+          slot_scale[s] = scale_q[s][k - 1];
+        end
+      end
+      if (select[s]) begin
+        issue_scale = slot_scale[s];
+      end
+    end
+  end
 
   // lanes
   logic [LANES-1:0]   result_valid;
@@ -183,23 +229,80 @@ module azi_solver_engine #(
   logic signed [7:0][21:0] copy_lower [LANES];
   logic signed [7:0][21:0] copy_upper [LANES];
   logic [1:0]         take_slot;
-  logic               set_init;
-
-  assign set_init = set_start && slot_available;
+  logic [SLOTS-1:0]   take_select;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int LOWER = l + 1;
     localparam int UPPER = 8 - l;
 
+    lane_op_t           op_q [SLOTS];
+    logic               op_pivot_q [SLOTS];
+    logic [SLOTS-1:0]   next_upper;
+    logic [2:0]         next_column [SLOTS];
+    logic [STEPS-2:0]   column_select_q [SLOTS];
+    logic signed [20:0] slot_row_factor [SLOTS];
+    logic signed [20:0] slot_column_factor [SLOTS];
     lane_op_t           op;
+    logic               op_pivot;
+    logic signed [20:0] row_factor;
+    logic signed [20:0] column_factor;
     logic               load_here;
-    logic signed [21:0] row_factor;
-    logic signed [21:0] column_factor;
 
-    assign op = lane_op(l, issue_step, issue_bundle);
+    // operation of each slot's next bundle, decoded a cycle ahead
+    for (genvar s = 0; s < SLOTS; s++) begin : g_op
+      lane_op_t next_op;
+
+      assign next_op = lane_op(l, step_next[s], bundle_next[s]);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          op_q[s] <= '0;
+          op_pivot_q[s] <= 1'b0;
+        end else begin
+          op_q[s] <= next_op;
+          op_pivot_q[s] <= next_op.update && next_op.column == step_next[s] + 3'd1
+            && 4'(next_op.column) == (next_op.upper ? 4'(UPPER) : 4'(LOWER));
+        end
+      end
+
+      // one-hot column of the update operand
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          column_select_q[s] <= '0;
+        end else begin
+          for (int r = 0; r < STEPS - 1; r++) begin
+            column_select_q[s][r] <= next_op.column == 3'(r + 1);
+          end
+        end
+      end
+
+      assign next_upper[s] = next_op.upper;
+      assign next_column[s] = next_op.column;
+    end
+
+    always_comb begin
+      op = '0;
+      op_pivot = 1'b0;
+      row_factor = '0;
+      column_factor = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_row_factor[s] = op_q[s].upper ? column_q[s][UPPER - 1] : column_q[s][LOWER - 1];
+        slot_column_factor[s] = '0;
+        for (int r = 0; r < STEPS - 1; r++) begin
+          if (column_select_q[s][r]) begin
+            slot_column_factor[s] = slot_column_factor[s] | column_q[s][r];
+          end
+        end
+        if (select[s]) begin
+          op = op_q[s];
+          op_pivot = op_pivot_q[s];
+          row_factor = slot_row_factor[s];
+          column_factor = slot_column_factor[s];
+        end
+      end
+    end
+
     assign load_here = load_write && (load_row == 4'(LOWER) || load_row == 4'(UPPER));
-    assign row_factor = column_q[pick][op.upper ? UPPER - 1 : LOWER - 1];
-    assign column_factor = column_q[pick][op.column - 3'd1];
 
     azi_solver_lane #(
       .LANE  (l),
@@ -207,6 +310,7 @@ module azi_solver_engine #(
     ) u_lane (
       .clk                 (clk),
       .rst_n               (rst_n),
+      .scan_en             (scan_en),
       .init                (set_init),
       .init_slot           (free_slot),
       .init_value          (diag_q),
@@ -215,12 +319,15 @@ module azi_solver_engine #(
       .load_upper          (load_row == 4'(UPPER)),
       .load_column         (load_column),
       .load_value          (load_value),
+      .next_upper          (next_upper),
+      .next_column         (next_column),
       .issue               (issue && op.valid),
+      .issue_select        (select),
       .issue_slot          (pick),
       .issue_update        (op.update),
       .issue_upper         (op.upper),
       .issue_column        (op.column),
-      .issue_pivot         (op.update && op.column == issue_step + 3'd1 && 4'(op.column) == (op.upper ? 4'(UPPER) : 4'(LOWER))),
+      .issue_pivot         (op_pivot),
       .issue_scale         (issue_scale),
       .issue_row_factor    (row_factor),
       .issue_column_factor (column_factor),
@@ -272,6 +379,15 @@ module azi_solver_engine #(
     .out_tag      (pivot_out_tag)
   );
 
+  always_comb begin
+    first_ready_next = first_ready_q;
+    if (start) begin
+      first_ready_next = 1'b0;
+    end else if (pivot_out_valid && pivot_out_tag[5]) begin
+      first_ready_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_scale_q <= '0;
@@ -297,11 +413,18 @@ module azi_solver_engine #(
         free_slot = 2'(s);
       end
     end
-    factor_valid = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      take_select[s] = factored_q[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && factored_q[t] && older_q[t][s]) begin
+          take_select[s] = 1'b0;
+        end
+      end
+    end
+    factor_valid = take_select != '0;
     take_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (factored_q[s] && (!factor_valid || set_q[s] < set_q[take_slot])) begin
-        factor_valid = 1'b1;
+      if (take_select[s]) begin
         take_slot = 2'(s);
       end
     end
@@ -311,9 +434,74 @@ module azi_solver_engine #(
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic picked;
     logic last;
+    logic allocated;
 
-    assign picked = issue && pick == 2'(s);
+    assign picked = select[s];
     assign last = bundle_q[s] == last_bundle(step_q[s]);
+    assign allocated = set_init && free_slot == 2'(s);
+
+    always_comb begin
+      step_next[s] = step_q[s];
+      bundle_next[s] = bundle_q[s];
+      if (allocated) begin
+        step_next[s] = '0;
+        bundle_next[s] = '0;
+      end else if (picked && !last) begin
+        bundle_next[s] = bundle_q[s] + 4'd1;
+      end else if (picked && step_q[s] != 3'(STEPS - 1)) begin
+        step_next[s] = step_q[s] + 3'd1;
+        bundle_next[s] = step_q[s] >= 3'd3 ? 4'd1 : 4'd0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_q[s] <= '0;
+        bundle_q[s] <= '0;
+      end else begin
+        step_q[s] <= step_next[s];
+        bundle_q[s] <= bundle_next[s];
+      end
+    end
+
+    // readiness of the next bundle, a cycle ahead
+    logic [5:0]       loaded_next;
+    logic [STEPS-2:0] scale_ready_next;
+    logic             scale_known_next;
+
+    always_comb begin
+      loaded_next = loaded_q[s];
+      scale_ready_next = scale_ready_q[s];
+      if (allocated) begin
+        loaded_next = '0;
+        scale_ready_next = '0;
+      end else begin
+        if (load_write && load_slot == 2'(s)) begin
+          loaded_next = loaded_q[s] + 6'd1;
+        end
+        for (int k = 1; k < STEPS; k++) begin
+          if (pivot_out_valid && !pivot_out_tag[5] && pivot_out_tag[4:3] == 2'(s) && pivot_out_tag[2:0] == 3'(k)) begin
+            scale_ready_next[k - 1] = 1'b1;
+          end
+        end
+      end
+      scale_known_next = first_ready_next;
+      for (int k = 1; k < STEPS; k++) begin
+        if (step_next[s] == 3'(k)) begin
+          scale_known_next = scale_ready_next[k - 1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loaded_ok_q[s] <= 1'b0;
+        scale_known_q[s] <= 1'b0;
+      end else begin
+        loaded_ok_q[s] <= step_next[s] != 3'd0 || loaded_next >= entries_needed(bundle_next[s]);
+        scale_known_q[s] <= scale_known_next;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -323,29 +511,27 @@ module azi_solver_engine #(
         set_q[s] <= '0;
         clamp_q[s] <= 1'b0;
         pivot_q[s] <= 1'b0;
-        step_q[s] <= '0;
-        bundle_q[s] <= '0;
         wait_q[s] <= '0;
         loaded_q[s] <= '0;
         scale_ready_q[s] <= '0;
-      end else if (set_init && free_slot == 2'(s)) begin
+      end else if (allocated) begin
         active_q[s] <= 1'b1;
         closing_q[s] <= 1'b0;
         factored_q[s] <= 1'b0;
         set_q[s] <= set_index;
         clamp_q[s] <= set_clamp;
         pivot_q[s] <= 1'b0;
-        step_q[s] <= '0;
-        bundle_q[s] <= '0;
         wait_q[s] <= '0;
         loaded_q[s] <= '0;
         scale_ready_q[s] <= '0;
       end else begin
-        if (factor_take && take_slot == 2'(s)) begin
+        if (factor_take && take_select[s]) begin
           active_q[s] <= 1'b0;
           factored_q[s] <= 1'b0;
         end
-        if (closing_q[s] && wait_q[s] == 2'd0) begin
+        // The last result is written at the end of the cycle in which the
+        // wait is one, so the hand-over may read the slot from the next cycle.
+        if (closing_q[s] && wait_q[s] == 2'd1) begin
           closing_q[s] <= 1'b0;
           factored_q[s] <= 1'b1;
         end
@@ -353,22 +539,19 @@ module azi_solver_engine #(
           loaded_q[s] <= loaded_q[s] + 6'd1;
         end
         if (pivot_out_valid && !pivot_out_tag[5] && pivot_out_tag[4:3] == 2'(s)) begin
-          scale_ready_q[s][pivot_out_tag[2:0] - 3'd1] <= 1'b1;
+          for (int k = 1; k < STEPS; k++) begin
+            if (pivot_out_tag[2:0] == 3'(k)) begin
+              scale_ready_q[s][k - 1] <= 1'b1;
+            end
+          end
           pivot_q[s] <= pivot_q[s] | pivot_out_replaced;
         end
         if (picked) begin
           if (bundle_q[s] == 4'd1) begin
-            wait_q[s] <= 2'd2;
+            wait_q[s] <= 2'(LANE_LATENCY);
           end
-          if (last) begin
-            if (step_q[s] == 3'(STEPS - 1)) begin
-              closing_q[s] <= 1'b1;
-            end else begin
-              step_q[s] <= step_q[s] + 3'd1;
-              bundle_q[s] <= step_q[s] >= 3'd3 ? 4'd1 : 4'd0;
-            end
-          end else begin
-            bundle_q[s] <= bundle_q[s] + 4'd1;
+          if (last && step_q[s] == 3'(STEPS - 1)) begin
+            closing_q[s] <= 1'b1;
           end
         end else if (wait_q[s] != 2'd0) begin
           wait_q[s] <= wait_q[s] - 2'd1;
@@ -376,26 +559,55 @@ module azi_solver_engine #(
       end
     end
 
-    // The scales and the factor column need no reset value, because every
-    // entry is written before a bundle reads it.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int k = 0; k < STEPS - 1; k++) begin
-          scale_q[s][k] <= '0;
-        end
-        for (int r = 0; r < STEPS; r++) begin
-          column_q[s][r] <= '0;
-        end
-      end else begin
-        if (pivot_out_valid && !pivot_out_tag[5] && pivot_out_tag[4:3] == 2'(s)) begin
-          scale_q[s][pivot_out_tag[2:0] - 3'd1] <= pivot_out_scale;
-        end
-        for (int l = 0; l < LANES; l++) begin
-          if (result_valid[l] && !result_update[l] && result_slot[l] == 2'(s)) begin
-            column_q[s][result_upper[l] ? 7 - l : l] <= result_value[l];
-          end
+    for (genvar k = 0; k < STEPS - 1; k++) begin : g_scale
+      logic        hit;
+      logic        gated_clk;
+      logic [23:0] value_q;
+
+      assign hit = pivot_out_valid && !pivot_out_tag[5] && pivot_out_tag[4:3] == 2'(s) && pivot_out_tag[2:0] == 3'(k + 1);
+
+      azi_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hit),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value_q <= '0;
+        end else begin
+          value_q <= pivot_out_scale;
         end
       end
+
+      assign scale_q[s][k] = value_q;
+    end
+
+    for (genvar r = 0; r < STEPS; r++) begin : g_column
+      localparam int L = r < 4 ? r : 7 - r;
+      logic               hit;
+      logic               gated_clk;
+      logic signed [20:0] value_q;
+
+      assign hit = result_valid[L] && !result_update[L] && result_slot[L] == 2'(s) && result_upper[L] == (r >= 4);
+
+      azi_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hit),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value_q <= '0;
+        end else begin
+          value_q <= result_value[L][20:0];
+        end
+      end
+
+      assign column_q[s][r] = value_q;
     end
   end
 
@@ -416,13 +628,40 @@ module azi_solver_engine #(
     right = copy_upper[0];
     scales[0] = first_scale_q;
     for (int k = 1; k < STEPS; k++) begin
-      scales[k] = scale_q[take_slot][k - 1];
+      scales[k] = '0;
+    end
+    factor_set = '0;
+    factor_clamp = 1'b0;
+    factor_pivot = first_replaced_q;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (take_select[s]) begin
+        for (int k = 1; k < STEPS; k++) begin
+          scales[k] = scale_q[s][k - 1];
+        end
+        factor_set = set_q[s];
+        factor_clamp = clamp_q[s];
+        factor_pivot = pivot_q[s] | first_replaced_q;
+      end
     end
   end
 
-  assign factor_set = set_q[take_slot];
-  assign factor_clamp = clamp_q[take_slot];
-  assign factor_pivot = pivot_q[take_slot] | first_replaced_q;
+  // the registered conditions match the slot state
+  for (genvar s = 0; s < SLOTS; s++) begin : g_ready_check
+    logic scale_known;
+
+    always_comb begin
+      scale_known = first_ready_q;
+      for (int k = 1; k < STEPS; k++) begin
+        if (step_q[s] == 3'(k)) begin
+          scale_known = scale_ready_q[s][k - 1];
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      loaded_ok_q[s] == (step_q[s] != 3'd0 || loaded_q[s] >= entries_needed(bundle_q[s])) && scale_known_q[s] == scale_known)
+      else $error("slot %0d: registered readiness differs from the slot state", s);
+  end
 
   // hand-shakes with the kernel lookup
   assert property (@(posedge clk) disable iff (!rst_n) !(set_start && !slot_available))

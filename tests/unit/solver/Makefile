@@ -4,8 +4,11 @@ SEED ?= 1
 JOBS ?= 3
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_sram_256x32.sv azi_geometry.sv azi_sqrt.sv azi_recip.sv \
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_FILES := $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+MODELS := $(SRAM_FILES) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+RTL := $(addprefix $(ROOT)/rtl/,azi_pkg.sv azi_sram_256x32.sv azi_clock_gate.sv azi_geometry.sv azi_sqrt.sv azi_recip.sv \
 	azi_solver_pivot.sv azi_solver_lane.sv azi_solver_engine.sv azi_kernel_lookup.sv azi_backsub.sv azi_solver.sv)
 MODEL := $(ROOT)/model/solver.py $(ROOT)/model/solver_accuracy.py
 
@@ -19,8 +22,10 @@ test: lint slang accuracy run wrong
 lint:
 	verilator --lint-only $(VERILATOR_FLAGS) --top-module azi_solver $(RTL) $(MODELS)
 
+# the clock-gate cell comes from the kit's Liberty, whose models the
+# elaboration can't read
 slang:
-	yosys -q -p 'read_slang -DFUNCTIONAL $(RTL) $(MODELS) --top azi_solver; hierarchy -check -top azi_solver'
+	yosys -q -p 'read_liberty -lib $(CELL_LIBERTY); read_slang -DFUNCTIONAL $(RTL) $(SRAM_FILES) --top azi_solver; hierarchy -check -top azi_solver'
 
 accuracy:
 	cd $(ROOT)/model && python3 solver_accuracy.py

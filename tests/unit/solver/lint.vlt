@@ -20,6 +20,8 @@ lint_off -rule SYNCASYNCNET -file "*/azi_*.sv" -match "*'rst_n'*"
 
 // kit models
 lint_off -file "*/sg13g2_sram/verilog/*"
+lint_off -file "*/sg13g2_stdcell/verilog/*"
+lint_off -rule SPECIFYIGN -file "*/sg13g2_stdcell/verilog/*"
 
 // the bench drives its inputs between clock edges
 lint_off -rule SYNCASYNCNET -file "*solver_tb.sv"
