@@ -31,9 +31,16 @@ constraint_files = $(SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
 
 CORNERS := slow typ fast
 
+# database that the partition views are written from: place for the early
+# views that CI builds, final for the routed ones that the top hands off with
+VIEWS_FROM ?= place
+export VIEW_SOURCE = $(VIEWS_FROM)
+
 include tools/tools.mk
 
 .PHONY: all kit synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
+	cts-part global-route-part route-part final-part gds-part layout-part signoff-layout-part \
+	cts-top global-route-top route-top final-top gds-top \
 	flow check-floorplan check-floorplan-fault picture early function ci clean FORCE
 
 all: flow
@@ -90,7 +97,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
 
-$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/place.odb flow/load.tcl flow/views.tcl $(call constraint_files,$(1)) FORCE
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(VIEWS_FROM).odb flow/load.tcl flow/views.tcl $(call constraint_files,$(1)) FORCE
 	$$(hash_stamp)
 
 # one corner a session, so that no view takes another corner's delays
@@ -103,8 +110,57 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.hash
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 endef
 
+# timing views of the hardened blocks at every corner
+block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+
+# stages after placement
+# $(1) level
+define route_rules
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/load.tcl flow/cts.tcl flow/settings.tcl $(KIT)/clock_cells.txt $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+		$(call block_views,$(1)) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	$$(call layout,$(1),cts)
+
+$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/cts.odb flow/load.tcl flow/global_route.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+		$(call block_views,$(1)) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
+	$$(call layout,$(1),global_route)
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/load.tcl flow/route.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+		$(call block_views,$(1)) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
+	$$(call layout,$(1),route)
+
+$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/finish.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+		$(call block_views,$(1)) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
+	$$(call layout,$(1),finish)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.def flow/gds.py $(KIT)/views.tcl \
+		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/final.gds) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
+	python3 flow/gds.py --def $(BUILD)/$(1)/final.def --views $(KIT)/views.tcl --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		--macros "$(MACROS_$(1))" $(foreach block,$(BLOCKS_$(1)),--block $(block):$(BUILD)/$(block)/views/$(block).lef:$(BUILD)/$(block)/final.gds) \
+		--top $(1) --out $$@
+endef
+
 $(eval $(call level_rules,$(PART)))
 $(eval $(call level_rules,$(TOP)))
+$(eval $(call route_rules,$(PART)))
+$(eval $(call route_rules,$(TOP)))
 
 synth-part: $(BUILD)/$(PART)/synth.v
 floorplan-part: $(BUILD)/$(PART)/floorplan.odb
@@ -115,6 +171,27 @@ floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 place-top: $(BUILD)/$(TOP)/place.odb
 
 flow: place-part views-part place-top
+
+cts-part: $(BUILD)/$(PART)/cts.odb
+global-route-part: $(BUILD)/$(PART)/global_route.odb
+route-part: $(BUILD)/$(PART)/route.odb
+final-part: $(BUILD)/$(PART)/final.odb
+gds-part: $(BUILD)/$(PART)/final.gds
+cts-top: $(BUILD)/$(TOP)/cts.odb
+global-route-top: $(BUILD)/$(TOP)/global_route.odb
+route-top: $(BUILD)/$(TOP)/route.odb
+final-top: $(BUILD)/$(TOP)/final.odb
+gds-top: $(BUILD)/$(TOP)/final.gds
+
+# The routed partition with its views from the routed database. The top's
+# stages then take those views when run with the same VIEWS_FROM.
+layout-part:
+	$(MAKE) gds-part views-part VIEWS_FROM=final
+
+# sign-off's layout checks on the routed partition, outside CI
+signoff-layout-part: $(BUILD)/$(PART)/final.def
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) --only slack,electrical,routing,antenna,placement,macros,grid \
+		--out $(BUILD)/$(PART)/signoff-layout
 
 # floorplan and scan targets of the placed levels
 check-floorplan: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def

@@ -6,7 +6,8 @@ set corner $env(CORNER)
 source $kit_dir/views.tcl
 
 # physical views, or the database of the stage before
-set previous [dict get {floorplan "" place floorplan views place} $stage]
+set view_source [expr {[info exists env(VIEW_SOURCE)] ? $env(VIEW_SOURCE) : "place"}]
+set previous [dict get [list floorplan "" place floorplan cts place global_route cts route global_route finish route views $view_source] $stage]
 if {$previous eq ""} {
   read_lef $tech_lef
   read_lef $cell_lef
@@ -21,12 +22,21 @@ if {$previous eq ""} {
 }
 
 # timing views
-read_liberty $cell_lib($corner)
-foreach macro $env(MACROS) {
-  read_liberty $macro_lib($macro,$corner)
+# Stages after the tree repair setup and hold together, so they load the
+# slow and the fast corner in one session.
+set corners [expr {$stage in {cts global_route route finish} ? {slow fast} : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach block $env(BLOCKS) {
-  read_liberty $env(BUILD_DIR)/$block/views/${block}_$corner.lib
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  read_liberty {*}$corner_option $cell_lib($view_corner)
+  foreach macro $env(MACROS) {
+    read_liberty {*}$corner_option $macro_lib($macro,$view_corner)
+  }
+  foreach block $env(BLOCKS) {
+    read_liberty {*}$corner_option $env(BUILD_DIR)/$block/views/${block}_$view_corner.lib
+  }
 }
 
 # kit set-up

@@ -43,3 +43,50 @@ set scan_chains {
 }
 set scan_band 20.0
 set scan_chain_max 1000
+
+# stage margins
+# Setup slack, in ns, that an endpoint must keep at each stage to be safe at
+# sign-off, and that the repair of that stage aims at. Measured on the routed
+# partition, endpoints within 0.5 ns lost up to 0.26 ns from the tree stage
+# to sign-off extraction and up to 0.07 ns from the flow's own extraction.
+# Placement runs on ideal clocks and is repaired again after the tree.
+set stage_setup_margin {
+  place 0.0
+  cts 0.25
+  global_route 0.10
+  route 0.07
+}
+# Hold into the kit's SRAMs needed 0.1 ns to survive sign-off extraction, and
+# the same margin is kept at every endpoint.
+set hold_margin 0.10
+
+# clock tree
+# The kit's fanout limit of 8 applies to clock nets too, so leaves take eight
+# sinks at most. Tree buffers stand at most 40 rows apart.
+# The skew limit keeps the tree inside the plan's aim of 0.3 ns.
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 151.2
+set clock_max_skew 0.25
+set port_delay_cell sg13g2_dlygate4sd1_1
+
+# global route
+# Metal2 carries the pin access and Metal3 most of the short wires, so both
+# are derated hard. The upper layers keep most of their tracks.
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+  TopMetal1 0.15
+  TopMetal2 0.15
+}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# fill
+# The decap cells break M1.b in the kit's deck, so rows take plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed route
+set route_bottom_layer Metal1

@@ -93,11 +93,62 @@ core less the macros grown by their 12 um halos, as
      - not run
      - 2,320,436
      - 75.8%
+   * - 8
+     - azi_part, first route
+     - detailed route, layout checks
+     - 0.185 (flow extraction)
+     - 0.000
+     - -0.026 (sign-off, shift)
+     - 0
+     - 0
+     - 
+     - 
+   * - 9
+     - azi_part, final flow
+     - GDS, layout checks, DRC and LVS
+     - 0.174 (sign-off)
+     - 0.000
+     - 0.085 (sign-off)
+     - 0
+     - 0
+     - 235,349
+     - 65.6%
+   * - 10
+     - azi_top, first clock tree
+     - clock tree
+     - -0.571
+     - -16.858
+     - 0.100
+     - not run
+     - not run
+     - 
+     - 
+   * - 11
+     - azi_top, final flow
+     - global route failed
+     - 0.073 after the tree, -4.079 at global route
+     - 0.000, -86.649
+     - 0.100, -0.018
+     - 6,955
+     - not run
+     - 
+     - 
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
 and CI ran them with the sign-off early checks and the floorplan check, all
 passing, in about three minutes.
+
+Rows 8 to 11 go past placement with propagated clocks, and repair there
+loads the slow and the fast corner together. Hold is the worst at the fast
+corner. Slack marked sign-off is that of ``make signoff-layout-part`` on
+extracted parasitics, worst over both modes. Overflow is the global router's
+total over gcell edges. Run 11 starts from the placement of run 7, and its
+figures at global route are taken before repair, with congestion allowed.
+The partition takes about 15 seconds from placement to GDS (clock tree 7 s,
+global route 2 s, detailed route 3 s, finish 1 s, GDS 1.4 s), and the top
+80 seconds for its clock tree and one to two minutes for a global route
+that stops on overflow.
 
 Cell counts
 -----------
@@ -156,6 +207,10 @@ Records
   the steps that closed them.
 * ``2026-12-22-scan-check.rst``: the floorplan check against broken scan
   traces and a flipped SRAM.
+* ``2026-12-22-partition-route.rst``: the routed partition, the cells on
+  inputs under case analysis, the stage margins and the first layout checks.
+* ``2026-12-22-top-clock-tree.rst``: buffer ladders after the top's clock
+  tree, and the congestion that stops its global route.
 
 Pictures
 --------

@@ -1,0 +1,102 @@
+source flow/load.tcl
+source flow/settings.tcl
+
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_wire_rc -signal -layers $signal_layers
+set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  if {$layer in $routing_layers} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+run_hook global_route
+
+# diodes at hardened blocks
+# A block's abstract carries no antenna values, so the antenna check can't
+# see a long wire into one of its inputs or out of one of its outputs. A
+# diode goes beside each block input and beside each gate that a block drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $env(BLOCKS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      lappend targets $iterm
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ni $env(BLOCKS)} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      set diode [odb::dbInst_create $block $diode_master block_diode_$diodes]
+      [$diode findITerm A] connect $net
+      set box [$target getBBox]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+if {$diodes > 0} {
+  detailed_placement
+  global_connect
+}
+puts "block diodes: $diodes"
+
+# global route
+# An overflow stops the stage here, with the congestion report written.
+global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
+
+# timing as routed
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# repair on the routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin [dict get $stage_setup_margin global_route]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+
+# antennas
+estimate_parasitics -global_routing
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+check_antennas
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+foreach view_corner $corners {
+  puts "corner $view_corner"
+  report_checks -path_delay min_max -corner $view_corner -format slack_only -digits 3
+}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/global_route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/global_route_electrical.rpt
+report_design_area
+run_hook global_route_reports
+
+write_db $build/global_route.odb
