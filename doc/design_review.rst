@@ -165,10 +165,13 @@ with the RTL assertions on.
      - pass, partition at 61.7% and top placed at 75.8%
    * - P2
      - The top's own logic synthesizes to 100,782 cells against 30,000
-       estimated, about three times the estimate. The solver takes about
-       64,600 of them, because a pivot step of 15 to 16 cycles needs three
-       sets in flight.
+       estimated, about three times the estimate and over the 90,000 that
+       the sign-off size check allows. The solver takes about 64,600 of them,
+       because a pivot step of 15 to 16 cycles needs three sets in flight.
      - high
-     - Reduction of the solver, under way.
+     - Clock gates on the wide storage of the top and the solver, a
+       three-stage lane multiplier and a narrower back substitution; the
+       planned size corrected to the measured one.
      - size check of sign-off
-     - open, listed as pending
+     - pass at commit 0a5e573: 70,192 cells without buffers; the ten runs
+       pass

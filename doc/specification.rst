@@ -168,14 +168,14 @@ For each output j the solver forms the tap positions and fractions of the
 four channels, reads 36 kernel entries (8 for the right-hand side and 28 for
 the off-diagonal Gram terms), and builds the Gram matrix with the
 regularization on its diagonal. The single kernel table port is therefore busy
-36 cycles of every 49.
+36 cycles of every 53.
 
 The factorization engine runs Cholesky on the bordered 9x9 matrix, which gives
 the factor and the forward solution together in eight pivot steps. Each pivot
 needs its inverse square root from a pipelined digit-recurrence unit, and four
 pipelined multiplier lanes carry the column scaling and the trailing updates.
-A pivot step takes 15 to 16 cycles, so the engine holds three sets at once to
-reach one set every 49 cycles. Back substitution runs in a unit of its own
+A pivot step takes 17 to 18 cycles, so the engine holds three sets at once to
+reach one set every 53.3 cycles. Back substitution runs in a unit of its own
 while the engine works on later sets. The weights are rounded to 12 bits and
 written as one 96-bit set. The engine's schedule is given in the weight solver
 arithmetic specification, sections Factorization engine and Cycle figures.
@@ -290,13 +290,13 @@ Throughput and latency
    * - Partition rate at 2 columns
      - one output per four cycles
    * - Solver, sustained
-     - at most 56 cycles a set (design target), 49 measured
+     - at most 56 cycles a set (design target), 53.3 measured
    * - Solver, fill
      - at most 200 cycles from the start to the first set written (design
-       target)
+       target), 196 measured
    * - Table of 512 sets
-     - at most 32,768 core cycles from the start (locked goal), 25,219
-       measured
+     - at most 32,768 core cycles from the start (locked goal), 27,438
+       measured in the workload run at commit 0a5e573
    * - Weight broadcast
      - exactly 5 cycles, equal for the four partitions
    * - Line group load
@@ -737,32 +737,34 @@ Sizes
 -----
 
 The planned sizes were estimates. The figures below were measured at the
-first synthesis, at commit dad95ca.
+first synthesis (commit dad95ca) and after the top's storage was clock-gated
+and the solver restructured (commit 0a5e573).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
-     - Measured
-     - Planned now
+     - Measured at dad95ca
+     - Measured at 0a5e573, planned now
    * - ``azi_part`` instances
      - 26,000
      - 13,109 (11,311 logic, 302 buffers, 1,492 flip-flops, 4 SRAMs)
-     - about 13,100
+     - 13,109
    * - ``azi_top`` instances, own logic
      - 30,000
      - 100,782 (76,575 logic, 6,461 buffers, 17,733 flip-flops, 9 SRAMs
        and the 4 partitions)
-     - about 100,800, as measured at commit dad95ca
+     - 74,838 (52,323 logic, 4,633 buffers, 17,601 flip-flops, 268 clock
+       gates, 9 SRAMs and the 4 partitions)
    * - Weight solver, within ``azi_top``
      -
      - about 64,600
-     -
+     - about 51,700
    * - Whole block
      - about 134,000
      - about 153,000
-     -
+     - about 127,300
    * - ``MAC_COLUMNS``
      - 8, accepted 2, 4 or 8
      - 8
@@ -773,13 +775,12 @@ highest accepted value, so the partition cannot grow toward its estimate and
 its planned size is corrected to the measured one. At 4 columns the output
 rate is halved and at 2 it falls to a quarter.
 
-The top's own logic is about three times its estimate, and the weight solver
-accounts for most of the difference. A pivot step takes 15 to 16 cycles
-instead of the 12 that the estimate assumed, so the engine holds three sets in
-flight instead of two, each with its own copy of the matrix. Work to reduce
-the solver is under way, and the top's planned figure will be replaced by the
-next measured one. Until then the top is over its sign-off size limit, and
-the floorplan was widened for it as described under Top strip.
+The top's own logic is about two and a half times its estimate, and the
+weight solver accounts for most of the difference. A pivot step takes more
+cycles than the 12 that the estimate assumed, so the engine holds three sets
+in flight instead of two, each with its own copy of the matrix. The planned
+size of the top is corrected to the measured one. Without buffers it is
+70,192 cells, within the 90,000 that the sign-off size check allows.
 
 Outline at RTL freeze
 ---------------------

@@ -54,3 +54,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement; scan_out is tied low in the RTL"
+
+# the partition takes the top's synchronized core reset and has no reset
+# synchronizer of its own, so test_mode reaches nothing inside it; the port is
+# kept so that every level has the same test ports
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer for test_mode to bypass; the port is kept for a uniform test interface"
