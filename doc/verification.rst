@@ -93,7 +93,10 @@ table below, from the project's root. ``tb/run.sh`` builds it and runs the
 named runs, or all of them, and prints each verdict and the total time. The
 sign-off command adds ``+period_ns`` (the ``core_clk`` period, 6.4516 ns by
 default). ``ingest_clk`` runs at 8.0 ns, and ``+seed`` moves its phase against
-``core_clk`` and seeds the ``out_tready`` pattern.
+``core_clk`` and seeds the ``out_tready`` pattern. The runs must take less than
+40 s together, because the mutant check repeats all of them for every mutant.
+A table fill costs more than 25,000 ``core_clk`` cycles, which is most of a
+run's time, so the cases use as few fills as their checks allow.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +109,8 @@ default). ``ingest_clk`` runs at 8.0 ns, and ``+seed`` moves its phase against
      - Finding
    * - smoke
      - ``+test=smoke``
-     - Kernel table, settings, one table fill, one line group and one round
+     - Kernel table, settings, one table fill, one line group with its spare
+       bits 239:48 set in the last beat, and one round
      - Every beat, status waits
      -
    * - workload
@@ -117,8 +121,12 @@ default). ``ingest_clk`` runs at 8.0 ns, and ``+seed`` moves its phase against
      - R4, R8, R9
    * - backpressure
      - ``+test=backpressure +seed=1``
-     - Rounds with random ``out_tready`` and long low stretches
-     - Every beat exactly once and in order, output stream rules
+     - Rounds with random ``out_tready`` and long low stretches, then one
+       round at each of five ``SHIFT`` values from 0 to 15, with settings
+       written in reverse order and samples that drive results into
+       saturation both ways and onto exact half steps
+     - Every beat exactly once and in order, output stream rules, rounding
+       and saturation
      - R2, R9
    * - midsegment
      - ``+test=midsegment``
@@ -133,16 +141,21 @@ default). ``ingest_clk`` runs at 8.0 ns, and ``+seed`` moves its phase against
      - R3
    * - reset_core
      - ``+test=reset_core``
-     - ``core_rst_n`` alone during a round, while a line group loads and
-       right after a ``tlast``, then the rest of the cut group
-     - Segments, reset behaviour of the ports, recovery
+     - ``core_rst_n`` alone while output beats flow and commands are in
+       flight, with ``out_tready`` high and then random early in a round,
+       while a line group loads and right after a ``tlast``, then the rest
+       of the cut group
+     - Each cut segment's beats as a prefix, reset behaviour of the ports,
+       no flag for the cut group, the ready state of a table under a
+       remembered select, recovery
      - R5, S3
    * - reset_ingest
      - ``+test=reset_ingest``
      - ``ingest_rst_n`` alone during a round with the next group waiting,
-       and while a line group loads
+       while a line group loads, and while a settings write and a start are
+       held behind a select
      - Outputs of the running round, ``status_err_packet``, reset behaviour
-       of the ports
+       of the ports, the held write and start discarded and the select kept
      - R5, S3, S4
    * - early_groups
      - ``+test=early_groups``
@@ -152,18 +165,52 @@ default). ``ingest_clk`` runs at 8.0 ns, and ``+seed`` moves its phase against
      - R6, S1
    * - line_ends
      - ``+test=line_ends``
-     - ``t - o`` of -0.5 at the first output and 511.5 at the last, and
-       coincident phase centres
-     - Outputs, ``status_clamp``, ``status_pivot``
+     - ``t - o`` of -0.5 at the first output and 511.5 at the last,
+       coincident phase centres, a clamp at the first output alone, and
+       command bits under an unmapped address
+     - Outputs, ``status_clamp``, ``status_pivot``, no select or clear
+       from the unmapped write
      - R7, S5
    * - bad_packets
      - ``+test=bad_packets``
      - Unknown types, nonzero spare bits in payload beats, early and late
        ``tlast``, an empty configuration packet, an unmapped address, refused
-       writes and commands
+       writes and commands, ``COUNT`` data out of range in its upper bits
      - ``status_err_packet``, ``status_err_refused``, outputs of the packets
        that follow
      - S4
+
+Mutants that no run reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some mutants of the partition change nothing at the top's ports, so no run of
+this testbench can catch them. They remain survivors of the mutant check
+whenever its proof does not decide them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no output shows it
+   * - Lost reset of ``tap_valid_q``, ``wt_valid_q`` or ``u_mac.weight_q``
+     - The partition's ``core_rst_n`` is the top's synchronized core reset,
+       which also clears the link registers that drive these pins. The first
+       ``core_clk`` edge in reset loads their zeros, and every register
+       behind is held in reset, so the state at release is unchanged.
+   * - Lost reset of ``u_fetch.word_q``
+     - Its old read data reaches only taps that no command uses, because
+       every command reads its words again before its taps are taken.
+   * - A line bank read while idle (``u_sram.access`` stuck at 1, or
+       ``tap_valid`` stuck at 1 in ``read_enable``), or ``A_REN`` high
+       during writes
+     - Tap fetch takes only words that the same command read, so an extra
+       read or a write-through changes the macro's output only while no
+       tap is taken from it.
+   * - ``scan_en`` lost from the bank enable
+     - The enable differs only while ``scan_en`` is high. The runs keep it
+       low, because the scan-inserted netlists that they also simulate would
+       shift their chains.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~

@@ -184,6 +184,7 @@ class Block:
         self.beats_sent = 0
         self.solves = 0
         self.beat_due = True
+        self.records = 0
         self.reset_core()
 
     # state
@@ -254,7 +255,8 @@ class Block:
             self.measured_rounds.append(self.position)
         factor = 8 if self.tready == "random" else 1
         self.clock += count * 4 * factor + ROUND_OVERHEAD
-        self.current_round = {"position": self.position, "clock": self.clock, "count": count, "waited": False}
+        self.current_round = {"position": self.position, "clock": self.clock, "count": count, "waited": False,
+                              "end": self.produced}
 
     def try_round(self):
         if self.group_complete is not None and self.active is not None:
@@ -282,10 +284,12 @@ class Block:
         return self.solve_cache[key]
 
     def activate(self, index, event=False):
-        old = self.active
-        if old is not None:
-            self.tables[old].state = "free"
-            self.freed_by_select = (old, self.current_round)
+        other = self.tables[index ^ 1]
+        if other.state == "solving":
+            raise CaseError("select while the other table is solving")
+        if other.state == "active":
+            self.freed_by_select = (index ^ 1, self.current_round)
+        other.state = "free"
         self.tables[index].state = "active"
         self.active = index
         self.select_pending = False
@@ -312,8 +316,24 @@ class Block:
         if self.freed_by_select and self.freed_by_select[0] == index:
             found = self.freed_by_select[1]
             sure = found is not None and found is self.current_round and self.round_surely_running()
-            self.hold = {"position": self.position, "sure": sure}
+            self.hold = {"position": self.position, "sure": sure, "seen": None,
+                         "end": None if found is None else found["end"], "snapshot": self.snapshot()}
         self.freed_by_select = None
+
+    # An ingest reset discards a held request and the rest of its beat, so
+    # the state before the held request is kept until the hold is resolved.
+    HELD_STATE = ("banks", "tables", "fill", "last_started", "active", "solver_table", "solver_clock",
+                  "solver_cleared", "select_pending", "flags", "history", "solves", "kernel",
+                  "kernel_written", "produced")
+
+    def snapshot(self):
+        return {name: copy.deepcopy(getattr(self, name)) for name in self.HELD_STATE}
+
+    def restore(self, snapshot):
+        if snapshot["produced"] != self.produced:
+            raise CaseError("the discarded rest of a held beat started a round")
+        for name, value in snapshot.items():
+            setattr(self, name, value)
 
     def start(self):
         if self.solver_busy():
@@ -520,8 +540,15 @@ class Block:
 
     def wait_status(self, name, value):
         if name == "table_ready" and value == 1:
-            if self.solver_table is None or self.select_pending or self.status("table_ready"):
-                raise CaseError("S table_ready 1 needs a solving table, no ready one and no remembered select")
+            if self.solver_table is None or self.status("table_ready"):
+                raise CaseError("S table_ready 1 needs a solving table and no ready one")
+            if self.select_pending:
+                # a remembered select may make the table active in the next
+                # cycle, but the ready state still shows for one cycle
+                self.finish_solver(event=True)
+                self.explicit_sync = max(self.explicit_sync, self.position)
+                self.wait_passed()
+                return
             self.finish_solver(event=True)
         elif name == "solving" and value == 0 and self.solver_table is not None:
             if self.select_pending:
@@ -532,7 +559,9 @@ class Block:
                 if not self.hold or not self.hold["sure"]:
                     raise CaseError("S wait 1 without a hold that is sure to happen")
                 self.explicit_sync = max(self.explicit_sync, self.hold["position"])
-            self.hold = None
+                self.hold["seen"] = self.records
+            else:
+                self.hold = None
             self.wait_passed()
             return
         if name == "round_active":
@@ -573,6 +602,8 @@ class Block:
         if count > self.produced:
             raise CaseError("Q %d waits for beats that never come (%d expected)" % (count, self.produced))
         self.q_awaited = max(self.q_awaited, count)
+        if self.hold is not None and self.hold["end"] is not None and count >= self.hold["end"]:
+            self.hold = None
         if count:
             self.explicit_sync = max(self.explicit_sync, self.beat_cause[count - 1])
         self.wait_passed()
@@ -596,6 +627,13 @@ class Block:
             return
         if domain != "ingest":
             raise CaseError("unknown reset %s" % domain)
+        if self.hold is not None:
+            # only a hold just seen in status_wait, in a round sure to run on,
+            # is known to be pending when the reset arrives
+            if not self.hold["sure"] or self.hold["seen"] != self.records - 1:
+                raise CaseError("ingest reset while a held request may or may not be pending")
+            self.restore(self.hold["snapshot"])
+            self.hold = None
         since = self.unsynced_since()
         if self.ingest_in_packet:
             if self.packet is not None and self.packet["kind"] == "config":
@@ -621,7 +659,6 @@ class Block:
         if self.ingest_dropping:
             if last:
                 self.ingest_dropping = False
-            self.raise_uncertain("err_packet")
             return
         self.route(last, data)
 
@@ -648,6 +685,7 @@ class Block:
 
     def apply(self, fields):
         kind = fields[0]
+        self.records += 1
         if self.ended:
             raise CaseError("record after E")
 

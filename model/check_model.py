@@ -146,6 +146,72 @@ def ingest_window():
     assert not refused(records + ["S err_packet 0", "R ingest 8"])
 
 
+# rules of the interface
+
+def settled_case(name):
+    case = gen_cases.Case(name, 21)
+    case.kernel()
+    case.config(gen_cases.geometry(**gen_cases.with_changes(gen_cases.NORMAL, count=512))
+                + [case.command("start")])
+    case.wait("table_ready", 1)
+    return case
+
+
+@check("a select frees the other table, even a ready one")
+def select_frees():
+    case = settled_case("select")
+    case.config([(model.REG_SHIFT, 5), case.command("start")])
+    case.wait("solving", 0)
+    assert [table.state for table in case.block.tables] == ["ready", "ready"]
+    case.config([case.command("select")])
+    assert [table.state for table in case.block.tables] == ["free", "active"]
+    case.config([(model.REG_SHIFT, 6)])
+    case.check("err_refused", 0)
+    assert case.block.banks[0]["shift"] == 6
+
+
+@check("the rest of a packet cut by a core reset is dropped without a flag")
+def cut_packet():
+    case = settled_case("cut")
+    beats = case.group_beats()
+    case.send(beats[:40])
+    case.reset("core")
+    case.send(beats[40:], last_index=len(beats) - 41)
+    case.config([case.command("start")])
+    case.check("err_packet", 0)
+
+
+@check("a table ready under a remembered select can be waited for")
+def ready_pulse():
+    case = settled_case("pulse")
+    case.config([case.command("select"), (model.REG_SHIFT, 4), case.command("start"), case.command("select")])
+    case.wait("table_ready", 1)
+    assert case.block.tables[1].state == "active"
+
+
+@check("an ingest reset discards a held write only when the hold is sure")
+def held_write():
+    def build(wait):
+        case = settled_case("held")
+        case.config([case.command("select"), (model.REG_SHIFT, 5), case.command("start")])
+        case.wait("table_ready", 1)
+        case.group()
+        case.config([case.command("select"), (model.REG_SHIFT, 3), case.command("start")])
+        if wait:
+            case.wait("wait", 1)
+        case.add("R ingest 8")
+        return case
+    block = build(True).block
+    assert block.banks[0]["shift"] == gen_cases.NORMAL["shift"]
+    assert block.solver_table is None and block.select_pending is False
+    assert block.tables[1].state == "active"
+    try:
+        build(False)
+    except CaseError:
+        return
+    raise AssertionError("an ingest reset after a hold that may have ended was accepted")
+
+
 # case files
 
 @check("stored cases equal a fresh generation and replay")

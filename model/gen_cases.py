@@ -88,6 +88,53 @@ def line_samples(rng, amplitude=500.0):
     return samples
 
 
+# Each output of a round with a spacing of exactly two PRIs has eight taps
+# of its own, as long as the drift moves no tap across a PRI, so its samples
+# can be chosen to reach a given result: saturation either way, or an exact
+# half step before the shift.
+def steered_samples(rng, settings, weights, shift):
+    samples = [[[(int(i), int(q)) for i, q in rng.randint(-64, 65, size=(model.LINE_PRIS, 2))]
+                for _ in range(model.CHANNELS)] for _ in range(model.PARTITIONS)]
+    used = set()
+    for j in range(settings["count"]):
+        taps = [(c, n + k) for c, (n, _, _) in enumerate(model.solver.geometry(settings, j)) for k in range(2)]
+        if used & set(taps):
+            raise CaseError("steered outputs share a tap")
+        used |= set(taps)
+        for p in range(model.PARTITIONS):
+            parts = [steered_taps(rng, weights[j], shift, (j + p + part) % 6) for part in range(2)]
+            for i, (c, pri) in enumerate(taps):
+                samples[p][c][pri] = (parts[0][i], parts[1][i])
+    return samples
+
+
+def steered_taps(rng, weights, shift, kind):
+    # kinds: 0 and 1 drive the result to the top or bottom of its range,
+    # 2 and 3 leave exactly half a step below the shift, 4 is moderate and
+    # 5 spans the whole sample range
+    moderate = min(2047, 1 << (shift + 4))
+    if kind in (0, 1):
+        high, low = (2047, -2048) if kind == 0 else (-2048, 2047)
+        return [high if w >= 0 else low for w in weights]
+    if kind in (2, 3) and shift:
+        modulus = 1 << shift
+        odd = [i for i, w in enumerate(weights) if w & 1]
+        for _ in range(200):
+            taps = [int(v) for v in rng.randint(-moderate, moderate + 1, size=model.TAPS)]
+            if not odd:
+                break
+            pick = odd[int(rng.randint(len(odd)))]
+            rest = sum(w * s for i, (w, s) in enumerate(zip(weights, taps)) if i != pick)
+            value = ((modulus // 2 - rest) * pow(weights[pick], -1, modulus)) % modulus
+            if kind == 3:
+                value -= modulus
+            if -2048 <= value <= 2047:
+                taps[pick] = value
+                return taps
+    span = moderate if kind in (2, 3, 4) else 2047
+    return [int(v) for v in rng.randint(-span, span + 1, size=model.TAPS)]
+
+
 class Case:
 
     def __init__(self, name, seed):
@@ -132,9 +179,12 @@ class Case:
         self.note("kernel table")
         self.config([(model.REG_KERNEL + e, value) for e, value in enumerate(entries)])
 
-    def group(self, samples=None):
+    def group(self, samples=None, tail=False):
         samples = line_samples(self.rng) if samples is None else samples
-        self.packet(model.TYPE_LINE_GROUP, model.group_payload(samples))
+        payload = model.group_payload(samples)
+        if tail:
+            payload[-1] |= int(self.rng.randint(1, 1 << 30)) << 200 | int(self.rng.randint(1, 1 << 30)) << 48
+        self.packet(model.TYPE_LINE_GROUP, payload)
         return samples
 
     def group_beats(self, samples=None):
@@ -185,8 +235,8 @@ def smoke():
     case.note("settings, start and select")
     case.config(geometry(**NORMAL) + [case.command("start"), case.command("select")])
     case.wait("solving", 1)
-    case.note("one line group")
-    case.group()
+    case.note("one line group, spare bits set in its last beat")
+    case.group(tail=True)
     case.beats(NORMAL["count"])
     case.check_flags()
     case.check("table_ready", 0)
@@ -224,6 +274,18 @@ def backpressure():
     case.add("T random")
     for _ in range(3):
         case.group()
+
+    # Five table fills keep the run short. The settings go in reverse order
+    # here, so that each register is also written after the others.
+    case.note("shifts across their range, with saturated results and exact half steps")
+    for shift in (0, 3, 6, 10, 15):
+        steered = with_changes(NORMAL, t0=3.37 + shift / 64.0, spacing=2.0, count=48, shift=shift)
+        case.beats(case.produced())
+        case.config(geometry(**steered)[::-1] + [case.command("start")])
+        case.wait("table_ready", 1)
+        case.config([case.command("select")])
+        table = case.block.tables[case.block.active]
+        case.group(steered_samples(case.rng, table.settings, table.weights, shift))
     case.end()
     return case
 
@@ -287,23 +349,38 @@ def swap():
 def reset_core():
     case = Case("reset_core", 6)
     settings = with_changes(NORMAL, count=512, spacing=0.9901, t0=2.9)
-    case.kernel()
-    case.config(geometry(**settings) + [case.command("start"), case.command("select")])
-    case.wait("solving", 1)
-    case.group()
-    case.note("core reset during a round")
-    case.wait("round_active", 1)
-    case.reset("core")
-    case.note("core reset while a line group loads")
     later = with_changes(NORMAL, count=40, shift=8)
-    case.config(geometry(**later) + [case.command("start"), case.command("select")])
+    start_select = [case.command("start"), case.command("select")]
+    case.kernel()
+    case.config(geometry(**settings) + start_select)
+    case.wait("solving", 1)
+    case.group(tail=True)
+    case.note("core reset with output beats flowing and commands in flight")
+    case.beats(150)
+    case.reset("core")
+
+    case.note("early in a round behind a stalled output, the new table shown ready for a cycle")
+    case.config(geometry(**settings) + start_select)
+    case.wait("table_ready", 1)
+    case.add("T random")
+    case.group()
+    case.wait("round_active", 1)
+    case.add("D 400")
+    case.reset("core")
+    case.add("T high")
+
+    case.note("core reset while a line group loads")
+    case.config(geometry(**later) + start_select)
     cut = case.group_beats()
     case.send(cut[:301])
     case.reset("core")
-    case.note("the rest of the cut group")
+    case.note("the rest of the cut group, dropped without a flag")
     case.send(cut[301:], last_index=len(cut) - 302)
+    case.config(geometry(**later) + start_select)
+    case.wait("solving", 1)
+    case.check("err_packet", 0)
+
     case.note("core reset right after a tlast")
-    case.config(geometry(**later) + [case.command("start"), case.command("select")])
     case.group()
     case.reset("core")
     case.config(geometry(**later) + [case.command("start")])
@@ -345,6 +422,23 @@ def reset_ingest():
     case.group()
     case.beats(3 * count)
     case.check_flags(err_packet=1)
+
+    case.note("ingest reset while a write and a start are held")
+    second = with_changes(settings, t0=3.15, shift=7)
+    case.config(geometry(**second) + [case.command("start")])
+    case.wait("table_ready", 1)
+    case.group()
+    case.config([case.command("select"), (model.REG_SHIFT, 3), case.command("start")])
+    case.wait("wait", 1)
+    case.add("R ingest %d" % RESET_CYCLES)
+    case.note("the select stays, the write and the start are gone")
+    case.config([case.command("start")])
+    case.group()
+    case.wait("table_ready", 1)
+    case.config([case.command("select")])
+    case.group()
+    case.beats(6 * count)
+    case.check("solving", 0)
     case.end()
     return case
 
@@ -385,11 +479,19 @@ def line_ends():
     # channels 0 and 1 one PRI apart share their tap positions
     coincident = dict(t0=10.3, spacing=0.95, count=32, shift=9, regularization=0.0,
                       offsets=(0.0, 1.0, 0.35, 0.6))
+    # channels 2 and 3 clamp at output 0 and nowhere else
+    first_only = dict(t0=0.3, spacing=0.99, count=16, shift=9, regularization=0.01,
+                      offsets=(0.0, 0.26, 0.51, 0.77))
     case.kernel()
     case.config(geometry(**ends) + [case.command("start")])
     case.wait("table_ready", 1)
     case.check("clamp", 1)
     case.check("pivot", 0)
+    case.note("command bits under an unmapped address do nothing")
+    case.config([(0x0005, (1 << model.CMD_CLEAR) | (1 << model.CMD_SELECT))])
+    case.wait("err_packet", 1)
+    case.check("table_ready", 1)
+    case.check("clamp", 1)
     case.config([case.command("select")])
     case.group()
     case.beats(ends["count"])
@@ -403,6 +505,13 @@ def line_ends():
     case.config([case.command("select")])
     case.group()
     case.beats(ends["count"] + coincident["count"])
+    case.note("a clamp in the first set alone")
+    case.config([case.command("clear")])
+    case.wait("pivot", 0)
+    case.config(geometry(**first_only) + [case.command("start")])
+    case.wait("table_ready", 1)
+    case.check("clamp", 1)
+    case.check("pivot", 0)
     case.end()
     return case
 
@@ -422,6 +531,12 @@ def bad_packets():
     case.config([case.command("clear")])
     case.wait("err_packet", 0)
     case.check("err_refused", 0)
+    case.note("count checked on its whole data")
+    for value in (0x10000 | 40, model.SETS + 1):
+        case.config([(model.REG_COUNT, value)])
+        case.wait("err_refused", 1)
+        case.config([case.command("clear")])
+        case.wait("err_refused", 0)
 
     case.note("nonzero spare bits in a configuration beat")
     count = 24
