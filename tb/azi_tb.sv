@@ -404,6 +404,11 @@ module azi_tb;
   always @(posedge ingest_clk) begin : ingest_monitor
     bit ingest_in_reset;
     bit core_in_reset;
+    bit reset_acted;
+    // A reset that is low before the first edge acts only at that edge in a
+    // zero-delay simulation from a random start, so the first edge of the
+    // first reset is not judged.
+    reset_acted = ingest_reset_seen;
     ingest_in_reset = (ingest_rst_n !== 1'b1) || ingest_side_reset_hit;
     core_in_reset = (core_rst_n !== 1'b1) || core_side_reset_hit;
     ingest_side_reset_hit = 1'b0;
@@ -416,7 +421,7 @@ module azi_tb;
     if (ingest_in_reset || core_in_reset) begin
       ingest_reset_seen = 1'b1;
     end
-    if (ingest_in_reset && s_ingest_tready !== 1'b0) begin
+    if (ingest_in_reset && reset_acted && s_ingest_tready !== 1'b0) begin
       fail($sformatf("ingest_tready not low in an ingest reset cycle (core_rst_n %b, ingest_rst_n %b)",
                      core_rst_n, ingest_rst_n));
     end
@@ -576,6 +581,8 @@ module azi_tb;
   endtask
 
   task automatic next_segment();
+    $display("[%0t] core reset: segment %0d cut after %0d of its %0d beats", $time, segment,
+             position - segment_first[segment], segment_end[segment] - segment_first[segment]);
     segment++;
     if (segment >= segment_end.size()) begin
       finish_run($sformatf("case line %0d: a reset with no expected segment left", case_line));
