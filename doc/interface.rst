@@ -524,3 +524,9 @@ Commands are at least ``max(MAC_PASSES, 1 + s)`` cycles apart, where s is 1
 when any channel's ``n(c, j)`` is odd, so that its pair straddles two words
 and needs a second bank read. Line-bank writes never fall inside a round; the
 top guarantees it, and the partition checks it with an assertion.
+
+``core_rst_n`` clears every register of the partition, whatever its inputs
+do while it is low, so no result appears after its release that was not
+commanded after it. While ``scan_en`` is high the line banks are neither read
+nor written, so scan shifting leaves their contents as they were; the same
+holds for every SRAM of the top.
