@@ -31,9 +31,9 @@ constraint_files = $(SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
 
 CORNERS := slow typ fast
 
-# database that the partition views are written from: place for the early
-# views that CI builds, final for the routed ones that the top hands off with
-VIEWS_FROM ?= place
+# database that the partition views are written from: final, the routed one,
+# or place for early views before the partition routes
+VIEWS_FROM ?= final
 export VIEW_SOURCE = $(VIEWS_FROM)
 
 include tools/tools.mk
@@ -170,7 +170,7 @@ synth-top: $(BUILD)/$(TOP)/synth.v
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 place-top: $(BUILD)/$(TOP)/place.odb
 
-flow: place-part views-part place-top
+flow: gds-part views-part place-top
 
 cts-part: $(BUILD)/$(PART)/cts.odb
 global-route-part: $(BUILD)/$(PART)/global_route.odb
@@ -183,15 +183,14 @@ route-top: $(BUILD)/$(TOP)/route.odb
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
-# The routed partition with its views from the routed database. The top's
-# stages then take those views when run with the same VIEWS_FROM.
-layout-part:
-	$(MAKE) gds-part views-part VIEWS_FROM=final
+# the routed partition and its views
+layout-part: gds-part views-part
 
-# sign-off's layout checks on the routed partition, outside CI
-signoff-layout-part: $(BUILD)/$(PART)/final.def
-	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) --only slack,electrical,routing,antenna,placement,macros,grid \
-		--out $(BUILD)/$(PART)/signoff-layout
+# sign-off's layout and constraint checks on the routed partition
+signoff-layout-part: $(BUILD)/$(PART)/final.def $(BUILD)/$(PART)/final.gds
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) \
+		--only slack,electrical,routing,antenna,placement,macros,grid,constrained,sdc,exceptions \
+		--out $(BUILD)/ci/$(PART)-layout
 
 # floorplan and scan targets of the placed levels
 check-floorplan: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
@@ -220,7 +219,7 @@ function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
-ci: function flow early check-floorplan
+ci: function flow early check-floorplan signoff-layout-part
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
