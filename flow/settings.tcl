@@ -11,9 +11,16 @@ set partition_origin {15.36 30.24}
 set partition_pitch 574.56
 set partition_count 4
 set channel_max 60.0
+# A routing channel separates the weight table from the east edge, beyond
+# the SRAMs' halo, for the wires between the pairs and the strip's east side.
+set table_east_channel 36.0
 set utilization_target 62.0
 
 # pin edges by port-name pattern, first match wins
+# Scan ports stand on the edge nearest their chain. The top's chains 0 to 15
+# enter on the south edge and leave on the north, the ingest chains 16 to 19
+# use the north edge, and the partitions' chains 20 to 51 the west edge,
+# except those of u_part0 (20 to 27) on the south edge.
 set pin_edges {
   azi_part {
     * east
@@ -23,12 +30,22 @@ set pin_edges {
     out_t* east
     status_* east
     core_clk south
+    scan_en south
+    {scan_in\[[0-9]\]} south
+    {scan_in\[1[0-5]\]} south
+    {scan_*\[1[6-9]\]} north
+    {scan_out\[[0-9]\]} north
+    {scan_out\[1[0-5]\]} north
+    {scan_*\[2[0-7]\]} south
+    scan_* west
     * south
   }
 }
 
 # placement
-set place_density [dict get {azi_part 0.70 azi_top 0.88} $level]
+# At 0.88 the solver's lanes on the top packed more pins than global routing
+# could give tracks for, and 0.80 lengthened the top's clock tree.
+set place_density [dict get {azi_part 0.70 azi_top 0.85} $level]
 set place_seed 1
 
 # repair
@@ -72,15 +89,14 @@ set port_delay_cell sg13g2_dlygate4sd1_1
 
 # global route
 # Metal2 carries the pin access and Metal3 most of the short wires, so both
-# are derated hard. The upper layers keep most of their tracks.
-set layer_adjustments {
-  Metal2 0.65
-  Metal3 0.50
-  Metal4 0.15
-  Metal5 0.15
-  TopMetal1 0.15
-  TopMetal2 0.15
-}
+# are derated hard. The upper layers keep most of their tracks. The top's
+# solver packs more pins into its rows than the partition does, and at the
+# partition's values it used all of Metal2 and Metal4 that they leave, so the
+# top keeps more of those layers.
+set layer_adjustments [dict get {
+  azi_part {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+  azi_top {Metal2 0.50 Metal3 0.45 Metal4 0.10 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+} $level]
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 

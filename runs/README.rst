@@ -133,6 +133,96 @@ core less the macros grown by their 12 um halos, as
      - not run
      - 
      - 
+   * - 12
+     - azi_top, current RTL, floorplan of run 11
+     - global route failed
+     - 0.015 after the tree
+     - 0.000
+     - 0.100
+     - 3,932
+     - not run
+     - 
+     - 
+   * - 13
+     - azi_top, scan ports moved, table channels blocked
+     - global route
+     - -0.093 before repair, -0.208 after
+     - -0.280, -0.208
+     - 0.100
+     - 3,635
+     - not run
+     - 
+     - 
+   * - 14
+     - azi_top, east channel of 24 um
+     - global route
+     - -0.255, 0.078
+     - -0.787, 0.000
+     - 0.098
+     - 2,726
+     - not run
+     - 
+     - 
+   * - 15
+     - azi_top, partition channels blocked
+     - global route
+     - -0.207, 0.065
+     - -1.285, 0.000
+     - 0.096
+     - 1,994
+     - not run
+     - 
+     - 
+   * - 16
+     - azi_top, east channel of 36 um
+     - global route
+     - -0.330, 0.135
+     - -2.451, 0.000
+     - 0.092
+     - 1,339
+     - not run
+     - 
+     - 
+   * - 17
+     - azi_top, density 0.80
+     - global route
+     - -0.230, -0.084
+     - -2.283, -0.452
+     - 0.097
+     - 631
+     - not run
+     - 
+     - 
+   * - 18
+     - azi_top, layer adjustments 0.50, 0.45, 0.10
+     - global route
+     - -0.339, 0.118
+     - -3.279, 0.000
+     - 0.099
+     - 116
+     - not run
+     - 
+     - 
+   * - 19
+     - azi_top, density 0.85
+     - global route
+     - -0.171, 0.140
+     - -0.316, 0.000
+     - 0.100
+     - 14
+     - not run
+     - 
+     - 
+   * - 20
+     - azi_top, final flow
+     - detailed route, finish
+     - 0.123 at global route, 0.153 routed
+     - 0.000
+     - 0.100, 0.088
+     - 12
+     - 0
+     - 2,009,764
+     - 65.9%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
@@ -146,9 +236,15 @@ extracted parasitics, worst over both modes. Overflow is the global router's
 total over gcell edges. Run 11 starts from the placement of run 7, and its
 figures at global route are taken before repair, with congestion allowed.
 The partition takes about 15 seconds from placement to GDS (clock tree 7 s,
-global route 2 s, detailed route 3 s, finish 1 s, GDS 1.4 s), and the top
-80 seconds for its clock tree and one to two minutes for a global route
-that stops on overflow.
+global route 2 s, detailed route 3 s, finish 1 s, GDS 1.4 s).
+
+Rows 12 to 20 are the top's routing runs. Their overflow is the number of
+tracks over the derated capacity at the first global route, and their slack
+at global route is given before and after repair. Run 20 is what
+``make final-top VIEWS_FROM=final`` builds. The top takes about two and a
+half minutes from floorplan to the routed and extracted database (placement
+19 s, clock tree 60 s, global route 25 s, detailed route 36 s, finish 9 s).
+Slack marked routed is that of the flow's own extraction, not of sign-off.
 
 Cell counts
 -----------
@@ -177,24 +273,38 @@ Cell counts
      - 1,492
      - 633
      - 4
-   * - azi_top
+   * - azi_top, run 7
      - synthesis
      - 76,575
      - 6,461
      - 17,733
      - (in logic)
      - 13
-   * - azi_top
+   * - azi_top, run 7
      - placement
      - 78,624
      - 43,274
      - 17,733
      - 1,376
      - 13
+   * - azi_top, run 20
+     - synthesis
+     - 52,735
+     - 4,365
+     - 17,601
+     - (in logic)
+     - 13
+   * - azi_top, run 20
+     - placement
+     - 53,204
+     - 35,961
+     - 17,601
+     - 1,376
+     - 13
 
-Buffers include the delay cells, and flops are scan flops after placement. The
-top's 13 macros are the four partitions, eight weight table SRAMs and the
-kernel table.
+Buffers include the delay cells, and flops are scan flops after placement.
+Logic includes the clock gates (268 at the top in run 20). The top's 13
+macros are the four partitions, eight weight table SRAMs and the kernel table.
 
 Records
 -------
@@ -211,9 +321,11 @@ Records
   inputs under case analysis, the stage margins and the first layout checks.
 * ``2026-12-22-top-clock-tree.rst``: buffer ladders after the top's clock
   tree, and the congestion that stops its global route.
+* ``2026-12-22-top-global-route.rst``: the scan ports, channels and layer
+  settings that let the top route, and its clock insertion after routing.
 
 Pictures
 --------
 
 ``azi_part_placed.png`` and ``azi_top_placed.png`` show the placed levels of
-runs 6 and 7, with the Metal1 rails left out (``make picture``).
+runs 6 and 20, with the Metal1 rails left out (``make picture``).

@@ -17,6 +17,12 @@ proc masters_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+
 # partition column
 # The four partitions stand in R0 along the west edge at the planned pitch,
 # with their pins on the east edge facing the strip. The origin and pitch are
@@ -34,6 +40,17 @@ foreach name $partitions {
   incr index
 }
 set strip_x [expr {$column_x + [lindex $partition_size 0]}]
+
+# channels between partitions
+# Global placement put link logic along these channels, and its wires then
+# crowded them. A soft blockage keeps them for wires and repeaters.
+set channels {}
+for {set index 1} {$index < $partition_count} {incr index} {
+  set channel_top [expr {$column_y + $index * $partition_pitch}]
+  set channel_bottom [expr {$channel_top - $partition_pitch + [lindex $partition_size 1]}]
+  soft_blockage $column_x $channel_bottom $strip_x $channel_top
+  lappend channels [list $channel_bottom $channel_top]
+}
 set column_top [expr {$column_y + ($partition_count - 1) * $partition_pitch + [lindex $partition_size 1]}]
 set column_middle [expr {($column_y + $column_top) / 2.0}]
 
@@ -41,19 +58,21 @@ set column_middle [expr {($column_y + $column_top) / 2.0}]
 # Eight SRAMs form four pairs on the strip's east side, centred on the
 # partition column. The lower SRAM of a pair is MX and the upper R0, so their
 # pin edges face each other across the pair's capture channel, which opens
-# west toward the sequencer and the broadcast registers.
+# west toward the sequencer and the broadcast registers. A routing channel
+# is left between the table and the east edge.
 set weight_srams [masters_matching RM_IHPSG13_1P_256x48*]
 if {[llength $weight_srams] != 8} {
   error "expected eight weight table SRAMs, found [llength $weight_srams]"
 }
-set sram_master [[[ord::get_db_block] findInst [lindex $weight_srams 0]] getMaster]
+set block [ord::get_db_block]
+set sram_master [[$block findInst [lindex $weight_srams 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set capture_channel [expr {16 * $row_height}]
 set pair_gap [expr {10 * $row_height}]
 set pair_height [expr {2 * $sram_height + $capture_channel}]
 set table_height [expr {4 * $pair_height + 3 * $pair_gap}]
-set table_x [expr {$die_width - $edge_gap - $sram_width}]
+set table_x [expr {$die_width - $edge_gap - $table_east_channel - $sram_width}]
 set table_y [expr {$column_middle - $table_height / 2.0}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set lower_y [expr {$table_y + $pair * ($pair_height + $pair_gap)}]
@@ -62,6 +81,23 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [lindex $weight_srams [expr {2 * $pair + 1}]] -location [list $table_x $upper_y] -orientation R0
 }
 set table_bottom $table_y
+set table_top [expr {$table_y + $table_height}]
+
+# channels of the table
+# Global placement filled the capture channels with the broadcast select and
+# data buffers, and the mouths of the channels could not carry their wires.
+# Soft blockages keep it out of the capture channels, the gaps between pairs
+# and the channel east of the table. The capture flops are moved to their
+# SRAM pins after global placement and legalized there.
+set table_east [expr {$table_x + $sram_width}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set lower_y [expr {$table_y + $pair * ($pair_height + $pair_gap)}]
+  soft_blockage $table_x [expr {$lower_y + $sram_height}] $table_east [expr {$lower_y + $sram_height + $capture_channel}]
+  if {$pair < 3} {
+    soft_blockage $table_x [expr {$lower_y + $pair_height}] $table_east [expr {$lower_y + $pair_height + $pair_gap}]
+  }
+}
+soft_blockage $table_east [expr {$table_bottom - $macro_halo}] [expr {$die_width - $edge_gap}] [expr {$table_top + $macro_halo}]
 
 # kernel table
 # It sits at the south end of the strip beside the solver, in MX so that its
@@ -93,7 +129,69 @@ set_io_pin_constraint -pin_names [get_ports {ingest_*}] \
   -region top:[expr {$strip_x + $pin_margin}]-[expr {$die_width - $pin_margin}]
 set_io_pin_constraint -pin_names [get_ports {out_t* status_*}] \
   -region right:$pin_margin-[expr {$table_bottom - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports {core_rst_n scan_* test_mode}] \
-  -region bottom:$strip_x-[expr {$die_width - $pin_margin}]
-place_pins -hor_layers $side_layer -ver_layers $north_layer -min_distance 4 -min_distance_in_tracks \
-  -exclude left:*
+set kernel_east [expr {$kernel_x + [ord::dbu_to_microns [[[$block findInst [lindex $kernel 0]] getMaster] getWidth]] + $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports {core_rst_n scan_en test_mode}] \
+  -region bottom:$kernel_east-[expr {$die_width - $pin_margin}]
+
+# scan pins of the top's chains
+# The chains are stitched after placement, so these ports have no loads yet
+# and are spread by chain number. Each chain starts at the south end of its
+# slab of flops and ends at the north end, and the ingest chains lie under
+# the ingest pins.
+proc spread_pins {names layer edge from to} {
+  set step [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set location [dict get [list south [list $along 0] north [list $along $::die_height]] $edge]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+set south_chains {}
+set north_chains {}
+foreach {clock first count} [dict get $scan_chains azi_top] {
+  for {set index $first} {$index < $first + $count} {incr index} {
+    if {$clock eq "ingest_clk"} {
+      lappend north_chains "scan_in\[$index\]" "scan_out\[$index\]"
+    } else {
+      lappend south_chains "scan_in\[$index\]"
+      lappend north_chains "scan_out\[$index\]"
+    }
+  }
+}
+spread_pins $south_chains $north_layer south $kernel_east [expr {$die_width - $pin_margin}]
+spread_pins $north_chains $north_layer north [expr {$strip_x + $pin_margin}] [expr {$die_width - $pin_margin}]
+
+# scan pins of the partitions
+# A partition's chains enter and leave on the west edge in the channel below
+# it, and run east along that channel to the partition's pins. Those of
+# u_part0 take the south edge under the column. On the south edge under the
+# strip, all 64 of them crowded the corner where the column meets the strip.
+set partition_scan [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "azi_part"} {
+      dict lappend partition_scan [[$iterm getInst] getName] [$bterm getName]
+    }
+  }
+}
+set index 0
+foreach name $partitions {
+  if {![dict exists $partition_scan $name]} {
+    error "no scan port reaches $name"
+  }
+  set ports [get_ports [dict get $partition_scan $name]]
+  if {$index == 0} {
+    set_io_pin_constraint -pin_names $ports -region bottom:[expr {$column_x + $pin_margin}]-[expr {$strip_x - $macro_halo}]
+  } else {
+    lassign [lindex $channels [expr {$index - 1}]] channel_bottom channel_top
+    set_io_pin_constraint -pin_names $ports -region left:[expr {$channel_bottom + $pin_margin}]-[expr {$channel_top - $pin_margin}]
+  }
+  incr index
+}
+
+place_pins -hor_layers $side_layer -ver_layers $north_layer -min_distance 4 -min_distance_in_tracks
