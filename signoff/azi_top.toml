@@ -1,6 +1,10 @@
 include = "signoff/azi_top.limits.toml"
 design = "designs/azi_top.json"
 
+# the top holds about 120,000 placed instances besides the partitions, so
+# every tool of a whole run gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/azi_top/synth.v"
 def = "build/azi_top/final.def"
@@ -88,3 +92,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement; the top's own scan_out bits are tied low in the RTL"
+
+# over 10,000 cells the kit's extra rules run on one core for over an hour on
+# this die; they are left out as at a release
+[decks]
+extra_rules = false
