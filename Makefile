@@ -170,7 +170,7 @@ synth-top: $(BUILD)/$(TOP)/synth.v
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 place-top: $(BUILD)/$(TOP)/place.odb
 
-flow: gds-part views-part place-top
+flow: gds-part views-part gds-top
 
 cts-part: $(BUILD)/$(PART)/cts.odb
 global-route-part: $(BUILD)/$(PART)/global_route.odb

@@ -47,3 +47,23 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
 report_design_area
 run_hook finish_reports
+
+# negative slack stops the flow unless the open items list it
+set setup_worst [sta::worst_slack -max]
+set hold_worst [sta::worst_slack -min]
+puts "worst setup slack $setup_worst ns, worst hold slack $hold_worst ns"
+if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+  set listed 0
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    set key [lindex $line 0]
+    if {[string match "*:slack*" $key] && [string match [lindex [split $key :] 0] $level]} {
+      set listed 1
+    }
+  }
+  close $handle
+  if {!$listed} {
+    error "negative slack on $level that signoff/pending does not list"
+  }
+  puts "negative slack on $level is listed in signoff/pending"
+}
