@@ -5,16 +5,19 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R9 come from that review and were fixed in the plan. A second review of
 the revised plan found S1 to S5, which were settled in the specification.
-Findings P1 and P2 were found after the plan's review, by the first synthesis
-and placement at full size. Their fixes change the floorplan and the solver,
-and have not yet been through a review of the same kind. The fix column gives
-the design as it is now specified.
+Findings P1 to P4 were found after the plan's review, by synthesis,
+placement, the clock tree and routing at full size. Their fixes change the
+floorplan, the solver and the clock tree, and have not yet been through a
+review of the same kind. The fix column gives the design as it is now
+specified. The fix of P4 is planned and not yet built.
 
 The covering runs are runs of the top-level testbench, selected by its
 plusargs. A run named with a figure is judged by the locked goal on that
 figure. The status column records the result at commit dad95ca, at which all
 ten runs pass under ``signoff run --only lock,design,bench`` at both levels,
-with the RTL assertions on.
+with the RTL assertions on. For P1 to P4 the covering runs are runs of the
+flow, numbered as in the runs table, and the status gives its own commit
+where it differs.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +178,31 @@ with the RTL assertions on.
      - size check of sign-off
      - pass at commit 0a5e573: 70,192 cells without buffers; the ten runs
        pass
+   * - P3
+     - The top's first global route (run 11) was 6,955 tracks over the
+       derated capacity and stopped. The crowding was at the south-edge scan
+       pins, where the partition column meets the strip, and at the middle
+       weight-table pair, which stood too close to the east edge for the
+       wires that pass it.
+     - high
+     - Scan ports on the edge nearest their chain. Soft placement blockages
+       over the four capture channels, the three gaps between pairs and the
+       three channels between partitions. A 36 um routing channel east of
+       the weight table, also blocked. Top placement density 0.85 and the
+       top's own global-route layer derates.
+     - global and detailed route of the top, floorplan check (runs 12 to
+       20)
+     - pass at commit b53a6e0: the top routes with no router violation, 12
+       tracks over the derated capacity at global route (run 20)
+   * - P4
+     - With the tree builder's own tree from the south-west pin, the top's
+       own registers are clocked at about 5.26 ns against the 5.1 ns limit,
+       and the ``core_clk`` registers are 0.785 ns apart at the tree stage
+       against the 0.7 ns limit (run 20, estimated with the partition's
+       timing model).
+     - high
+     - The planned TopMetal2 trunk and TopMetal1 spine, with taps to the
+       four partition clock pins at equal delay and the top's leaf trees
+       balanced to the partition's inner delay.
+     - the project's flat timing across the hierarchy, not written yet
+     - open

@@ -36,8 +36,11 @@ needs no reset synchronizer of its own for them. Both clocks must keep running
 while either reset is asserted, and each reset must be held for the minimum
 pulse given in the interface specification, section Clocks and resets. Either
 reset may be applied alone, with the outcome given in the interface
-specification, section Resets. Note that the insertion delay of ``core_clk``
-inside the block can reach 5.1 ns, and the block's timing model carries it.
+specification, section Resets. The insertion delay of ``core_clk`` inside
+the block may reach the limit of the specification, and the chip must balance
+its own ``core_clk`` registers that talk to the block against it. With the
+present clock tree the routed block is estimated to exceed that limit at some
+of the top's own registers (specification, section Clocking).
 
 Port budgets
 ------------
@@ -89,13 +92,19 @@ Pins and supplies
    * - Edge
      - Pins
    * - North, over the east strip
-     - ``ingest_t*``, ``ingest_clk``, ``ingest_rst_n``
+     - ``ingest_t*``, ``ingest_clk``, ``ingest_rst_n``, and the scan ports
+       of the top's chains listed under Scan
    * - East, below the weight table
      - ``out_t*``, ``status_*``
    * - South, at the south-west corner
      - ``core_clk``
-   * - South, under the east strip
-     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - South, under the partition column
+     - scan ports of the chains of ``u_part0``
+   * - South, under the east strip, east of the kernel table
+     - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` of the top's
+       ``core_clk`` chains
+   * - West, in the channels between the partitions
+     - scan ports of the chains of ``u_part1`` to ``u_part3``
    * - West and east
      - ``VDD`` and ``VSS`` strap ends on TopMetal2
 
@@ -113,44 +122,56 @@ share and must be budgeted by the chip.
 Hand-off views
 --------------
 
-The views of each level are written into ``build/LEVEL/views/`` (for example
-``build/azi_part/views/``). The flow reaches placement at both levels, so only
-the partition's abstract and timing models are built now, from its placed
-database, because the top's flow reads them. GDS, SPEF and the netlists come
-with routing, and there is no make target for the whole hand-off yet.
+Both levels are built through detailed routing, extraction and GDS by
+``make flow``. The partition's views are written into
+``build/azi_part/views/`` from its routed database, and the top's from its
+final database into ``build/azi_top/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-     - Built now
-   * - GDS
-     - Full layout, with the standard cells, SRAMs and, for the top, the
-       partitions merged in
-     - no, comes with routing
-   * - LEF
-     - Abstract with pins, obstructions on every routing layer, and supply
-       pins
-     - partition only (``azi_part.lef``)
-   * - Liberty
-     - Timing models at the slow (1.08 V, 125 C), typical and fast corners
-     - partition only (``azi_part_slow.lib``, ``azi_part_typ.lib``,
-       ``azi_part_fast.lib``), with placement parasitics
-   * - Netlist
-     - Routed Verilog netlist with scan chains stitched
-     - no, comes with routing
+     - Partition (``make gds-part views-part``)
+     - Top (``make gds-top``)
+   * - Database
+     - ``final.odb``
+     - ``final.odb``
+   * - DEF
+     - ``final.def``
+     - ``final.def``
+   * - Netlist, with scan chains stitched
+     - ``final.v``, and ``final_power.v`` with supply pins
+     - ``final.v``, and ``final_power.v`` with supply pins
    * - SPEF
-     - Extracted parasitics of the routed netlist
-     - no, comes with routing
-   * - SDC
-     - Constraints of the functional and the shift mode
-     - yes, ``constraints/LEVEL.MODE.sdc``
+     - ``final.spef``
+     - ``final.spef``
+   * - GDS, with the standard cells and SRAMs merged in
+     - ``final.gds``
+     - ``final.gds``, with the partition's GDS merged in at its four places
+   * - LEF abstract with pins, obstructions on every routing layer and
+       supply pins
+     - ``views/azi_part.lef``
+     - not built
+   * - Liberty at the slow (1.08 V, 125 C), typical and fast corners
+     - ``views/azi_part_slow.lib``, ``views/azi_part_typ.lib``,
+       ``views/azi_part_fast.lib``
+     - not built
+   * - SDC of the functional and the shift mode
+     - ``constraints/azi_part.func.sdc``, ``constraints/azi_part.shift.sdc``
+     - ``constraints/azi_top.func.sdc``, ``constraints/azi_top.shift.sdc``
 
-The partition's Liberty views rest on placement parasitics and ideal clocks,
-so every timing figure of the top that uses them is an estimate. Timing
-figures that rest on an abstract or a typical-only SRAM model are estimates
-too, and the runs table marks them as such.
+The partition's Liberty views are written one corner a session from the
+routed database with its built clock tree and the flow's own extraction.
+That extraction uses the kit's nominal RC rules at every corner, and the
+SPEF files of both levels come from it. Every timing figure of the top that
+uses the partition's views is therefore an estimate, and so is every figure
+that rests on an abstract or a typical-only SRAM model. The runs table marks
+them as such.
+
+The top's LEF and Liberty views, which the chip needs to place and time the
+block, are not written yet. Sign-off's layout, DRC and LVS checks pass on
+content on the routed partition. No sign-off result of the routed top or its
+GDS is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +187,31 @@ too, and the runs table marks them as such.
      - Floorplan, scan flip-flop swap and power grid
    * - ``place-part``, ``place-top``
      - Placement with scan stitching, SRAM capture placement and repair
+   * - ``cts-part``, ``cts-top``
+     - Clock tree with repair at both corners
+   * - ``global-route-part``, ``global-route-top``
+     - Global route with repair, antenna repair and fill
+   * - ``route-part``, ``route-top``
+     - Detailed route. It stops on a router marker or an antenna violation
+   * - ``final-part``, ``final-top``
+     - Final database, DEF, netlists, extraction and SPEF. It stops on
+       negative setup or hold slack that ``signoff/pending`` does not list
+   * - ``gds-part``, ``gds-top``
+     - Merged GDS of the level
    * - ``views-part``
-     - Partition LEF and Liberty at three corners, from placement
+     - Partition LEF and Liberty at three corners, from the database that
+       ``VIEWS_FROM`` names (``final`` by default, ``place`` for early views)
+   * - ``layout-part``
+     - ``gds-part`` and ``views-part``
+   * - ``flow`` (default)
+     - ``gds-part``, ``views-part`` and ``gds-top``
+   * - ``signoff-layout-part``
+     - Sign-off's layout and constraint checks on the routed partition
    * - ``check-floorplan``
      - Floorplan and scan targets of both placed levels
+   * - ``check-floorplan-fault``
+     - The floorplan check on a placed partition with one bank flipped,
+       which must fail
    * - ``picture``
      - Pictures of both placed levels
    * - ``early``
@@ -178,8 +220,10 @@ too, and the runs table marks them as such.
      - Sign-off's lock, design, bench, coverage and mutant checks at both
        levels
    * - ``ci``
-     - ``function``, the flow through placement, ``early`` and
-       ``check-floorplan``
+     - ``function``, ``flow``, ``early``, ``check-floorplan`` and
+       ``signoff-layout-part``
+   * - ``clean``
+     - Removes the build of both levels and the kit set-up
 
 Scan
 ----
@@ -193,15 +237,31 @@ reached through the top's ports.
    * - Chains (``scan_in``, ``scan_out`` bits)
      - Clock
      - Level
+     - ``scan_in`` edge
+     - ``scan_out`` edge
    * - 0 to 15
      - ``core_clk``
      - top
+     - south, east of the kernel table
+     - north
    * - 16 to 19
      - ``ingest_clk``
      - top
-   * - 20 + 8p to 27 + 8p
+     - north
+     - north
+   * - 20 to 27
      - ``core_clk``
-     - partition p
+     - ``u_part0``
+     - south, under the partition column
+     - south, under the partition column
+   * - 20 + 8p to 27 + 8p, p = 1 to 3
+     - ``core_clk``
+     - ``u_part1`` to ``u_part3``
+     - west, in the channel below partition p
+     - west, in the channel below partition p
+
+Each port stands on the edge nearest its chain. The exact ranges are given in
+the specification, section Pins.
 
 .. list-table::
    :header-rows: 1

@@ -388,25 +388,26 @@ Floorplan
 
 The partitions form a column along the west edge, and the top owns a strip on
 the east side over the full height. Every partition is placed R0 with all its
-pins on its east edge, facing the strip. Only the macros and the pins are
-placed by script. The logic is placed by the placer, drawn toward its pins and
-macros.
+pins on its east edge, facing the strip. The macros, the pins and the soft
+placement blockages are placed by script. The logic is placed by the placer,
+drawn toward its pins and macros.
 
 ::
 
-   north edge: ingest pins over the strip
+   north edge: ingest pins and the outputs of the top's scan chains
    +----------------------------+----------------------------------------+
    | u_part3 [bank]    [bank]   | ingest port and FIFO, router, decoder  |
    |         tap fetch, MAC  -> |                                        |
-   |         [bank]    [bank]   |                      +---------------+ |
-   +------ 59.56 um channel ----+ sequencer,           | weight table, | |
-   | u_part2                    | broadcast   solver   | 4 pairs       | |
-   +----------------------------+ registers            |               | |
-   | u_part1                    |                      |               | |
-   +----------------------------+                      +---------------+ |
+   |         [bank]    [bank]   |                    +---------------+   |
+ s +---- channel, blocked ------+ sequencer,         | weight table, |   |
+   | u_part2                    | broadcast  solver  | 4 pairs,      | c |
+ s +---- channel, blocked ------+ registers          | channels      | h |
+   | u_part1                    |                    | blocked       | . |
+ s +---- channel, blocked ------+                    +---------------+   |
    | u_part0                    | [kernel table]   merger      east pins |
    +----------------------------+----------------------------------------+
-   south-west corner: core_clk      south edge: reset and test pins
+   core_clk   scan of u_part0     reset, test and the top's scan inputs
+   s: scan ports of u_part1 to u_part3     ch.: 36 um channel, blocked
 
 Die
 ~~~
@@ -434,10 +435,14 @@ The die is 6.82 mm2 with an aspect ratio of 1.30:1, which leaves 2.6% of area
 before the 7 mm2 limit. The column origin (15.36, 30.24) and the pitch are
 whole numbers of sites and rows, so the partitions' rows and tracks line up
 with the top's. The south margin holds three rows below the partition halos
-for the clock root buffer. Each channel keeps eight rows between the
-partition halos, which the placer uses for link registers and repeaters. The
-outline is replaced at RTL freeze, as described under Outline at RTL freeze
-below.
+for the clock root buffer. A soft placement blockage covers each of the three
+channels between the partitions over the column's width. Global placement
+keeps logic out of them, because link logic placed there crowded the wires
+that run west from the partition pins, so the channels carry wires and hold
+only the cells that legalization and repair put there. The scan chains of
+``u_part1`` to ``u_part3`` enter and leave at the west ends of these channels
+(see Pins). The outline is replaced at RTL freeze, as described under Outline
+at RTL freeze below.
 
 Partition
 ~~~~~~~~~
@@ -485,8 +490,11 @@ Top strip
 ~~~~~~~~~
 
 The strip runs from x = 1366.08 um to the east edge, 1613.92 um wide. The
-weight table stands on its east side, 4.7 um from the east edge
-(x = 2378.82 to 2975.3 um). It is built of four facing pairs, each a lower
+weight table stands on its east side at x = 2342.82 to 2939.3 um. Its west
+edge is the die width less the 4.8 um edge gap, a 36 um routing channel and
+the SRAM width (2342.72 um), moved 0.1 um east onto the routing grid. The
+channel lets wires between the pairs and the strip's east side pass east of
+the table. The table is built of four facing pairs, each a lower
 macro placed MX and an upper macro placed R0 with a capture channel of 16
 rows (60.48 um) between them. The pins of both macros face that channel, and
 the pair's 96-bit capture and write registers stand in the 36.48 um left
@@ -500,7 +508,18 @@ The kernel table is placed MX at the south end of the strip, two halos east of
 the partition column (x = 1390.5 um, y = 4.8 um), with its pins facing north
 toward the solver.
 
-The placer keeps the strip's logic together at a target density of 0.88. In
+Soft placement blockages cover the four capture channels, the three gaps of
+10 rows between the pairs and the east channel, which runs from the table to
+the edge gap over the table's height with its halos (y = 484.8 to
+1814.36 um). Global placement keeps out of them. The capture flops are moved
+to their SRAM pins after global placement and legalized in the capture
+channels. Without the blockages, global placement filled the capture
+channels with the broadcast select and the write-data buffers of the other
+pairs, whose wires the channel mouths could not carry.
+
+The placer keeps the strip's logic together at a target density of 0.85. At
+0.88 the solver's rows held more pins than global routing could serve, and
+at 0.80 the solver spread far enough to lengthen the top's clock tree. In
 the placed top the ingest port and FIFO lie under the ingest pins with the
 router and decoder beside them, the sequencer and the broadcast registers on
 the strip's west side beside the partition pins, the solver over the middle
@@ -519,17 +538,20 @@ of the strip, and the merger along the south edge toward the east pins.
      - 4 x 1374.72 x 539
      - 2,963,896
    * - Weight table with halos
-     - 8 x 610.14 x 142.78, east halos cut at the core edge
-     - 696,926
+     - 8 x 620.48 x 142.78
+     - 708,739
    * - Kernel table with halo
      - 440.64 x 131.80
      - 58,076
    * - Free area
      - difference
-     - 3,060,041
+     - 3,048,229
    * - Free area in the strip
      - east of x = 1366.08
-     - 2,890,870
+     - 2,879,057
+
+The soft blockages count as free area, because cells may be legalized in
+them.
 
 The top has no utilization target of its own. Its cells must fit the free
 area at a density that the placer can reach. With the partitions at their
@@ -541,7 +563,8 @@ Pins
 
 Pins are placed by script from port-name queries. The pin placer puts each
 pin within its group's range, near the logic that it connects, and at least
-the given pitch from its neighbours.
+the given pitch from its neighbours. Scan ports stand on the edge nearest
+their chain.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +587,12 @@ the given pitch from its neighbours.
      - Metal4
      -
      - x = 2173, the strip's middle
+   * - ``scan_out[15:0]``, ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 24
+     - top, north
+     - Metal4
+     - spread evenly
+     - x = 1376.08 to 2970, one every 66.41
    * - ``out_t*``, ``status_*``
      - 140
      - top, east
@@ -576,12 +605,42 @@ the given pitch from its neighbours.
      - Metal4
      -
      - x = 7.68, the south-west corner
-   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 107
+   * - ``scan_in[27:20]``, ``scan_out[27:20]`` (``u_part0``)
+     - 16
      - top, south
      - Metal4
      - 1.92
-     - x = 1366.08 to 2970, under the strip
+     - x = 25.36 to 1354.08, under the column
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 3
+     - top, south
+     - Metal4
+     - 1.92
+     - x = 1818.72 to 2970, east of the kernel table
+   * - ``scan_in[15:0]``
+     - 16
+     - top, south
+     - Metal4
+     - spread evenly
+     - x = 1818.72 to 2970, one every 71.96
+   * - ``scan_in[35:28]``, ``scan_out[35:28]`` (``u_part1``)
+     - 16
+     - top, west
+     - Metal3
+     - 1.68
+     - y = 555.24 to 594.8, channel below ``u_part1``
+   * - ``scan_in[43:36]``, ``scan_out[43:36]`` (``u_part2``)
+     - 16
+     - top, west
+     - Metal3
+     - 1.68
+     - y = 1129.8 to 1169.36, channel below ``u_part2``
+   * - ``scan_in[51:44]``, ``scan_out[51:44]`` (``u_part3``)
+     - 16
+     - top, west
+     - Metal3
+     - 1.68
+     - y = 1704.36 to 1743.92, channel below ``u_part3``
    * - ``lb_*``
      - 59
      - partition, east
@@ -614,6 +673,19 @@ clock pin sits at mid-height so that its tree starts on the partition's centre
 line. Every macro keeps its pin edge toward logic that can be reached on
 Metal2 and Metal4.
 
+The ports of the top's own chains have no loads until the chains are
+stitched after placement, so the pin placer cannot draw them toward their
+logic. They are placed one by one in chain order instead. Each ``core_clk``
+chain of the top starts at the south end of its slab of flops and ends at
+the north end, so its input is on the south edge and its output on the north
+edge. The four ``ingest_clk`` chains enter and leave on the north edge, near
+the ingest logic. A partition's chains run east along the channel below it to
+the partition's pins, and those of ``u_part0`` come from the south edge under
+the column. With every scan port on the south edge under the strip, the
+partitions' ports crowded the corner where the column meets the strip and
+the top's chain outputs ran about 2 mm back south. The floorplan check holds
+every pin to its edge.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -624,22 +696,35 @@ Clocking
 --------
 
 ``core_clk`` enters at the south-west corner, where the chip's clock generator
-sits. A root buffer in the rows of the south margin drives a trunk east on
-TopMetal2 along that margin to the strip, and from there a spine runs north on
-TopMetal1 beside the partition pins. Taps from the spine feed the four
-partition clock pins at equal delay and the top's own leaf trees. The SRAM
-strips block Metal1 to Metal4, so the top's clock crosses them on the upper
-layers.
-
-Each partition builds its own tree from its clock pin at mid-height. The top
-balances its registers and SRAMs to the partition pin delay plus the
-partition's internal insertion delay, which the partition's timing model
-carries.
+sits. In the plan, a root buffer in the rows of the south margin drives a
+trunk east on TopMetal2 along that margin to the strip, and from there a spine
+runs north on TopMetal1 beside the partition pins. Taps from the spine feed
+the four partition clock pins at equal delay and the top's own leaf trees.
+The SRAM strips block Metal1 to Metal4, so the top's clock crosses them on
+the upper layers. The top balances its registers and SRAMs to the partition
+pin delay plus the partition's internal insertion delay, which the
+partition's timing model carries.
 
 The farthest partition clock pin (``u_part3``, at 1,366 um east and 2,011 um
 north of the clock pin) is about 3.4 mm of wire from the root, and the
 farthest top register, at the north-east corner, about 5.3 mm. The trunk and
 spine were estimated at 2.5 to 3.5 ns of insertion delay.
+
+``ingest_clk`` enters on the north edge and clocks only the ingest port
+registers and the FIFO write side, all placed under the ingest pins.
+
+Trees as built
+~~~~~~~~~~~~~~
+
+Each partition builds its own tree from its clock pin at mid-height on its
+east edge. A leaf drives at most 8 sinks, the kit's fanout limit, and tree
+buffers stand at most 151.2 um (40 rows) apart.
+
+The top's tree is built by the tree builder from the ``core_clk`` pin at the
+south-west corner, with the same leaf and spacing rules. The planned
+TopMetal2 trunk and TopMetal1 spine are not built yet. The builder counts
+each partition clock pin as one sink and does not see the partition's inner
+delay, so the top's registers are not balanced against the partition's.
 
 .. list-table::
    :header-rows: 1
@@ -647,18 +732,41 @@ spine were estimated at 2.5 to 3.5 ns of insertion delay.
    * - Figure
      - Target
      - Aim
+     - Estimate now
+     - Run
+   * - Insertion delay inside a partition, from its clock pin
+     -
+     -
+     - 1.45 to 1.60 ns
+     - 9, clock tree stage
+   * - Arrival at the four partition clock pins
+     -
+     -
+     - 3.29 to 3.38 ns
+     - 20, routed
    * - Insertion delay, any register
      - at most 5.1 ns
      - 4 ns
+     - up to 5.26 ns at the top's own registers
+     - 20, routed
    * - Skew over all registers of the flat design
      - within 0.7 ns
      - 0.3 ns
+     - 0.785 ns over the ``core_clk`` registers
+     - 20, clock tree stage
 
-Both are measured by the project's flat timing script across the hierarchy.
+The run numbers are those of the runs table. The figures of run 20 are at
+the slow corner with the late derate, and come from the top's timing with
+the partition's timing model in place of its netlist, not from flat timing.
+Both targets are to be judged over every register of the flat design by a
+flat timing script across the hierarchy, which the project does not have
+yet.
+
+The top misses both targets with the builder's tree (design review, finding
+P4). Other spacings of the tree buffers and clock nets held to the upper
+layers gained little (runs record Top global and detailed route, section
+Clock insertion), so closing the targets needs the planned trunk and spine.
 SRAM clock pins may be up to 0.3 ns early, as derived under Read path.
-
-``ingest_clk`` enters on the north edge and clocks only the ingest port
-registers and the FIFO write side, all placed under the ingest pins.
 
 Resets
 ~~~~~~
