@@ -184,8 +184,9 @@ Mutants that no run reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Some mutants of the partition change nothing at the top's ports, so no run of
-this testbench can catch them. They remain survivors of the mutant check
-whenever its proof does not decide them.
+this testbench can catch them. The partition testbench (section Partition
+bench) reaches those that the partition's own pins show. The rest remain
+survivors of the mutant check whenever its proof does not decide them.
 
 .. list-table::
    :header-rows: 1
@@ -193,24 +194,19 @@ whenever its proof does not decide them.
 
    * - Mutant
      - Why no output shows it
-   * - Lost reset of ``tap_valid_q``, ``wt_valid_q`` or ``u_mac.weight_q``
-     - The partition's ``core_rst_n`` is the top's synchronized core reset,
-       which also clears the link registers that drive these pins. The first
-       ``core_clk`` edge in reset loads their zeros, and every register
-       behind is held in reset, so the state at release is unchanged.
+   * - Lost reset of ``tap_valid_q`` or ``u_mac.weight_q``
+     - A stray command after reset changes ``res_data`` only in cycles in
+       which ``res_valid`` is low, which the specification leaves free, and
+       the MAC input register loads taps and weights together in every
+       cycle.
    * - Lost reset of ``u_fetch.word_q``
      - Its old read data reaches only taps that no command uses, because
        every command reads its words again before its taps are taken.
-   * - A line bank read while idle (``u_sram.access`` stuck at 1, or
-       ``tap_valid`` stuck at 1 in ``read_enable``), or ``A_REN`` high
-       during writes
+   * - A line bank read while idle (``tap_valid`` stuck at 1 in
+       ``read_enable``), or ``A_REN`` high during writes
      - Tap fetch takes only words that the same command read, so an extra
        read or a write-through changes the macro's output only while no
        tap is taken from it.
-   * - ``scan_en`` lost from the bank enable
-     - The enable differs only while ``scan_en`` is high. The runs keep it
-       low, because the scan-inserted netlists that they also simulate would
-       shift their chains.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -257,3 +253,153 @@ A run also fails when no beat moves and no record completes for 100,000
 ``core_clk`` cycles, or when it passes 1,000,000 cycles. The random
 ``out_tready`` pattern alternates high stretches of 1 to 40 cycles with low
 stretches of 1 to 3 cycles (70%), 4 to 30 (20%) and 100 to 600 (10%).
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+The partition testbench (``tb/azi_part_tb.sv``) drives ``azi_part`` at its own
+pins, following the interface specification, section Partition ports. It
+reaches what the top-level testbench cannot: a core reset while every link
+input is active, and scan shifting. The sign-off command runs it beside the
+top's testbench for coverage and for the mutant check. It does not count
+there at a release.
+
+Each run reads ``tests/cases/part_NAME.case``, which
+``model/gen_part_cases.py`` writes with expected results from the reference
+model's MAC, rounding and saturation (``--check`` compares the committed
+files with a fresh generation). Records are carried out in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - ``W C A HEX``
+     - Line-bank write of word ``HEX`` to channel C, address A, in one cycle
+   * - ``C G PRI WEIGHTS RESULT``
+     - Tap command (``tap_pri`` = PRI) with its weight set, and G cycles to
+       the next record. ``RESULT`` is the expected ``res_data``, or ``x``
+       where the result is not judged
+   * - ``I N``
+     - N idle cycles
+   * - ``D``
+     - Idle until every command has given its result
+   * - ``S V``
+     - ``cfg_shift`` = V from the next cycle
+   * - ``N V``
+     - ``scan_en`` = V from the next cycle
+   * - ``R N PRI WEIGHTS C A HEX``
+     - Core reset, asserted between edges and held for N cycles, with
+       ``tap_valid``, ``wt_valid`` and ``lb_valid`` high and the other link
+       inputs set to the given values. The next record drives the first
+       cycle after the release
+
+The bench is built from the project's root with the kit's SRAM models and
+run once for each plusarg set in the table below, with ``+period_ns`` as in
+the top-level runs::
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
+     --top-module azi_part_tb -Mdir build/partbench/obj \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+     rtl/azi_pkg.sv rtl/azi_sram_256x48.sv rtl/azi_line_banks.sv rtl/azi_tap_fetch.sv \
+     rtl/azi_mac.sv rtl/azi_output_stage.sv rtl/azi_part.sv tb/azi_part_tb.sv
+   build/partbench/obj/Vazi_part_tb +test=reset
+
+Inputs change a quarter period after each rising edge, and outputs are read
+just before it. For a command in cycle c the weights are driven in cycle
+c + ``TAP_TO_WEIGHT``, and the result must be at the pins in cycle
+c + ``PART_RESULT_LATENCY``, bit-exact. ``res_valid`` in any other cycle fails
+the run, and so does ``res_valid`` high while ``core_rst_n`` is low. A reset
+abandons every command in flight. The bench refuses a case that breaks the
+command spacing, names a tap index above 510, or writes the banks or changes
+``cfg_shift`` while results are owed. The watchdog ends a run at 200,000
+cycles.
+
+The specification does not say in which cycle a write reaches its bank, so a
+word written in the last two cycles before a reset is unknown to the
+generator. The reset case writes such words again before reading them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Applies
+     - Checks
+   * - ``+test=normal``
+     - All four banks loaded, rounds at ``SHIFT`` 0, 10, 3, 15 and 7 with
+       both command spacings and longer gaps, the line ends, and part of the
+       banks rewritten between rounds
+     - Every result, with saturation both ways
+   * - ``+test=reset``
+     - Four core resets: with commands and weights in flight, with results
+       about to leave, in the middle of a bank load, and right after a single
+       command. A write or a command follows in the first cycle after each
+     - No stray result, the words named by the held writes unchanged, every
+       result after each release, and every bank word read back at the end
+   * - ``+test=scan``
+     - With ``scan_en`` high and ``test_mode`` low, 48 writes spread over the
+       four banks and 16 commands, whose results are not judged
+     - Every word offered during the shift still holds its earlier contents,
+       and every bank word is read back at the end
+
+Each run was seen to fail on a broken copy of the RTL, with the assertions
+taken out as in the mutant check, and to pass on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Broken copy
+     - normal
+     - reset
+     - scan
+   * - ``scan_en`` term removed from the SRAM wrapper's enable
+     - pass
+     - pass
+     - fail
+   * - SRAM wrapper enable tied high
+     - pass
+     - pass
+     - fail
+   * - ``wt_valid_q`` without reset
+     - pass
+     - fail
+     - pass
+   * - ``lb_valid_q`` without reset
+     - pass
+     - fail
+     - pass
+   * - No rounding term in the output stage
+     - fail
+     - fail
+     - fail
+   * - Second read of a straddled pair at the first word's address
+     - fail
+     - fail
+     - fail
+
+With this bench the partition's mutant check catches 27 of 30 drawn mutants
+(25 before) and 18 of 20 in control logic (14 before). The scan run catches
+the bank enable stuck on and the ``scan_en`` term lost, and the reset run
+catches the lost reset of ``wt_valid_q``. Three kinds of mutant still survive,
+because each changes ``res_data`` only in cycles where ``res_valid`` is low,
+which the specification leaves free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no run catches it
+   * - Lost reset of ``tap_valid_q``
+     - A command held at the pins during a reset reads the banks, which
+       changes the macro's output. No command takes its taps from that read.
+   * - A line bank read while idle, or ``A_REN`` high during writes
+     - The extra read or the write-through changes the macro's output while
+       no tap is taken from it.
+   * - Lost reset of ``u_mac.weight_q``
+     - The MAC input register loads taps and weights together every cycle,
+       and the reset clears the taps, so the products are zero whatever the
+       weights held. The mutant's proof does not finish in its time.

@@ -62,3 +62,11 @@ reason = "the flow swaps in scan flip-flops and stitches the chains after placem
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer for test_mode to bypass; the port is kept for a uniform test interface"
+
+# The partition's own bench drives its pins directly, which the top's bench
+# cannot do for a reset with the link inputs held active or for scan_en high.
+[[extra_bench]]
+top = "azi_part_tb"
+files = ["tb/azi_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=normal", "+test=reset", "+test=scan"]
