@@ -225,3 +225,43 @@ clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
 
 FORCE:
+
+# flat timing of the top with the partitions as netlists
+# FLAT_SOURCE_<level> = signoff takes that level's netlist and its extraction
+# of each corner from a sign-off run's output folder, in place of the flow's
+# own single extraction. FLAT_REPORT_ONLY = 1 keeps a missed limit from
+# failing the target, but a figure that cannot be computed still fails it.
+FLAT_DIR := $(BUILD)/flat
+FLAT_THREADS ?= 3
+FLAT_REPORT_ONLY ?= 0
+FLAT_SOURCE_azi_part ?= flow
+FLAT_SOURCE_azi_top ?= flow
+SIGNOFF_OUT_azi_part ?= $(BUILD)/signoff-part
+SIGNOFF_OUT_azi_top ?= $(BUILD)/signoff-top
+FLAT_SPEF_slow := slow_1p08V_125C
+FLAT_SPEF_fast := fast_1p32V_m40C
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+flat_signoff = $(filter signoff,$(FLAT_SOURCE_$(1)))
+flat_netlist = $(if $(call flat_signoff,$(1)),$(SIGNOFF_OUT_$(1))/layout/final.v,$(BUILD)/$(1)/final.v)
+flat_spef = $(if $(call flat_signoff,$(1)),$(SIGNOFF_OUT_$(1))/parasitics/$(FLAT_SPEF_$(2)).spef,$(BUILD)/$(1)/final.spef)
+
+# $(1) mode, $(2) corner
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) KIT_DIR=$(KIT) MACROS="$(MACROS_$(TOP))" \
+	FLAT_PART_NETLIST=$(call flat_netlist,$(PART)) FLAT_PART_SPEF=$(call flat_spef,$(PART),$(2)) \
+	FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(2)) \
+	FLAT_SDC=constraints/$(TOP).$(1).sdc \
+	$(PNR_TOOL) -exit -no_splash -threads $(FLAT_THREADS) -log $(FLAT_DIR)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null \
+	|| { grep -h "^FLAT\|rror" $(FLAT_DIR)/$(1)_$(2).log | tail -20; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: scripts/flat_timing.tcl $(KIT)/views.tcl $(call flat_netlist,$(PART)) $(call flat_netlist,$(TOP)) \
+		$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(PART),$(corner)) $(call flat_spef,$(TOP),$(corner)))
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/summary.txt
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner));))
+	grep -h "^FLAT " $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log)) > $(FLAT_DIR)/summary.txt
+	grep "result=FAIL" $(FLAT_DIR)/summary.txt || echo "flat timing: every limit met"
+	if [ "$(FLAT_REPORT_ONLY)" != 1 ] && grep -q "result=FAIL" $(FLAT_DIR)/summary.txt; then \
+		echo "flat timing: limits missed, see $(FLAT_DIR)/summary.txt"; exit 1; fi

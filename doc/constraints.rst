@@ -254,3 +254,35 @@ The crossings are bounded by clock rather than by register name, so that the
 bound also covers FIFO words and the reset handshake. Sign-off's crossing
 check proves separately that each of these paths has a synchronizer or a
 qualified read.
+
+Flat timing
+-----------
+
+Sign-off times the top against the partition's timing model. Paths inside the
+partitions and the clock insertion through both levels are timed flat by
+``scripts/flat_timing.tcl`` (``make flat-timing``). It reads the final
+netlists of both levels, links ``azi_top`` with each partition as a module,
+and reads the partition's parasitics once for each of ``u_part0`` to
+``u_part3``. The top's constraints of each mode are read unchanged, with
+propagated clocks, at the slow and the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Corner
+   * - Setup and hold slack, both modes
+     - 0 ns or more
+     - slow and fast
+   * - ``core_clk`` insertion delay at any register or SRAM clock pin
+     - at most 5.1 ns
+     - slow
+   * - ``core_clk`` skew over those pins
+     - within 0.7 ns
+     - slow
+
+Insertion delay is the arrival of the rising edge at the clock pin with the
+5% late derate of the constraints. Skew is the latest minus the earliest such
+arrival. The script fails when a figure cannot be computed, including when
+more than 16 drivers have no parasitics.

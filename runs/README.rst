@@ -323,6 +323,9 @@ Records
   tree, and the congestion that stops its global route.
 * ``2026-12-22-top-global-route.rst``: the scan ports, channels and layer
   settings that let the top route, and its clock insertion after routing.
+* ``2026-12-22-flat-timing.rst``: the routed top timed with the partitions
+  as netlists (``make flat-timing``). Setup and hold are met, and the
+  insertion delay of ``core_clk`` reaches 5.26 ns against 5.1 ns.
 
 Pictures
 --------
