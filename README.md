@@ -13,58 +13,75 @@ range bins a beat.
 
 ![placed top level](runs/azi_top_placed.png)
 
-The placed top level of run 7 (commit dad95ca): the partition column on the
-west, the top's logic in the strip on the east, the weight table's eight
-SRAMs on the east side and the kernel table at the south end.
-
-## Targets and results
-
-Figures come from commit dad95ca unless a row says otherwise. Timing is at
-the slow corner (1.08 V, 125 C) with 5% derates and the setup uncertainty,
-after detailed placement with ideal clocks.
-
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Placed setup WNS, partition | no worse than -0.32 ns at placement | 0.000 ns (worst +0.276) | run 6 |
-| Placed setup WNS, top | no worse than -0.32 ns at placement | 0.000 ns (worst +0.230) | run 7 |
-| Weight table fill | at most 32,768 core cycles | 25,219 | bench, workload run |
-| Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
-| Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 48.99, 185 | solver unit bench |
-| Partition utilization | 62% | 61.7% | run 6, floorplan check |
-| Outline | 1.3:1, at most 7 mm2 | 2980 x 2290 um, 6.82 mm2, 1.30:1 | plan outline, until RTL freeze |
-| Channels between partitions | at most 60 um | 59.56 um | floorplan check |
-| Scan chains | at most 1000 flops | 187 (partition), 962 (top) | floorplan check |
-| Partition size | 26,000 instances estimated | 13,109 cells at MAC_COLUMNS = 8 | synthesis |
-| Top size | 30,000 estimated; sign-off allows 90,000 | 94,300 cells (buffers aside) | synthesis, open |
-| Mutants, partition | 26 of 30, 14 of 20 control | 23 of 30, 14 of 20 | sign-off, open |
-| Mutants, top | 26 of 30, 14 of 20 control | passes | sign-off |
-| Coverage | 90% lines and branches | 100% (partition), passes (top) | sign-off |
-| Clock insertion and skew, IR drop, RC correlation, stage margins | see the specification | not measured yet | needs clock trees and routing |
+The placed top level (run 20 of the runs table): the partition column on the
+west, the top's logic in the strip on the east, the weight table's four SRAM
+pairs on the east side and the kernel table at the south end.
 
 ## Status
 
-Closed: the specification, interface and review table; the reference model
-and the bench cases; the RTL of both levels at full size; the self-checking
-testbench with ten runs, all passing with the RTL assertions on; the
-constraints of both levels and modes; synthesis and placement at full size at
-both levels on the designed floorplan, with scan flops swapped and chains
-stitched by location; the early sign-off checks on the placed DEF; the
-floorplan check.
+The partition is signed off: a whole run of the sign-off command on the
+routed partition gives SIGNOFF PASS (commit 7653b98, excerpt in
+`runs/signoff-azi_part.txt`, figures in `runs/signoff.csv`). The top is not
+signed off. It routes with no router violation and meets setup and hold at
+every corner and mode in its first whole sign-off run (commit b53a6e0,
+excerpt in `runs/signoff-azi_top.txt`), and the items still open are listed
+in `signoff/pending`:
 
-Open: the top's size is over the sign-off bound; the partition's mutant score
-is under its bar; no clock gate is instantiated yet; the clock trees,
-routing, GDS, views from a routed partition, whole sign-off runs, flat timing,
-equivalence, the scan-shift and four-state simulations, IR drop and the
-correlation scripts are not built yet. Every open sign-off item has a row in
-`signoff/pending`. The design is not signed off.
+- 14 DRC markers in the top's GDS (13 of TM2.bR beside the TopMetal2 supply
+  straps, 1 of M1.e under a weight-table SRAM);
+- `ingest_rst_n` has no buffer at its pin;
+- the sign-off RTL check cannot pair about 1,000 of the solver's registers,
+  whose two-dimensional arrays are named apart from the RTL's;
+- the flat `core_clk` insertion delay is 5.26 ns against 5.1 ns, because the
+  planned TopMetal2 trunk and TopMetal1 spine are not built yet;
+- the top's figures are not recorded in `runs/signoff.csv` yet.
+
+Not built yet: the scan-shift simulation through every chain, the
+four-state simulation of the routed top, the RC-correlation and stage-margin
+scripts, the utilization and broadcast-stage scripts on the routed netlists,
+the top's LEF and Liberty hand-off views, and RTL freeze with the derived
+outline.
+
+## Targets and results
+
+Figures come from commit b53a6e0 (top) and 7653b98 (partition) unless a row
+says otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
+and the setup uncertainty, and hold at the fast corner.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Setup slack, partition | 0 or more | 0.174 ns | sign-off, extracted |
+| Hold slack, partition | 0 or more | 0.085 ns | sign-off, extracted |
+| Setup slack, top | 0 or more | 0.112 ns | sign-off, extracted, partition by its timing view |
+| Hold slack, top | 0 or more | 0.042 ns (shift, fast) | sign-off, extracted |
+| Setup and hold, flat | 0 or more | 0.111 ns, 0.083 ns | `make flat-timing`, sign-off extraction |
+| Clock insertion delay | at most 5.1 ns | 5.41 ns (5.26 with the flow's extraction) | `make flat-timing`, open |
+| Clock skew | within 0.7 ns | 0.496 ns | `make flat-timing` |
+| Static IR drop | 1.5% a level | 0.047% partition, 0.074% top | sign-off |
+| Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
+| Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
+| Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.3, 196 | solver unit bench |
+| Weight broadcast | 5 cycles, equal for the four partitions | 5, by RTL assertion | bench; netlist count not built |
+| Partition utilization | 62% | 61.7% | floorplan check, run 6 |
+| Outline | 1.3:1, at most 7 mm2 | 2980 x 2290 um, 6.82 mm2, 1.30:1 | plan outline, until RTL freeze |
+| Channels between partitions | at most 60 um | 59.56 um | floorplan check |
+| Scan chains | at most 1000 flops | 187 (partition), 962 (top) | floorplan check |
+| Partition size | 26,000 instances estimated | 13,105 cells at MAC_COLUMNS = 8 | sign-off |
+| Top size | 30,000 estimated; sign-off allows 90,000 | 74,701 cells | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (partition); pass (top) | sign-off |
+| Coverage | 90% lines and branches | 100% (partition), pass (top) | sign-off |
+| Power | | 18.0 mW partition, 164 mW top | sign-off, workload run |
+| RC correlation, stage margins | see the specification | not measured by a committed script | |
 
 ## Using the repository
 
 The test command is `make ci` (`.ci/run` calls it). It runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels,
-the flow at full size through placement at both levels, the early sign-off
-checks on each placed DEF, and the floorplan check. Single steps are `make
-kit`, `synth-part`, `place-part`, `views-part`, `synth-top`, `place-top`,
+the flow at full size through detailed routing and GDS at both levels, the
+early sign-off checks on each placed DEF, sign-off's layout and constraint
+checks on the routed partition, and the floorplan check. Single steps are
+`make kit`, `synth-part`, `place-part`, `cts-part`, `route-part`,
+`gds-part`, `views-part`, the same for the top, `flat-timing`,
 `check-floorplan`, `picture`, `early` and `function`. `tb/run.sh` builds the
 testbench and runs all or some of its runs. Build output goes to `build/`.
 
@@ -80,9 +97,9 @@ equivalence tools, their versions and the steps each one runs are listed in
 |---|---|
 | `doc/` | specification, interface, weight solver arithmetic, timing constraints, verification, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file, package `azi_pkg` |
-| `tb/`, `tests/` | top-level testbench, bench cases written by the model, unit benches |
-| `model/` | bit-exact reference model and case generator |
+| `tb/`, `tests/` | top-level and partition testbenches, cases written by the model, unit benches |
+| `model/` | bit-exact reference model and case generators |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/`, `tools/` | kit set-up, floorplans, power grids, scan, placement, views, checks |
+| `flow/`, `scripts/`, `tools/` | kit set-up, floorplans, power grids, scan, placement, clock trees, routing, GDS, views, checks |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off excerpts and layout pictures |
