@@ -42,3 +42,6 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
 	@$(PICTURE_TOOL) -version
+	@$(EQUIV_TOOL) --version
+
+include tools/equiv.mk
