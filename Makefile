@@ -219,7 +219,7 @@ function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
-ci: function flow early check-floorplan signoff-layout-part
+ci: function flow early check-floorplan signoff-layout-part equiv
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
@@ -265,3 +265,24 @@ flat-timing: scripts/flat_timing.tcl $(KIT)/views.tcl $(call flat_netlist,$(PART
 	grep "result=FAIL" $(FLAT_DIR)/summary.txt || echo "flat timing: every limit met"
 	if [ "$(FLAT_REPORT_ONLY)" != 1 ] && grep -q "result=FAIL" $(FLAT_DIR)/summary.txt; then \
 		echo "flat timing: limits missed, see $(FLAT_DIR)/summary.txt"; exit 1; fi
+
+# equivalence of the routed netlists to the RTL
+# The top is compared with the partitions and SRAMs as boxes at their pins,
+# since the partition is proved at its own level. The chains are stitched in
+# the layout and scan_out is tied low in the RTL, so scan_out is left out on
+# both sides and scan_en is held low.
+EQUIV_HELD := scan_en=0
+EQUIV_REMOVED := scan_out
+EQUIV_NETLIST_$(PART) ?= $(BUILD)/$(PART)/final.v
+EQUIV_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/final.v
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)) $(call rtl_files,$(TOP)) $(KIT)/views.tcl
+	$(call equivalence,$(PART),$(EQUIV_NETLIST_$(PART)),$(PART))
+	$(call equivalence,$(TOP),$(EQUIV_NETLIST_$(TOP)),$(TOP))
+	mkdir -p $(EQUIV_DIR)/faults
+	$(call equivalence_fault_netlist,$(EQUIV_NETLIST_$(PART)),$(EQUIV_DIR)/faults/$(PART).v)
+	$(call equivalence,$(PART),$(EQUIV_DIR)/faults/$(PART).v,$(PART)_fault)
+	$(call equivalence_passed,$(PART))
+	$(call equivalence_passed,$(TOP))
+	$(call equivalence_failed,$(PART)_fault) || { echo "equivalence passed a partition netlist with one gate changed"; exit 1; }

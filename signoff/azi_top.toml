@@ -97,3 +97,10 @@ reason = "the flow swaps in scan flip-flops and stitches the chains after placem
 # this die; they are left out as at a release
 [decks]
 extra_rules = false
+
+# the rtl check cannot pair the solver's two-dimensional register arrays, nor
+# bits that synthesis dropped or merged; make equiv proves the routed top
+# equal to the RTL at every output and every SRAM and partition pin
+[[retimed]]
+registers = ["u_solver.*"]
+reason = "two-dimensional register arrays and merged bits in the solver; make equiv proves the routed top equal to the RTL at every output and every SRAM and partition pin"
