@@ -19,6 +19,31 @@ source flow/sram_capture.tcl
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# Repair may otherwise rebuffer a pin's buffer and later take it out, which
+# leaves the pin on logic (the top's ingest_rst_n on its synchronizer and
+# bypass). The partition's pins all kept their buffers without this.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set pin_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach load [[$bterm getNet] getITerms] {
+    if {[string match "sg13g2_buf_*" [[[$load getInst] getMaster] getName]]} {
+      lappend pin_buffers [[$load getInst] getName]
+    }
+  }
+}
+if {$keep_pin_buffers && [llength $pin_buffers] > 0} {
+  set_dont_touch [get_cells $pin_buffers]
+}
+puts "pin buffers kept: [llength $pin_buffers]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # legal placement

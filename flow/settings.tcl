@@ -47,6 +47,7 @@ set pin_edges {
 # could give tracks for, and 0.80 lengthened the top's clock tree.
 set place_density [dict get {azi_part 0.70 azi_top 0.85} $level]
 set place_seed 1
+set keep_pin_buffers [dict get {azi_part 0 azi_top 1} $level]
 
 # repair
 set slew_margin 10

@@ -14,7 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 48.0 -offset 20.0 -extend_to_boundary
+# Straps under 2.5 um stay clear of the kit's wide-metal spacing rule (TM2.bR),
+# which the router does not know, so signal wires beside them keep their
+# normal spacing. The drop stays far below its share at this width.
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.4 -pitch 48.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
