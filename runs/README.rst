@@ -223,6 +223,56 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 2,009,764
      - 65.9%
+   * - 21
+     - azi_top, clock trunk, tree builder on the tap nets
+     - clock tree
+     - 0.093 after the tree
+     - 0.000
+     - 0.004
+     - not run
+     - not run
+     - 
+     - 
+   * - 22
+     - azi_top, clock trunk, leaf clock and padding
+     - detailed route, finish
+     - -0.035 at global route, -0.324 routed
+     - -4.372 routed
+     - 0.100, 0.083
+     - 115
+     - 0
+     - 
+     - 
+   * - 23
+     - azi_top, clock trunk, SRAMs on their own taps
+     - detailed route, finish
+     - -0.184 at global route, -0.212 routed
+     - -5.723 at global route
+     - 0.101, 0.015
+     - 32
+     - 0
+     - 
+     - 
+   * - 24
+     - azi_top, clock trunk, one leaf region, SRAMs on their own taps
+     - global route
+     - -0.864
+     - -84.715
+     - -0.311
+     - 7
+     - not run
+     - 
+     - 
+   * - 25
+     - azi_top, clock trunk, one leaf region
+     - detailed route, finish
+     - -0.014 at global route, -0.118 routed
+     - -0.014 at global route
+     - 0.100, 0.073
+     - 60
+     - 0
+     - 
+     - 
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
@@ -245,6 +295,8 @@ at global route is given before and after repair. Run 20 is what
 half minutes from floorplan to the routed and extracted database (placement
 19 s, clock tree 60 s, global route 25 s, detailed route 36 s, finish 9 s).
 Slack marked routed is that of the flow's own extraction, not of sign-off.
+Rows 21 to 25 start from the placement of run 20 and try the planned clock
+trunk, with slack at global route after repair only.
 
 Cell counts
 -----------
@@ -326,6 +378,13 @@ Records
 * ``2026-12-22-flat-timing.rst``: the routed top timed with the partitions
   as netlists (``make flat-timing``). Setup and hold are met, and the
   insertion delay of ``core_clk`` reaches 5.26 ns against 5.1 ns.
+* ``2026-12-22-top-clock-trunk.rst``: the planned trunk and spine of
+  ``core_clk`` (runs 21 to 25). The insertion delay fell to 4.35 ns, but
+  setup failed after routing, so the flow keeps the tree of run 20.
+* ``2026-12-22-equivalence.rst``: the routed netlists of both levels
+  proved equal to the RTL (``make equiv``), in 5 s for the partition and
+  about 15 s for the top. The proof covers the solver registers that the
+  sign-off rtl check could not pair.
 
 Pictures
 --------
