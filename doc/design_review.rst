@@ -204,5 +204,9 @@ where it differs.
      - The planned TopMetal2 trunk and TopMetal1 spine, with taps to the
        four partition clock pins at equal delay and the top's leaf trees
        balanced to the partition's inner delay.
-     - the project's flat timing across the hierarchy, not written yet
-     - open
+     - flat timing across the hierarchy (``make flat-timing``)
+     - open: flat timing gives 5.26 ns (5.41 ns with sign-off's
+       extraction) and 0.49 ns of skew at run 20. Five forms of the trunk
+       and spine reached 4.35 to 4.77 ns but left setup at -0.01 to
+       -0.32 ns on the solver's long paths, so none was kept (runs 21 to
+       25)
