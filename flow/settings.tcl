@@ -67,13 +67,14 @@ set scan_chain_max 1000
 # sign-off, and that the repair of that stage aims at. Measured on the routed
 # partition, endpoints within 0.5 ns lost up to 0.26 ns from the tree stage
 # to sign-off extraction and up to 0.07 ns from the flow's own extraction.
-# Placement runs on ideal clocks and is repaired again after the tree.
-set stage_setup_margin {
-  place 0.0
-  cts 0.25
-  global_route 0.10
-  route 0.07
-}
+# Placement runs on ideal clocks and is repaired again after the tree. On the
+# top, sign-off's slow extraction read 0.20 ns worse than the flow's own on
+# the solver's long paths (0.131 against -0.073 ns, run 26), so its global
+# route repair keeps 0.25 ns in hand.
+set stage_setup_margin [dict get {
+  azi_part {place 0.0 cts 0.25 global_route 0.10 route 0.07}
+  azi_top {place 0.0 cts 0.25 global_route 0.25 route 0.20}
+} $level]
 # Hold into the kit's SRAMs needed 0.1 ns to survive sign-off extraction, and
 # the same margin is kept at every endpoint.
 set hold_margin 0.10
