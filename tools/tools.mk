@@ -45,3 +45,4 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 
 include tools/equiv.mk
+include tools/sim.mk
