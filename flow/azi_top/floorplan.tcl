@@ -112,6 +112,30 @@ place_macro -macro_name [lindex $kernel 0] -location [list $kernel_x $edge_gap] 
 # halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Metal1 keep-out around the SRAMs
+# The SRAM's layout has a wide Metal1 band along its pin edge, from the
+# boundary inward, where its abstract has only one obstruction over the whole
+# macro. The kit's wide-metal rule (M1.e) asks 0.22 um from such a band, and
+# the router kept only the plain Metal1 spacing: the top's first whole
+# sign-off found Metal1 via landings 0.2 um below weight-table SRAM 1. A
+# routing obstruction on Metal1 in a ring outside each SRAM keeps the top's
+# wires off that band. The SRAMs' pins are on Metal2, so their access is
+# unchanged, and the halo holds no cells.
+set sram_keepout 0.5
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+foreach name [concat $weight_srams $kernel] {
+  set box [[$block findInst $name] getBBox]
+  set ring [ord::microns_to_dbu $sram_keepout]
+  set x0 [expr {[$box xMin] - $ring}]
+  set y0 [expr {[$box yMin] - $ring}]
+  set x1 [expr {[$box xMax] + $ring}]
+  set y1 [expr {[$box yMax] + $ring}]
+  odb::dbObstruction_create $block $metal1 $x0 $y0 $x1 [$box yMin]
+  odb::dbObstruction_create $block $metal1 $x0 [$box yMax] $x1 $y1
+  odb::dbObstruction_create $block $metal1 $x0 [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $metal1 [$box xMax] [$box yMin] $x1 [$box yMax]
+}
+
 # pins
 # Ingest enters on the north edge over the strip, with its clock in the
 # middle of the group. The output stream and status leave on the east edge
