@@ -286,3 +286,71 @@ equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)
 	$(call equivalence_passed,$(PART))
 	$(call equivalence_passed,$(TOP))
 	$(call equivalence_failed,$(PART)_fault) || { echo "equivalence passed a partition netlist with one gate changed"; exit 1; }
+
+# scan shift and four-state simulation of the routed netlists
+# The netlists are copied first, because the layout targets rewrite them in
+# place. Each check then runs once more on a copy with a deliberate fault,
+# where it must fail.
+SCAN_DIR := $(BUILD)/scan
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS_$(TOP)),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
+sim_sources = rtl/azi_pkg.sv $(SIM_MODELS) $(1)
+
+# $(1) level
+define copy_netlist
+	test -s $(BUILD)/$(1)/final.v || { echo "no routed netlist $(BUILD)/$(1)/final.v"; exit 1; }
+	mkdir -p $(SCAN_DIR)/in
+	cp $(BUILD)/$(1)/final.v $(SCAN_DIR)/in/$(1).v
+endef
+
+# $(1) file list, $(2) bench, $(3) log, $(4) defines and plusargs, $(5) pass line
+define bench_run
+	start=$$(date +%s); status=0; \
+	$(call simulate,$(1),$(2),$(3),$(4)) || status=$$?; \
+	grep -h "^shift:\|^capture:\|^xprop" $(3) || true; \
+	echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q "$(5)" $(3)
+endef
+
+# $(1) level, $(2) netlists, $(3) folder, $(4) defines
+define scan_shift
+	python3 scripts/scan_chains.py --top $(1) --out $(3) $(2)
+	$(call sim_file_list,$(3)/files.f,$(call sim_sources,$(2)) tests/scan/scan_shift_tb.sv)
+	$(call bench_run,$(3)/files.f,scan_shift_tb,$(3)/sim.log,$(4) +chains=$(3)/chains.mem +capture=$(3)/capture.mem,scan bench: PASS)
+endef
+
+.PHONY: scan-sim xprop-sim
+scan-sim: scripts/scan_chains.py tests/scan/scan_shift_tb.sv tests/cases/scan_cut_link.sed
+	rm -rf $(SCAN_DIR)/shift
+	$(call copy_netlist,$(PART))
+	$(call copy_netlist,$(TOP))
+	$(call scan_shift,$(PART),$(SCAN_DIR)/in/$(PART).v,$(SCAN_DIR)/shift/$(PART),)
+	$(call scan_shift,$(TOP),$(SCAN_DIR)/in/$(TOP).v $(SCAN_DIR)/in/$(PART).v,$(SCAN_DIR)/shift/$(TOP),-DSCAN_TOP)
+	mkdir -p $(SCAN_DIR)/shift/fault
+	sed -f tests/cases/scan_cut_link.sed $(SCAN_DIR)/in/$(PART).v > $(SCAN_DIR)/shift/fault/$(PART).v
+	! cmp -s $(SCAN_DIR)/in/$(PART).v $(SCAN_DIR)/shift/fault/$(PART).v || { echo "scan-sim: the chain cut matched nothing"; exit 1; }
+	if python3 scripts/scan_chains.py --top $(PART) --out $(SCAN_DIR)/shift/fault $(SCAN_DIR)/shift/fault/$(PART).v; then \
+		echo "scan-sim: the chain trace passed a cut chain"; exit 1; fi
+	$(call sim_file_list,$(SCAN_DIR)/shift/fault/files.f,$(call sim_sources,$(SCAN_DIR)/shift/fault/$(PART).v) tests/scan/scan_shift_tb.sv)
+	if $(call bench_run,$(SCAN_DIR)/shift/fault/files.f,scan_shift_tb,$(SCAN_DIR)/shift/fault/sim.log,\
+		+chains=$(SCAN_DIR)/shift/$(PART)/chains.mem +capture=$(SCAN_DIR)/shift/$(PART)/capture.mem,scan bench: PASS); then \
+		echo "scan-sim: the shift bench passed a cut chain"; exit 1; fi
+	grep -q "scan bench: [0-9]* errors" $(SCAN_DIR)/shift/fault/sim.log || { echo "scan-sim: the bench did not run on the cut chain"; exit 1; }
+	@echo "scan-sim: every chain of both levels shifts, and the cut chain fails"
+
+xprop-sim: tests/scan/xprop_tb.sv tests/cases/xprop_cut_reset.sed
+	rm -rf $(SCAN_DIR)/xprop
+	$(call copy_netlist,$(PART))
+	$(call copy_netlist,$(TOP))
+	$(call sim_file_list,$(SCAN_DIR)/xprop/files.f,$(call sim_sources,$(SCAN_DIR)/in/$(TOP).v $(SCAN_DIR)/in/$(PART).v) tests/scan/xprop_tb.sv)
+	$(call bench_run,$(SCAN_DIR)/xprop/files.f,xprop_tb,$(SCAN_DIR)/xprop/sim.log,,xprop bench: PASS)
+	mkdir -p $(SCAN_DIR)/xprop/fault
+	sed -f tests/cases/xprop_cut_reset.sed $(SCAN_DIR)/in/$(TOP).v > $(SCAN_DIR)/xprop/fault/$(TOP).v
+	! cmp -s $(SCAN_DIR)/in/$(TOP).v $(SCAN_DIR)/xprop/fault/$(TOP).v || { echo "xprop-sim: the reset cut matched nothing"; exit 1; }
+	$(call sim_file_list,$(SCAN_DIR)/xprop/fault/files.f,$(call sim_sources,$(SCAN_DIR)/xprop/fault/$(TOP).v $(SCAN_DIR)/in/$(PART).v) tests/scan/xprop_tb.sv)
+	if $(call bench_run,$(SCAN_DIR)/xprop/fault/files.f,xprop_tb,$(SCAN_DIR)/xprop/fault/sim.log,,xprop bench: PASS); then \
+		echo "xprop-sim: the bench passed a register without reset"; exit 1; fi
+	grep -q "control outputs unknown" $(SCAN_DIR)/xprop/fault/sim.log || { echo "xprop-sim: the bench did not run on the cut reset"; exit 1; }
+	@echo "xprop-sim: no control output of the routed top is unknown after reset, and the cut reset fails"

@@ -385,6 +385,11 @@ Records
   proved equal to the RTL (``make equiv``), in 5 s for the partition and
   about 15 s for the top. The proof covers the solver registers that the
   sign-off rtl check could not pair.
+* ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
+  the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
+  chains, up to 954 flops), and a four-state run of the routed top in which
+  no control output is unknown after reset (``make scan-sim``,
+  ``make xprop-sim``), each seen to fail on a netlist with one fault.
 
 Pictures
 --------
