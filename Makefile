@@ -219,7 +219,7 @@ function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
-ci: function flow early check-floorplan signoff-layout-part equiv
+ci: function flow early check-floorplan signoff-layout-part equiv scan-sim xprop-sim
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
@@ -299,10 +299,11 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg
 sim_sources = rtl/azi_pkg.sv $(SIM_MODELS) $(1)
 
 # $(1) level
+# $(1) level, $(2) folder of the copies, one for each target
 define copy_netlist
 	test -s $(BUILD)/$(1)/final.v || { echo "no routed netlist $(BUILD)/$(1)/final.v"; exit 1; }
-	mkdir -p $(SCAN_DIR)/in
-	cp $(BUILD)/$(1)/final.v $(SCAN_DIR)/in/$(1).v
+	mkdir -p $(2)
+	cp $(BUILD)/$(1)/final.v $(2)/$(1).v
 endef
 
 # $(1) file list, $(2) bench, $(3) log, $(4) defines and plusargs, $(5) pass line
@@ -322,15 +323,15 @@ define scan_shift
 endef
 
 .PHONY: scan-sim xprop-sim
-scan-sim: scripts/scan_chains.py tests/scan/scan_shift_tb.sv tests/cases/scan_cut_link.sed
+scan-sim: scripts/scan_chains.py tests/scan/scan_shift_tb.sv tests/cases/scan_cut_link.sed $(BUILD)/$(PART)/final.v $(BUILD)/$(TOP)/final.v
 	rm -rf $(SCAN_DIR)/shift
-	$(call copy_netlist,$(PART))
-	$(call copy_netlist,$(TOP))
-	$(call scan_shift,$(PART),$(SCAN_DIR)/in/$(PART).v,$(SCAN_DIR)/shift/$(PART),)
-	$(call scan_shift,$(TOP),$(SCAN_DIR)/in/$(TOP).v $(SCAN_DIR)/in/$(PART).v,$(SCAN_DIR)/shift/$(TOP),-DSCAN_TOP)
+	$(call copy_netlist,$(PART),$(SCAN_DIR)/shift/in)
+	$(call copy_netlist,$(TOP),$(SCAN_DIR)/shift/in)
+	$(call scan_shift,$(PART),$(SCAN_DIR)/shift/in/$(PART).v,$(SCAN_DIR)/shift/$(PART),)
+	$(call scan_shift,$(TOP),$(SCAN_DIR)/shift/in/$(TOP).v $(SCAN_DIR)/shift/in/$(PART).v,$(SCAN_DIR)/shift/$(TOP),-DSCAN_TOP)
 	mkdir -p $(SCAN_DIR)/shift/fault
-	sed -f tests/cases/scan_cut_link.sed $(SCAN_DIR)/in/$(PART).v > $(SCAN_DIR)/shift/fault/$(PART).v
-	! cmp -s $(SCAN_DIR)/in/$(PART).v $(SCAN_DIR)/shift/fault/$(PART).v || { echo "scan-sim: the chain cut matched nothing"; exit 1; }
+	sed -f tests/cases/scan_cut_link.sed $(SCAN_DIR)/shift/in/$(PART).v > $(SCAN_DIR)/shift/fault/$(PART).v
+	! cmp -s $(SCAN_DIR)/shift/in/$(PART).v $(SCAN_DIR)/shift/fault/$(PART).v || { echo "scan-sim: the chain cut matched nothing"; exit 1; }
 	if python3 scripts/scan_chains.py --top $(PART) --out $(SCAN_DIR)/shift/fault $(SCAN_DIR)/shift/fault/$(PART).v; then \
 		echo "scan-sim: the chain trace passed a cut chain"; exit 1; fi
 	$(call sim_file_list,$(SCAN_DIR)/shift/fault/files.f,$(call sim_sources,$(SCAN_DIR)/shift/fault/$(PART).v) tests/scan/scan_shift_tb.sv)
@@ -340,16 +341,16 @@ scan-sim: scripts/scan_chains.py tests/scan/scan_shift_tb.sv tests/cases/scan_cu
 	grep -q "scan bench: [0-9]* errors" $(SCAN_DIR)/shift/fault/sim.log || { echo "scan-sim: the bench did not run on the cut chain"; exit 1; }
 	@echo "scan-sim: every chain of both levels shifts, and the cut chain fails"
 
-xprop-sim: tests/scan/xprop_tb.sv tests/cases/xprop_cut_reset.sed
+xprop-sim: tests/scan/xprop_tb.sv tests/cases/xprop_cut_reset.sed $(BUILD)/$(PART)/final.v $(BUILD)/$(TOP)/final.v
 	rm -rf $(SCAN_DIR)/xprop
-	$(call copy_netlist,$(PART))
-	$(call copy_netlist,$(TOP))
-	$(call sim_file_list,$(SCAN_DIR)/xprop/files.f,$(call sim_sources,$(SCAN_DIR)/in/$(TOP).v $(SCAN_DIR)/in/$(PART).v) tests/scan/xprop_tb.sv)
+	$(call copy_netlist,$(PART),$(SCAN_DIR)/xprop/in)
+	$(call copy_netlist,$(TOP),$(SCAN_DIR)/xprop/in)
+	$(call sim_file_list,$(SCAN_DIR)/xprop/files.f,$(call sim_sources,$(SCAN_DIR)/xprop/in/$(TOP).v $(SCAN_DIR)/xprop/in/$(PART).v) tests/scan/xprop_tb.sv)
 	$(call bench_run,$(SCAN_DIR)/xprop/files.f,xprop_tb,$(SCAN_DIR)/xprop/sim.log,,xprop bench: PASS)
 	mkdir -p $(SCAN_DIR)/xprop/fault
-	sed -f tests/cases/xprop_cut_reset.sed $(SCAN_DIR)/in/$(TOP).v > $(SCAN_DIR)/xprop/fault/$(TOP).v
-	! cmp -s $(SCAN_DIR)/in/$(TOP).v $(SCAN_DIR)/xprop/fault/$(TOP).v || { echo "xprop-sim: the reset cut matched nothing"; exit 1; }
-	$(call sim_file_list,$(SCAN_DIR)/xprop/fault/files.f,$(call sim_sources,$(SCAN_DIR)/xprop/fault/$(TOP).v $(SCAN_DIR)/in/$(PART).v) tests/scan/xprop_tb.sv)
+	sed -f tests/cases/xprop_cut_reset.sed $(SCAN_DIR)/xprop/in/$(TOP).v > $(SCAN_DIR)/xprop/fault/$(TOP).v
+	! cmp -s $(SCAN_DIR)/xprop/in/$(TOP).v $(SCAN_DIR)/xprop/fault/$(TOP).v || { echo "xprop-sim: the reset cut matched nothing"; exit 1; }
+	$(call sim_file_list,$(SCAN_DIR)/xprop/fault/files.f,$(call sim_sources,$(SCAN_DIR)/xprop/fault/$(TOP).v $(SCAN_DIR)/xprop/in/$(PART).v) tests/scan/xprop_tb.sv)
 	if $(call bench_run,$(SCAN_DIR)/xprop/fault/files.f,xprop_tb,$(SCAN_DIR)/xprop/fault/sim.log,,xprop bench: PASS); then \
 		echo "xprop-sim: the bench passed a register without reset"; exit 1; fi
 	grep -q "control outputs unknown" $(SCAN_DIR)/xprop/fault/sim.log || { echo "xprop-sim: the bench did not run on the cut reset"; exit 1; }

@@ -6,8 +6,9 @@ routed partition and of the routed top, and ``make xprop-sim`` checks that no
 control output of the routed top is unknown after reset. Both run the kit's
 cell and SRAM models in the simulator with four-state values, zero cell delay
 and every register starting unknown. The netlists are copied into
-``build/scan/in/`` first, and each check then runs once more on a copy with a
-deliberate fault, where it must fail.
+``build/scan/shift/in/`` and ``build/scan/xprop/in/`` first, and each check
+then runs once more on a copy with a deliberate fault, where it must fail.
+Both run in CI after the flow.
 
 Chain trace
 -----------
