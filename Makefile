@@ -38,10 +38,10 @@ export VIEW_SOURCE = $(VIEWS_FROM)
 
 include tools/tools.mk
 
-.PHONY: all kit synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
-	cts-part global-route-part route-part final-part gds-part layout-part signoff-layout-part \
-	cts-top global-route-top route-top final-top gds-top \
-	flow check-floorplan check-floorplan-fault picture early function ci clean FORCE
+.PHONY: all kit synth-part floorplan-part place-part views-part synth-top floorplan-top place-top views-top \
+	cts-part global-route-part route-part eco-part final-part gds-part layout-part signoff-layout-part \
+	cts-top global-route-top route-top eco-top final-top gds-top \
+	flow check-floorplan check-routed check-floorplan-fault picture early function ci clean FORCE
 
 all: flow
 
@@ -138,7 +138,14 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/load.tcl flow/rout
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call layout,$(1),route)
 
-$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/finish.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+		$(call block_views,$(1)) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
+	$$(call layout,$(1),eco)
+
+$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
@@ -166,20 +173,25 @@ synth-part: $(BUILD)/$(PART)/synth.v
 floorplan-part: $(BUILD)/$(PART)/floorplan.odb
 place-part: $(BUILD)/$(PART)/place.odb
 views-part: $(BUILD)/$(PART)/views/$(PART).lef
+
+# the top's abstract and timing views, for the chip that instantiates it
+views-top: $(BUILD)/$(TOP)/views/$(TOP).lef
 synth-top: $(BUILD)/$(TOP)/synth.v
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 place-top: $(BUILD)/$(TOP)/place.odb
 
-flow: gds-part views-part gds-top
+flow: gds-part views-part gds-top views-top
 
 cts-part: $(BUILD)/$(PART)/cts.odb
 global-route-part: $(BUILD)/$(PART)/global_route.odb
 route-part: $(BUILD)/$(PART)/route.odb
+eco-part: $(BUILD)/$(PART)/eco.odb
 final-part: $(BUILD)/$(PART)/final.odb
 gds-part: $(BUILD)/$(PART)/final.gds
 cts-top: $(BUILD)/$(TOP)/cts.odb
 global-route-top: $(BUILD)/$(TOP)/global_route.odb
 route-top: $(BUILD)/$(TOP)/route.odb
+eco-top: $(BUILD)/$(TOP)/eco.odb
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
@@ -196,6 +208,11 @@ signoff-layout-part: $(BUILD)/$(PART)/final.def $(BUILD)/$(PART)/final.gds
 check-floorplan: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
 	$(call check_floorplan,$(PART))
 	$(call check_floorplan,$(TOP))
+
+# the same targets on the routed levels, with the tree, repair and fill in
+check-routed: $(BUILD)/$(PART)/final.def $(BUILD)/$(TOP)/final.def
+	CHECK_DEF=$(BUILD)/$(PART)/final.def $(call check_floorplan,$(PART))
+	CHECK_DEF=$(BUILD)/$(TOP)/final.def $(call check_floorplan,$(TOP))
 
 # The checker must refuse a placed partition whose first MX bank is turned to R0.
 check-floorplan-fault: $(BUILD)/$(PART)/place.def
@@ -219,7 +236,7 @@ function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
-ci: function flow early check-floorplan signoff-layout-part equiv scan-sim xprop-sim
+ci: function flow early check-floorplan check-routed signoff-layout-part equiv scan-sim xprop-sim broadcast-stages
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
@@ -355,3 +372,55 @@ xprop-sim: tests/scan/xprop_tb.sv tests/cases/xprop_cut_reset.sed $(BUILD)/$(PAR
 		echo "xprop-sim: the bench passed a register without reset"; exit 1; fi
 	grep -q "control outputs unknown" $(SCAN_DIR)/xprop/fault/sim.log || { echo "xprop-sim: the bench did not run on the cut reset"; exit 1; }
 	@echo "xprop-sim: no control output of the routed top is unknown after reset, and the cut reset fails"
+
+# targets that sign-off does not measure, on the routed levels
+# CORR_INPUT = a folder that holds copies of build/LEVEL, so that a flow run
+# in progress does not change the databases under a measurement. Sign-off's
+# extraction and endpoint slacks come from SIGNOFF_OUT_<level>, and only
+# from a finished run of the same final DEF.
+CORR_DIR := $(BUILD)/corr
+CORR_INPUT ?= $(BUILD)
+CORR_THREADS ?= 3
+CORR_LEVELS ?= $(PART) $(TOP)
+CORR_CORNER := slow_1p08V_125C
+MARGIN_STAGES := place cts global_route route
+
+# $(1) level
+corr_env = LEVEL=$(1) STAGE=views CORNER=slow BUILD_DIR=$(CORR_INPUT) KIT_DIR=$(KIT) SDC=constraints/$(1).func.sdc \
+	MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" CORR_SIGNOFF_TIMING=$(SIGNOFF_OUT_$(1))/timing/func/$(CORR_CORNER)/sta.tsv
+
+signoff_current = test -s $(SIGNOFF_OUT_$(1))/report.json || { echo "no finished sign-off run of $(1) in $(SIGNOFF_OUT_$(1))"; exit 1; }; \
+	signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+		$(SIGNOFF_OUT_$(1))/report.json $(BUILD)/$(1)/final.def); \
+	test "$$signed" = "$$(sha256sum < $(CORR_INPUT)/$(1)/final.def | cut -d ' ' -f 1)" \
+		|| { echo "the sign-off run in $(SIGNOFF_OUT_$(1)) is of another $(1) layout"; exit 1; }
+
+# $(1) level, $(2) phase, $(3) database
+corr_session = $(corr_env) VIEW_SOURCE=$(3) CORR_PHASE=$(2) CORR_DIR=$(CORR_DIR)/rc_$(1) \
+	CORR_SPEF=$(SIGNOFF_OUT_$(1))/parasitics/$(CORR_CORNER).spef \
+	$(PNR_TOOL) -exit -no_splash -threads $(CORR_THREADS) -log $(CORR_DIR)/rc_$(1)_$(2).log scripts/rc_correlation.tcl > /dev/null \
+	|| status=1; grep -h "^CORR" $(CORR_DIR)/rc_$(1)_$(2).log || grep -h "rror" $(CORR_DIR)/rc_$(1)_$(2).log | tail -5
+
+.PHONY: correlation stage-margins broadcast-stages
+correlation: scripts/rc_correlation.tcl $(KIT)/views.tcl
+	rm -rf $(foreach level,$(CORR_LEVELS),$(CORR_DIR)/rc_$(level))
+	mkdir -p $(CORR_DIR)
+	$(foreach level,$(CORR_LEVELS),$(call signoff_current,$(level));)
+	status=0; $(foreach level,$(CORR_LEVELS),$(call corr_session,$(level),estimate,global_route); \
+		$(call corr_session,$(level),signoff,final);) exit $$status
+
+# $(1) level, $(2) stage
+margin_session = $(corr_env) VIEW_SOURCE=$(if $(filter route,$(2)),final,$(2)) MARGIN_STAGE=$(2) MARGIN_DIR=$(CORR_DIR)/margin_$(1) \
+	MARGIN_SIGNOFF_TIMING=$(SIGNOFF_OUT_$(1))/timing/func/$(CORR_CORNER)/sta.tsv MARGIN_SPEF=$(CORR_INPUT)/$(1)/final.spef \
+	$(PNR_TOOL) -exit -no_splash -threads $(CORR_THREADS) -log $(CORR_DIR)/margin_$(1)_$(2).log scripts/stage_margins.tcl > /dev/null \
+	|| status=1; grep -h "^MARGIN" $(CORR_DIR)/margin_$(1)_$(2).log || grep -h "rror" $(CORR_DIR)/margin_$(1)_$(2).log | tail -5
+
+stage-margins: scripts/stage_margins.tcl flow/settings.tcl $(KIT)/views.tcl
+	rm -rf $(foreach level,$(CORR_LEVELS),$(CORR_DIR)/margin_$(level))
+	mkdir -p $(CORR_DIR)
+	$(foreach level,$(CORR_LEVELS),$(call signoff_current,$(level));)
+	status=0; $(foreach level,$(CORR_LEVELS),$(foreach stage,$(MARGIN_STAGES),$(call margin_session,$(level),$(stage));)) exit $$status
+
+broadcast-stages: scripts/broadcast_stages.py $(KIT)/views.tcl $(CORR_INPUT)/$(PART)/final.v $(CORR_INPUT)/$(TOP)/final.v
+	python3 scripts/broadcast_stages.py --views $(KIT)/views.tcl --macros "$(MACROS_$(TOP))" \
+		--netlist $(CORR_INPUT)/$(TOP)/final.v --netlist $(CORR_INPUT)/$(PART)/final.v

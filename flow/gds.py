@@ -71,5 +71,33 @@ for instance in top.each_inst():
 if empty:
     sys.exit("gds: cells without layout: " + " ".join(sorted(empty)))
 
+# one copy of each kit macro
+# A hardened block's layout brings its own copy of the kit's SRAM, which the
+# reader renames NAME$1. A copy that is equal to the kit's macro is replaced
+# by it and removed, so that the macros keep the kit's names in the merged
+# layout. A copy that differs stops the merge.
+merged = 0
+for name in args.macros.split():
+    original = layout.cell(name)
+    if original is None:
+        continue
+    copies = [cell.cell_index() for cell in layout.each_cell() if re.fullmatch(re.escape(name) + r"\$\d+", cell.name)]
+    for index in copies:
+        cell = layout.cell(index)
+        if not db.LayoutDiff().compare(original, cell, db.LayoutDiff.SmartCellMapping | db.LayoutDiff.Silent):
+            sys.exit(f"gds: {cell.name} differs from the kit's {name}")
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for instance in list(parent.each_inst()):
+                if instance.cell_index == cell.cell_index():
+                    instance.cell_index = original.cell_index()
+        layout.prune_cell(cell.cell_index(), -1)
+        merged += 1
+for cell in layout.each_cell():
+    for name in args.macros.split():
+        if re.fullmatch(re.escape(name) + r"\$\d+", cell.name):
+            sys.exit(f"gds: copy {cell.name} is left in the layout")
+print(f"gds: {merged} copies of kit macros replaced by the kit's own")
+
 layout.write(args.out)
 print(f"gds: {args.out}, {len(gds_files)} layouts merged, {top.child_instances()} instances")

@@ -7,7 +7,7 @@ source $kit_dir/views.tcl
 
 # physical views, or the database of the stage before
 set view_source [expr {[info exists env(VIEW_SOURCE)] ? $env(VIEW_SOURCE) : "place"}]
-set previous [dict get [list floorplan "" place floorplan cts place global_route cts route global_route finish route views $view_source] $stage]
+set previous [dict get [list floorplan "" place floorplan cts place global_route cts route global_route eco route finish eco views $view_source] $stage]
 if {$previous eq ""} {
   read_lef $tech_lef
   read_lef $cell_lef
@@ -24,7 +24,7 @@ if {$previous eq ""} {
 # timing views
 # Stages after the tree repair setup and hold together, so they load the
 # slow and the fast corner in one session.
-set corners [expr {$stage in {cts global_route route finish} ? {slow fast} : [list $corner]}]
+set corners [expr {$stage in {cts global_route route eco finish} ? {slow fast} : [list $corner]}]
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }

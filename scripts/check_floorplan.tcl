@@ -238,9 +238,13 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
 }
 lassign $core_box cx0 cy0 cx1 cy1
 set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $blocked}]
+# Fill cells are free area, so a routed level counts as a placed one.
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
@@ -397,8 +401,8 @@ proc clock_port {net} {
   return $port
 }
 
-# The scan path from a net leads through the buffers and inverters that repair
-# added, to one scan data pin or to the chain's scan output.
+# The scan path from a net leads through the buffers, inverters and hold delay
+# cells that repair added, to one scan data pin or to the chain's scan output.
 proc scan_successor {net out_net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
@@ -416,7 +420,7 @@ proc scan_successor {net out_net} {
         if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* $master]} {
           return [list flop $inst]
         }
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate[0-9a-z]*)_} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend following [$output getNet]

@@ -1,0 +1,135 @@
+source flow/load.tcl
+source flow/settings.tcl
+
+# Timing ECO on the routed database
+# The stage times the routed database with the flow's extraction at both
+# corners. Where setup slack is under the route stage's margin or hold slack
+# is negative, it repairs on the extracted parasitics, legalizes only the new
+# and resized cells, removes the wiring of every net whose pins changed or
+# moved, and routes again from the kept routes. A database that meets both
+# passes through unchanged.
+
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_wire_rc -signal -layers $signal_layers
+set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  if {$layer in $routing_layers} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+run_hook eco
+
+set rules $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+proc extracted_slack {name} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::build/eco_$name.spef
+  foreach view_corner $::corners {
+    read_spef -corner $view_corner $::build/eco_$name.spef
+  }
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco %s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \
+    $name $setup $hold [sta::total_negative_slack -max]]
+  return [list $setup $hold]
+}
+
+set setup_target [dict get $stage_setup_margin route]
+lassign [extracted_slack before] setup_before hold_before
+if {$setup_before >= $setup_target && $hold_before >= 0.0} {
+  puts "eco: setup meets the route margin of $setup_target ns and hold is met, nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+
+# placement before the repair
+set block [ord::get_db_block]
+array set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Hold is repaired only where it is missed: the earlier stages kept their
+# margin, and repairing every endpoint under it again costs thousands of
+# buffers on a routed database.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_target
+if {[sta::worst_slack -min] < 0.0} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
+# Only new and resized cells move in legalization: the rest are locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved lose their wiring
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && $placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set kept_cells 0
+foreach inst [$block getInsts] {
+  if {[info exists placed([$inst getName])]} {
+    incr kept_cells
+  }
+}
+set removed_cells [expr {[array size placed] - $kept_cells}]
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: $changed_cells new, resized or moved cells, $removed_cells removed, $rewired nets to route again"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+detailed_route \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $build/eco_drc.rpt \
+  -verbose 1
+
+set handle [open $build/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set antenna_nets [check_antennas]
+puts "eco: router markers $markers, antenna nets $antenna_nets"
+if {$markers > 0 || $antenna_nets > 0} {
+  write_db $build/eco_unclean.odb
+  error "the ECO route left $markers markers and $antenna_nets antenna nets"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $build/eco.odb
+lassign [extracted_slack after] setup_after hold_after
