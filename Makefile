@@ -41,7 +41,7 @@ include tools/tools.mk
 .PHONY: all kit synth-part floorplan-part place-part views-part synth-top floorplan-top place-top views-top \
 	cts-part global-route-part route-part eco-part final-part gds-part layout-part signoff-layout-part \
 	cts-top global-route-top route-top eco-top final-top gds-top \
-	flow check-floorplan check-routed check-floorplan-fault picture early function ci clean FORCE
+	flow check-floorplan check-routed check-floorplan-fault picture picture-routed early function ci clean FORCE
 
 all: flow
 
@@ -225,6 +225,13 @@ check-floorplan-fault: $(BUILD)/$(PART)/place.def
 picture: runs/$(PART)_placed.png runs/$(TOP)_placed.png
 
 runs/%_placed.png: $(BUILD)/%/place.def flow/picture.tcl
+	$(call picture,$*)
+
+# the routed top, with its clock tree, repair and fill
+picture-routed: runs/$(TOP)_routed.png
+
+runs/%_routed.png: export PICTURE_STAGE = final
+runs/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 	$(call picture,$*)
 
 # sign-off's early checks on the placed DEF of each level

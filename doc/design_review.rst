@@ -9,7 +9,7 @@ Findings P1 to P4 were found after the plan's review, by synthesis,
 placement, the clock tree and routing at full size. Their fixes change the
 floorplan, the solver and the clock tree, and have not yet been through a
 review of the same kind. The fix column gives the design as it is now
-specified. The fix of P4 is planned and not yet built.
+specified.
 
 The covering runs are runs of the top-level testbench, selected by its
 plusargs. A run named with a figure is judged by the locked goal on that
@@ -136,9 +136,9 @@ where it differs.
        packet-boundary bit is fed from registers that the core reset does not
        clear.
      - reset_core, reset_ingest, crossings check of sign-off
-     - The reset runs pass. The crossings check has passed only on a
-       scratch netlist of the top, with every crossing under a listed
-       entry, and is open on a routed netlist.
+     - The reset runs pass, and the crossings check passes on the routed
+       netlists of both levels in their whole sign-off runs (runs 28 and 31
+       of the runs table).
    * - S4
      - After an ingest-only reset, the rest of a cut packet can be decoded as
        a new packet.
@@ -201,12 +201,12 @@ where it differs.
        against the 0.7 ns limit (run 20, estimated with the partition's
        timing model).
      - high
-     - The planned TopMetal2 trunk and TopMetal1 spine, with taps to the
-       four partition clock pins at equal delay and the top's leaf trees
-       balanced to the partition's inner delay.
+     - The top's tree buffers stand up to 400 um apart on TopMetal1 and
+       TopMetal2, where the partition's 151.2 um spacing chained about 37
+       buffers from the south-west pin to the far sinks. The planned trunk
+       and spine are not built.
      - flat timing across the hierarchy (``make flat-timing``)
-     - open: flat timing gives 5.26 ns (5.41 ns with sign-off's
-       extraction) and 0.49 ns of skew at run 20. Five forms of the trunk
-       and spine reached 4.35 to 4.77 ns but left setup at -0.01 to
-       -0.32 ns on the solver's long paths, so none was kept (runs 21 to
-       25)
+     - pass at run 32: 3.75 ns of insertion and 0.50 ns of skew with the
+       flow's extraction (3.85 ns and 0.49 ns
+       with sign-off's). Five forms of the trunk and spine had reached 4.35
+       to 4.77 ns but left setup at -0.01 to -0.32 ns (runs 21 to 25)

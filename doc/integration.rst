@@ -169,9 +169,11 @@ that rests on an abstract or a typical-only SRAM model. The runs table marks
 them as such.
 
 The top's LEF and Liberty views, which the chip needs to place and time the
-block, are not written yet. Sign-off's layout, DRC and LVS checks pass on
-content on the routed partition. No sign-off result of the routed top or its
-GDS is recorded yet.
+block, are written the same way (``make views-top``): an abstract with the
+pins, supply pins and obstructions of the routed top, and a timing view for
+each of the slow, typical and fast corners, each in a session of its own.
+They rest on the partitions' views and on the flow's nominal extraction, so
+they are estimates in the same sense.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,12 @@ GDS is recorded yet.
      - Global route with repair, antenna repair and fill
    * - ``route-part``, ``route-top``
      - Detailed route. It stops on a router marker or an antenna violation
+   * - ``eco-part``, ``eco-top``
+     - Timing ECO on the routed database: with the flow's extraction at both
+       corners, setup under the route stage's margin or a hold miss is
+       repaired, only new and resized cells move, the touched nets are routed
+       again, and the stage stops on a router marker or an antenna violation.
+       A database that meets both passes through unchanged
    * - ``final-part``, ``final-top``
      - Final database, DEF, netlists, extraction and SPEF. It stops on
        negative setup or hold slack that ``signoff/pending`` does not list
@@ -201,14 +209,32 @@ GDS is recorded yet.
    * - ``views-part``
      - Partition LEF and Liberty at three corners, from the database that
        ``VIEWS_FROM`` names (``final`` by default, ``place`` for early views)
+   * - ``views-top``
+     - Top LEF and Liberty at three corners, for the chip
    * - ``layout-part``
      - ``gds-part`` and ``views-part``
    * - ``flow`` (default)
-     - ``gds-part``, ``views-part`` and ``gds-top``
+     - ``gds-part``, ``views-part``, ``gds-top`` and ``views-top``
    * - ``signoff-layout-part``
      - Sign-off's layout and constraint checks on the routed partition
    * - ``check-floorplan``
      - Floorplan and scan targets of both placed levels
+   * - ``check-routed``
+     - The same targets on both routed levels, fill cells left out of the
+       cell area
+   * - ``scan-sim``, ``xprop-sim``
+     - Shift through every scan chain of both routed levels, and the
+       four-state run of the routed top, each also on a netlist with one
+       fault, where it must fail
+   * - ``broadcast-stages``
+     - Register stages of the weight broadcast in the routed netlists
+   * - ``equiv``
+     - Equivalence of both routed netlists to the RTL
+   * - ``flat-timing``
+     - Timing across both levels with the partitions as netlists
+   * - ``correlation``, ``stage-margins``
+     - The flow's global-route estimate and each stage's endpoint slacks
+       against a finished sign-off run of the same layout
    * - ``check-floorplan-fault``
      - The floorplan check on a placed partition with one bank flipped,
        which must fail
@@ -220,8 +246,9 @@ GDS is recorded yet.
      - Sign-off's lock, design, bench, coverage and mutant checks at both
        levels
    * - ``ci``
-     - ``function``, ``flow``, ``early``, ``check-floorplan`` and
-       ``signoff-layout-part``
+     - ``function``, ``flow``, ``early``, ``check-floorplan``,
+       ``check-routed``, ``signoff-layout-part``, ``equiv``, ``scan-sim``,
+       ``xprop-sim`` and ``broadcast-stages``
    * - ``clean``
      - Removes the build of both levels and the kit set-up
 

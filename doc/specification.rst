@@ -721,10 +721,14 @@ east edge. A leaf drives at most 8 sinks, the kit's fanout limit, and tree
 buffers stand at most 151.2 um (40 rows) apart.
 
 The top's tree is built by the tree builder from the ``core_clk`` pin at the
-south-west corner, with the same leaf and spacing rules. The planned
-TopMetal2 trunk and TopMetal1 spine are not built yet. The builder counts
-each partition clock pin as one sink and does not see the partition's inner
-delay, so the top's registers are not balanced against the partition's.
+south-west corner, with the same leaf rule. Its clock nets route on
+TopMetal1 and TopMetal2, and its tree buffers stand up to 400 um apart: at
+the partition's 151.2 um the path to the far sinks was a chain of about 37
+buffers. The planned TopMetal2 trunk and TopMetal1 spine are not built; the
+builder's tree with that spacing meets both targets. The builder counts each
+partition clock pin as one sink and does not see the partition's inner
+delay, so the top's registers are balanced against the partitions' only as
+far as the flat figures below show.
 
 .. list-table::
    :header-rows: 1
@@ -734,38 +738,30 @@ delay, so the top's registers are not balanced against the partition's.
      - Aim
      - Estimate now
      - Run
-   * - Insertion delay inside a partition, from its clock pin
-     -
-     -
-     - 1.45 to 1.60 ns
-     - 9, clock tree stage
-   * - Arrival at the four partition clock pins
-     -
-     -
-     - 3.29 to 3.38 ns
-     - 20, routed
-   * - Insertion delay, any register
+   * - Insertion delay, any register or SRAM, flat
      - at most 5.1 ns
      - 4 ns
-     - up to 5.26 ns at the top's own registers
-     - 20, routed
-   * - Skew over all registers of the flat design
+     - 3.75 ns (3.85 ns with sign-off's extraction)
+     - 32, routed
+   * - Skew over all registers and SRAMs of the flat design
      - within 0.7 ns
      - 0.3 ns
-     - 0.785 ns over the ``core_clk`` registers
-     - 20, clock tree stage
+     - 0.50 ns (0.49 ns with sign-off's extraction)
+     - 32, routed
 
-The run numbers are those of the runs table. The figures of run 20 are at
-the slow corner with the late derate, and come from the top's timing with
-the partition's timing model in place of its netlist, not from flat timing.
-Both targets are to be judged over every register of the flat design by a
-flat timing script across the hierarchy, which the project does not have
-yet.
+The run numbers are those of the runs table. The figures are those of
+``make flat-timing`` on the routed netlists of both levels, with each
+partition's netlist and extraction read for all four instances, at the slow
+corner with the late derate. The skew is above the plan's aim of 0.3 ns:
+the partitions' own trees are about 1.5 ns deep and the top's registers are
+balanced to the partition pins, not to the partitions' inner sinks.
 
-The top misses both targets with the builder's tree (design review, finding
-P4). Other spacings of the tree buffers and clock nets held to the upper
-layers gained little (runs record Top global and detailed route, section
-Clock insertion), so closing the targets needs the planned trunk and spine.
+With the builder's tree at the partition's spacing the top missed the
+insertion target (design review, finding P4: 5.26 ns at run 20, 5.20 ns at
+run 31). Five forms of the planned trunk and spine reached 4.35 to 4.77 ns
+but cost setup (runs 21 to 25). The longer repeater spacing on the upper
+layers met the target at run 32 with setup and hold kept.
+
 SRAM clock pins may be up to 0.3 ns early, as derived under Read path.
 
 Resets
@@ -915,3 +911,62 @@ bank rows with their halos are 1229 um long, so W cannot fall below about
 2320 um (H = 522.6 um) and a width of 3017 um. That is about 176,000 um2 more
 than the present die, which would let the top's placed cells grow by about 5%
 at the same density. A larger top needs a smaller solver.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 0a5e573, the last commit that
+changed ``rtl/``. Both levels have since been through the whole flow and a
+whole sign-off run, and no report, review or failing test has asked for an
+RTL change. A later change needs such a reason, recorded in the runs.
+
+Derived outline
+~~~~~~~~~~~~~~~
+
+The partition's placed cells take C = 221,493 um2 (floorplan check on the
+placed partition of the frozen RTL). At 62% they need a free area of
+C / 0.62 = 357,247 um2. The partition height stays at H = 515 um, which
+holds the bank row with its halos and the logic rows above it, so
+
+   W - 5.76 = (357,247 + 323,200) / (515 - 7.56) = 1340.90 um,
+
+and W = 1346.66 um, which rounds up to 2,806 sites, W = 1346.88 um. The die
+is 4 x 515 + 230 = 2290 um high, and 1.3 x 2290 = 2977 um wide, which leaves
+the strip S = 2977 - 15.36 - 1346.88 = 1614.76 um. The channels stay at
+59.56 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derived
+     - Present layout
+   * - Partition outline
+     - 1346.88 x 515 um
+     - 1350.72 x 515 um
+   * - Partition utilization at placement
+     - 62.0% (62.1% placed in a trial)
+     - 61.7%
+   * - Die outline
+     - 2977 x 2290 um, 1.30:1
+     - 2980 x 2290 um, 1.301:1
+   * - Die area with the SRAMs
+     - 6,817,330 um2 (6.82 mm2)
+     - 6,824,200 um2 (6.82 mm2)
+   * - Top cells in the strip at placement
+     - 65.8% of its free area (trial)
+     - 65.9%
+
+The derived die area, 6,817,330 um2, is the goal on the die area from the
+freeze on. The present layout is 8 sites wider in each partition and 3 um
+wider overall, 0.1% above that goal. A trial of the whole flow at the derived
+outline placed the partition at 62.1% and routed it with 0.139 ns of setup
+slack, but left the top at 0.022 ns in the flow's own extraction, against
+0.187 ns at the present outline with the same flow (run 31, before the
+top's longer clock repeater spacing). The worst paths there are the weight-table
+reads, whose SRAM clock pins lead their capture registers by only 0.2 ns in
+the built tree, and by nothing once the 5% derates apply to the deep branches
+below the split. The layout of this pass therefore stays at the
+present outline. The derived outline is built in the closure pass together
+with a larger SRAM clock lead, up to the 0.3 ns that the section Read path
+allows.

@@ -10,7 +10,10 @@ foreach macro $env(MACROS) {
 foreach block $env(BLOCKS) {
   read_lef $env(BUILD_DIR)/$block/views/$block.lef
 }
-read_def $build/place.def
+# the placed level by default, or the routed one with PICTURE_STAGE=final
+set picture_stage [expr {[info exists env(PICTURE_STAGE)] ? $env(PICTURE_STAGE) : "place"}]
+set picture_name [dict get {place placed final routed} $picture_stage]
+read_def $build/$picture_stage.def
 
 # The Metal1 rails would cover every cell at this scale, so they are taken
 # out of this session's copy before the picture is drawn.
@@ -27,4 +30,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution [dict get {azi_part 2.0 azi_top 3.0} $level] [file normalize runs/${level}_placed.png]
+save_image -resolution [dict get {azi_part 2.0 azi_top 3.0} $level] [file normalize runs/${level}_${picture_name}.png]

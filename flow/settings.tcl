@@ -81,11 +81,16 @@ set hold_margin 0.10
 
 # clock tree
 # The kit's fanout limit of 8 applies to clock nets too, so leaves take eight
-# sinks at most. Tree buffers stand at most 40 rows apart.
+# sinks at most. In the partition, tree buffers stand at most 40 rows
+# apart. At the top that spacing made the path from the south-west clock pin
+# to the far sinks a chain of about 37 buffers, and the flat insertion delay
+# 5.20 ns against 5.1 ns. The clock routes on TopMetal1 and TopMetal2, whose
+# resistance lets a tree buffer drive 400 um, which took the insertion to
+# 3.75 ns with the skew unchanged (run 32).
 # The skew limit keeps the tree inside the plan's aim of 0.3 ns.
 set clock_cluster_size 8
 set clock_cluster_diameter 60.0
-set clock_buffer_distance 151.2
+set clock_buffer_distance [dict get {azi_part 151.2 azi_top 400.0} $level]
 set clock_max_skew 0.25
 set port_delay_cell sg13g2_dlygate4sd1_1
 

@@ -273,6 +273,76 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 
      - 
+   * - 26
+     - azi_top, TopMetal2 straps 2.4 um, pin buffers kept
+     - detailed route, finish; sign-off slack
+     - 0.131 routed; -0.073 sign-off
+     - 0.000 routed
+     - 0.082 routed
+     - 
+     - 0
+     - 
+     - 
+   * - 27
+     - azi_top, stage margins 0.25 ns at tree and global route
+     - whole sign-off
+     - 0.040 sign-off
+     - 0.000
+     - 0.053 sign-off
+     - 
+     - 2 (M1.e), 0 router
+     - 
+     - 
+   * - 28
+     - azi_top, Metal1 keep-out around the SRAMs
+     - whole sign-off
+     - 0.100 routed; 0.039 sign-off
+     - 0.000
+     - 0.087 routed; 0.053 sign-off
+     - 
+     - 12,288 (SRAM copies), 0 router
+     - 1,933,454
+     - 63.4%
+   * - 29
+     - both levels at the derived outline
+     - finish
+     - -0.106 routed (partition 0.139)
+     - -0.785
+     - 0.087
+     - 
+     - 0 router
+     - 
+     - partition 62.1% placed
+   * - 30
+     - derived outline, repair pricing and ECO stage
+     - finish
+     - 0.022 routed
+     - 0.000
+     - 0.083
+     - 
+     - 0 router
+     - 
+     - 
+   * - 31
+     - present outline, repair pricing and ECO stage
+     - finish
+     - 0.187 routed
+     - 0.000
+     - 0.085
+     - 28, no edge short
+     - 0 router
+     - 1,938,051
+     - 63.6%
+   * - 32
+     - top clock repeaters up to 400 um apart
+     - whole sign-off
+     - 0.206 routed; -0.001 sign-off
+     - 0.000
+     - 0.083 routed; 0.071 sign-off
+     - 12, no edge short
+     - 0
+     - 1,903,688
+     - 62.4%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
@@ -297,6 +367,13 @@ half minutes from floorplan to the routed and extracted database (placement
 Slack marked routed is that of the flow's own extraction, not of sign-off.
 Rows 21 to 25 start from the placement of run 20 and try the planned clock
 trunk, with slack at global route after repair only.
+
+Rows 26 to 31 are routed tops. Slack marked sign-off is that of a sign-off
+run on the same layout, and DRC counts sign-off's markers where a whole run
+was made, else the router's. Area and utilization are the top's standard
+cells after routing, fill left out, over the strip's free area. Runs 29 and
+30 are trials in a copy of the repository at the outline derived at RTL
+freeze. Run 32 is what ``make flow`` builds, and the layout of this pass.
 
 Cell counts
 -----------
@@ -385,6 +462,11 @@ Records
   proved equal to the RTL (``make equiv``), in 5 s for the partition and
   about 15 s for the top. The proof covers the solver registers that the
   sign-off rtl check could not pair.
+* ``2026-12-22-top-drc-eco-outline.rst``: the Metal1 keep-out around the
+  SRAMs that cleared M1.e, the kit macro copies in the merged GDS, the repair
+  pricing and the ECO stage, the top's clock repeater spacing that met the
+  insertion delay target, and a trial of the derived outline (runs 28 to
+  32).
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops), and a four-state run of the routed top in which
