@@ -19,28 +19,22 @@ pairs on the east side and the kernel table at the south end.
 
 ## Status
 
-The partition is signed off: a whole run of the sign-off command on the
-routed partition gives SIGNOFF PASS (commit 7653b98, excerpt in
-`runs/signoff-azi_part.txt`, figures in `runs/signoff.csv`). The top is not
-signed off. It routes with no router violation and meets setup and hold at
-every corner and mode in its first whole sign-off run (commit b53a6e0,
-excerpt in `runs/signoff-azi_top.txt`), and the items still open are listed
-in `signoff/pending`:
+Figures are from commit 35cc631 (run 32 of `runs/README.rst`).
 
-- 14 DRC markers in the top's GDS (13 of TM2.bR beside the TopMetal2 supply
-  straps, 1 of M1.e under a weight-table SRAM);
-- `ingest_rst_n` has no buffer at its pin;
-- the sign-off RTL check cannot pair about 1,000 of the solver's registers,
-  whose two-dimensional arrays are named apart from the RTL's;
-- the flat `core_clk` insertion delay is 5.26 ns against 5.1 ns, because the
-  planned TopMetal2 trunk and TopMetal1 spine are not built yet;
-- the top's figures are not recorded in `runs/signoff.csv` yet.
+Closed: the partition signs off (SIGNOFF PASS, `runs/signoff-azi_part.txt`).
+Both levels reach GDS with no router violation; the top's whole sign-off run
+passes every check (DRC, LVS, levels, rtl, IR, power, electrical) except
+setup, which misses by 0.9 ps at one solver endpoint at the slow corner.
+Flat timing meets the insertion delay (3.85 ns against 5.1 ns) and skew
+(0.49 ns). Scan shift through all 52 chains, the four-state run, equivalence,
+the broadcast-stage count (5 for all four partitions) and the routed
+floorplan check run in CI. RTL is frozen at commit 0a5e573; the derived die
+outline is 2977 x 2290 um = 6,817,330 um2 (specification, Derived outline).
 
-Not built yet: the scan-shift simulation through every chain, the
-four-state simulation of the routed top, the RC-correlation and stage-margin
-scripts, the utilization and broadcast-stage scripts on the routed netlists,
-the top's LEF and Liberty hand-off views, and RTL freeze with the derived
-outline.
+Open (`signoff/pending`): the top's setup at one endpoint (-0.000862 ns);
+the RC correlation of the top, whose WNS difference is 0.225 ns against
+0.2 ns, and the stage-margin script, which lists that endpoint as an escape
+at every stage; the derived outline and the SRAM clock lead are not built.
 
 ## Targets and results
 
