@@ -69,7 +69,7 @@ $(KIT)/kit.done: $(KIT)/kit.hash
 	tclsh flow/kit/layers.tcl $(KIT)
 	touch $@
 
-$(KIT_FILES): $(KIT)/kit.done
+$(KIT_FILES) $(KIT)/extraction_rc.tcl: $(KIT)/kit.done
 
 # stages of one level
 # $(1) level
@@ -97,7 +97,8 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
 
-$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(VIEWS_FROM).odb flow/load.tcl flow/views.tcl $(call constraint_files,$(1)) FORCE
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(VIEWS_FROM).odb $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/$(1)/final.spef) \
+		flow/load.tcl flow/views.tcl $(call constraint_files,$(1)) FORCE
 	$$(hash_stamp)
 
 # one corner a session, so that no view takes another corner's delays
@@ -138,14 +139,14 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/load.tcl flow/rout
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call layout,$(1),route)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl flow/settings.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call layout,$(1),eco)
 
-$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl flow/settings.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 

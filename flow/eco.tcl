@@ -3,11 +3,11 @@ source flow/settings.tcl
 
 # Timing ECO on the routed database
 # The stage times the routed database with the flow's extraction at both
-# corners. Where setup slack is under the route stage's margin or hold slack
-# is negative, it repairs on the extracted parasitics, legalizes only the new
-# and resized cells, removes the wiring of every net whose pins changed or
-# moved, and routes again from the kept routes. A database that meets both
-# passes through unchanged.
+# corners, which reads the layout as sign-off's does. Where setup slack is
+# under the route stage's margin or hold slack is negative, it repairs on the
+# extracted parasitics, legalizes only the new and resized cells, removes the
+# wiring of every net whose pins changed or moved, and routes again from the
+# kept routes. A database that meets both passes through unchanged.
 
 set ::clock_tree_built 1
 read_sdc $env(SDC)
@@ -21,6 +21,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 run_hook eco
 
+# The extraction takes the kit's cut resistances as sign-off does; the
+# estimates of the repair's new wires take them too.
+source $kit_dir/extraction_rc.tcl
 set rules $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 proc extracted_slack {name} {

@@ -5,8 +5,11 @@ set macro_halo 12.0
 set edge_gap 4.8
 # The partition width holds its placed cells at 62% of the free core. At the
 # 2040 um width the top's cells did not fit the strip (123% of its free area).
-set partition_size {1350.72 515.0}
-set top_size {2980.0 2290.0}
+# Both outlines are the ones derived at RTL freeze (specification, Derived
+# outline): the partition from the frozen RTL's placed cell area at 62%, the
+# die at 1.3:1 over the partition column's height.
+set partition_size {1346.88 515.0}
+set top_size {2977.0 2290.0}
 set partition_origin {15.36 30.24}
 set partition_pitch 574.56
 set partition_count 4
@@ -70,10 +73,15 @@ set scan_chain_max 1000
 # Placement runs on ideal clocks and is repaired again after the tree. On the
 # top, sign-off's slow extraction read 0.20 ns worse than the flow's own on
 # the solver's long paths (0.131 against -0.073 ns, run 26), so its global
-# route repair keeps 0.25 ns in hand.
+# route repair keeps 0.25 ns in hand. That gap came from the cut resistances
+# (a tenth of the kit's in the flow's extraction); with the kit's values the
+# extraction of the routed partition matches sign-off's to 0.6% in
+# resistance and reads 4% more capacitance. The route margin of the top
+# then keeps 0.10 ns for the slow corner's wire scaling, which the flow's
+# timing does not apply.
 set stage_setup_margin [dict get {
   azi_part {place 0.0 cts 0.25 global_route 0.10 route 0.07}
-  azi_top {place 0.0 cts 0.25 global_route 0.25 route 0.20}
+  azi_top {place 0.0 cts 0.25 global_route 0.25 route 0.10}
 } $level]
 # Hold into the kit's SRAMs needed 0.1 ns to survive sign-off extraction, and
 # the same margin is kept at every endpoint.

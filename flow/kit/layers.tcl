@@ -102,6 +102,23 @@ foreach name $cuts {
 }
 close $handle
 
+# cut resistances for extraction
+# Sign-off extracts with each cut's resistance from the technology LEF (20 ohm
+# a cut from Via1 to Via4), where the fit above gives 2 ohm. With the fitted
+# values the flow's extraction of the routed partition read a tenth of the
+# resistance of a short net and a fifth of the total, and the top's setup at
+# sign-off came out 0.225 ns below the flow's (run 32). Stages that extract
+# read this file first; the estimates keep the fit.
+set handle [open $out_dir/extraction_rc.tcl w]
+foreach name $cuts {
+  if {![info exists cut_resistance($name)]} {
+    puts stderr "no resistance for cut layer $name in $tech_lef"
+    exit 1
+  }
+  puts $handle "set_layer_rc -via $name -resistance [expr {$cut_resistance($name) / 1000.0}]"
+}
+close $handle
+
 # layer set and tracks of each level
 foreach {level highest} $level_top {
   set last [lsearch -exact $routing $highest]
