@@ -2,8 +2,8 @@ Kuchipudi-AZI integration
 =========================
 
 Kuchipudi-AZI is delivered to the chip as one hard block, ``azi_top``, with
-its four partitions and all 25 SRAMs inside. Its outline is 2980 x 2290 um
-until RTL freeze, when it is derived again from the measured cell area as the
+its four partitions and all 25 SRAMs inside. Its outline is 2977 x 2290 um
+(6,817,330 um2), derived at RTL freeze from the measured cell area as the
 specification describes (section Outline at RTL freeze). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
 routes no wire across it.

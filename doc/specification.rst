@@ -420,7 +420,7 @@ Die
      - um
    * - Partition
      - width from its placed cells at 62% (below)
-     - 1350.72 x 515
+     - 1346.88 x 515
    * - Partition pitch
      - 515 + 59.56 (channel), 152 rows
      - 574.56
@@ -428,11 +428,11 @@ Die
      - 30.24 (south margin) + 4 x 515 + 3 x 59.56 + 21.08 (north margin)
      - 2290
    * - Die width
-     - 15.36 (west margin) + 1350.72 + 1613.92 (top strip)
-     - 2980
+     - 1.3 x 2290; 15.36 (west margin) + 1346.88 + 1614.76 (top strip)
+     - 2977
 
-The die is 6.82 mm2 with an aspect ratio of 1.30:1, which leaves 2.6% of area
-before the 7 mm2 limit. The column origin (15.36, 30.24) and the pitch are
+The die is 6,817,330 um2 (6.82 mm2) with an aspect ratio of 1.30:1, which
+leaves 2.6% of area before the 7 mm2 limit. The column origin (15.36, 30.24) and the pitch are
 whole numbers of sites and rows, so the partitions' rows and tracks line up
 with the top's. The south margin holds three rows below the partition halos
 for the clock root buffer. A soft placement blockage covers each of the three
@@ -441,15 +441,15 @@ keeps logic out of them, because link logic placed there crowded the wires
 that run west from the partition pins, so the channels carry wires and hold
 only the cells that legalization and repair put there. The scan chains of
 ``u_part1`` to ``u_part3`` enter and leave at the west ends of these channels
-(see Pins). The outline is replaced at RTL freeze, as described under Outline
-at RTL freeze below.
+(see Pins). The outline is the one derived at RTL freeze, as described under
+Outline at RTL freeze below.
 
 Partition
 ~~~~~~~~~
 
 The core is inset from the partition outline by six sites (2.88 um) on the
 west and east and by one row (3.78 um) on the south, and holds 134 rows of
-2,802 sites. The four line banks are placed at the partition's west end, two
+2,794 sites. The four line banks are placed at the partition's west end, two
 along the north edge (R0, pins facing south) and two along the south edge
 (MX, pins facing north), 4.8 um from the outline with 19.2 um between the two
 banks of a row. Aligned to the routing grid, they span x = 5.22 to
@@ -458,7 +458,7 @@ y = 391.42 to 510.2 um. Each bank keeps a 12 um halo, and no row is left
 between the two banks of a row.
 
 The logic is placed in the 243.84 um band between the bank halos and in the
-118.78 um column between the halos' east end and the pins. The read capture
+114.94 um column between the halos' east end and the pins. The read capture
 registers stand at the bank pin edges, and the tap fetch and the MAC array
 spread along the band.
 
@@ -469,30 +469,32 @@ spread along the band.
      - Derivation
      - um2
    * - Core
-     - 1344.96 x 506.52 (134 rows)
-     - 681,249
+     - 1341.12 x 506.52 (134 rows)
+     - 679,304
    * - Banks with halos
-     - 1226.18 x (131.80 + 130.88), cut at the core edge
-     - 322,093
+     - 1226.18 x (131.80 + 130.88), cut at the core edge and the rows
+     - 322,066
    * - Free area
-     - difference
-     - 359,156
+     - difference, as the floorplan check counts it
+     - 357,238
    * - Cell area at 62%
-     - 0.62 x 359,156
-     - 222,677
+     - 0.62 x 357,238
+     - 221,488
 
 Utilization is standard-cell area over the core less the macro footprints and
-halos. The width was derived from the partition's first placement, whose
-cells took 222,019 um2. A core 1344.96 um wide holds them at 61.8%, and the
-outline is a whole number of sites (2,814).
+halos. The width was first derived from the partition's first placement,
+whose cells took 222,019 um2 (2,814 sites), and again at RTL freeze from the
+placed cells of the frozen RTL (Derived outline, below). The core 1341.12 um
+wide holds the placed cells at 62.1% (221,774 um2, run 33 of the runs
+table), and the outline is a whole number of sites (2,806).
 
 Top strip
 ~~~~~~~~~
 
-The strip runs from x = 1366.08 um to the east edge, 1613.92 um wide. The
-weight table stands on its east side at x = 2342.82 to 2939.3 um. Its west
+The strip runs from x = 1362.24 um to the east edge, 1614.76 um wide. The
+weight table stands on its east side at x = 2339.94 to 2936.42 um. Its west
 edge is the die width less the 4.8 um edge gap, a 36 um routing channel and
-the SRAM width (2342.72 um), moved 0.1 um east onto the routing grid. The
+the SRAM width (2339.72 um), moved 0.22 um east onto the routing grid. The
 channel lets wires between the pairs and the strip's east side pass east of
 the table. The table is built of four facing pairs, each a lower
 macro placed MX and an upper macro placed R0 with a capture channel of 16
@@ -505,7 +507,7 @@ column (y = 496.8 to 1802.36 um). Pair p, counted from the south, holds SRAMs
 ``2p`` and ``2p + 1``.
 
 The kernel table is placed MX at the south end of the strip, two halos east of
-the partition column (x = 1390.5 um, y = 4.8 um), with its pins facing north
+the partition column (x = 1386.66 um, y = 4.8 um), with its pins facing north
 toward the solver.
 
 Soft placement blockages cover the four capture channels, the three gaps of
@@ -532,11 +534,11 @@ of the strip, and the merger along the south edge toward the east pins.
      - Derivation
      - um2
    * - Core
-     - 2974.08 x 2279.34 (603 rows)
-     - 6,778,940
+     - 2971.2 x 2279.34 (603 rows of 6,190 sites)
+     - 6,772,375
    * - Partitions with halos
-     - 4 x 1374.72 x 539
-     - 2,963,896
+     - 4 x 1370.88 x 539
+     - 2,955,617
    * - Weight table with halos
      - 8 x 620.48 x 142.78
      - 708,739
@@ -545,10 +547,10 @@ of the strip, and the merger along the south edge toward the east pins.
      - 58,076
    * - Free area
      - difference
-     - 3,048,229
+     - 3,049,943
    * - Free area in the strip
-     - east of x = 1366.08
-     - 2,879,057
+     - east of x = 1362.24, less the partitions' halos
+     - 2,881,264
 
 The soft blockages count as free area, because cells may be legalized in
 them.
@@ -580,19 +582,19 @@ their chain.
      - top, north
      - Metal4
      - 1.92
-     - x = 1376.08 to 2970
+     - x = 1372.24 to 2967
    * - ``ingest_clk``
      - 1
      - top, north
      - Metal4
      -
-     - x = 2173, the strip's middle
+     - x = 2169.62, the strip's middle
    * - ``scan_out[15:0]``, ``scan_in[19:16]``, ``scan_out[19:16]``
      - 24
      - top, north
      - Metal4
      - spread evenly
-     - x = 1376.08 to 2970, one every 66.41
+     - x = 1372.24 to 2967, one every 66.45
    * - ``out_t*``, ``status_*``
      - 140
      - top, east
@@ -610,19 +612,19 @@ their chain.
      - top, south
      - Metal4
      - 1.92
-     - x = 25.36 to 1354.08, under the column
+     - x = 25.36 to 1350.24, under the column
    * - ``core_rst_n``, ``scan_en``, ``test_mode``
      - 3
      - top, south
      - Metal4
      - 1.92
-     - x = 1818.72 to 2970, east of the kernel table
+     - x = 1814.88 to 2967, east of the kernel table
    * - ``scan_in[15:0]``
      - 16
      - top, south
      - Metal4
      - spread evenly
-     - x = 1818.72 to 2970, one every 71.96
+     - x = 1814.88 to 2967, one every 72.01
    * - ``scan_in[35:28]``, ``scan_out[35:28]`` (``u_part1``)
      - 16
      - top, west
@@ -762,7 +764,10 @@ run 31). Five forms of the planned trunk and spine reached 4.35 to 4.77 ns
 but cost setup (runs 21 to 25). The longer repeater spacing on the upper
 layers met the target at run 32 with setup and hold kept.
 
-SRAM clock pins may be up to 0.3 ns early, as derived under Read path.
+SRAM clock pins may be up to 0.3 ns early, as derived under Read path. The
+built trees give them no lead: the tree builder balances each SRAM with its
+capture registers, and the read paths meet setup at sign-off without a lead
+(run 33).
 
 Resets
 ~~~~~~
@@ -940,33 +945,28 @@ the strip S = 2977 - 15.36 - 1346.88 = 1614.76 um. The channels stay at
 
    * - Figure
      - Derived
-     - Present layout
+     - Built (run 33)
    * - Partition outline
      - 1346.88 x 515 um
-     - 1350.72 x 515 um
+     - 1346.88 x 515 um
    * - Partition utilization at placement
-     - 62.0% (62.1% placed in a trial)
-     - 61.7%
+     - 62.0%
+     - 62.1%
    * - Die outline
      - 2977 x 2290 um, 1.30:1
-     - 2980 x 2290 um, 1.301:1
+     - 2977 x 2290 um, 1.30:1
    * - Die area with the SRAMs
      - 6,817,330 um2 (6.82 mm2)
-     - 6,824,200 um2 (6.82 mm2)
+     - 6,817,330 um2 (6.82 mm2)
    * - Top cells in the strip at placement
-     - 65.8% of its free area (trial)
-     - 65.9%
+     - 
+     - 65.8% of its free area
 
 The derived die area, 6,817,330 um2, is the goal on the die area from the
-freeze on. The present layout is 8 sites wider in each partition and 3 um
-wider overall, 0.1% above that goal. A trial of the whole flow at the derived
-outline placed the partition at 62.1% and routed it with 0.139 ns of setup
-slack, but left the top at 0.022 ns in the flow's own extraction, against
-0.187 ns at the present outline with the same flow (run 31, before the
-top's longer clock repeater spacing). The worst paths there are the weight-table
-reads, whose SRAM clock pins lead their capture registers by only 0.2 ns in
-the built tree, and by nothing once the 5% derates apply to the deep branches
-below the split. The layout of this pass therefore stays at the
-present outline. The derived outline is built in the closure pass together
-with a larger SRAM clock lead, up to the 0.3 ns that the section Read path
-allows.
+freeze on, and the layout is built at it from run 33 of the runs table on.
+The passes before were 8 sites wider in each partition and 3 um wider
+overall (2980 x 2290 um). A first trial at the derived outline (runs 29 and
+30) left the top at 0.022 ns of setup slack in the flow's own extraction,
+and the layout stayed at the wider outline until the flow's extraction read
+the layout as sign-off does (run 33). The SRAM clock lead of the section Read
+path was not needed for that, and is not built.

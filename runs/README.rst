@@ -343,6 +343,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,903,688
      - 62.4%
+   * - 33
+     - derived outline, extraction with the kit's cut resistances
+     - whole sign-off
+     - 0.122 routed; 0.093 sign-off
+     - 0.000
+     - 0.069 routed; 0.086 sign-off
+     - 104, no edge short
+     - 0
+     - 1,912,017
+     - 62.7%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
@@ -373,7 +383,12 @@ run on the same layout, and DRC counts sign-off's markers where a whole run
 was made, else the router's. Area and utilization are the top's standard
 cells after routing, fill left out, over the strip's free area. Runs 29 and
 30 are trials in a copy of the repository at the outline derived at RTL
-freeze. Run 32 is what ``make flow`` builds, and the layout of this pass.
+freeze. Run 33 is what ``make flow`` builds, and the layout of this pass:
+both levels at the outline derived at RTL freeze, with the ECO and final
+extraction taking the kit's cut resistances. Its partition routes at
+0.138 ns setup and 0.098 ns hold in the flow, 0.110 and 0.058 ns at
+sign-off, with 234,333 um2 of cells (65.6% of its free core after routing,
+62.1% at placement).
 
 Cell counts
 -----------
@@ -467,6 +482,12 @@ Records
   pricing and the ECO stage, the top's clock repeater spacing that met the
   insertion delay target, and a trial of the derived outline (runs 28 to
   32).
+* ``2026-12-22-extraction-outline.rst``: the top's sign-off setup miss of
+  run 32 traced to the cut resistances in the flow's extraction, the fix, and
+  the outline derived at RTL freeze built (run 33).
+* ``2026-12-22-correlation.rst``: RC correlation, stage margins and
+  broadcast stages of both routed levels (run 33), with the top's failing
+  figures of run 32.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops), and a four-state run of the routed top in which
@@ -477,4 +498,6 @@ Pictures
 --------
 
 ``azi_part_placed.png`` and ``azi_top_placed.png`` show the placed levels of
-runs 6 and 20, with the Metal1 rails left out (``make picture``).
+run 33, with the Metal1 rails left out (``make picture``), and
+``azi_top_routed.png`` the routed top of run 33 with its clock tree, repair
+and fill (``make picture-routed``).
