@@ -209,4 +209,6 @@ where it differs.
      - pass at run 32: 3.75 ns of insertion and 0.50 ns of skew with the
        flow's extraction (3.85 ns and 0.49 ns
        with sign-off's). Five forms of the trunk and spine had reached 4.35
-       to 4.77 ns but left setup at -0.01 to -0.32 ns (runs 21 to 25)
+       to 4.77 ns but left setup at -0.01 to -0.32 ns (runs 21 to 25). At
+       run 33 (derived outline) 4.25 ns and 0.42 ns with sign-off's
+       extraction

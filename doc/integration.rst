@@ -151,29 +151,33 @@ final database into ``build/azi_top/``.
    * - LEF abstract with pins, obstructions on every routing layer and
        supply pins
      - ``views/azi_part.lef``
-     - not built
+     - ``views/azi_top.lef`` (``make views-top``)
    * - Liberty at the slow (1.08 V, 125 C), typical and fast corners
      - ``views/azi_part_slow.lib``, ``views/azi_part_typ.lib``,
        ``views/azi_part_fast.lib``
-     - not built
+     - ``views/azi_top_slow.lib``, ``views/azi_top_typ.lib``,
+       ``views/azi_top_fast.lib`` (``make views-top``)
    * - SDC of the functional and the shift mode
      - ``constraints/azi_part.func.sdc``, ``constraints/azi_part.shift.sdc``
      - ``constraints/azi_top.func.sdc``, ``constraints/azi_top.shift.sdc``
 
 The partition's Liberty views are written one corner a session from the
 routed database with its built clock tree and the flow's own extraction.
-That extraction uses the kit's nominal RC rules at every corner, and the
-SPEF files of both levels come from it. Every timing figure of the top that
-uses the partition's views is therefore an estimate, and so is every figure
-that rests on an abstract or a typical-only SRAM model. The runs table marks
-them as such.
+That extraction uses the kit's nominal RC rules and the technology LEF's
+cut resistances, as sign-off's does, and one SPEF serves every corner; the
+SPEF files of both levels come from it. On the routed partition it matches
+sign-off's extraction to 0.6% in resistance and reads 4% more capacitance
+(run 33). The slow corner's wire scaling that sign-off applies in its
+timing is not in the views, so every timing figure of the top that uses the
+partition's views is an estimate, and so is every figure that rests on an
+abstract or a typical-only SRAM model. The runs table marks them as such.
 
 The top's LEF and Liberty views, which the chip needs to place and time the
 block, are written the same way (``make views-top``): an abstract with the
 pins, supply pins and obstructions of the routed top, and a timing view for
 each of the slow, typical and fast corners, each in a session of its own.
-They rest on the partitions' views and on the flow's nominal extraction, so
-they are estimates in the same sense.
+They rest on the partitions' views and on the flow's extraction, so they
+are estimates in the same sense.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +200,8 @@ they are estimates in the same sense.
    * - ``route-part``, ``route-top``
      - Detailed route. It stops on a router marker or an antenna violation
    * - ``eco-part``, ``eco-top``
-     - Timing ECO on the routed database: with the flow's extraction at both
-       corners, setup under the route stage's margin or a hold miss is
+     - Timing ECO on the routed database: with the flow's extraction (the
+       kit's cut resistances, as sign-off takes them) at both corners, setup under the route stage's margin or a hold miss is
        repaired, only new and resized cells move, the touched nets are routed
        again, and the stage stops on a router marker or an antenna violation.
        A database that meets both passes through unchanged

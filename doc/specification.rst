@@ -743,13 +743,13 @@ far as the flat figures below show.
    * - Insertion delay, any register or SRAM, flat
      - at most 5.1 ns
      - 4 ns
-     - 3.75 ns (3.85 ns with sign-off's extraction)
-     - 32, routed
+     - 4.25 ns, with sign-off's extraction
+     - 33, routed
    * - Skew over all registers and SRAMs of the flat design
      - within 0.7 ns
      - 0.3 ns
-     - 0.50 ns (0.49 ns with sign-off's extraction)
-     - 32, routed
+     - 0.42 ns, with sign-off's extraction
+     - 33, routed
 
 The run numbers are those of the runs table. The figures are those of
 ``make flat-timing`` on the routed netlists of both levels, with each
@@ -762,12 +762,16 @@ With the builder's tree at the partition's spacing the top missed the
 insertion target (design review, finding P4: 5.26 ns at run 20, 5.20 ns at
 run 31). Five forms of the planned trunk and spine reached 4.35 to 4.77 ns
 but cost setup (runs 21 to 25). The longer repeater spacing on the upper
-layers met the target at run 32 with setup and hold kept.
+layers met the target at run 32 with setup and hold kept (3.85 ns). At
+run 33 it is 4.25 ns; that run changed the outline and the extraction from
+which the partition's timing views are written, and the top balances its
+own registers to the partitions' inner insertion delay that the views give.
 
-SRAM clock pins may be up to 0.3 ns early, as derived under Read path. The
-built trees give them no lead: the tree builder balances each SRAM with its
-capture registers, and the read paths meet setup at sign-off without a lead
-(run 33).
+SRAM clock pins may be up to 0.3 ns early, as derived under Read path. No
+lead is built on purpose: the tree builder balances the SRAMs' clock pins
+with the registers' (flat timing of run 33 puts the earliest SRAM clock pin
+0.125 ns ahead of the earliest register), and the read paths meet setup at
+sign-off without a planned lead.
 
 Resets
 ~~~~~~
@@ -968,5 +972,5 @@ The passes before were 8 sites wider in each partition and 3 um wider
 overall (2980 x 2290 um). A first trial at the derived outline (runs 29 and
 30) left the top at 0.022 ns of setup slack in the flow's own extraction,
 and the layout stayed at the wider outline until the flow's extraction read
-the layout as sign-off does (run 33). The SRAM clock lead of the section Read
-path was not needed for that, and is not built.
+the layout as sign-off does (run 33). The planned SRAM clock lead of the section
+Read path was not needed for that, and is not built.

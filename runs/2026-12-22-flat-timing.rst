@@ -170,6 +170,51 @@ extraction. Because every pin is balanced to the partitions, the trunk and
 spine up to the partition pins must become shorter, not only the latest
 leaves. No change was made here.
 
+Run 33
+------
+
+The routed levels of run 33 (outline derived at RTL freeze) were timed with
+both levels' netlists and extractions from their whole sign-off runs
+(``make flat-timing FLAT_SOURCE_azi_part=signoff FLAT_SOURCE_azi_top=signoff``,
+37 s). Every limit is met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - Setup WNS (ns)
+     - 0.092
+     - 2.056
+     - 4.990
+     - 5.888
+   * - Hold WNS (ns)
+     - 0.261
+     - 0.073
+     - 0.261
+     - 0.086
+   * - Worst slack across a partition boundary, setup / hold (ns)
+     - 0.366 / 0.723
+     - 3.988 / 0.249
+     - 14.096 / 0.447
+     - 17.703 / 0.109
+   * - ``core_clk`` insertion, min / mean / max (ns)
+     - 3.832 / 4.097 / 4.253
+     - 1.520 / 1.652 / 1.703
+     - as func
+     - as func
+   * - ``core_clk`` skew, all pins / registers only (ns)
+     - 0.421 / 0.296
+     - 0.183 / 0.111
+     - as func
+     - as func
+
+The earliest SRAM clock pin is 0.125 ns ahead of the earliest register at
+the slow corner. ``ingest_clk`` reaches its 2,342 pins at 1.29 to 1.36 ns.
+
 Checks on bad inputs
 --------------------
 
