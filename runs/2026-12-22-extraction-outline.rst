@@ -105,9 +105,21 @@ Results
      - 0
 
 The top figures of run 33 at sign-off are those of its whole run
-(``runs/signoff-azi_top.txt``); a run of the slack and electrical checks on
-the same layout read the same setup slack (0.09272 ns) and hold slack
-(0.085891 ns). The partition figures are from its whole run, which passes.
+(``runs/signoff-azi_top.txt``, SIGNOFF PASS); a run of the slack and
+electrical checks on the same layout read the same setup slack (0.09272 ns)
+and hold slack (0.085891 ns).
+
+The first two whole runs of the top on this layout failed one check, rtl:
+1,145 of 9,221 registers' next states differed, because 8,401 registers of
+the RTL, most of the solver's, had no partner in the netlist. In both runs
+the check's proof against the RTL as written ran for about 13 minutes and
+stopped, and the check then read the RTL in a form whose memory registers
+are named flat (``centre_state_q[81]`` where the netlist has
+``centre_state_q[0][0]``). The top's configuration gave every tool three
+times its time-out; at six times (``patience = 6``) the proof finished, and
+the whole run passed with the rtl check at 4,030 s. 431 of its 55,951
+compare points rest on the check's random runs; the equivalence run
+(``make equiv``) proves the routed netlist in full. The partition figures are from its whole run, which passes.
 The partition's routed setup at sign-off fell from 0.174 to 0.110 ns, which
 is its own reading of the cut resistances on the MAC's product paths.
 

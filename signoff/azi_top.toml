@@ -2,8 +2,12 @@ include = "signoff/azi_top.limits.toml"
 design = "designs/azi_top.json"
 
 # the top holds about 120,000 placed instances besides the partitions, so
-# every tool of a whole run gets three times its time-out
-patience = 3
+# every tool of a whole run gets more than its time-out. At three times it,
+# the rtl check's proof of the run-33 netlist against the RTL as written
+# stopped after about 13 minutes in two runs, and the check fell back to a
+# reading of the RTL whose memory registers are named flat, which then
+# paired none of the solver's registers.
+patience = 6
 
 [files]
 synth = "build/azi_top/synth.v"
