@@ -20,7 +20,8 @@ pairs on the east side and the kernel table at the south end.
 ## Status
 
 Figures are from commit 68a6283 (run 33 of `runs/README.rst`), the layout
-that `make flow` builds; later commits change documents only.
+that `make flow` builds; later commits change documents, recorded figures
+and the top's sign-off time-out (patience) only.
 
 Closed: both levels sign off. `signoff run` gives SIGNOFF PASS for
 `azi_part` and for `azi_top`, each in both modes (func, shift) at the slow,
