@@ -768,10 +768,10 @@ which the partition's timing views are written, and the top balances its
 own registers to the partitions' inner insertion delay that the views give.
 
 SRAM clock pins may be up to 0.3 ns early, as derived under Read path. No
-lead is built on purpose: the tree builder balances the SRAMs' clock pins
+such advance is built on purpose: the tree builder balances the SRAMs' clock pins
 with the registers' (flat timing of run 33 puts the earliest SRAM clock pin
 0.125 ns ahead of the earliest register), and the read paths meet setup at
-sign-off without a planned lead.
+sign-off without a planned advance.
 
 Resets
 ~~~~~~
@@ -972,5 +972,5 @@ The passes before were 8 sites wider in each partition and 3 um wider
 overall (2980 x 2290 um). A first trial at the derived outline (runs 29 and
 30) left the top at 0.022 ns of setup slack in the flow's own extraction,
 and the layout stayed at the wider outline until the flow's extraction read
-the layout as sign-off does (run 33). The planned SRAM clock lead of the section
-Read path was not needed for that, and is not built.
+the layout as sign-off does (run 33). The planned SRAM clock advance of the
+section Read path was not needed for that, and is not built.

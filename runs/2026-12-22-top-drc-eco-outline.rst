@@ -128,7 +128,7 @@ registers in the built tree (4.75 against 4.97 ns at global route), and the
 
 Run 31 has the present outline with the pricing and the ECO stage, 0.187 ns
 of setup and 0.085 ns of hold in the flow's extraction. The derived outline
-waits for the closure pass, where the SRAM clock pins get the lead that the
+waits for the closure pass, where the SRAM clock pins run as early as the
 specification allows (section Read path).
 
 Clock repeater spacing (run 32)
@@ -175,6 +175,6 @@ both corners; the open item on the insertion delay is closed.
 Not done
 --------
 
-The SRAM clock lead is not built. The ECO was not tried on sign-off's own
+The early SRAM clock is not built. The ECO was not tried on sign-off's own
 extraction, and only one ECO round runs. The derived outline was tried with
 the partition's repeater spacing at the top, before run 32.

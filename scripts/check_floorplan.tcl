@@ -401,7 +401,7 @@ proc clock_port {net} {
   return $port
 }
 
-# The scan path from a net leads through the buffers, inverters and hold delay
+# The scan path from a net runs through the buffers, inverters and hold delay
 # cells that repair added, to one scan data pin or to the chain's scan output.
 proc scan_successor {net out_net} {
   set frontier [list $net]

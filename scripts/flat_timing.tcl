@@ -188,7 +188,7 @@ foreach clock {core_clk ingest_clk} {
   if {[llength $sram_late] > 0 && [llength $register_late] > 0} {
     set register_minimum [tcl::mathfunc::min {*}$register_late]
     figure ${clock}_register_skew [format %.3f [expr {[tcl::mathfunc::max {*}$register_late] - $register_minimum}]]
-    figure ${clock}_sram_lead [format %.3f [expr {$register_minimum - [tcl::mathfunc::min {*}$sram_late]}]]
+    figure ${clock}_sram_advance [format %.3f [expr {$register_minimum - [tcl::mathfunc::min {*}$sram_late]}]]
   }
   puts "FLAT_PIN mode=$mode corner=$corner clock=$clock earliest=[lindex $names $first] latest=[lindex $names $last]"
 

@@ -46,7 +46,7 @@ register), because the flow does not apply the slow corner's wire scaling
 (`runs/2026-12-22-correlation.rst`); one mutant of each level's draw
 survives with a reason in the verification plan (Mutants that no run
 reaches); the flat skew (0.42 ns) is within its limit but above the plan's
-aim of 0.3 ns; the planned SRAM clock lead is not built, since the read
+aim of 0.3 ns; the planned early SRAM clock is not built, since the read
 paths meet setup without it.
 
 ## Targets and results
