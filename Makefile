@@ -139,14 +139,14 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/load.tcl flow/rout
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call layout,$(1),route)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl flow/settings.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl flow/settings.tcl flow/extract.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call layout,$(1),eco)
 
-$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl flow/settings.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl flow/settings.tcl flow/extract.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 

@@ -21,17 +21,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 run_hook eco
 
-# The extraction takes the kit's cut resistances as sign-off does; the
-# estimates of the repair's new wires take them too.
-source $kit_dir/extraction_rc.tcl
-set rules $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
+source flow/extract.tcl
 proc extracted_slack {name} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::build/eco_$name.spef
-  foreach view_corner $::corners {
-    read_spef -corner $view_corner $::build/eco_$name.spef
-  }
+  extract_spef $::build/eco_$name.spef
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "eco %s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \

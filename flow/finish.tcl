@@ -13,15 +13,9 @@ write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
 
-# extracted timing, with the kit's cut resistances as sign-off takes them
-source $kit_dir/extraction_rc.tcl
-set rules $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $build/final.spef
-foreach view_corner $corners {
-  read_spef -corner $view_corner $build/final.spef
-}
+# extracted timing
+source flow/extract.tcl
+extract_spef $build/final.spef
 
 # reports
 report_worst_slack -max -digits 3
