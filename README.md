@@ -20,8 +20,10 @@ pairs on the east side and the kernel table at the south end.
 ## Status
 
 Figures are from commit 68a6283 (run 33 of `runs/README.rst`), the layout
-that `make flow` builds; later commits change documents, recorded figures
-and the top's sign-off time-out (patience) only.
+that `make flow` builds. Later commits change documents, recorded figures
+and the top's sign-off time-out (patience), and move the ECO and finish
+stages' extraction into one procedure, with byte-identical DEF, SPEF and GDS
+at both levels.
 
 Closed: both levels sign off. `signoff run` gives SIGNOFF PASS for
 `azi_part` and for `azi_top`, each in both modes (func, shift) at the slow,
