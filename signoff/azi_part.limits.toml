@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 26,000 instances; ceiling at twice the estimate
+# estimated at 26,000 instances; the planned size is set at twice that, and
+# sign-off allows 1.5 times the planned size
 cells = 52000
 
 [limits]

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 30,000 instances of the top's own logic; ceiling at twice the estimate
+# the top's own logic was estimated at 30,000 instances; the planned size is
+# set at twice that, and sign-off allows 1.5 times the planned size
 cells = 60000
 
 [limits]
@@ -61,3 +62,8 @@ max = 32768
 figure = "compute_cycle_ratio"
 value = "bench_compute_cycles / bench_compute_cycles_allowed"
 max = 1.0
+
+# outline derived at RTL freeze: partitions at 62% utilization, 1.3:1, 2977 x 2290 um
+[[goal]]
+figure = "die_area_um2"
+max = 6817330
