@@ -432,3 +432,15 @@ stage-margins: scripts/stage_margins.tcl flow/settings.tcl $(KIT)/views.tcl
 broadcast-stages: scripts/broadcast_stages.py $(KIT)/views.tcl $(CORR_INPUT)/$(PART)/final.v $(CORR_INPUT)/$(TOP)/final.v
 	python3 scripts/broadcast_stages.py --views $(KIT)/views.tcl --macros "$(MACROS_$(TOP))" \
 		--netlist $(CORR_INPUT)/$(TOP)/final.v --netlist $(CORR_INPUT)/$(PART)/final.v
+
+# generated tables of the flow reference and the integration notes
+# The pin table reads the routed top as built and does not rebuild it.
+PIN_TABLE_DEF ?= $(BUILD)/$(TOP)/final.def
+
+.PHONY: cell-tables pin-table
+cell-tables: scripts/cell_tables.tcl flow/settings.tcl $(KIT)/kit.done
+	tclsh scripts/cell_tables.tcl $(KIT) "$(PART) $(TOP)" doc/cell_lists.rst
+
+pin-table: scripts/pin_table.tcl
+	test -s $(PIN_TABLE_DEF) || { echo "no routed top at $(PIN_TABLE_DEF)"; exit 1; }
+	tclsh scripts/pin_table.tcl $(PIN_TABLE_DEF) doc/top_pins.rst
