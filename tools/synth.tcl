@@ -27,6 +27,12 @@ foreach macro $env(SYNTH_MACROS) {
   read_lef $macro_lef($macro)
 }
 source $env(KIT_DIR)/layer_rc.tcl
+foreach {layer resistance capacitance} $layer_rc_table {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $corner_cap_scale $corner]}]
+}
+foreach {via resistance} $via_rc_table {
+  set_layer_rc -via $via -resistance $resistance
+}
 
 set dont_use {}
 set handle [open $env(KIT_DIR)/dont_use.txt]
@@ -45,7 +51,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set rtl_options [list -top $top]
+# Bits of unpacked arrays are named over the whole array (i_group_q[51],
+# not i_group_q[1][25]), and a register that drives an output port takes the
+# port's name, as the sign-off RTL reading names them. With the default word
+# names its RTL check could not pair the MAC's group and accumulator registers
+# or the solver's arrays.
+set rtl_options [list -top $top -arrays registers]
 foreach name $blackboxes {
   lappend rtl_options -blackbox $name
 }
