@@ -1,0 +1,734 @@
+Kuchipudi-AZI flow
+==================
+
+The flow takes each hardened level from its RTL to a routed and extracted
+database, a merged GDS and the abstract and timing views that the level above
+reads. It is a chain of Tcl stages that make runs in order, one session of the
+layout tool a stage, on the IHP SG13G2 kit under ``$PDK_ROOT`` and the flow
+platform's copy of it under ``$FLOW_HOME``. Every stage reads the settings of
+``flow/settings.tcl``, and each level keeps its floorplan and power grid in a
+folder of its own under ``flow/``. The partition ``azi_part`` is built first.
+The top ``azi_top`` places it four times as a macro and reads its views.
+Synthesis, the layout tool and the simulator, their versions and the step that
+each one runs are listed in ``tools/``, which also holds the make include that
+calls them and the hooks that hold their own commands.
+
+Stages
+------
+
+A level is built by ``make gds-part views-part`` and ``make gds-top
+views-top``, and ``make flow`` builds both. Each stage has a target of its
+own (``synth-part``, ``floorplan-part``, ``place-part``, ``cts-part``,
+``global-route-part``, ``route-part``, ``eco-part``, ``final-part``,
+``gds-part``, ``views-part``, and the same with ``-top``). Paths in the table
+are those under ``build/LEVEL/``, except for the kit set-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Scripts
+     - Reads
+     - Writes
+   * - kit
+     - ``flow/kit/views.tcl``, ``cells.tcl``, ``layers.tcl``
+     - the kit's LEF, Liberty, exclusion lists, tracks and flow set-up, and
+       the platform's copies of the views
+     - ``build/kit/``: ``views.tcl``, ``dont_use.txt``,
+       ``clock_cells.txt``, ``hold_cells.txt``, ``layer_rc.tcl``,
+       ``extraction_rc.tcl``, ``layers_LEVEL.tcl``, ``tracks_LEVEL.tcl``
+   * - synthesis
+     - ``tools/synth.tcl``
+     - the RTL files of ``designs/LEVEL.json``, the functional constraints,
+       the kit views, the don't-use list, the layer RC table, and the LEF and
+       slow Liberty of each hardened block
+     - ``synth.v``, ``cells.txt``, ``counts.txt``, ``results.txt``
+   * - floorplan
+     - ``flow/floorplan.tcl``, ``flow/LEVEL/floorplan.tcl``,
+       ``flow/scan_swap.tcl``, ``flow/LEVEL/pdn.tcl``
+     - ``synth.v``, the functional constraints, the settings, the kit
+       set-up
+     - ``floorplan.odb``
+   * - place
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``,
+       ``flow/sram_capture.tcl``
+     - ``floorplan.odb``
+     - ``place.odb``, ``place.def``, ``place_paths.rpt``,
+       ``place_electrical.rpt``, ``place_failing.tsv``
+   * - cts
+     - ``flow/cts.tcl``
+     - ``place.odb``, ``clock_cells.txt``, the hardened blocks' views at
+       every corner
+     - ``cts.odb``, ``cts.def``, ``cts_latency.rpt``, ``cts_paths.rpt``,
+       ``cts_hold_paths.rpt``, ``cts_sram_read.rpt``,
+       ``cts_electrical.rpt``
+   * - global_route
+     - ``flow/global_route.tcl``
+     - ``cts.odb``
+     - ``global_route.odb``, ``global_route_congestion.rpt``,
+       ``global_route_paths.rpt``, ``global_route_hold_paths.rpt``,
+       ``global_route_electrical.rpt``
+   * - route
+     - ``flow/route.tcl``
+     - ``global_route.odb``
+     - ``route.odb``, ``route_drc.rpt``, ``route_wiring.txt``, or
+       ``route_unclean.odb`` when it stops
+   * - eco
+     - ``flow/eco.tcl``, ``flow/extract.tcl``
+     - ``route.odb``, ``extraction_rc.tcl``
+     - ``eco.odb``, the extraction before and after the repair
+       (``eco_before*.spef``, ``eco_after*.spef``),
+       ``eco_congestion.rpt``, ``eco_drc.rpt``, or ``eco_unclean.odb`` when
+       it stops
+   * - finish
+     - ``flow/finish.tcl``, ``flow/extract.tcl``
+     - ``eco.odb``, ``extraction_rc.tcl``, ``signoff/pending``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``, the
+       SPEF of each corner, ``final_paths.rpt``, ``final_hold_paths.rpt``,
+       ``final_electrical.rpt``
+   * - gds
+     - ``flow/gds.py``
+     - ``final.def``, the layouts of the kit's cells and SRAMs, the
+       hardened blocks' LEF and GDS
+     - ``final.gds``
+   * - views
+     - ``flow/views.tcl``, one session for each corner
+     - ``final.odb`` and that corner's SPEF, or ``place.odb`` with
+       ``VIEWS_FROM=place``
+     - ``views/LEVEL.lef``, ``views/LEVEL_slow.lib``,
+       ``views/LEVEL_typ.lib``, ``views/LEVEL_fast.lib``
+
+Every layout stage starts in ``flow/load.tcl``. It reads the database of the
+stage before (the floorplan reads the kit's LEF and the hardened blocks'
+abstracts instead), the Liberty of the stage's corners, the level's layer set
+and the RC table, and sets the don't-use list. The floorplan and placement
+load the slow corner. From the clock tree on, a session loads the slow and
+the fast corner together, so that setup and hold repair see both. The
+functional constraints are read again with ``clock_tree_built`` set once the
+tree exists, which propagates the clocks and counts the port delays from the
+mean clock arrival at the port registers. Each stage calls the hooks of
+``tools/hooks/`` at its named points (``floorplan``, ``place``,
+``place_reports``, ``cts``, ``cts_reports``, ``global_route``,
+``global_route_reports``, ``route``, ``route_reports``, ``eco``, ``finish``,
+``finish_reports``).
+
+The stages do the following.
+
+* The floorplan sets the outline and core, places the macros and pins, cuts
+  the rows under the halos, swaps every flop for its scan twin (``SCE`` on
+  ``scan_en``) and builds the power grid. It stops when the macro count or a
+  scan twin is missing.
+* Placement runs timing-driven global placement, stitches the scan chains by
+  location, moves each SRAM read capture flop to its SRAM pin, buffers the
+  ports (keeping the input buffers at the top), repairs slew, capacitance and
+  fanout, legalizes, and repairs setup at the placement margin.
+* The clock tree stage puts a delay cell before each input under case
+  analysis, builds the tree from the root and buffer lists, reads the
+  constraints again with propagated clocks, removes ladders of repair
+  buffers, and repairs electrical limits, setup at its margin and hold at the
+  hold margin, at both corners.
+* Global route puts an antenna diode beside every pin of a hardened block
+  and every gate that a block drives, routes, repairs on the global routes at
+  its margin, repairs antennas and places the fill. It stops on overflow.
+* Detailed route stops on a router marker or an antenna violation.
+* The ECO stage extracts the routed database and repairs where setup is under
+  the route margin or hold is negative. Only new and resized cells are
+  legalized, the nets whose pins changed lose their wiring and are routed
+  again. A database that meets both passes through unchanged.
+* Finish writes the final database, DEF and netlists before it extracts,
+  since the extraction drops the router's patches, then reports and stops on
+  negative setup or hold slack that ``signoff/pending`` does not list.
+* The GDS merge reads the DEF with the layouts of the kit's cells and SRAMs
+  and of each hardened block. It stops on a placed cell without a layout, and
+  on a block's copy of a kit SRAM that differs from the kit's.
+* The views are written one corner a session, so that no view takes another
+  corner's delays, with ``timing_views`` set. The partition's constraints
+  then leave the driving cells out, since a timing view would count the
+  driver into every arc. The top's constraints have no such condition, so
+  the top's views count an ``sg13g2_buf_4`` driver into every input arc. The
+  abstract is written with the slow session.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Fails when
+   * - ``check-floorplan``, ``check-routed``
+     - ``place.def``, ``final.def`` of both levels
+     - macro orientation and keep-outs, channels, pin edges, routing layers
+       or scan chains break the settings, or the cells overfill the free
+       area. Utilization is reported, not judged against 62%
+   * - ``check-floorplan-fault``
+     - a placed partition with one bank flipped
+     - the check passes it
+   * - ``early``
+     - ``place.def`` of both levels
+     - sign-off's constraint and tap checks fail
+   * - ``signoff-layout-part``
+     - the routed partition
+     - sign-off's layout and constraint checks fail
+   * - ``function``
+     - RTL and benches
+     - sign-off's lock, design, bench, coverage or mutant checks fail
+   * - ``equiv``
+     - ``final.v`` of both levels
+     - a routed netlist is not proved equal to its RTL, or a netlist with
+       one gate changed is
+   * - ``scan-sim``, ``xprop-sim``
+     - copies of ``final.v``
+     - a chain does not shift, a control output is unknown after reset, or a
+       netlist with one fault passes
+   * - ``broadcast-stages``
+     - ``final.v`` of both levels
+     - a MAC input register is not 5 register stages from the weight table
+   * - ``flat-timing``
+     - final netlists and SPEF of both levels
+     - setup, hold, insertion delay or skew misses its limit across the
+       hierarchy
+   * - ``correlation``, ``stage-margins``
+     - the routed levels and a finished sign-off run of the same DEF
+     - a figure of the sections Layer RC or Stage margins misses its limit
+
+``make ci`` runs ``function``, ``flow``, ``early``, ``check-floorplan``,
+``check-routed``, ``signoff-layout-part``, ``equiv``, ``scan-sim``,
+``xprop-sim`` and ``broadcast-stages``. The whole sign-off runs and the three
+targets that read them (``flat-timing``, ``correlation``, ``stage-margins``)
+run outside CI.
+
+Restarting a stage
+------------------
+
+Each stage's database depends on a stamp, ``build/LEVEL/STAGE.hash``, that
+holds the SHA-256 of every input of the stage: the database of the stage
+before, the stage's scripts, ``flow/settings.tcl``, the hooks, the
+constraints, the kit set-up files and the hardened blocks' views. Make checks
+the stamp on every call, and the stamp is rewritten only when a hash changes.
+A stage therefore reruns when the content of an input changes, not when a file
+is only touched, and each later stage reruns only if the database before it
+came out different. The kit set-up has a stamp of its own over its three
+scripts.
+
+A stage can be run again on unchanged inputs by removing its stamp::
+
+   rm build/azi_top/route.hash
+   make route-top
+
+This reruns detailed routing from ``global_route.odb`` as it stands, and
+``make flow`` afterwards takes the later stages again only where the routed
+database changed. A stage that stops leaves the database before it in place,
+so a fix to the stage's script or settings is rerun from there. Note the
+following.
+
+* ``flow/settings.tcl`` is an input of every layout stage from the floorplan
+  on, so any change of a setting, even one that only detailed routing reads,
+  reruns the level from its floorplan.
+* The kit stamp covers the set-up scripts, not the installed kit. After a
+  change of the kit, ``build/kit`` must be removed (``make clean`` removes it
+  with both levels).
+* The top's synthesis and floorplan read the partition's LEF and slow
+  Liberty, and its stages from the clock tree on read the partition's views
+  at every corner. A partition rebuilt with new views therefore rebuilds the
+  top from synthesis.
+* ``VIEWS_FROM=place`` writes the partition's views from its placement, so
+  that the top can start before the partition routes.
+
+Kit set-up
+----------
+
+``make kit`` runs three scripts with ``tclsh``. Each reads only the installed
+kit and its flow platform, stops on a missing or unreadable file, and only
+removes cells or layers from what the kit offers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Reads
+     - Writes
+   * - ``flow/kit/views.tcl``
+     - the technology and cell LEF, the cell Liberty at the slow
+       (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
+       corners, and the SRAM LEF and Liberty (fast SRAM corner -55 C)
+     - ``views.tcl``, the path of each view. A view is taken from the flow
+       platform where it has one, else from the kit, because sign-off reads
+       the platform's technology LEF, whose top via rules are named apart
+       from the kit's
+   * - ``flow/kit/cells.tcl``
+     - the kit's slow Liberty and its synthesis and layout exclusion lists
+     - ``dont_use.txt`` with a reason on each line, ``clock_cells.txt``
+       (root, buffers, inverters) and ``hold_cells.txt``
+   * - ``flow/kit/layers.tcl``
+     - the technology LEF, the kit's track file and its flow set-up
+     - ``layer_rc.tcl``, ``extraction_rc.tcl``, and for each level
+       ``layers_LEVEL.tcl`` (routing layers up to Metal5 in the partition
+       and TopMetal2 at the top, signal routing from Metal2) and
+       ``tracks_LEVEL.tcl`` (0.48 um in x and 0.42 um in y on Metal1 to
+       Metal5, 2.28 um on TopMetal1, 4.0 um on TopMetal2)
+
+The cell lists, with the reason for every removal and where a listed cell is
+still placed by name, are generated into the document Cell lists by
+``make cell-tables`` (``scripts/cell_tables.tcl``). They cover the don't-use,
+clock-tree, hold and delay, fill, tie and antenna cells. Note the following
+from those lists.
+
+* The clock tree is built of the root and the buffers. The inverters of the
+  list are not passed to the tree builder.
+* ``hold_cells.txt`` is written but read by no stage. Hold repair uses the
+  buffers that are not on the don't-use list, and the kit's delay cells are
+  on that list with the reason "kept for hold repair", so hold repair never
+  uses them. The only delay cell in a layout is the one placed by name before
+  each input under case analysis.
+* The tie cells are not listed by the flow. Synthesis picks them, and the
+  electrical repair after placement gives groups of nearby loads their own
+  (1,376 at the top and 633 in the partition after placement, runs table,
+  section Cell counts).
+
+Layer RC
+--------
+
+The placement, clock tree and global route stages estimate wires from the
+layer RC table of ``build/kit/layer_rc.tcl``, which ``flow/kit/layers.tcl``
+writes. Metal1 to Metal5 take the kit's fitted values from its flow set-up.
+TopMetal1 and TopMetal2 have no fit and take the technology LEF's sheet
+resistance with its plate and edge capacitance at minimum width. Signal nets
+are estimated with the mean of the signal layers (Metal2 up), and clock nets
+with the mean of the two highest layers of the level. Each corner takes the
+table with its capacitance scaled as sign-off scales its own: 1.12 at the slow
+corner, 1.0 at the typical corner and 0.88 at the fast corner, with the
+resistance unchanged. Sign-off's SPEF files of run 33 show the same scale in
+their ``C_UNIT`` lines (1.12, 1, 0.88).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R, every corner (ohm/um)
+     - C slow (fF/um)
+     - C typical (fF/um)
+     - C fast (fF/um)
+     - Source
+   * - Metal1
+     - 8.546
+     - 0.000
+     - 0.000
+     - 0.000
+     - kit fit
+   * - Metal2
+     - 2.535
+     - 0.189
+     - 0.169
+     - 0.149
+     - kit fit
+   * - Metal3
+     - 1.543
+     - 0.205
+     - 0.183
+     - 0.161
+     - kit fit
+   * - Metal4
+     - 0.631
+     - 0.186
+     - 0.166
+     - 0.146
+     - kit fit
+   * - Metal5
+     - 0.684
+     - 0.096
+     - 0.086
+     - 0.075
+     - kit fit
+   * - TopMetal1
+     - 0.0128
+     - 0.124
+     - 0.111
+     - 0.098
+     - technology LEF
+   * - TopMetal2
+     - 0.00725
+     - 0.101
+     - 0.090
+     - 0.079
+     - technology LEF
+
+The kit's fit gives Metal1 a capacitance of 1e-10 pF/um, which the table
+shows as zero. Metal1 carries no estimated signal wire, because signal
+routing starts at Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Estimate (ohm)
+     - Extraction (ohm)
+   * - Cont
+     - 2.2
+     - 22
+   * - Via1 to Via4
+     - 2.0
+     - 20
+   * - TopVia1
+     - 0.4
+     - 4
+   * - TopVia2
+     - 0.22
+     - 2.2
+
+The estimates take the kit's fitted cut resistances. The ECO and finish
+stages extract the routed database with the platform's nominal rules file and
+the technology LEF's cut resistances (``build/kit/extraction_rc.tcl``), as
+sign-off's extraction does. One extraction gives the typical SPEF, and the
+slow and fast SPEF are the same with the capacitance unit scaled by 1.12 and
+0.88. Each corner of a session reads its own, and each corner's timing view is
+written from its own. At run 33 and before, the table was applied unchanged at
+every corner, and one SPEF (``final.spef``) served them all. Up to run 32 the
+extraction also took the fitted cut resistances, and the top's setup after
+the ECO stage read 0.207 ns better than at sign-off (record Extraction with
+the kit's cut resistances, and the derived outline).
+
+The requirement is that at each level the global-route estimate of the 500
+worst setup paths lies within 5% of sign-off's extraction in mean delay, and
+its WNS within 0.2 ns. ``make correlation`` measures it against a finished
+sign-off run. The figures below are those of run 33, before the corner RC
+scaling. The figures with it are added when both levels are rebuilt with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - azi_part, run 33
+     - azi_top, run 33
+   * - Mean path delay, global route / sign-off (ns)
+     -
+     - 5.170 / 5.213
+     - 5.603 / 5.610
+   * - Mean delay error
+     - within 5%
+     - -0.83%
+     - -0.12%
+   * - Setup WNS, global route / sign-off (ns)
+     -
+     - 0.246 / 0.110
+     - -0.020 / 0.093
+   * - WNS difference (ns)
+     - within 0.2
+     - 0.136
+     - -0.113
+
+Stage margins
+-------------
+
+Each stage repairs setup to a margin above zero, so that an endpoint that
+keeps that margin is safe at sign-off. The ECO stage repairs to the route
+margin, and finish counts the endpoints under it. ``make stage-margins``
+times each stage's database as the stage did, looks up every endpoint of a
+finished sign-off run (functional mode, slow corner) and fails on an endpoint
+that kept the margin and fails at sign-off. It also gives the largest loss
+from the stage to sign-off among the endpoints within 0.5 ns above the
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Margin (ns)
+     - Largest loss, run 33 (ns)
+     - Escapes, run 33
+   * - azi_part
+     - place
+     - 0.00
+     - 0.308
+     - 0
+   * - azi_part
+     - cts
+     - 0.25
+     - 0.277
+     - 0
+   * - azi_part
+     - global_route
+     - 0.10
+     - 0.153
+     - 0
+   * - azi_part
+     - route
+     - 0.07
+     - 0.071
+     - 0
+   * - azi_top
+     - place
+     - 0.00
+     - 0.160
+     - 0
+   * - azi_top
+     - cts
+     - 0.25
+     - 0.461
+     - 0
+   * - azi_top
+     - global_route
+     - 0.25
+     - 0.455
+     - 0
+   * - azi_top
+     - route
+     - 0.10
+     - 0.409
+     - 0
+
+The losses are those of the record RC correlation, stage margins and
+broadcast stages, on run 33 before the corner RC scaling, and will be stated
+again after the rebuild. Placement runs on ideal clocks and is repaired again
+after the tree, so its margin is zero. The partition's margins were set from
+its first routed run (0.257 ns lost from the tree stage, 0.066 ns from the
+flow's own extraction, record Partition clock tree, routing and first layout
+checks). The top keeps 0.25 ns at global route because sign-off's slow
+extraction read 0.20 ns worse than the flow's on the solver's long paths
+(run 26). That gap came from the cut resistances, which the extraction now
+takes from the kit, and the margin was kept. After routing the top keeps
+0.10 ns for the slow corner's wire scaling, which the flow's timing did not
+apply at run 33. No endpoint escaped at run 33, but
+at both levels the margins of the tree and global-route stages are below the
+largest loss seen near them, and at the top the route margin as well (0.409
+against 0.10 ns at ``u_solver.u_engine.g_lane[2].u_lane.multiplicand_q[9]``).
+An endpoint that repair leaves just above such a margin can still fail at
+sign-off. This stays listed as a weakness.
+
+Settings by stage
+-----------------
+
+The settings of ``flow/settings.tcl`` are given below by stage. Where the two
+levels differ the value is given as partition / top. A reason is given for
+every value that is a choice of this flow, and where no run record or comment
+gives one the table says so. Values that the tool takes by default are marked.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``site_width``, ``row_height``
+     - 0.48, 3.78 um
+     - the kit's core site
+   * - ``macro_halo``
+     - 12.0 um
+     - the SRAM halo of the specification, section Floorplan. Its value is
+       not derived there
+   * - ``edge_gap``
+     - 4.8 um
+     - the macros' gap to the outline, ten sites. Its value is not derived
+   * - ``partition_size``, ``top_size``
+     - 1346.88 x 515, 2977 x 2290 um
+     - derived at RTL freeze from the placed cell area at 62% and the
+       1.3:1 aspect ratio (specification, section Derived outline)
+   * - ``partition_origin``, ``partition_pitch``
+     - (15.36, 30.24), 574.56 um
+     - whole sites and rows, so that the partitions' rows and tracks line up
+       with the top's. The south margin holds three rows for the clock root
+   * - ``partition_count``
+     - 4
+     - four range bins side by side
+   * - ``channel_max``
+     - 60.0 um
+     - the requirement on channels between partitions, checked by the
+       floorplan check
+   * - ``table_east_channel``
+     - 36.0 um
+     - wires between the weight table pairs and the strip's east side pass
+       east of the table. With a 24 um channel the first global route left
+       2,726 tracks over capacity (run 14), and with 36 um and the partition
+       channels blocked 1,339 (run 16)
+   * - ``utilization_target``
+     - 62.0%
+     - the requirement on partition utilization
+   * - ``pin_edges``
+     - partition: every pin east. Top: ingest north, output and status east,
+       ``core_clk`` south, scan ports by chain, the rest south
+     - the requirements' edges. Scan ports stand on the edge nearest their
+       chain, because on the south edge the partitions' 64 ports crowded the
+       corner where the column meets the strip (runs 12 and 13)
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``place_density``
+     - 0.70 / 0.85
+     - partition: the placer's default. Top: at 0.88 the solver's rows held
+       more pins than global routing had tracks for, and 0.80 spread the
+       solver and lengthened the clock tree (runs 17 and 19)
+   * - ``place_seed``
+     - 1
+     - the placer's default
+   * - ``keep_pin_buffers``
+     - 0 / 1
+     - at the top, repair rebuffered an input's pin buffer and later removed
+       it, which left ``ingest_rst_n`` on logic (run 26). The partition's
+       pins kept their buffers without it
+   * - ``slew_margin``, ``cap_margin``
+     - 10%, 10%
+     - not recorded. The tool's default is 0
+   * - ``setup_margin``
+     - 0.0 ns
+     - the tool's default. Placement repairs only the few ends that
+       placement left short, and the stage margins take over after the tree
+   * - ``scan_chains``
+     - partition: 8 on ``core_clk``. Top: 16 on ``core_clk`` and 4 on
+       ``ingest_clk``
+     - chains are separate for each clock and at most 1,000 flops long
+       (specification, section Test)
+   * - ``scan_band``
+     - 20.0 um
+     - not recorded
+   * - ``scan_chain_max``
+     - 1000
+     - the specification's chain length
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``clock_cluster_size``
+     - 8
+     - the kit's fanout limit of 8 applies to clock nets too
+   * - ``clock_cluster_diameter``
+     - 60.0 um
+     - not recorded
+   * - ``clock_buffer_distance``
+     - 151.2 / 400.0 um
+     - partition: 40 rows, the least value that the tree builder accepts.
+       No other reason is recorded. Top: at 151.2 um the path to the far
+       sinks was a chain of about 37 buffers and the flat insertion delay
+       5.20 ns. The clock routes on TopMetal1 and TopMetal2, where a buffer
+       drives 400 um, and the insertion fell to 3.75 ns with the flow's
+       extraction (run 32)
+   * - ``clock_max_skew``
+     - 0.25 ns
+     - keeps the tree inside the plan's skew aim of 0.3 ns. The tree builder
+       otherwise spends skew on data paths
+   * - ``port_delay_cell``
+     - ``sg13g2_dlygate4sd1_1``
+     - a plain ``sg13g2_buf_2`` before ``scan_in[7]`` left 9 ps of shift
+       hold, and the delay cell leaves at least 86 ps on every scan input
+   * - ``stage_setup_margin``
+     - see Stage margins
+     -
+   * - ``hold_margin``
+     - 0.10 ns
+     - hold into the kit's SRAMs needed 0.1 ns to survive sign-off
+       extraction, and every endpoint keeps the same
+
+Global route, fill and detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``layer_adjustments``
+     - partition: Metal2 0.65, Metal3 0.50, Metal4 to TopMetal2 0.15. Top:
+       Metal2 0.50, Metal3 0.45, Metal4 0.10, Metal5 to TopMetal2 0.15
+     - Metal2 carries the pin access and Metal3 most short wires, so both
+       are derated hard. At the partition's values the top's solver used all
+       of Metal2 and Metal4 that they leave, and its values took the
+       overflow from 631 to 116 tracks (runs 17 and 18)
+   * - ``antenna_diode``
+     - ``sg13g2_antennanp``
+     - the kit's antenna diode
+   * - ``antenna_ratio_margin``
+     - 10%
+     - not recorded. The tool's default is 0
+   * - ``fill_cells``
+     - ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``
+     - the decap cells break M1.b in the kit's deck
+   * - ``route_bottom_layer``
+     - Metal1
+     - not recorded
+
+Settings outside this file
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two settings that name the tool's own commands stand in ``tools/hooks/``.
+The tree builder's skew bound is passed from ``clock_max_skew`` there. At the
+top only, setup repair after the tree, on global routes and in the ECO stage
+prices area low (a percent of the period is worth up to 20% of area), because
+the repair stopped short of the stage margin with more than half of the
+strip's cell area free (runs 28 to 31). That hook tests the level's name.
+
+Settings of each block
+----------------------
+
+Block-specific settings are not kept apart from the generic stages today.
+Seven settings are dictionaries keyed by the level's name in
+``flow/settings.tcl``: ``pin_edges``, ``scan_chains``, ``place_density``,
+``keep_pin_buffers``, ``stage_setup_margin``, ``clock_buffer_distance`` and
+``layer_adjustments``. Eight more hold this block's floorplan as plain values
+in the same file: ``partition_size``, ``top_size``, ``partition_origin``,
+``partition_pitch``, ``partition_count``, ``channel_max``,
+``table_east_channel`` and ``utilization_target``. Besides these, the level
+names ``azi_part`` and ``azi_top`` are written into
+``flow/kit/layers.tcl`` (the highest routing layer of each level),
+``flow/picture.tcl`` (picture resolution), ``tools/hooks/repair_pricing.tcl``
+(the top's repair pricing), ``scripts/check_floorplan.tcl`` (outline and
+checks of each level) and ``scripts/flat_timing.tcl`` (the top and its
+partition instances). The Makefile names the two levels (``PART``, ``TOP``)
+with their SRAMs and hardened blocks. ``flow/scan_stitch.tcl`` keeps a chain
+from ending on a flop whose name contains ``stage``, which is how this
+design's synchronizer stages are named, and ``flow/scan_swap.tcl`` and
+``flow/scan_stitch.tcl`` name the kit's flops and buffer.
+
+A new block
+-----------
+
+A new block on this flow supplies the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, its file list, clocks, resets and bench
+     - ``rtl/``, ``designs/LEVEL.json`` for each level
+   * - Constraints of each mode, naming only ports and clocks. They source
+       sign-off's ``sdc.tcl`` for ``at_mean_arrival``, propagate the clocks
+       when ``clock_tree_built`` is set, and at a hardened level leave out
+       the driving cells when ``timing_views`` is set
+     - ``constraints/LEVEL.MODE.sdc``. The flow reads ``func``
+   * - Floorplan: outline, macros, halos, blockages and pins, found by query
+     - ``flow/LEVEL/floorplan.tcl``
+   * - Power grid and the macros' grids
+     - ``flow/LEVEL/pdn.tcl``
+   * - Settings of each level: the dictionaries and floorplan values named
+       under Settings of each block, and the highest routing layer
+     - ``flow/settings.tcl``, ``flow/kit/layers.tcl``
+   * - Levels, SRAMs and hardened blocks of each level
+     - ``PART``, ``TOP``, ``MACROS_LEVEL``, ``BLOCKS_LEVEL`` in the Makefile
+   * - Sign-off configuration and its locked limits
+     - ``signoff/LEVEL.toml``, ``signoff/LEVEL.limits.toml``
+   * - Floorplan and scan targets of the check
+     - ``scripts/check_floorplan.tcl``
+
+The kit set-up, the generic stages, the scan swap and stitching, the SRAM
+capture placement, the extraction, the GDS merge and the views need no change
+on the same kit. A block with more than two levels needs new make rules,
+since the Makefile builds exactly one partition and one top.
