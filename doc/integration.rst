@@ -6,7 +6,8 @@ its four partitions and all 25 SRAMs inside. Its outline is 2977 x 2290 um
 (6,817,330 um2), derived at RTL freeze from the measured cell area as the
 specification describes (section Outline at RTL freeze). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
-routes no wire across it.
+routes no wire across it. The figures below are those of the layout of run 33
+of the runs table, which signed off at both levels.
 
 Clocks and resets
 -----------------
@@ -31,16 +32,72 @@ Clocks and resets
      - Reset of the ingest source
      - Asserted at any time, released at any time
 
+``core_clk`` enters on the south edge at x = 7.68 um (Metal4) and
+``ingest_clk`` on the north edge at x = 2169.6 um (Metal4). Inside the block
+the clock reaches every register and SRAM clock pin of both levels as follows
+(flat timing of run 33 with sign-off's extraction of both levels, rising edge,
+5% late derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, earliest / mean / latest (ns)
+     - Skew (ns)
+   * - ``core_clk``
+     - slow
+     - 3.832 / 4.097 / 4.253
+     - 0.421 (0.296 over the registers alone)
+   * - ``core_clk``
+     - fast
+     - 1.520 / 1.652 / 1.703
+     - 0.183
+   * - ``ingest_clk``
+     - slow
+     - 1.29 to 1.36
+     - 0.07
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew at the slow corner. The
+port budgets count from the mean clock arrival at the block's port registers,
+which the top's sign-off of run 33 gives as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Farthest from the mean, slow (ns)
+   * - ``core_clk``
+     - 150
+     - 3.932
+     - 2.426
+     - 1.579
+     - 0.084
+   * - ``ingest_clk``
+     - 259
+     - 1.263
+     - 0.805
+     - 0.547
+     - 0.018
+
+The chip's registers that exchange data with the block should be clocked at
+about these arrivals, so its ``core_clk`` registers that talk to the block are
+balanced to a latency of about 3.9 ns at the slow corner. The block's timing
+views carry these arrivals in their arcs.
+
 Both resets are released inside the block through synchronizers, so the chip
 needs no reset synchronizer of its own for them. Both clocks must keep running
 while either reset is asserted, and each reset must be held for the minimum
 pulse given in the interface specification, section Clocks and resets. Either
 reset may be applied alone, with the outcome given in the interface
-specification, section Resets. The insertion delay of ``core_clk`` inside
-the block may reach the limit of the specification, and the chip must balance
-its own ``core_clk`` registers that talk to the block against it. With the
-present clock tree the routed block is estimated to exceed that limit at some
-of the top's own registers (specification, section Clocking).
+specification, section Resets. The reset pins have no port budget. In the
+functional mode each is bounded from its pin to the synchronizers to one
+``core_clk`` period, and in the shift mode to half a shift period, where the
+resets bypass the synchronizers (section Scan).
 
 Port budgets
 ------------
@@ -48,7 +105,7 @@ Port budgets
 The budgets below are those of the timing constraints document, seen from the
 chip. Each is the time that the chip's own path may use outside the block,
 measured from the mean clock arrival at the block's port registers at the slow
-corner.
+corner. Every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +134,46 @@ corner.
      - ``core_clk``
      - out
      - 3.5
+   * - ``scan_in``, ``scan_out``, chains 16 to 19
+     - ``ingest_clk``
+     - in, out, shift mode only
+     - 10.0
+   * - ``scan_in``, ``scan_out``, other chains
+     - ``core_clk``
+     - in, out, shift mode only
+     - 10.0
 
 Every port except ``out_tready`` has a register directly behind its pin
 buffer. ``out_tready`` drives the output register's load enable and the merger
 FIFO's pop inside the block without a register, as AXI4-Stream requires, so
 its 2.6 ns must not be exceeded even where the sink is far from the east edge.
+
+The budgets assume that an ``sg13g2_buf_4`` drives each input and that each
+output drives 25 fF, a buffer input at up to 120 um of wire. The functional
+ports keep their budgets in the shift mode too, since the scan flip-flops keep
+their data pins.
+
+Timing views
+~~~~~~~~~~~~
+
+The chip times the block with its Liberty views at the slow, typical and fast
+corners and places it with its LEF abstract (section Hand-off views). Each
+view is read at its own corner, one corner a session, so that no corner takes
+another's delays. The arcs start at the block's clock pins, so they hold the
+block's clock insertion, its port registers and the paths behind its pins,
+and the chip needs to add nothing for them. The budgets above are what
+sign-off held the block to. The views give what the block uses as built, so
+a chip path that meets them at every corner works with the block, within the
+accuracy of the views.
+
+Two things about the views must be known. They are written from the flow's
+extraction, not sign-off's, so they are estimates (section Estimates). The
+top's constraints also set the ``sg13g2_buf_4`` driver whether or not views
+are written, and the view writer counts a port's driving cell into every
+arc, so each input arc of the top's views holds one such driver. The chip's
+own driver is then counted twice, which makes setup at the block's inputs
+pessimistic and hold optimistic by about that buffer's delay. This was not
+measured.
 
 Pins and supplies
 -----------------
@@ -92,13 +184,13 @@ Pins and supplies
    * - Edge
      - Pins
    * - North, over the east strip
-     - ``ingest_t*``, ``ingest_clk``, ``ingest_rst_n``, and the scan ports
-       of the top's chains listed under Scan
+     - ``ingest_t*``, ``ingest_clk``, ``ingest_rst_n``, the scan outputs of
+       the top's chains 0 to 19 and the scan inputs of chains 16 to 19
    * - East, below the weight table
      - ``out_t*``, ``status_*``
    * - South, at the south-west corner
      - ``core_clk``
-   * - South, under the partition column
+   * - South, at the east end of the partition column
      - scan ports of the chains of ``u_part0``
    * - South, under the east strip, east of the kernel table
      - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` of the top's
@@ -108,16 +200,50 @@ Pins and supplies
    * - West and east
      - ``VDD`` and ``VSS`` strap ends on TopMetal2
 
-Exact positions, layers and pitches are given in the specification, section
-Floorplan, and the pins are placed by the floorplan script from the port
-names.
+The tables below are generated from the routed top's DEF by
+``make pin-table`` (``scripts/pin_table.tcl``), and the pins are placed by the
+floorplan script from the port names. On the north edge the scan ports of the
+top's chains are placed one by one and are not held to the ingest pins' pitch.
+Two of them stand 0.48 um (one Metal4 track) from an ingest pin
+(``scan_out[6]`` beside ``ingest_tdata[93]``, ``scan_in[16]`` beside
+``ingest_tdata[253]``), against the least pitch of 1.92 um that the
+specification's pin table gives for that edge.
+
+.. include:: top_pins.rst
+   :start-after: The integration notes include what follows this line.
 
 The block runs from one supply, ``VDD`` at 1.2 V, and ``VSS``. The chip's grid
-must connect to the TopMetal2 strap ends on both the west and the east edge.
-The block uses the whole 3% static IR-drop limit from its own supply pins
-inward, shared between its two levels as the specification describes
-(section Power). Any drop in the chip's grid up to those pins is outside that
-share and must be budgeted by the chip.
+must connect to the TopMetal2 strap ends on both the west and the east edge,
+every one of them, because the block's drop was computed with every strap end
+held at its ideal supply.
+
+The requirement allows a static drop of 3% on each rail, and the two levels of
+the block share it, 1.5% each, since their drops add (specification, section
+Power, and the locked limits of both levels). Each level is judged from its
+own supply pins at the power of the workload run at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD, run 33
+     - VSS, run 33
+   * - ``azi_part``, from its TopMetal1 pins
+     - 1.5%
+     - 0.047% (0.565 mV)
+     - 0.042% (0.507 mV)
+   * - ``azi_top``, from its TopMetal2 strap ends, at 154.1 mW
+     - 1.5%
+     - 0.059% (0.713 mV)
+     - 0.060% (0.722 mV)
+
+The block thus claims the whole 3% from its strap ends inward, and any drop
+in the chip's grid up to those ends is outside that share and must be
+budgeted by the chip. The drop measured inside the block is about 0.11%, so a
+chip that holds 3% end to end can give its own grid the rest once it accepts
+the measured figure in place of the block's budget. The drop is static only.
+Dynamic drop and current density were not judged.
 
 Hand-off views
 --------------
@@ -259,8 +385,10 @@ are estimates in the same sense.
 Scan
 ----
 
-The block has full scan with separate chains for each clock. All chains are
-reached through the top's ports.
+The block has full scan with separate chains for each clock. All 52 chains are
+reached through the top's ports. A partition's chains pass through the top on
+wire and buffers only. Every one of the 23,569 scan flops (17,601 of the top
+and 1,492 in each partition) is on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -268,31 +396,36 @@ reached through the top's ports.
    * - Chains (``scan_in``, ``scan_out`` bits)
      - Clock
      - Level
+     - Flops a chain
      - ``scan_in`` edge
      - ``scan_out`` edge
    * - 0 to 15
      - ``core_clk``
      - top
+     - 953 to 954
      - south, east of the kernel table
      - north
    * - 16 to 19
      - ``ingest_clk``
      - top
+     - 585 to 586
      - north
      - north
    * - 20 to 27
      - ``core_clk``
      - ``u_part0``
-     - south, under the partition column
-     - south, under the partition column
+     - 186 to 187
+     - south, at the east end of the partition column
+     - south, at the east end of the partition column
    * - 20 + 8p to 27 + 8p, p = 1 to 3
      - ``core_clk``
      - ``u_part1`` to ``u_part3``
+     - 186 to 187
      - west, in the channel below partition p
      - west, in the channel below partition p
 
-Each port stands on the edge nearest its chain. The exact ranges are given in
-the specification, section Pins.
+Each port stands on the edge nearest its chain, at the places of the section
+Pins and supplies.
 
 .. list-table::
    :header-rows: 1
@@ -300,21 +433,195 @@ the specification, section Pins.
    * - Mode
      - ``scan_en``
      - ``test_mode``
+     - ``scan_in``
      - Clocks
    * - Functional
+     - 0
      - 0
      - 0
      - 155 MHz and 125 MHz
    * - Shift
      - 1
      - 1
+     - chain data
+     - both at 25 MHz
+   * - Capture
+     - 0
+     - 1
+     - free
      - both at 25 MHz
 
-The chip must hold ``scan_en`` and ``test_mode`` low in functional operation.
-During a scan test ``test_mode`` stays high, and both resets act directly from
-their pins, so the tester drives them like any other scan input. Capture
-cycles are applied with ``scan_en`` low at the shift frequency. The SRAMs are
-disabled while ``scan_en`` is high and are not tested by scan.
+The chip must hold ``scan_en``, ``test_mode`` and every ``scan_in`` low in
+functional operation. The functional constraints hold them at 0, and the
+scan outputs are not timed in that mode. In the shift mode each scan port
+has 10 ns of the 40 ns period for the chip's test routing and pads, counted
+from the mean clock arrival at the port registers. Chains 16 to
+19 shift on ``ingest_clk`` and every other chain on ``core_clk``. The
+simulated shift drives both clocks from one 40 ns clock.
+
+``scan_en`` drives the scan enable of every flop, the test enable of every
+clock gate, so that gated registers shift, and the SRAM wrappers, which
+disable the arrays while it is high, so that shift never writes an SRAM.
+``test_mode`` bypasses both reset synchronizers, so that during a scan test
+both resets act directly from their pins and the tester drives them like any
+other scan input. Both pins are held constant by case analysis in each mode,
+so no path from them is timed: the tester must change ``scan_en``,
+``test_mode`` and the resets only while both clocks are stopped. The shift
+constraints bound the resets to half a shift period for that reason.
+
+Capture cycles are applied with ``scan_en`` low at the shift frequency. The
+SRAMs are not tested by scan, and the registers that take an SRAM's read data
+capture an unknown value unless every SRAM has been read once before the
+capture. In the routed top of run 28 these were 1,184 bits (768 in the
+partitions, 384 in the weight table's capture registers and 32 in the solver's
+kernel data register), which the tester must mask.
+
+``make scan-sim`` shifts a pattern through every chain of both routed levels
+and ``make xprop-sim`` checks that no control output of the routed top is
+unknown after reset. Both ran without a miss on the routed netlists of run 28
+(record Scan shift and four-state runs of the routed netlists), and CI runs
+them on every routed build. They run without cell delays, make one capture
+only, and never combine ``test_mode`` with a reset, so the reset bypass is not
+simulated. Shift timing is judged by sign-off's shift mode, where the top's
+worst hold slack is 0.086 ns at the fast corner (run 33). The project
+delivers no test patterns and no fault coverage figure.
+
+SRAM test pins
+--------------
+
+The 25 SRAMs are the kit's single-port macros with a BIST port. Both wrappers
+(``azi_sram_256x48``, ``azi_sram_256x32``) tie the test and option pins as
+follows, so none of them reaches a pin of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Tied to
+     - Effect
+   * - ``A_BIST_EN``
+     - 0
+     - the BIST port is never selected
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+     - unused
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - unused
+   * - ``A_DLY``
+     - 1
+     - the setting for normal operation. The SRAM model ignores the pin and
+       sign-off does not judge it, so no run has checked it
+   * - ``A_BM``
+     - all ones
+     - every write writes the whole word
+   * - ``A_MEN``
+     - the wrapper's enable and not ``scan_en``
+     - the array is disabled during shift
+   * - ``A_REN``, ``A_WEN``
+     - not ``write``, ``write``
+     - every access is a read or a write
+
+The ties are made by the kit's tie cells, which synthesis and the repair after
+placement put in (1,376 tie cells in the top after placement, runs table,
+section Cell counts). The block therefore has no memory test access. The
+SRAMs are neither on a chain nor reachable through their BIST ports, and a
+memory test has to run through the block's function.
+
+Sign-off
+--------
+
+Both levels of run 33 passed a whole sign-off run (``SIGNOFF PASS``, 28 checks
+for ``azi_part`` and 30 for ``azi_top``, excerpts in the runs folder). Each
+level was timed in both modes at the slow, typical and fast corners with
+sign-off's own extraction. The checks include the testbench on RTL and
+netlists, coverage, mutants, equivalence, the RTL check, crossings, placement,
+macros, grid, routing, antennas, power, IR drop, DRC and LVS. Flat timing
+across both levels, the RC correlation, the stage margins and the broadcast
+stages are the project's own scripts, run on the same layout, and the scan
+runs are described under Scan. Sign-off left out the following, and the chip's own
+checks must cover what matters to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out
+     - Where
+     - Reason or cover
+   * - The kit's extra DRC rules
+     - top
+     - ``extra_rules = false`` in the top's sign-off configuration: over
+       10,000 cells the extra rules run on one core for over an hour on this
+       die, and a release run leaves them out too. The top's DRC ran 590
+       rules. The partition's own run included them (862 rules), so only the
+       top's own shapes and the joins to the partitions go unchecked by them
+   * - The kit's density rules
+     - both levels
+     - not enabled in either configuration. The block holds filler cells
+       but no metal fill
+   * - Inside the SRAMs
+     - both levels
+     - the kit's SRAMs are black boxes in DRC and LVS. Their pins, and
+       spacing and shorts to their metal, are checked
+   * - Inside the partitions
+     - top
+     - black boxes in the top's DRC and LVS, checked by the partition's own
+       passing run on the same GDS
+   * - Antennas on nets that cross a partition's edge
+     - top
+     - the partition's abstract carries no antenna values, so the check sees
+       only the top's side. A diode stands beside every partition input and
+       every gate that a partition drives (993 diodes in the routed top with
+       those of antenna repair). The kit's antenna deck was not run in a
+       stricter form that counts these nets
+   * - Paths inside the partitions at the top
+     - top
+     - the top times each partition by its Liberty view. ``make
+       flat-timing`` times both levels flat at the slow and fast corners in
+       both modes with sign-off's extraction (setup 0.092 ns, hold 0.073 ns,
+       run 33). The typical corner and crosstalk were not timed flat
+   * - A full proof in the RTL check
+     - both levels
+     - 431 of 55,951 compare points at the top and 32 of 3,755 in the
+       partition rest on random cycles. ``make equiv`` proves both routed
+       netlists equal to the RTL, with ``scan_en`` held low and the scan
+       outputs left out
+   * - Crossings in the shift mode
+     - top
+     - not searched. The shift mode's reset entry is listed with its reason
+       and not verified, and Gray coding is left to the testbench
+   * - Glitch power, dynamic drop, current density
+     - both levels
+     - activity comes from a run without cell delays, and the drop is
+       static with ideal supplies at every supply pin
+   * - Some enclosure rules of the technology LEF
+     - both levels
+     - skipped by the router's checker, covered by the kit's DRC deck
+
+Estimates
+---------
+
+The following figures rest on an estimate and are marked so wherever they
+are used.
+
+* The Liberty views of both levels are written from the flow's extraction.
+  At run 33 that extraction was read with nominal capacitance at every
+  corner, against sign-off's 1.12 at the slow and 0.88 at the fast corner.
+  Every figure that the chip computes with them is an estimate. The top's
+  views also count an ``sg13g2_buf_4`` driver into each input arc (section
+  Timing views).
+* The top's sign-off slack (setup 0.093 ns, hold 0.086 ns) times the
+  partitions by their views. The flat timing with sign-off's extraction of
+  both levels (setup 0.092 ns, hold 0.073 ns) does not, and is the figure to
+  use.
+* Power, 154.1 mW, is that of the workload run at the typical corner without
+  cell delays, with each partition counted at the 16.4 mW of its own run.
+* The static drop is computed at that power with ideal supplies at every
+  strap end.
+* The port budgets rest on an assumed neighbour, an ``sg13g2_buf_4`` driver
+  and a 25 fF load.
+* Every path through an SRAM is timed with the kit's SRAM Liberty, an
+  abstract, at the slow, typical and fast corners.
 
 Stream rules for the source
 ---------------------------

@@ -282,6 +282,8 @@ line
 line "Pins of ``$design`` by edge"
 line "[string repeat = [string length "Pins of ``$design`` by edge"]]"
 line
+line ".. The integration notes include what follows this line."
+line
 line "The die is [um $die_width] x [um $die_height] um with its origin at the south-west"
 line "corner. Positions are pin centres along the edge, x on the north and south"
 line "edges and y on the east and west edges. Pitch is the least distance between"
