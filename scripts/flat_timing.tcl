@@ -119,14 +119,21 @@ set insertion_limit 5.1
 set skew_limit 0.7
 set judged [expr {$corner eq "slow"}]
 set clock_pins [all_registers -clock_pins]
-set unclocked 0
+set unclocked {}
 foreach pin $clock_pins {
   if {[llength [get_property $pin clocks]] == 0} {
-    incr unclocked
+    lappend unclocked [get_full_name $pin]
   }
 }
 figure register_clock_pins [llength $clock_pins]
-figure unclocked_clock_pins $unclocked
+
+# A clock pin that no clock reaches would drop out of the insertion and skew
+# figures below, so a cut branch of any tree stops the run.
+if {[llength $unclocked] > 0} {
+  figure unclocked_clock_pins [llength $unclocked] 0 FAIL
+  stop "[llength $unclocked] register clock pins reached by no clock, first [lindex $unclocked 0]"
+}
+figure unclocked_clock_pins 0 0 PASS
 foreach clock {core_clk ingest_clk} {
   set late {}
   set early {}
