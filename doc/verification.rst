@@ -403,3 +403,143 @@ which the specification leaves free.
      - The MAC input register loads taps and weights together every cycle,
        and the reset clears the taps, so the products are zero whatever the
        weights held. The mutant's proof does not finish in its time.
+
+Project checks
+--------------
+
+Besides the testbenches, the project checks the built layouts with scripts of
+its own, for what sign-off does not measure. Every such check must fail on a
+bad input. Four make targets repeat their check on a damaged copy and
+require it to fail. Three checks have a fault in the top's sign-off
+configuration, which every whole run of the top plants in a copy of the
+project and its build, where the check must pass without the fault and fail
+with it. The remaining checks were seen to fail once, as the run records
+named below show. The damaged inputs are ``tests/cases/*fault*`` and the
+``.sed`` files that the make targets name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Check
+     - Command
+     - Failing run on a bad input
+   * - Floorplan of the placed levels
+     - ``make check-floorplan``
+     - Fault step ``make check-floorplan-fault``, with the partition's first
+       MX bank turned to R0
+   * - Floorplan of the routed levels
+     - ``make check-routed``
+     - Sign-off fault ``routed_partition_off_column``, with ``u_part2`` moved
+       east off the partition column in the routed top
+   * - Flat timing
+     - ``make flat-timing``
+     - Sign-off fault ``flat_timing_clock_leaf_cut``, with the input of the
+       first ``core_clk`` leaf buffer of the partition netlist tied low
+   * - RC correlation
+     - ``make correlation``
+     - Once, with the partition's sign-off extraction at doubled capacitance
+       (``correlation_capacitance_fault.sed``), and in the run record "RC
+       correlation, stage margins and broadcast stages", section Checks on
+       bad inputs
+   * - Stage margins
+     - ``make stage-margins``
+     - Once, with one endpoint of the partition's sign-off table at
+       -0.050 ns (``stage_margins_slack_fault.sed``), and in the same run
+       record
+   * - Broadcast stages
+     - ``make broadcast-stages``
+     - Sign-off fault ``broadcast_register_bypassed``, with the branch
+       register ``u_broadcast.wt_data[197]`` of ``u_part2`` replaced by a
+       buffer
+   * - Equivalence
+     - ``make equiv``
+     - Fault step, with one NAND of the partition netlist turned into a NOR
+   * - Scan chain trace and shift
+     - ``make scan-sim``
+     - Fault step, with the scan data pin of one partition register tied low
+   * - Four-state run
+     - ``make xprop-sim``
+     - Fault step, with the reset of ``status_err_packet`` tied high in the
+       top
+   * - Router markers and antenna nets
+     - route stage of the flow
+     - Once, in the run record "Partition clock tree, routing and first
+       layout checks", section Route checks
+   * - Partition testbench
+     - sign-off's bench and mutant checks
+     - The broken copies in section Partition bench
+   * - Top-level testbench
+     - sign-off's bench and mutant checks
+     - The mutants that sign-off's mutant check kills
+
+The correlation and stage-margin checks read sign-off's extraction and
+endpoint table, but a sign-off fault's copy of the project holds only
+``report.json`` of each sign-off folder, so these two cannot be sign-off
+faults. Their make targets were run on the layout rebuilt after run 33 with
+the synthesis script's new register names, against a slack-only sign-off run
+of that partition (``signoff run --only slack``), once on its clean output
+and once on a copy with the damaged input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Clean input
+     - Damaged input
+   * - RC correlation
+     - mean delay error 0.60%, pass
+     - mean delay error -8.80% against 5%, fail
+   * - Stage margins
+     - no escape at any stage, pass
+     - ``u_mac.q_product_q[68]`` escapes at all four stages, fail
+
+The three sign-off faults were run with
+``signoff run signoff/azi_top.toml --only faults`` on the same layout. The
+clean copy of each runs first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Fault
+     - Clean copy
+     - With the fault
+     - Outcome
+   * - ``flat_timing_clock_leaf_cut``
+     - pass, 8 s
+     - fail, 9 s
+     - caught, 32 register clock pins reached by no clock
+   * - ``routed_partition_off_column``
+     - pass, 24 s
+     - fail, 25 s
+     - caught, the partition off the column and cells and rows in its halo
+       (12 failures)
+   * - ``broadcast_register_bypassed``
+     - fail, 13 s
+     - not run
+     - error, because the clean copy fails
+
+The broadcast check fails on the clean layout, because synthesis now names
+the MAC input registers ``u_mac.g_column[k].weight[j]`` and the check still
+looks for ``u_mac.weight_q``, so it finds none in any partition. With those
+registers named to the check (``--target``), the same fault was caught in a
+copy. The clean netlists reach all 384 registers in 5 stages, and the
+bypassed branch gives stages 4 and 5 in ``u_part2``.
+
+Flat timing passed a partition netlist with a cut clock leaf until the check
+was changed. It counted the register clock pins that no clock reaches but
+did not judge them, and left them out of the insertion and skew figures, so
+108 such pins on the layout of run 33 (27 in each partition) passed. A clock
+pin without a clock now stops the run. The equivalence fault step covers the
+partition alone. At the top, changed gates ended with no answer rather than
+a difference (run record "Equivalence of the routed netlists to the RTL",
+section Bad inputs).
+
+The correlation check's WNS figure compares the estimate with sign-off's
+endpoint table, and its own timing of sign-off's extraction is printed
+(``wns_recomputed``) but not judged. With the doubled capacitance that timing
+gave -0.624 ns against the table's 0.314 ns, and the WNS figure still passed.
+The delay figure caught the fault, but an extraction that disagrees with its
+table in WNS alone would pass. This weakness is open.

@@ -108,3 +108,34 @@ extra_rules = false
 [[retimed]]
 registers = ["u_solver.*"]
 reason = "two-dimensional register arrays and merged bits in the solver; make equiv proves the routed top equal to the RTL at every output and every SRAM and partition pin"
+
+# faults in the project's own checks
+# Each command names the routed databases and the kit to make with -o, so
+# that make takes the built files as they are and rebuilds no stage in the
+# copy. RC correlation and stage margins have no fault here, because they read
+# sign-off's extraction and endpoint table, and a fault's copy holds only
+# report.json of each sign-off folder.
+
+# flat timing, one clock leaf of the partition cut
+[[fault]]
+name = "flat_timing_clock_leaf_cut"
+build = "sed -i -f tests/cases/flat_timing_cut_clock_fault.sed build/azi_part/final.v"
+command = "make flat-timing -o build/kit/kit.done -o build/azi_part/final.odb -o build/azi_top/final.odb FLAT_MODES=func FLAT_CORNERS=slow FLAT_DIR=build/faults/flat"
+says = "register clock pins reached by no clock"
+needs = ["build/azi_part/final.v", "build/azi_part/final_slow.spef", "build/azi_top/final.v", "build/azi_top/final_slow.spef"]
+
+# broadcast stages, one branch register of u_part2 bypassed
+[[fault]]
+name = "broadcast_register_bypassed"
+build = "python3 tests/cases/broadcast_bypass_fault.py build/azi_top/final.v 'u_broadcast.wt_data[197]'"
+command = "make broadcast-stages -o build/kit/kit.done -o build/azi_part/final.odb -o build/azi_top/final.odb"
+says = "limit=5 result=FAIL"
+needs = ["build/azi_part/final.v", "build/azi_top/final.v"]
+
+# routed floorplan, u_part2 off the partition column
+[[fault]]
+name = "routed_partition_off_column"
+build = "sed -i -f tests/cases/routed_partition_off_column_fault.sed build/azi_top/final.def"
+command = "make check-routed -o build/kit/kit.done -o build/azi_part/final.odb -o build/azi_top/final.odb"
+says = "is off the column"
+needs = ["build/azi_part/final.def", "build/azi_top/final.def"]
