@@ -444,3 +444,124 @@ cell-tables: scripts/cell_tables.tcl flow/settings.tcl $(KIT)/kit.done
 pin-table: scripts/pin_table.tcl
 	test -s $(PIN_TABLE_DEF) || { echo "no routed top at $(PIN_TABLE_DEF)"; exit 1; }
 	tclsh scripts/pin_table.tcl $(PIN_TABLE_DEF) doc/top_pins.rst
+
+# hand-off views and the accuracy of their timing models
+# Each level's views are copied from its final database, views and
+# extraction into one folder, named after sign-off's corners. The SDC is
+# written back by the timer with the helper's port delays resolved and read
+# again alone, where it must give the figures of the project's SDC at the
+# slow corner, and a copy without its reference pins must not.
+# HANDOFF_INPUT = a folder that holds copies of build/LEVEL, so that a flow
+# run in progress does not change the views under a hand-off.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_INPUT ?= $(BUILD)
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES := func shift
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+handoff_inputs = $(addprefix $(HANDOFF_INPUT)/$(1)/,final.odb final.def final.gds gds.hash final.v final_power.v views.hash \
+	$(foreach corner,$(CORNERS),final_$(corner).spef views/$(1)_$(corner).lib) views/$(1).lef)
+
+# $(1) level, $(2) mode, $(3) step, $(4) SDC, $(5) log
+handoff_session = LEVEL=$(1) HANDOFF_STEP=$(3) SDC=constraints/$(1).$(2).sdc HANDOFF_SDC=$(4) \
+	HANDOFF_FIGURES=$(HANDOFF_DIR)/check/$(1).$(2).figures BUILD_DIR=$(HANDOFF_INPUT) KIT_DIR=$(KIT) \
+	MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
+	$(PNR_TOOL) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/check/$(5).log flow/handoff.tcl > /dev/null
+
+# $(1) level, $(2) mode
+define handoff_sdc
+	$(call handoff_session,$(1),$(2),write,$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc,$(1).$(2).write) \
+		|| { tail -20 $(HANDOFF_DIR)/check/$(1).$(2).write.log; exit 1; }
+	if grep -n "/opt/signoff\|at_mean_arrival\|^source" $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc; then \
+		echo "$(1).$(2).sdc still needs the sign-off helper"; exit 1; fi
+	$(call handoff_session,$(1),$(2),check,$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc,$(1).$(2).check) \
+		|| { grep -h "^HANDOFF\|rror" $(HANDOFF_DIR)/check/$(1).$(2).check.log | tail -20; exit 1; }
+	grep -h "^HANDOFF" $(HANDOFF_DIR)/check/$(1).$(2).write.log $(HANDOFF_DIR)/check/$(1).$(2).check.log
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc > $(HANDOFF_DIR)/check/$(1).$(2).no_reference.sdc
+	if cmp -s $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(HANDOFF_DIR)/check/$(1).$(2).no_reference.sdc; then \
+		echo "$(1).$(2).sdc has no reference pin"; exit 1; fi
+	if $(call handoff_session,$(1),$(2),check,$(HANDOFF_DIR)/check/$(1).$(2).no_reference.sdc,$(1).$(2).fault); then \
+		echo "the read-back check passed $(1).$(2).sdc without its reference pins"; exit 1; fi
+	grep "^HANDOFF differ" $(HANDOFF_DIR)/check/$(1).$(2).fault.log
+endef
+
+# $(1) level
+define handoff_level
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/check
+	grep -q "$$(sha256sum < $(HANDOFF_INPUT)/$(1)/final.odb | cut -d ' ' -f 1)" $(HANDOFF_INPUT)/$(1)/views.hash \
+		|| { echo "the views of $(1) are of another database"; exit 1; }
+	python3 flow/handoff_gds.py --gds $(HANDOFF_INPUT)/$(1)/final.gds --def $(HANDOFF_INPUT)/$(1)/final.def \
+		--stamp $(HANDOFF_INPUT)/$(1)/gds.hash --top $(1) --views $(KIT)/views.tcl --macros "$(MACROS_$(1))" \
+		$(foreach block,$(BLOCKS_$(1)),--block-lef $(HANDOFF_INPUT)/$(block)/views/$(block).lef)
+	cp $(HANDOFF_INPUT)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(HANDOFF_INPUT)/$(1)/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	cp $(HANDOFF_INPUT)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(HANDOFF_INPUT)/$(1)/final_power.v $(HANDOFF_DIR)/$(1)/$(1)_power.v
+	$(foreach corner,$(CORNERS),cp $(HANDOFF_INPUT)/$(1)/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(SIGNOFF_CORNER_$(corner)).lib
+	cp $(HANDOFF_INPUT)/$(1)/final_$(corner).spef $(HANDOFF_DIR)/$(1)/$(1)_$(SIGNOFF_CORNER_$(corner)).spef
+	)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))
+	)
+endef
+
+.PHONY: handoff model-accuracy
+handoff: flow/handoff.tcl flow/handoff_gds.py $(KIT)/views.tcl $(foreach level,$(PART) $(TOP),$(call handoff_inputs,$(level)) \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc))
+	$(call handoff_level,$(PART))
+	$(call handoff_level,$(TOP))
+	if python3 flow/handoff_gds.py --gds $(HANDOFF_DIR)/$(PART)/$(PART).gds --def $(HANDOFF_INPUT)/$(PART)/final.def \
+		--stamp $(HANDOFF_INPUT)/$(PART)/gds.hash --top $(PART) --views $(KIT)/views.tcl --macros "$(MACROS_$(PART))" \
+		--empty $(firstword $(MACROS_$(PART))) > $(HANDOFF_DIR)/check/gds_fault.txt; then \
+		echo "the GDS check passed $(PART).gds without the layout of $(firstword $(MACROS_$(PART)))"; exit 1; fi
+	grep "FAIL $(firstword $(MACROS_$(PART))): no layout" $(HANDOFF_DIR)/check/gds_fault.txt
+	@echo "handoff: views of $(PART) and $(TOP) in $(HANDOFF_DIR)"
+
+# accuracy of the timing models
+# The partitions' timing models are compared with the partitions as netlists
+# at every partition pin, and the top's own model with the top's netlist at
+# every port, in the functional mode at the slow and the fast corner.
+# MODEL_SOURCE = signoff takes both netlists and each corner's extraction
+# from the sign-off runs in SIGNOFF_OUT_<level>, which must be of the same
+# layout, and flow takes the flow's own from HANDOFF_INPUT. A pin that
+# cannot be matched between two views fails the target.
+MODEL_DIR := $(BUILD)/model-accuracy
+MODEL_SOURCE ?= signoff
+MODEL_THREADS ?= 4
+MODEL_CORNERS := slow fast
+MODEL_VIEWS := hier flat model
+
+model_signoff = $(filter signoff,$(MODEL_SOURCE))
+model_netlist = $(if $(model_signoff),$(SIGNOFF_OUT_$(1))/layout/final.v,$(HANDOFF_INPUT)/$(1)/final.v)
+model_spef = $(if $(model_signoff),$(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(HANDOFF_INPUT)/$(1)/final_$(2).spef)
+
+# $(1) level
+model_current = signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+		$(SIGNOFF_OUT_$(1))/report.json $(BUILD)/$(1)/final.def); \
+	test "$$signed" = "$$(sha256sum < $(HANDOFF_INPUT)/$(1)/final.def | cut -d ' ' -f 1)" \
+		|| { echo "the sign-off run in $(SIGNOFF_OUT_$(1)) is of another $(1) layout"; exit 1; }
+
+# $(1) view, $(2) corner
+model_session = mkdir -p $(MODEL_DIR)/$(2)/$(1) && MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_REPORT_DIR=$(MODEL_DIR)/$(2)/$(1) \
+	KIT_DIR=$(KIT) MACROS="$(MACROS_$(TOP))" MODEL_SDC=constraints/$(TOP).func.sdc \
+	MODEL_TOP_NETLIST=$(call model_netlist,$(TOP)) MODEL_TOP_SPEF=$(call model_spef,$(TOP),$(2)) \
+	MODEL_PART_NETLIST=$(call model_netlist,$(PART)) MODEL_PART_SPEF=$(call model_spef,$(PART),$(2)) \
+	MODEL_PART_LIB=$(HANDOFF_INPUT)/$(PART)/views/$(PART)_$(2).lib MODEL_TOP_LIB=$(HANDOFF_INPUT)/$(TOP)/views/$(TOP)_$(2).lib \
+	$(PNR_TOOL) -exit -no_splash -threads $(MODEL_THREADS) -log $(MODEL_DIR)/$(2)/$(1).log scripts/model_accuracy.tcl > /dev/null \
+	|| { grep -h "^MODEL\|rror" $(MODEL_DIR)/$(2)/$(1).log | tail -20; exit 1; }
+
+# $(1) corner, $(2) flat table
+model_compare = python3 scripts/model_compare.py --corner $(1) --hier $(MODEL_DIR)/$(1)/hier/slack.tsv --flat $(2) \
+	--model $(MODEL_DIR)/$(1)/model/slack.tsv
+
+model-accuracy: scripts/model_accuracy.tcl scripts/model_compare.py $(KIT)/views.tcl constraints/$(TOP).func.sdc
+	rm -rf $(addprefix $(MODEL_DIR)/,$(MODEL_CORNERS) summary.txt)
+	$(if $(model_signoff),$(foreach level,$(PART) $(TOP),$(call model_current,$(level));))
+	$(foreach corner,$(MODEL_CORNERS),$(foreach view,$(MODEL_VIEWS),$(call model_session,$(view),$(corner));))
+	$(foreach corner,$(MODEL_CORNERS),$(call model_compare,$(corner),$(MODEL_DIR)/$(corner)/flat/slack.tsv) | tee -a $(MODEL_DIR)/summary.txt;)
+	grep -v -P "^partition\tu_part2/res_data\[0\]\t" $(MODEL_DIR)/slow/flat/slack.tsv > $(MODEL_DIR)/slow/flat_missing_pin.tsv
+	if $(call model_compare,slow,$(MODEL_DIR)/slow/flat_missing_pin.tsv) > $(MODEL_DIR)/slow/missing_pin.txt; then \
+		echo "model-accuracy: the comparison passed a flat table without u_part2/res_data[0]"; exit 1; fi
+	grep "unmatched u_part2/res_data\[0\] only in the model" $(MODEL_DIR)/slow/missing_pin.txt
