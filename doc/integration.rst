@@ -249,61 +249,145 @@ Hand-off views
 --------------
 
 Both levels are built through detailed routing, extraction and GDS by
-``make flow``. The partition's views are written into
-``build/azi_part/views/`` from its routed database, and the top's from its
-final database into ``build/azi_top/``.
+``make flow``, which leaves each level's database, netlists, SPEF and GDS in
+``build/<level>/`` and its LEF and Liberty views in ``build/<level>/views/``.
+``make handoff`` collects from these the views that the chip needs into one
+folder for each level, ``build/handoff/azi_part/`` and
+``build/handoff/azi_top/``, with the files named after the level and
+sign-off's corners. The views are built and not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition (``make gds-part views-part``)
-     - Top (``make gds-top``)
-   * - Database
-     - ``final.odb``
-     - ``final.odb``
-   * - DEF
-     - ``final.def``
-     - ``final.def``
-   * - Netlist, with scan chains stitched
-     - ``final.v``, and ``final_power.v`` with supply pins
-     - ``final.v``, and ``final_power.v`` with supply pins
-   * - SPEF
-     - ``final.spef``
-     - ``final.spef``
-   * - GDS, with the standard cells and SRAMs merged in
-     - ``final.gds``
-     - ``final.gds``, with the partition's GDS merged in at its four places
-   * - LEF abstract with pins, obstructions on every routing layer and
-       supply pins
-     - ``views/azi_part.lef``
-     - ``views/azi_top.lef`` (``make views-top``)
+     - File in ``build/handoff/<level>/``
+     - Made by
+     - Checked against
+   * - GDS with the standard cells and SRAMs merged in, and at the top the
+       partition at its four places
+     - ``<level>.gds``
+     - ``make gds-part``, ``make gds-top`` (``flow/gds.py``), copied by
+       ``make handoff``
+     - ``flow/handoff_gds.py`` in ``make handoff``: merged from this final
+       DEF, one top cell, a layout for every placed cell, the DEF's
+       instance count, every SRAM and partition at its DEF place and
+       orientation, and renamed copies of kit cells equal to their originals
+   * - LEF abstract with pins, supply pins and obstructions
+     - ``<level>.lef``
+     - ``make views-part``, ``make views-top`` (``flow/views.tcl``)
+     - Written from this final database, whose hash ``make handoff`` finds
+       in the views' stamp
    * - Liberty at the slow (1.08 V, 125 C), typical and fast corners
-     - ``views/azi_part_slow.lib``, ``views/azi_part_typ.lib``,
-       ``views/azi_part_fast.lib``
-     - ``views/azi_top_slow.lib``, ``views/azi_top_typ.lib``,
-       ``views/azi_top_fast.lib`` (``make views-top``)
+     - ``<level>_slow_1p08V_125C.lib``, ``<level>_typ_1p20V_25C.lib``,
+       ``<level>_fast_1p32V_m40C.lib``
+     - ``flow/views.tcl``, one corner a session, with the flow's
+       extraction of that corner
+     - Netlist timing with sign-off's extraction at the slow and fast
+       corners (``make model-accuracy``, ``scripts/model_accuracy.tcl``),
+       figures below
+   * - Netlist with the scan chains stitched, without and with supply pins
+     - ``<level>.v``, ``<level>_power.v``
+     - ``make final-part``, ``make final-top`` (``flow/finish.tcl``)
+     - Not checked again for the hand-off. ``make equiv`` proves
+       ``final.v`` equal to the RTL, and was last run on an earlier layout
+   * - SPEF for each extraction corner of sign-off
+     - ``<level>_slow_1p08V_125C.spef``, ``<level>_typ_1p20V_25C.spef``,
+       ``<level>_fast_1p32V_m40C.spef``
+     - ``flow/finish.tcl`` and ``flow/extract.tcl``: one extraction with the
+       kit's nominal rules, and the slow and fast files with its capacitance
+       scaled by 1.12 and 0.88, as sign-off scales its corners
+     - Sign-off's extraction of the same layout, through the model accuracy
+       figures below
    * - SDC of the functional and the shift mode
-     - ``constraints/azi_part.func.sdc``, ``constraints/azi_part.shift.sdc``
-     - ``constraints/azi_top.func.sdc``, ``constraints/azi_top.shift.sdc``
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - ``flow/handoff.tcl`` in ``make handoff``, from
+       ``constraints/<level>.<mode>.sdc``
+     - Read back alone at the slow corner in ``make handoff``: the same
+       worst and total setup and hold slack, and the same worst port
+       slack, as the project's SDC
 
-The partition's Liberty views are written one corner a session from the
-routed database with its built clock tree and the flow's own extraction.
-That extraction uses the kit's nominal RC rules and the technology LEF's
-cut resistances, as sign-off's does, and one SPEF serves every corner; the
-SPEF files of both levels come from it. On the routed partition it matches
-sign-off's extraction to 0.6% in resistance and reads 4% more capacitance
-(run 33). The slow corner's wire scaling that sign-off applies in its
-timing is not in the views, so every timing figure of the top that uses the
-partition's views is an estimate, and so is every figure that rests on an
-abstract or a typical-only SRAM model. The runs table marks them as such.
+The project's SDC takes its port budgets from the sign-off helper, which
+counts each budget from the register nearest the mean clock arrival and is
+not part of the hand-off. ``flow/handoff.tcl`` reads the final database at
+the slow, typical and fast corners with their SPEF, reads the project's SDC
+with the clock tree marked as built, and writes the constraints back from
+the timer. Each port delay then stands as a plain number with that
+register's clock pin as ``-reference_pin``, chosen over all three corners,
+and the file needs nothing from outside. The driving cell is written
+without its library name, so that a session of any one corner can read it.
 
-The top's LEF and Liberty views, which the chip needs to place and time the
-block, are written the same way (``make views-top``): an abstract with the
-pins, supply pins and obstructions of the routed top, and a timing view for
-each of the slow, typical and fast corners, each in a session of its own.
-They rest on the partitions' views and on the flow's extraction, so they
-are estimates in the same sense.
+A fresh session then reads the written SDC alone and must give the figures
+of the project's SDC at the slow corner, or ``make handoff`` fails. A copy of
+the written file without its reference pins must give other figures. In the
+run of the record "Accuracy of the timing models and the hand-off views"
+every figure was equal in both modes at both levels (the top's functional
+mode had 0.141 ns of setup and 0.255 ns of hold slack and no negative
+slack), and each copy without reference pins gave other figures (the top's
+functional setup fell to -2.657 ns).
+
+The same run measured the Liberty views against netlist timing of the same
+layout with sign-off's extraction, in the functional mode. The partition's
+views were compared with the partitions as netlists at every partition pin,
+and the top's views with the top's netlist at every port. The table gives
+the largest difference in slack, model minus netlist, in ns, so a positive
+figure is an optimistic model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Pins
+     - Corner
+     - Setup
+     - Hold
+   * - Partition
+     - 921 partition pins
+     - slow
+     - -0.020
+     - +0.017
+   * - 
+     - 
+     - fast
+     - -0.007
+     - -0.006
+   * - Top
+     - 399 ports, resets aside
+     - slow
+     - -0.101
+     - +0.086
+   * - 
+     - 
+     - fast
+     - -0.034
+     - +0.029
+   * - Top
+     - ``core_rst_n``
+     - slow
+     - +3.254
+     - 
+   * - 
+     - 
+     - fast
+     - +1.368
+     -
+
+Against the flow's own extraction, from which the views are written, both
+models are within 11 ps (resets aside), so the differences come from the two
+extractions. The top's model reads the hold slack of its outputs up to 29 ps
+better than the netlist at the fast corner, which the chip should keep as
+margin. The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``, which
+the model does not keep, so the chip must bound both resets itself and not
+take their slack from the model.
+
+The Liberty files keep the library names that they were written with
+(``azi_part_slow`` and so on). They rest on the flow's extraction and on
+abstracts, and are estimates (section Estimates). The SRAMs' fast views are
+characterised at -55 C, not at the fast corner's -40 C. The top's views of
+that run were written with the constraints' input driving cell counted into
+their arcs (section Timing views). The merged top GDS holds two different
+cells named ``RM_IHPSG13_1P_ROWDEC6`` from the two SRAM layouts, the second
+renamed ``RM_IHPSG13_1P_ROWDEC6$1``, so a chip merge that binds cells by
+name must keep them apart.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +416,9 @@ are estimates in the same sense.
        again, and the stage stops on a router marker or an antenna violation.
        A database that meets both passes through unchanged
    * - ``final-part``, ``final-top``
-     - Final database, DEF, netlists, extraction and SPEF. It stops on
-       negative setup or hold slack that ``signoff/pending`` does not list
+     - Final database, DEF, netlists, extraction and a SPEF for each corner.
+       It stops on negative setup or hold slack that ``signoff/pending``
+       does not list
    * - ``gds-part``, ``gds-top``
      - Merged GDS of the level
    * - ``views-part``
@@ -362,6 +447,14 @@ are estimates in the same sense.
      - Equivalence of both routed netlists to the RTL
    * - ``flat-timing``
      - Timing across both levels with the partitions as netlists
+   * - ``handoff``
+     - Hand-off views of both levels in ``build/handoff/``, with the GDS
+       check and the SDC read back alone, each also on a faulty copy, where
+       it must fail. ``HANDOFF_INPUT`` names a folder of copies of the build
+   * - ``model-accuracy``
+     - Slack of the partition's and the top's Liberty views against netlist
+       timing at the partition pins and the top's ports, with sign-off's
+       extraction (``MODEL_SOURCE=signoff``) or the flow's
    * - ``correlation``, ``stage-margins``
      - The flow's global-route estimate and each stage's endpoint slacks
        against a finished sign-off run of the same layout
