@@ -15,50 +15,17 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "azi_tb",
-    "files": [
-      "rtl/azi_clock_gate.sv",
-      "rtl/azi_sync.sv",
-      "rtl/azi_reset_sync.sv",
-      "rtl/azi_sram_256x32.sv",
-      "rtl/azi_reset_ctrl.sv",
-      "rtl/azi_ingest_port.sv",
-      "rtl/azi_ingest_fifo.sv",
-      "rtl/azi_ingest_router.sv",
-      "rtl/azi_config_decoder.sv",
-      "rtl/azi_table_control.sv",
-      "rtl/azi_geometry.sv",
-      "rtl/azi_kernel_lookup.sv",
-      "rtl/azi_recip.sv",
-      "rtl/azi_sqrt.sv",
-      "rtl/azi_solver_pivot.sv",
-      "rtl/azi_solver_lane.sv",
-      "rtl/azi_solver_engine.sv",
-      "rtl/azi_backsub.sv",
-      "rtl/azi_solver.sv",
-      "rtl/azi_sequencer.sv",
-      "rtl/azi_weight_table.sv",
-      "rtl/azi_weight_broadcast.sv",
-      "rtl/azi_merger.sv",
-      "rtl/azi_status.sv",
-      "rtl/azi_top.sv",
-      "tb/azi_tb.sv"
-    ],
+    "top": "azi_part_tb",
+    "files": ["tb/azi_part_tb.sv"],
     "inc": [],
-    "instance": "dut.u_part0",
     "data": ["tests/cases"],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=midsegment",
-      "+test=swap",
-      "+test=reset_core",
-      "+test=reset_ingest",
-      "+test=early_groups",
-      "+test=line_ends",
-      "+test=bad_packets"
+      "+test=normal",
+      "+test=reset",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,13 +63,15 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer for test_mode to bypass; the port is kept for a uniform test interface"
 
-# The partition's own bench drives its pins directly, which the top's bench
-# cannot do for a reset with the link inputs held active or for scan_en high.
+# The partition bench again, with the line-bank probe bound into the macros.
+# The design check keeps a probe that reaches inside the design out of the
+# counted bench, so the probe counts in normal runs and not at a release.
 [[extra_bench]]
 top = "azi_part_tb"
 files = ["tb/azi_part_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=normal", "+test=reset", "+test=scan"]
+defines = ["BANK_PROBE"]
+plusargs = ["+test=workload", "+test=normal", "+test=reset", "+test=shift", "+test=scan"]
 
 # The sign-off RTL check cannot pair the first element of the MAC's
 # two-element group registers with the routed netlist's, and the accumulators

@@ -76,6 +76,21 @@ module azi_part_tb;
   longint last_command = -1000;
   int last_spacing = 0;
 
+  // commands and writes at the pins by cycle, for the bank access rules
+  logic [35:0] command_at[longint];
+  logic [1:0] write_at[longint];
+  logic [CHANNELS-1:0] read_allowed = '0;
+  logic [CHANNELS-1:0] write_allowed = '0;
+  bit scan_at_edge = 1'b0;
+  longint edge_cycle = 0;
+  longint scan_end = -1000;
+  int bank_reads = 0;
+  int bank_probes = 0;
+
+  // workload span
+  longint first_command = -1;
+  longint last_result = -1;
+
   function automatic void mismatch(string text);
     errors++;
     if (errors <= MAX_REPORTED) $display("MISMATCH cycle %0d: %s", cycle + 1, text);
@@ -99,6 +114,7 @@ module azi_part_tb;
   // the partition's own updates
   function automatic void sample();
     longint now = cycle + 1;
+    bank_rules(now);
     if (!judging) return;
     if (!core_rst_n) begin
       if (res_valid !== 1'b0) mismatch($sformatf("res_valid is %b while core_rst_n is low", res_valid));
@@ -112,6 +128,7 @@ module azi_part_tb;
           mismatch($sformatf("result %h, expected %h (case line %0d)", res_data, due_data[0], due_line[0]));
         end
         results_checked++;
+        last_result = now;
       end else begin
         results_unjudged++;
       end
@@ -119,9 +136,69 @@ module azi_part_tb;
       void'(due_data.pop_front());
       void'(due_judged.pop_front());
       void'(due_line.pop_front());
-    end else if (res_valid !== 1'b0) begin
+    end else if (res_valid !== 1'b0 && !scan_settling(now)) begin
       mismatch($sformatf("res_valid is %b with no command due", res_valid));
     end
+  endfunction
+
+  // The netlist's flip-flops shift while scan_en is high and hold shifted
+  // data when it falls, so stray results and reads are not judged then.
+  function automatic bit scan_settling(longint now);
+    return scan_en || now - scan_end <= PART_RESULT_LATENCY;
+  endfunction
+
+  // bank access rules, for the coming edge
+  function automatic void bank_rules(longint now);
+    read_allowed = '0;
+    write_allowed = '0;
+    if (command_at.exists(now - 1)) read_allowed = '1;
+    if (command_at.exists(now - 2)) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (command_at[now - 2][9*c]) read_allowed[c] = 1'b1;
+      end
+    end
+    if (write_at.exists(now - 1)) write_allowed[write_at[now - 1]] = 1'b1;
+    scan_at_edge = scan_en;
+    edge_cycle = now;
+    if (command_at.exists(now - 3)) command_at.delete(now - 3);
+    if (write_at.exists(now - 2)) write_at.delete(now - 2);
+  endfunction
+
+  // bank index of a probe, from its instance path
+  function automatic int bank_of(string path);
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_bank[") return path[i + 7] - "0";
+    end
+    return -1;
+  endfunction
+
+  // called by each bank's probe at its clock edge, with the macro pins as
+  // the edge samples them
+  function automatic void bank_access(int bank, logic enable, logic write, logic read);
+    if (bank < 0 || bank >= CHANNELS) begin
+      mismatch($sformatf("bank probe without a bank index (%0d)", bank));
+      return;
+    end
+    bank_probes++;
+    if (!judging) return;
+    if ($isunknown({enable, write, read})) begin
+      if (core_rst_n && !scan_settling(edge_cycle)) begin
+        mismatch($sformatf("line bank %0d: unknown access pins A_MEN %b A_WEN %b A_REN %b", bank, enable, write, read));
+      end
+      return;
+    end
+    if (!enable) return;
+    if (scan_at_edge) begin
+      mismatch($sformatf("line bank %0d accessed while scan_en is high", bank));
+      return;
+    end
+    if (read) bank_reads++;
+    if (read && write) begin
+      mismatch($sformatf("line bank %0d read during its write (A_REN high with A_WEN)", bank));
+    end else if (read && !read_allowed[bank] && !scan_settling(edge_cycle)) begin
+      mismatch($sformatf("line bank %0d read with no tap command", bank));
+    end
+    if (write && !write_allowed[bank]) mismatch($sformatf("line bank %0d written with no line-bank write", bank));
   endfunction
 
   initial begin : clock
@@ -181,6 +258,7 @@ module azi_part_tb;
     lb_channel = 2'(channel);
     lb_addr = 8'(address);
     lb_data = word;
+    write_at[cycle + 1] = 2'(channel);
     writes++;
   endtask
 
@@ -204,6 +282,8 @@ module azi_part_tb;
     if (cycle + 1 - last_command < last_spacing) case_error("command closer than the spacing rule allows");
     tap_valid = 1'b1;
     tap_pri = pri;
+    command_at[cycle + 1] = pri;
+    if (first_command < 0) first_command = cycle + 1;
     weights_at[cycle + 1 + TAP_TO_WEIGHT] = weights;
     due_cycle.push_back(cycle + 1 + PART_RESULT_LATENCY);
     due_data.push_back(result);
@@ -282,6 +362,7 @@ module azi_part_tb;
         end
         "N": begin
           if ($sscanf(text, "N %d", value) != 1 || value > 1) case_error("bad N record");
+          if (scan_en && !value[0]) scan_end = cycle + 1;
           scan_en = value[0];
         end
         default: case_error("unknown record");
@@ -306,7 +387,43 @@ module azi_part_tb;
     release_pending = 1'b1;
 
     run_case({"tests/cases/part_", test_name, ".case"});
+`ifdef BANK_PROBE
+    if (bank_probes == 0) mismatch("no bank probe saw a clock edge");
+    $display("%0d bank reads judged", bank_reads);
+`endif
+    if (test_name == "workload") begin
+      $display("FIGURE cycles %0d", last_result - first_command + 1);
+      $display("FIGURE results %0d", results_checked);
+    end
     finish_run("");
   end
 
 endmodule
+
+`ifdef BANK_PROBE
+
+// bound into every line-bank macro, so that the same probe finds the banks in
+// the RTL, the mutant check's flattened copy and the netlists
+module azi_part_bank_probe (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN
+);
+
+  int bank;
+
+  initial bank = azi_part_tb.bank_of($sformatf("%m"));
+
+  always @(posedge A_CLK) azi_part_tb.bank_access(bank, A_MEN, A_WEN, A_REN);
+
+endmodule
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist azi_part_bank_probe u_bank_probe (
+  .A_CLK (A_CLK),
+  .A_MEN (A_MEN),
+  .A_WEN (A_WEN),
+  .A_REN (A_REN)
+);
+
+`endif
