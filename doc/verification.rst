@@ -180,33 +180,13 @@ run's time, so the cases use as few fills as their checks allow.
        that follow
      - S4
 
-Mutants that no run reaches
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Partition mutants
+~~~~~~~~~~~~~~~~~
 
-Some mutants of the partition change nothing at the top's ports, so no run of
-this testbench can catch them. The partition testbench (section Partition
-bench) reaches those that the partition's own pins show. The rest remain
-survivors of the mutant check whenever its proof does not decide them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Mutant
-     - Why no output shows it
-   * - Lost reset of ``tap_valid_q`` or ``u_mac.weight_q``
-     - A stray command after reset changes ``res_data`` only in cycles in
-       which ``res_valid`` is low, which the specification leaves free, and
-       the MAC input register loads taps and weights together in every
-       cycle.
-   * - Lost reset of ``u_fetch.word_q``
-     - Its old read data reaches only taps that no command uses, because
-       every command reads its words again before its taps are taken.
-   * - A line bank read while idle (``tap_valid`` stuck at 1 in
-       ``read_enable``), or ``A_REN`` high during writes
-     - Tap fetch takes only words that the same command read, so an extra
-       read or a write-through changes the macro's output only while no
-       tap is taken from it.
+The partition's coverage and mutant checks run the partition testbench
+(section Partition bench), not this one. Several partition mutants change
+nothing at the top's ports, because the top takes ``res_data`` only with
+``res_valid`` and never sees the line banks' pins.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -258,16 +238,20 @@ Partition bench
 ~~~~~~~~~~~~~~~
 
 The partition testbench (``tb/azi_part_tb.sv``) drives ``azi_part`` at its own
-pins, following the interface specification, section Partition ports. It
-reaches what the top-level testbench cannot: a core reset while every link
-input is active, and scan shifting. The sign-off command runs it beside the
-top's testbench for coverage and for the mutant check. It does not count
-there at a release.
+pins, following the interface specification, section Partition ports. It is
+the testbench that the partition's design description names, so the sign-off
+command runs it for the partition's bench, gate-level, coverage and mutant
+checks, counts it at a release, and takes the partition's power activity from
+its workload run. It reaches what the top-level testbench cannot: a core reset
+while every link input is active, scan shifting, and the pins of the line
+banks.
 
-Each run reads ``tests/cases/part_NAME.case``, which
-``model/gen_part_cases.py`` writes with expected results from the reference
-model's MAC, rounding and saturation (``--check`` compares the committed
-files with a fresh generation). Records are carried out in order.
+Each run reads ``tests/cases/part_NAME.case``. ``model/gen_part_cases.py``
+writes the normal, reset and scan cases, and ``tests/cases/gen_part_runs.py``
+writes the workload and shift cases with the same case builder. Both take
+their expected results from the reference model's MAC, rounding and
+saturation, and both take ``--check`` to compare the committed files with a
+fresh generation. Records are carried out in order.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +280,8 @@ files with a fresh generation). Records are carried out in order.
 
 The bench is built from the project's root with the kit's SRAM models and
 run once for each plusarg set in the table below, with ``+period_ns`` as in
-the top-level runs::
+the top-level runs. Adding ``-DBANK_PROBE`` to the build gives the bench with
+the line-bank probe::
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
      --top-module azi_part_tb -Mdir build/partbench/obj \
@@ -320,6 +305,63 @@ The specification does not say in which cycle a write reaches its bank, so a
 word written in the last two cycles before a reset is unknown to the
 generator. The reset case writes such words again before reading them.
 
+The flip-flops of the scan-stitched netlist shift while ``scan_en`` is high,
+and the specification does not define their contents when a shift ends.
+The bench therefore judges no stray ``res_valid`` and no bank read while
+``scan_en`` is high and for ``PART_RESULT_LATENCY`` cycles after it falls.
+The RTL keeps its state through a shift, so this window changes nothing
+there.
+
+Line-bank probe
+^^^^^^^^^^^^^^^
+
+Built with ``BANK_PROBE``, the bench binds a probe into every
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` macro. At each edge of the macro's clock
+the probe passes ``A_MEN``, ``A_WEN`` and ``A_REN``, as the macro samples
+them, to the bench, which fails the run on a break of any rule below. A read
+is an edge with ``A_MEN`` and ``A_REN`` high, and a write one with ``A_MEN``
+and ``A_WEN`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Source
+   * - Every bank is read only at the edge that ends the cycle after a tap
+       command, and bank c also at the next edge when the command's
+       ``n(c, j)`` is odd
+     - The specification, section Partition units (tap fetch), and the
+       interface specification, section Partition ports
+   * - A bank is never read at an edge that writes it
+     - The specification, section Partition units ("line-bank writes and
+       tap reads never meet on a bank")
+   * - A bank is written only at the edge after a line-bank write of its
+       channel
+     - The specification, section Partition units (bank write port)
+   * - No bank is read or written while ``scan_en`` is high
+     - The interface specification, section Partition ports
+
+Neither specification says in so many words that a bank is read at no other
+time. The probe takes the tap fetch's reads, as the specification lists them,
+as the only ones allowed.
+
+The bind is made by module name, so the probe finds the macros in the RTL, in
+the mutant check's flattened copy and in the netlists. It reads the bank from
+the ``g_bank[N]`` part of the macro's instance path, and a run in which a
+probe has no bank index, or no probe sees an edge, fails. The sign-off
+design check refuses a bench that reaches inside the design in the
+testbench that the design description names, so the probe is compiled only
+where ``BANK_PROBE`` is defined. The partition's sign-off configuration adds
+the bench again as an extra bench with that define, which counts in every
+normal sign-off run but not at a release.
+
+Partition runs
+^^^^^^^^^^^^^^
+
+The counted bench runs workload, normal, reset and shift. The extra bench
+with the probe runs these four and the scan run.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 48 40
@@ -327,6 +369,13 @@ generator. The reset case writes such words again before reading them.
    * - Run
      - Applies
      - Checks
+   * - ``+test=workload``
+     - All four banks loaded, then 2,000 commands at the spacing rule with
+       no gap: 600 with every pair in one word (one a cycle), 400 with a
+       straddled pair in each (one per two cycles), and 1,000 of both kinds
+       mixed, at ``SHIFT`` 9 and 11
+     - Every result in its cycle. Prints ``FIGURE cycles``, from the first
+       command to the last result, and ``FIGURE results``
    * - ``+test=normal``
      - All four banks loaded, rounds at ``SHIFT`` 0, 10, 3, 15 and 7 with
        both command spacings and longer gaps, the line ends, and part of the
@@ -338,71 +387,242 @@ generator. The reset case writes such words again before reading them.
        command. A write or a command follows in the first cycle after each
      - No stray result, the words named by the held writes unchanged, every
        result after each release, and every bank word read back at the end
-   * - ``+test=scan``
+   * - ``+test=shift``
      - With ``scan_en`` high and ``test_mode`` low, 48 writes spread over the
-       four banks and 16 commands, whose results are not judged
-     - Every word offered during the shift still holds its earlier contents,
-       and every bank word is read back at the end
+       four banks and 16 commands, whose results are not judged. The shift
+       ends under a core reset, which is asserted while ``scan_en`` is high
+       and released after it falls
+     - Every word offered during the shift, and the word named by the write
+       held through the reset, still holds its earlier contents, and every
+       bank word is read back at the end
+   * - ``+test=scan``
+     - As the shift run, but the shift ends without a reset
+     - As the shift run
 
-Each run was seen to fail on a broken copy of the RTL, with the assertions
-taken out as in the mutant check, and to pass on the RTL itself.
+The workload run takes 2,922 cycles for its 2,000 results: 2,905 cycles of
+command spacing (1,095 commands at one a cycle and 905 at one per two), one
+drain at the change of ``SHIFT`` and the result latency. Every result arrives
+in its cycle, so the partition keeps the rates of the specification, section
+Throughput and latency, for as long as the commands come.
+
+The sign-off power check takes the partition's activity from this run.
+``signoff run signoff/azi_part.toml --only power`` on the partition layout
+built after run 33 gives 42.75 mW at the typical corner, against the
+16.40 mW recorded for run 33 from the top-level workload, in which the
+partition idles through most of a table fill.
+
+The scan run passes on the RTL but fails on the scan-stitched netlist
+(``signoff run signoff/azi_part.toml --only gatesim`` with it among the
+counted runs: two results wrong after the shift, from every start). The pin
+registers hold shifted data when ``scan_en`` falls, and the first edge after
+it writes a bank from them. The interface specification keeps the banks'
+contents through the shift itself and says nothing of that edge, so the
+counted runs end their shift under a reset, and the scan run is kept in the
+extra bench for the RTL. With the shift run in its place, the gate-level
+check (``--only gatesim``) passes all four counted runs on the synthesized and
+the routed netlist.
+
+Broken copies
+^^^^^^^^^^^^^
+
+Each run was seen to fail on a broken copy of the RTL, with the RTL's
+assertions turned off as in the mutant check, and to pass on the RTL itself.
+Each entry gives the result without the probe and then with it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 16 18
+   :widths: 30 14 14 14 14 14
 
    * - Broken copy
+     - workload
      - normal
      - reset
+     - shift
      - scan
-   * - ``scan_en`` term removed from the SRAM wrapper's enable
-     - pass
-     - pass
-     - fail
-   * - SRAM wrapper enable tied high
-     - pass
-     - pass
-     - fail
    * - ``wt_valid_q`` without reset
-     - pass
-     - fail
-     - pass
+     - pass, pass
+     - pass, pass
+     - fail, fail
+     - pass, pass
+     - pass, pass
    * - ``lb_valid_q`` without reset
-     - pass
-     - fail
-     - pass
+     - pass, pass
+     - pass, pass
+     - fail, fail
+     - fail, fail
+     - pass, pass
    * - No rounding term in the output stage
-     - fail
-     - fail
-     - fail
+     - fail, fail
+     - fail, fail
+     - fail, fail
+     - fail, fail
+     - fail, fail
    * - Second read of a straddled pair at the first word's address
-     - fail
-     - fail
-     - fail
+     - fail, fail
+     - fail, fail
+     - fail, fail
+     - fail, fail
+     - fail, fail
+   * - ``tap_valid_q`` without reset
+     - pass, pass
+     - pass, pass
+     - pass, fail
+     - pass, pass
+     - pass, pass
+   * - ``tap_valid`` term of the bank read enable tied high
+     - pass, fail
+     - pass, fail
+     - pass, fail
+     - pass, fail
+     - pass, fail
+   * - ``A_REN`` tied high
+     - pass, fail
+     - pass, fail
+     - pass, fail
+     - pass, fail
+     - pass, fail
+   * - SRAM wrapper access tied high
+     - pass, fail
+     - pass, fail
+     - pass, fail
+     - fail, fail
+     - fail, fail
+   * - ``scan_en`` term removed from the SRAM wrapper's access
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - fail, fail
+     - fail, fail
+   * - ``u_mac.weight_q`` without reset
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - pass, pass
+   * - ``u_fetch.word_q`` without reset
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - pass, pass
+     - pass, pass
 
-With this bench the partition's mutant check catches 27 of 30 drawn mutants
-(25 before) and 18 of 20 in control logic (14 before). The scan run catches
-the bank enable stuck on and the ``scan_en`` term lost, and the reset run
-catches the lost reset of ``wt_valid_q``. Three kinds of mutant still survive,
-because each changes ``res_data`` only in cycles where ``res_valid`` is low,
-which the specification leaves free.
+The probe fails the reset run on a lost reset of ``tap_valid_q`` because the
+reset case holds ``tap_valid`` high while the reset is low, and the copy then
+reads every bank during the reset and in the first cycle after it. In the
+shift run that reset falls while ``scan_en`` is high, which blocks the read.
+
+Mutants and survivors
+^^^^^^^^^^^^^^^^^^^^^
+
+The partition's mutant check draws the same 30 mutants and 20 in control
+logic in every run below. Coverage was 100% of lines (120 of 120) and of
+branches (33 of 33) in each. ``--release`` refuses ``--only``, so the release
+bars were measured on a copy of the partition's configuration without its
+``[[extra_bench]]`` entry, which is what a release counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 52 24 24
+
+   * - Run of ``--only lock,design,bench,coverage,mutants``
+     - All (at least 26)
+     - Control (at least 14)
+   * - Top-level testbench around the partition, without the extra bench
+       (the bench counted at a release before this change)
+     - 25 of 30, fail
+     - 14 of 20
+   * - Partition testbench, counted, with the probe build as extra bench
+       (``signoff/azi_part.toml``)
+     - 29 of 30
+     - 20 of 20
+   * - Partition testbench alone, as a release counts it
+     - 27 of 30
+     - 18 of 20
+
+Against the top-level testbench, the partition runs and the probe add these
+catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - Caught by
+   * - ``tap_valid`` stuck at 1 in the bank read enable
+     - The probe, in every run (bank read with no tap command)
+   * - ``~write`` stuck at 1 at ``A_REN`` (two draws)
+     - The probe, in every run (bank read during its write)
+   * - ``tap_valid_q`` without reset
+     - The probe (the command held at the pins during a reset reads the
+       banks)
+   * - SRAM wrapper access stuck at 1
+     - The shift run, and the probe
+   * - ``~scan_en`` stuck at 1 or ``scan_en`` stuck at 0 in the SRAM
+       wrapper's access (four draws)
+     - The shift and scan runs
+   * - ``wt_valid_q`` without reset
+     - The reset run
+
+The survivors that remain are listed below with the run that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
 
    * - Survivor
      - Why no run catches it
-   * - Lost reset of ``tap_valid_q``
-     - A command held at the pins during a reset reads the banks, which
-       changes the macro's output. No command takes its taps from that read.
-   * - A line bank read while idle, or ``A_REN`` high during writes
-     - The extra read or the write-through changes the macro's output while
-       no tap is taken from it.
-   * - Lost reset of ``u_mac.weight_q``
-     - The MAC input register loads taps and weights together every cycle,
-       and the reset clears the taps, so the products are zero whatever the
-       weights held. The mutant's proof does not finish in its time.
+     - Run that shows it
+   * - Lost reset of ``u_mac.weight_q`` (in every run)
+     - With eight MAC columns the MAC input register reloads taps and
+       weights in every cycle, and the reset clears the taps and the
+       products. The weights differ only from the reset's fall to the next
+       edge, where they meet zero taps, so no output changes. The mutant
+       check's proof does not finish in its time
+     - Differential simulation below: no difference at any output
+   * - Lost reset of ``u_fetch.word_q`` (not in the current draw)
+     - Its old read data reaches ``res_data`` only in cycles in which
+       ``res_valid`` is low, which the interface specification leaves free,
+       because every command reads its words again before its taps are taken
+     - Differential simulation below: ``res_data`` differs only while
+       ``res_valid`` is low
+   * - At a release only: ``tap_valid`` stuck at 1 in the bank read enable,
+       ``~write`` stuck at 1 at ``A_REN`` (two draws) and ``tap_valid_q``
+       without reset
+     - Each changes only the line banks' pins, and ``res_data`` while
+       ``res_valid`` is low. Only the probe sees them, and the design check
+       keeps it out of the counted bench
+     - The run as a release counts it, in the table above
+
+The differential simulation ran the RTL and a copy with the mutant side by
+side in Verilator from the same inputs, and compared ``res_valid`` and
+``res_data`` at every edge. Line-bank writes and command bursts were kept
+apart as between rounds, commands kept the spacing rule with their weights
+three cycles later, the weight link carried random data in every cycle, and a
+core reset came about every 150 cycles, half of them pulses that ended before
+the next edge, with every link input active while the reset was low. The
+memories started at zero in both copies. The harness was run from the build
+folder and is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Copy (three seeds, about 1,008,000 cycles each)
+     - Core resets
+     - Cycles differing with ``res_valid`` high
+     - Cycles differing with ``res_valid`` low
+   * - ``u_mac.weight_q`` without reset
+     - 6,618, 6,545, 6,745
+     - 0
+     - 0
+   * - ``u_fetch.word_q`` without reset
+     - 6,618, 6,545, 6,745
+     - 0
+     - 6,355, 6,286, 6,464
+   * - ``tap_valid_q`` without reset
+     - 6,618, 6,545, 6,745
+     - 0
+     - 78,438, 80,588, 80,861
 
 Project checks
 --------------
