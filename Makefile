@@ -97,7 +97,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
 
-$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(VIEWS_FROM).odb $(if $(filter final,$(VIEWS_FROM)),$(BUILD)/$(1)/final.spef) \
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/$(VIEWS_FROM).odb $(if $(filter final,$(VIEWS_FROM)),$(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef)) \
 		flow/load.tcl flow/views.tcl $(call constraint_files,$(1)) FORCE
 	$$(hash_stamp)
 
@@ -153,7 +153,7 @@ $(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl f
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.hash
 	$$(call layout,$(1),finish)
 
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef): $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.def flow/gds.py $(KIT)/views.tcl \
 		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/final.gds) FORCE
@@ -270,7 +270,7 @@ FLAT_CORNERS := slow fast
 
 flat_signoff = $(filter signoff,$(FLAT_SOURCE_$(1)))
 flat_netlist = $(if $(call flat_signoff,$(1)),$(SIGNOFF_OUT_$(1))/layout/final.v,$(BUILD)/$(1)/final.v)
-flat_spef = $(if $(call flat_signoff,$(1)),$(SIGNOFF_OUT_$(1))/parasitics/$(FLAT_SPEF_$(2)).spef,$(BUILD)/$(1)/final.spef)
+flat_spef = $(if $(call flat_signoff,$(1)),$(SIGNOFF_OUT_$(1))/parasitics/$(FLAT_SPEF_$(2)).spef,$(BUILD)/$(1)/final_$(2).spef)
 
 # $(1) mode, $(2) corner
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) KIT_DIR=$(KIT) MACROS="$(MACROS_$(TOP))" \
@@ -419,7 +419,7 @@ correlation: scripts/rc_correlation.tcl $(KIT)/views.tcl
 
 # $(1) level, $(2) stage
 margin_session = $(corr_env) VIEW_SOURCE=$(if $(filter route,$(2)),final,$(2)) MARGIN_STAGE=$(2) MARGIN_DIR=$(CORR_DIR)/margin_$(1) \
-	MARGIN_SIGNOFF_TIMING=$(SIGNOFF_OUT_$(1))/timing/func/$(CORR_CORNER)/sta.tsv MARGIN_SPEF=$(CORR_INPUT)/$(1)/final.spef \
+	MARGIN_SIGNOFF_TIMING=$(SIGNOFF_OUT_$(1))/timing/func/$(CORR_CORNER)/sta.tsv MARGIN_SPEF=$(CORR_INPUT)/$(1)/final_slow.spef \
 	$(PNR_TOOL) -exit -no_splash -threads $(CORR_THREADS) -log $(CORR_DIR)/margin_$(1)_$(2).log scripts/stage_margins.tcl > /dev/null \
 	|| status=1; grep -h "^MARGIN" $(CORR_DIR)/margin_$(1)_$(2).log || grep -h "rror" $(CORR_DIR)/margin_$(1)_$(2).log | tail -5
 
@@ -432,6 +432,53 @@ stage-margins: scripts/stage_margins.tcl flow/settings.tcl $(KIT)/views.tcl
 broadcast-stages: scripts/broadcast_stages.py $(KIT)/views.tcl $(CORR_INPUT)/$(PART)/final.v $(CORR_INPUT)/$(TOP)/final.v
 	python3 scripts/broadcast_stages.py --views $(KIT)/views.tcl --macros "$(MACROS_$(TOP))" \
 		--netlist $(CORR_INPUT)/$(TOP)/final.v --netlist $(CORR_INPUT)/$(PART)/final.v
+
+# whole sign-off
+# Rebuilds every level to GDS with its ECO stage, runs sign-off on the
+# partition and then on the top, and then the project's own checks on the
+# same layout, with sign-off's extraction where a check compares against it.
+# Each step gives one line in the summary, and the target fails when any
+# step fails or cannot run. Threads are pinned so that a rerun repeats.
+# SIGNOFF_RECORD = 1 writes the figures to runs/signoff.csv, and
+# SIGNOFF_RELEASE = 1 judges both levels at the release bars.
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+SIGNOFF_WHOLE_JOBS := 10
+SIGNOFF_RECORD ?= 0
+SIGNOFF_RELEASE ?= 0
+signoff_options = -j $(SIGNOFF_WHOLE_JOBS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
+# $(1) level, $(2) check, $(3) command
+define signoff_step
+	start=$$(date +%s); step_status=0; \
+	{ $(3); } > $(BUILD)/signoff/$(1)-$(2).log 2>&1 || step_status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(test $$step_status -eq 0 && echo PASS || echo FAIL); \
+	printf '%-8s %-18s %-5s %6d s  %s\n' $(1) $(2) $$verdict $$seconds "$$(tail -1 $(BUILD)/signoff/$(1)-$(2).log | cut -c1-100)" \
+		| tee -a $(SIGNOFF_SUMMARY); \
+	test $$step_status -eq 0
+endef
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_SUMMARY)
+	echo "sign-off of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with changes'), $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(SIGNOFF_SUMMARY)
+	status=0; \
+	$(call signoff_step,both,flow,$(MAKE) --no-print-directory kit flow THREADS=8) || exit 1; \
+	$(call signoff_step,$(PART),signoff,signoff run signoff/$(PART).toml $(signoff_options) --out $(SIGNOFF_OUT_$(PART)) \
+		&& tail -1 $(BUILD)/signoff/$(PART)-signoff.log | grep -q "^SIGNOFF PASS") || status=1; \
+	$(call signoff_step,$(TOP),signoff,signoff run signoff/$(TOP).toml $(signoff_options) --out $(SIGNOFF_OUT_$(TOP)) \
+		&& tail -1 $(BUILD)/signoff/$(TOP)-signoff.log | grep -q "^SIGNOFF PASS") || status=1; \
+	$(call signoff_step,both,flat-timing,$(MAKE) --no-print-directory flat-timing FLAT_SOURCE_$(PART)=signoff FLAT_SOURCE_$(TOP)=signoff FLAT_THREADS=3) || status=1; \
+	$(call signoff_step,both,correlation,$(MAKE) --no-print-directory correlation CORR_THREADS=3) || status=1; \
+	$(call signoff_step,both,stage-margins,$(MAKE) --no-print-directory stage-margins CORR_THREADS=3) || status=1; \
+	$(call signoff_step,$(TOP),broadcast-stages,$(MAKE) --no-print-directory broadcast-stages) || status=1; \
+	$(call signoff_step,both,scan-shift,$(MAKE) --no-print-directory scan-sim) || status=1; \
+	$(call signoff_step,$(TOP),four-state,$(MAKE) --no-print-directory xprop-sim) || status=1; \
+	$(call signoff_step,both,floorplan,$(MAKE) --no-print-directory check-routed check-floorplan) || status=1; \
+	cat $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # generated tables of the flow reference and the integration notes
 # The pin table reads the routed top as built and does not rebuild it.

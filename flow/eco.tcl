@@ -23,7 +23,7 @@ run_hook eco
 
 source flow/extract.tcl
 proc extracted_slack {name} {
-  extract_spef $::build/eco_$name.spef
+  extract_spef $::build/eco_$name
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "eco %s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" \

@@ -15,7 +15,7 @@ write_verilog -include_pwr_gnd $build/final_power.v
 
 # extracted timing
 source flow/extract.tcl
-extract_spef $build/final.spef
+extract_spef $build/final
 
 # reports
 report_worst_slack -max -digits 3

@@ -42,6 +42,16 @@ foreach view_corner $corners {
 # kit set-up
 source $kit_dir/layers_$level.tcl
 source $kit_dir/layer_rc.tcl
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set cap_scale [dict get $corner_cap_scale $view_corner]
+  foreach {layer resistance capacitance} $layer_rc_table {
+    set_layer_rc {*}$corner_option -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $cap_scale}]
+  }
+  foreach {via resistance} $via_rc_table {
+    set_layer_rc {*}$corner_option -via $via -resistance $resistance
+  }
+}
 set dont_use {}
 set handle [open $kit_dir/dont_use.txt]
 foreach line [split [read $handle] \n] {

@@ -9,7 +9,7 @@ read_sdc $env(SDC)
 set_wire_rc -signal -layers $signal_layers
 set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
 if {$previous eq "final"} {
-  read_spef $build/final.spef
+  read_spef $build/final_$corner.spef
 } else {
   estimate_parasitics -placement
 }
