@@ -72,13 +72,3 @@ files = ["tb/azi_part_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["BANK_PROBE"]
 plusargs = ["+test=workload", "+test=normal", "+test=reset", "+test=shift", "+test=scan"]
-
-# The sign-off RTL check cannot pair the first element of the MAC's
-# two-element group registers with the routed netlist's, and the accumulators
-# that they feed then fail its register comparison (54 of 1,004 registers,
-# the same in two runs). make equiv proves the routed partition equal to the
-# RTL at every output and SRAM pin, these registers included, and the check's
-# random runs cover what they feed.
-[[retimed]]
-registers = ["u_mac.i_group_q*", "u_mac.q_group_q*", "u_mac.i_acc_q*", "u_mac.q_acc_q*"]
-reason = "first elements of the MAC's group register arrays are named apart from the RTL's; make equiv proves the routed partition equal to the RTL"

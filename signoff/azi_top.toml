@@ -102,13 +102,6 @@ reason = "the flow swaps in scan flip-flops and stitches the chains after placem
 [decks]
 extra_rules = false
 
-# the rtl check cannot pair the solver's two-dimensional register arrays, nor
-# bits that synthesis dropped or merged; make equiv proves the routed top
-# equal to the RTL at every output and every SRAM and partition pin
-[[retimed]]
-registers = ["u_solver.*"]
-reason = "two-dimensional register arrays and merged bits in the solver; make equiv proves the routed top equal to the RTL at every output and every SRAM and partition pin"
-
 # faults in the project's own checks
 # Each command names the routed databases and the kit to make with -o, so
 # that make takes the built files as they are and rebuilds no stage in the
