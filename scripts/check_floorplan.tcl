@@ -248,9 +248,14 @@ foreach inst $cells {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
+# The placed partition holds the target within two points; the tree, repair
+# and fill of later stages add cells, so a routed level is only reported.
+set utilization_tolerance 2.0
 set summary [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 free)" $utilization $cell_area $free_area]
 if {$utilization > 100.0 || $cell_area == 0} {
   fail $summary
+} elseif {$level eq "azi_part" && ![info exists env(CHECK_DEF)] && abs($utilization - $utilization_target) > $utilization_tolerance} {
+  fail "$summary; target $utilization_target% within $utilization_tolerance points at placement"
 } elseif {$level eq "azi_part"} {
   pass "$summary; target $utilization_target% at the outline derived at RTL freeze"
 } else {
@@ -306,6 +311,45 @@ foreach bterm [$block getBTerms] {
 }
 if {$edge_faults == 0} {
   pass "$signal_pins signal pins on their planned edges"
+}
+
+# pin pitch
+# Neighbouring pins on one edge and layer stand at least the pitch that the
+# specification's pin table gives: four tracks at the top, two in the partition.
+set pitch_tracks [dict get {azi_part 2 azi_top 4} $level]
+set edge_pins [dict create]
+dict for {name box} $pin_box {
+  lassign $box x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$x0 <= 0.01 || $x1 >= $die_width - 0.01} {
+    set edge [expr {$x0 <= 0.01 ? "west" : "east"}]
+    set along [expr {($y0 + $y1) / 2.0}]
+  } else {
+    set edge [expr {$y0 <= 0.01 ? "south" : "north"}]
+    set along [expr {($x0 + $x1) / 2.0}]
+  }
+  dict lappend edge_pins "$edge $layer" [list $along $name]
+}
+set pitch_faults 0
+dict for {key places} $edge_pins {
+  lassign $key edge layer
+  set least [expr {$pitch_tracks * [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
+  set places [lsort -real -index 0 $places]
+  for {set index 1} {$index < [llength $places]} {incr index} {
+    lassign [lindex $places [expr {$index - 1}]] before before_name
+    lassign [lindex $places $index] after after_name
+    if {$after - $before < $least - 0.005} {
+      if {$pitch_faults < 10} {
+        fail [format "ports %s and %s stand %.2f um apart on the %s edge, at least %.2f on %s" \
+          $before_name $after_name [expr {$after - $before}] $edge $least $layer]
+      }
+      incr pitch_faults
+    }
+  }
+}
+if {$pitch_faults == 0} {
+  pass "neighbouring pins at least $pitch_tracks tracks apart on every edge and layer"
 }
 
 # pin places within their edge

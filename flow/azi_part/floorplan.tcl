@@ -61,5 +61,9 @@ set other_pins [get_ports {tap_* cfg_* res_* core_rst_n scan_* test_mode}]
 set_io_pin_constraint -pin_names $line_pins -region right:[expr {$clock_y + 110}]-$edge_high
 set_io_pin_constraint -pin_names $weight_pins -region right:[expr {$clock_y - 105}]-[expr {$clock_y + 105}]
 set_io_pin_constraint -pin_names $other_pins -region right:$edge_low-[expr {$clock_y - 110}]
+# The placer keeps its pitch only among the pins that it places, so the
+# clock pin's neighbours are held off by an excluded stretch.
+set pin_pitch 0.84
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks \
-  -exclude top:* -exclude bottom:* -exclude left:*
+  -exclude top:* -exclude bottom:* -exclude left:* \
+  -exclude right:[expr {$clock_y - $pin_pitch}]-[expr {$clock_y + $pin_pitch}]

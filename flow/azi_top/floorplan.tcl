@@ -218,4 +218,23 @@ foreach name $partitions {
   incr index
 }
 
-place_pins -hor_layers $side_layer -ver_layers $north_layer -min_distance 4 -min_distance_in_tracks
+# The placer keeps its pitch only among the pins that it places, so each pin
+# placed by hand above holds its neighbours off by an excluded stretch.
+set pin_pitch 1.92
+set pin_excludes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$bpin getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y >= $die_height - 1.0} {
+      lappend pin_excludes -exclude top:[expr {$x - $pin_pitch}]-[expr {$x + $pin_pitch}]
+    } elseif {$y <= 1.0} {
+      lappend pin_excludes -exclude bottom:[expr {$x - $pin_pitch}]-[expr {$x + $pin_pitch}]
+    }
+  }
+}
+place_pins -hor_layers $side_layer -ver_layers $north_layer -min_distance 4 -min_distance_in_tracks {*}$pin_excludes
