@@ -51,7 +51,7 @@ detailed_placement
 
 # setup repair of the few ends that placement left short
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [dict get $stage_setup_margin place]
 detailed_placement
 check_placement -verbose
 

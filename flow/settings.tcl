@@ -55,7 +55,6 @@ set keep_pin_buffers [dict get {azi_part 0 azi_top 1} $level]
 # repair
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0.0
 
 # scan chains of each level: clock, first chain, number of chains
 set scan_chains {
@@ -66,19 +65,17 @@ set scan_band 20.0
 set scan_chain_max 1000
 
 # stage margins
-# Setup slack, in ns, that an endpoint must keep at each stage to be safe at
-# sign-off, and that the repair of that stage aims at. Measured on the routed
-# partition, endpoints within 0.5 ns lost up to 0.26 ns from the tree stage
-# to sign-off extraction and up to 0.07 ns from the flow's own extraction.
-# Placement runs on ideal clocks and is repaired again after the tree. On the
-# top, sign-off's slow extraction read 0.20 ns worse than the flow's own on
-# the solver's long paths (0.131 against -0.073 ns, run 26), so its global
-# route repair keeps 0.25 ns in hand. That gap came from the cut resistances
-# (a tenth of the kit's in the flow's extraction); with the kit's values the
-# extraction of the routed partition matches sign-off's to 0.6% in
-# resistance and reads 4% more capacitance. The route margin of the top
-# then keeps 0.10 ns for the slow corner's wire scaling, which the flow's
-# timing does not apply.
+# Setup slack, in ns, that the repair of each stage aims at. Since the flow
+# times each corner with sign-off's capacitance scale, the route stage's
+# extraction reads endpoints near its margin within 0.011 ns (partition) and
+# 0.009 ns (top) of sign-off, and the ECO stage repairs the routed database
+# to the route margin, which therefore covers the loss to sign-off at both
+# levels. The estimates of the earlier stages miss single long solver nets by
+# more: near their margins the top's endpoints lose up to 0.15 ns from
+# placement, 0.43 ns from the tree stage and 0.30 ns from global route, while
+# the partition's lose at most 0.016 ns. Raising the top's placement and
+# global-route margins to 0.15 and 0.40 ns moved those losses up with them
+# (0.26, 0.47 and 0.58 ns), so the earlier margins stay repair aims.
 set stage_setup_margin [dict get {
   azi_part {place 0.0 cts 0.25 global_route 0.10 route 0.07}
   azi_top {place 0.0 cts 0.25 global_route 0.25 route 0.10}
