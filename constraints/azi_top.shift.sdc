@@ -28,7 +28,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's views for the chip are written with timing_views set, because the
+# timing model would otherwise count the driving cell into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.025 [all_outputs]
 
 # ingest stream
