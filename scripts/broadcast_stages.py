@@ -344,7 +344,8 @@ def main():
     parser.add_argument("--source", default=r"u_weight_table\.g_macro\[\d+\]\.u_sram\.u_macro", help="weight table SRAM instances")
     parser.add_argument("--source-pin", default="A_DOUT")
     parser.add_argument("--sources", type=int, default=8)
-    parser.add_argument("--target", default=r"u_mac\.weight_q\[\d+\]", help="MAC input registers inside a partition")
+    # synthesis names the MAC input register (weight_q) after each column's weight wire
+    parser.add_argument("--target", default=r"u_mac\.g_column\[\d+\]\.weight\[\d+\]", help="MAC input registers inside a partition")
     parser.add_argument("--stages", type=int, default=5)
     parser.add_argument("--partitions", type=int, default=4)
     arguments = parser.parse_args()

@@ -58,11 +58,12 @@ proc drive {name} {
 }
 
 # don't-use list
-# Scan flops come in only by the swap after the floorplan, delay cells only by
-# hold repair, latches and three-state drivers have no use in this design.
+# Scan flops come in only by the swap after the floorplan, and delay cells
+# only by name, as the delay cell at the ports. Latches and three-state
+# drivers have no use in this design.
 set rules {
   {^sg13g2_sdf}        "scan flop, placed by the scan swap"
-  {^sg13g2_dlygate}    "delay cell, kept for hold repair"
+  {^sg13g2_dlygate}    "delay cell, placed only by name at the ports"
   {^sg13g2_dl[hl]}     "latch"
   {^sg13g2_e(buf|inv)n} "three-state driver"
   {^sg13g2_(fill|decap|antenna)} "physical cell"
@@ -107,14 +108,10 @@ foreach name $cells {
 set buffers [lsort -command {apply {{a b} {expr {[drive $b] - [drive $a]}}}} $buffers]
 set inverters [lsort -command {apply {{a b} {expr {[drive $b] - [drive $a]}}}} $inverters]
 
-# hold cells: the kit's delay cells and the two smallest buffers
+# hold cells: the buffers of drive 4 and less, among which hold repair
+# chooses, since the delay cells are on the don't-use list
 set hold {}
-foreach name $cells {
-  if {[regexp {^sg13g2_dlygate} $name] && !$marked($name)} {
-    lappend hold $name
-  }
-}
-foreach name {sg13g2_buf_1 sg13g2_buf_2} {
+foreach name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
   if {[lsearch -exact $cells $name] >= 0} {
     lappend hold $name
   }
