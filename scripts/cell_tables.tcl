@@ -250,9 +250,10 @@ line "Hold and delay cells"
 line "--------------------"
 line
 set hold_readers [readers hold_cells.txt]
-line "The kit's delay cells and its two smallest buffers. Hold repair keeps"
-line "$hold_margin ns of slack at every endpoint and may use every buffer that"
-line "is not on the don't-use list. The list itself is read by"
+line "The buffers of drive 4 and less, among which hold repair chooses, since"
+line "the kit's delay cells are on the don't-use list and are placed only by"
+line "name at the ports. Hold repair keeps $hold_margin ns of slack at every"
+line "endpoint. The list itself is read by"
 line "[expr {[llength $hold_readers] ? [join $hold_readers {, }] : {no stage of the flow}}]."
 line
 set rows {}
