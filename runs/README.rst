@@ -353,6 +353,36 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,912,017
      - 62.7%
+   * - 34
+     - corner RC, array bits named over the array
+     - sign-off slack
+     - 0.141 routed; 0.182 sign-off
+     - 0.000
+     - 0.073 routed; 0.037 sign-off
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - 35
+     - top margins 0.15 at placement, 0.40 at global route
+     - sign-off slack
+     - 0.194 routed; 0.199 sign-off
+     - 0.000
+     - 0.070 routed; 0.058 sign-off
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - 36
+     - margins of run 34, pin pitch held
+     - sign-off slack
+     - 0.081 routed; 0.130 sign-off
+     - 0.000
+     - 0.098 routed; 0.097 sign-off
+     - 553, no edge short
+     - 0
+     - 1,944,645
+     - 63.8%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
@@ -389,6 +419,15 @@ extraction taking the kit's cut resistances. Its partition routes at
 0.138 ns setup and 0.098 ns hold in the flow, 0.110 and 0.058 ns at
 sign-off, with 234,333 um2 of cells (65.6% of its free core after routing,
 62.1% at placement).
+
+Runs 34 to 36 time each corner with sign-off's wire capacitance. Slack
+marked sign-off there is that of the slack and parasitics checks alone, and
+hold marked routed is the flow's after the ECO stage. Run 36 is the layout
+of commit 278468a, which ``make signoff`` rebuilt from a clean checkout with
+byte-identical final DEFs. Its partition routes at 0.312 ns setup and
+0.084 ns hold in the flow, 0.312 and 0.075 ns at sign-off, with
+237,238 um2 of cells (66.4% of its free core after routing, 62.4% at
+placement).
 
 Cell counts
 -----------
@@ -488,6 +527,10 @@ Records
 * ``2026-12-22-correlation.rst``: RC correlation, stage margins and
   broadcast stages of both routed levels (run 33), with the top's failing
   figures of run 32.
+* ``2026-12-22-corner-rc.rst``: each corner timed with sign-off's wire
+  capacitance, array bits named as sign-off's RTL reading names them, the
+  pin pitch held at the floorplan and checked, and the stage margins
+  measured again (runs 34 to 36).
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops), and a four-state run of the routed top in which
