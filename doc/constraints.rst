@@ -131,7 +131,8 @@ chip's test routing and pads a quarter of the shift period.
 Every minimum delay is 0.0 ns. Each input is driven by ``sg13g2_buf_4``,
 which stands for a neighbour's pin buffer. Each output is loaded with 25 fF,
 a neighbour's buffer input (3.6 fF) at up to 120 um of signal wire
-(0.173 fF/um, 20.8 fF).
+(0.173 fF/um, 20.8 fF). The driving cell is left out when the top's timing
+views are written, as in the partition (section Partition ports).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -262,9 +263,13 @@ Sign-off times the top against the partition's timing model. Paths inside the
 partitions and the clock insertion through both levels are timed flat by
 ``scripts/flat_timing.tcl`` (``make flat-timing``). It reads the final
 netlists of both levels, links ``azi_top`` with each partition as a module,
-and reads the partition's parasitics once for each of ``u_part0`` to
-``u_part3``. The top's constraints of each mode are read unchanged, with
-propagated clocks, at the slow and the fast corner.
+and reads the top's parasitics of the corner being timed, and the
+partition's once for each of ``u_part0`` to ``u_part3``. Each level's
+netlist and parasitics are the flow's own (``final_slow.spef``,
+``final_fast.spef``), or with ``FLAT_SOURCE_<level>=signoff`` those of the
+level's sign-off run, which ``make signoff`` takes for both levels. The
+top's constraints of each mode are read unchanged, with propagated clocks,
+at the slow and the fast corner.
 
 .. list-table::
    :header-rows: 1

@@ -40,8 +40,8 @@ are those under ``build/LEVEL/``, except for the kit set-up.
    * - synthesis
      - ``tools/synth.tcl``
      - the RTL files of ``designs/LEVEL.json``, the functional constraints,
-       the kit views, the don't-use list, the layer RC table, and the LEF and
-       slow Liberty of each hardened block
+       the kit views, the don't-use list, the layer RC table at the slow
+       corner's scale, and the LEF and slow Liberty of each hardened block
      - ``synth.v``, ``cells.txt``, ``counts.txt``, ``results.txt``
    * - floorplan
      - ``flow/floorplan.tcl``, ``flow/LEVEL/floorplan.tcl``,
@@ -76,15 +76,17 @@ are those under ``build/LEVEL/``, except for the kit set-up.
    * - eco
      - ``flow/eco.tcl``, ``flow/extract.tcl``
      - ``route.odb``, ``extraction_rc.tcl``
-     - ``eco.odb``, the extraction before and after the repair
-       (``eco_before*.spef``, ``eco_after*.spef``),
+     - ``eco.odb``, the extraction of each corner before the repair
+       (``eco_before_CORNER.spef``) and, where it repairs, after it
+       (``eco_after_CORNER.spef``),
        ``eco_congestion.rpt``, ``eco_drc.rpt``, or ``eco_unclean.odb`` when
        it stops
    * - finish
      - ``flow/finish.tcl``, ``flow/extract.tcl``
      - ``eco.odb``, ``extraction_rc.tcl``, ``signoff/pending``
-     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``, the
-       SPEF of each corner, ``final_paths.rpt``, ``final_hold_paths.rpt``,
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_power.v``,
+       ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``,
+       ``final_paths.rpt``, ``final_hold_paths.rpt``,
        ``final_electrical.rpt``
    * - gds
      - ``flow/gds.py``
@@ -93,20 +95,23 @@ are those under ``build/LEVEL/``, except for the kit set-up.
      - ``final.gds``
    * - views
      - ``flow/views.tcl``, one session for each corner
-     - ``final.odb`` and that corner's SPEF, or ``place.odb`` with
-       ``VIEWS_FROM=place``
+     - ``final.odb`` and that corner's SPEF (``final_CORNER.spef``), or
+       ``place.odb`` with ``VIEWS_FROM=place``
+
      - ``views/LEVEL.lef``, ``views/LEVEL_slow.lib``,
        ``views/LEVEL_typ.lib``, ``views/LEVEL_fast.lib``
 
 Every layout stage starts in ``flow/load.tcl``. It reads the database of the
 stage before (the floorplan reads the kit's LEF and the hardened blocks'
-abstracts instead), the Liberty of the stage's corners, the level's layer set
-and the RC table, and sets the don't-use list. The floorplan and placement
-load the slow corner. From the clock tree on, a session loads the slow and
-the fast corner together, so that setup and hold repair see both. The
-functional constraints are read again with ``clock_tree_built`` set once the
-tree exists, which propagates the clocks and counts the port delays from the
-mean clock arrival at the port registers. Each stage calls the hooks of
+abstracts instead), the Liberty of the stage's corners and the level's layer
+set. It applies the layer RC table at each corner of the session with that
+corner's capacitance scale (section Layer RC) and sets the don't-use list.
+The floorplan and placement load the slow corner. From the clock tree on, a
+session loads the slow and the fast corner together, so that setup and hold
+repair see both. The functional constraints are read again with
+``clock_tree_built`` set once the tree exists, which propagates the clocks
+and counts the port delays from the mean clock arrival at the port
+registers. Each stage calls the hooks of
 ``tools/hooks/`` at its named points (``floorplan``, ``place``,
 ``place_reports``, ``cts``, ``cts_reports``, ``global_route``,
 ``global_route_reports``, ``route``, ``route_reports``, ``eco``, ``finish``,
@@ -114,14 +119,31 @@ mean clock arrival at the port registers. Each stage calls the hooks of
 
 The stages do the following.
 
+* Synthesis reads the RTL with the bits of every unpacked array numbered
+  over the whole array (``u_mac.i_group_q[51]``, not
+  ``u_mac.i_group_q[1][25]``), and a register that drives an output port
+  takes the port's name, as sign-off's RTL reading names them. Sign-off's rtl
+  check then pairs every register, and neither level's configuration holds a
+  ``[[retimed]]`` entry. In the partition it proves 1,076 of the 1,492 next
+  states, with the MAC's products and group sums on random runs, in 164 s
+  against 1,053 s at run 33 (run 34). Netlist names therefore differ from
+  RTL names in places. The MAC's input register ``weight_q``, for example,
+  is named after each column's weight wire (``u_mac.g_column[k].weight[j]``),
+  and the broadcast-stage check looks for that name.
 * The floorplan sets the outline and core, places the macros and pins, cuts
   the rows under the halos, swaps every flop for its scan twin (``SCE`` on
   ``scan_en``) and builds the power grid. It stops when the macro count or a
-  scan twin is missing.
+  scan twin is missing. Some pins are placed by hand first (the partition's
+  clock, the top's clocks and the scan ports of its own chains), and the pin
+  placer keeps its pitch only among the pins that it places itself. The
+  level's floorplan script therefore excludes a stretch of one pitch on each
+  side of every hand-placed pin (0.84 um in the partition, 1.92 um at the
+  top) before the placer runs.
 * Placement runs timing-driven global placement, stitches the scan chains by
   location, moves each SRAM read capture flop to its SRAM pin, buffers the
   ports (keeping the input buffers at the top), repairs slew, capacitance and
-  fanout, legalizes, and repairs setup at the placement margin.
+  fanout, legalizes, and repairs setup to the place margin of the stage
+  table.
 * The clock tree stage puts a delay cell before each input under case
   analysis, builds the tree from the root and buffer lists, reads the
   constraints again with propagated clocks, removes ladders of repair
@@ -131,22 +153,22 @@ The stages do the following.
   and every gate that a block drives, routes, repairs on the global routes at
   its margin, repairs antennas and places the fill. It stops on overflow.
 * Detailed route stops on a router marker or an antenna violation.
-* The ECO stage extracts the routed database and repairs where setup is under
-  the route margin or hold is negative. Only new and resized cells are
-  legalized, the nets whose pins changed lose their wiring and are routed
-  again. A database that meets both passes through unchanged.
+* The ECO stage extracts the routed database, writes the SPEF of each corner
+  and repairs where setup is under the route margin or hold is negative.
+  Only new and resized cells are legalized, and the nets whose pins changed
+  lose their wiring and are routed again. A database that meets both passes
+  through unchanged.
 * Finish writes the final database, DEF and netlists before it extracts,
   since the extraction drops the router's patches, then reports and stops on
   negative setup or hold slack that ``signoff/pending`` does not list.
 * The GDS merge reads the DEF with the layouts of the kit's cells and SRAMs
   and of each hardened block. It stops on a placed cell without a layout, and
   on a block's copy of a kit SRAM that differs from the kit's.
-* The views are written one corner a session, so that no view takes another
-  corner's delays, with ``timing_views`` set. The partition's constraints
-  then leave the driving cells out, since a timing view would count the
-  driver into every arc. The top's constraints have no such condition, so
-  the top's views count an ``sg13g2_buf_4`` driver into every input arc. The
-  abstract is written with the slow session.
+* The views are written one corner a session from that corner's SPEF, so
+  that no view takes another corner's delays, with ``timing_views`` set. The
+  constraints of both levels then leave the input driving cell out, since a
+  timing view would count the driver into every arc. The abstract is written
+  with the slow session.
 
 Checks
 ~~~~~~
@@ -160,8 +182,12 @@ Checks
    * - ``check-floorplan``, ``check-routed``
      - ``place.def``, ``final.def`` of both levels
      - macro orientation and keep-outs, channels, pin edges, routing layers
-       or scan chains break the settings, or the cells overfill the free
-       area. Utilization is reported, not judged against 62%
+       or scan chains break the settings, the cells overfill the free area,
+       neighbouring pins on an edge and layer stand closer than four tracks
+       at the top or two in the partition, or the placed partition is more
+       than two points off its 62% utilization. A routed level's
+       utilization is only reported, since the tree, repair and fill add
+       cells
    * - ``check-floorplan-fault``
      - a placed partition with one bank flipped
      - the check passes it
@@ -192,12 +218,56 @@ Checks
    * - ``correlation``, ``stage-margins``
      - the routed levels and a finished sign-off run of the same DEF
      - a figure of the sections Layer RC or Stage margins misses its limit
+   * - ``handoff``
+     - the final database, DEF, GDS, netlists, views and SPEF of both levels
+     - a merged GDS does not match its DEF, or the written SDC read back
+       alone does not give the project SDC's slow-corner figures, or a copy
+       of it without reference pins does
+   * - ``model-accuracy``
+     - the hand-off views and the netlists of both levels, with sign-off's
+       extraction by default
+     - a pin of a view cannot be matched with the netlist timing
 
 ``make ci`` runs ``function``, ``flow``, ``early``, ``check-floorplan``,
 ``check-routed``, ``signoff-layout-part``, ``equiv``, ``scan-sim``,
-``xprop-sim`` and ``broadcast-stages``. The whole sign-off runs and the three
-targets that read them (``flat-timing``, ``correlation``, ``stage-margins``)
-run outside CI.
+``xprop-sim`` and ``broadcast-stages``. The whole sign-off runs and the
+targets that read them (``flat-timing``, ``correlation``, ``stage-margins``,
+``model-accuracy``), and ``handoff``, run outside CI. The integration notes,
+section Hand-off views, list what ``handoff`` writes.
+
+Whole sign-off
+~~~~~~~~~~~~~~
+
+``make signoff``, the last target of the Makefile, runs the steps below in
+order, writes one line for each in ``build/signoff/summary.txt`` (verdict,
+seconds and the last line of its log) and fails if any step fails or cannot
+run. A failed build stops it. The other steps run after a failure, so that
+the summary is complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+   * - ``flow``
+     - ``make kit flow``, both levels to GDS and views with their ECO
+       stages. From a clean checkout every stage runs, and otherwise those
+       whose stamps changed
+   * - ``signoff``, partition then top
+     - ``signoff run`` of each level's configuration. ``SIGNOFF_RECORD=1``
+       adds ``--record`` and ``SIGNOFF_RELEASE=1`` adds ``--release``. The
+       step passes only on SIGNOFF PASS
+   * - ``flat-timing``
+     - flat timing with both levels' netlists and extraction taken from
+       those sign-off runs
+   * - ``correlation``, ``stage-margins``
+     - against the same sign-off runs
+   * - ``broadcast-stages``, ``scan-shift``, ``four-state``
+     - ``make broadcast-stages``, ``scan-sim`` and ``xprop-sim``
+   * - ``floorplan``
+     - ``make check-routed check-floorplan``
+
+The design is signed off when one such run passes every step.
 
 Restarting a stage
 ------------------
@@ -260,10 +330,13 @@ removes cells or layers from what the kit offers.
    * - ``flow/kit/cells.tcl``
      - the kit's slow Liberty and its synthesis and layout exclusion lists
      - ``dont_use.txt`` with a reason on each line, ``clock_cells.txt``
-       (root, buffers, inverters) and ``hold_cells.txt``
+       (root, buffers, inverters) and ``hold_cells.txt`` (``sg13g2_buf_1``,
+       ``_2``, ``_4``)
    * - ``flow/kit/layers.tcl``
      - the technology LEF, the kit's track file and its flow set-up
-     - ``layer_rc.tcl``, ``extraction_rc.tcl``, and for each level
+     - ``layer_rc.tcl`` (the tables ``layer_rc_table`` and ``via_rc_table``
+       and the scale ``corner_cap_scale``), ``extraction_rc.tcl``, and for
+       each level
        ``layers_LEVEL.tcl`` (routing layers up to Metal5 in the partition
        and TopMetal2 at the top, signal routing from Metal2) and
        ``tracks_LEVEL.tcl`` (0.48 um in x and 0.42 um in y on Metal1 to
@@ -277,11 +350,14 @@ from those lists.
 
 * The clock tree is built of the root and the buffers. The inverters of the
   list are not passed to the tree builder.
-* ``hold_cells.txt`` is written but read by no stage. Hold repair uses the
-  buffers that are not on the don't-use list, and the kit's delay cells are
-  on that list with the reason "kept for hold repair", so hold repair never
-  uses them. The only delay cell in a layout is the one placed by name before
-  each input under case analysis.
+* The hold list holds the buffers of drive 4 and less, among which hold
+  repair chooses. The file is read by no stage, and hold repair is given no
+  list of its own, so the list records what repair was seen to use: in run 36
+  the hold buffers of the top were 2,743 ``sg13g2_buf_1``, 290
+  ``sg13g2_buf_2`` and 61 ``sg13g2_buf_4``, and those of the partition 508,
+  97 and 8. The kit's delay cells are on the don't-use list and are placed
+  only by name, one before each input under case analysis.
+
 * The tie cells are not listed by the flow. Synthesis picks them, and the
   electrical repair after placement gives groups of nearby loads their own
   (1,376 at the top and 633 in the partition after placement, runs table,
@@ -296,11 +372,15 @@ writes. Metal1 to Metal5 take the kit's fitted values from its flow set-up.
 TopMetal1 and TopMetal2 have no fit and take the technology LEF's sheet
 resistance with its plate and edge capacitance at minimum width. Signal nets
 are estimated with the mean of the signal layers (Metal2 up), and clock nets
-with the mean of the two highest layers of the level. Each corner takes the
-table with its capacitance scaled as sign-off scales its own: 1.12 at the slow
-corner, 1.0 at the typical corner and 0.88 at the fast corner, with the
-resistance unchanged. Sign-off's SPEF files of run 33 show the same scale in
-their ``C_UNIT`` lines (1.12, 1, 0.88).
+with the mean of the two highest layers of the level. The file holds the
+layers in ``layer_rc_table``, the cuts in ``via_rc_table`` and the
+capacitance scale of each corner in ``corner_cap_scale`` (slow 1.12, typical
+1.00, fast 0.88). ``flow/load.tcl`` applies the table at each corner loaded
+in the session with that corner's capacitance scale and the resistance
+unchanged, and synthesis applies it at the slow corner. The scale is
+sign-off's own. Its SPEF files of run 33 carry ``*C_UNIT 1.12 PF`` at the
+slow corner, ``1 PF`` at the typical and ``0.88 PF`` at the fast, on the same
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +460,14 @@ routing starts at Metal2.
 The estimates take the kit's fitted cut resistances. The ECO and finish
 stages extract the routed database with the platform's nominal rules file and
 the technology LEF's cut resistances (``build/kit/extraction_rc.tcl``), as
-sign-off's extraction does. One extraction gives the typical SPEF, and the
-slow and fast SPEF are the same with the capacitance unit scaled by 1.12 and
-0.88. Each corner of a session reads its own, and each corner's timing view is
-written from its own. At run 33 and before, the table was applied unchanged at
-every corner, and one SPEF (``final.spef``) served them all. Up to run 32 the
+sign-off's extraction does. One extraction is written as the typical SPEF
+(``BASE_typ.spef``), and the slow and fast SPEF (``BASE_slow.spef``,
+``BASE_fast.spef``) are copies of it with the capacitance unit line scaled to
+``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``. The extraction stops when the
+typical SPEF has no ``*C_UNIT 1 PF`` line. Each corner of a session reads its
+own, and each corner's timing view is written from its own. At run 33 and
+before, the table was applied unchanged at every corner, and one SPEF
+(``final.spef``) served them all. Up to run 32 the
 extraction also took the fitted cut resistances, and the top's setup after
 the ECO stage read 0.207 ns better than at sign-off (record Extraction with
 the kit's cut resistances, and the derived outline).
@@ -392,8 +475,11 @@ the kit's cut resistances, and the derived outline).
 The requirement is that at each level the global-route estimate of the 500
 worst setup paths lies within 5% of sign-off's extraction in mean delay, and
 its WNS within 0.2 ns. ``make correlation`` measures it against a finished
-sign-off run. The figures below are those of run 33, before the corner RC
-scaling. The figures with it are added when both levels are rebuilt with it.
+sign-off run. The table gives run 33, before the corner scaling, and run 36,
+with it. Run 36 is the layout of commit 278468a, and the clean rebuild of
+``make signoff`` at that commit gave byte-identical final DEFs. Its sign-off
+figures come from sign-off runs of the slack and parasitics checks alone
+(record Corner RC, register names and pin pitch).
 
 .. list-table::
    :header-rows: 1
@@ -401,35 +487,50 @@ scaling. The figures with it are added when both levels are rebuilt with it.
    * - Figure
      - Limit
      - azi_part, run 33
+     - azi_part, run 36
      - azi_top, run 33
+     - azi_top, run 36
    * - Mean path delay, global route / sign-off (ns)
      -
      - 5.170 / 5.213
+     - 5.059 / 5.043
      - 5.603 / 5.610
+     - 5.569 / 5.559
    * - Mean delay error
      - within 5%
      - -0.83%
+     - 0.31%
      - -0.12%
+     - 0.18%
    * - Setup WNS, global route / sign-off (ns)
      -
      - 0.246 / 0.110
+     - 0.286 / 0.312
      - -0.020 / 0.093
+     - 0.140 / 0.130
    * - WNS difference (ns)
      - within 0.2
      - 0.136
+     - -0.025
      - -0.113
+     - 0.010
 
 Stage margins
 -------------
 
-Each stage repairs setup to a margin above zero, so that an endpoint that
-keeps that margin is safe at sign-off. The ECO stage repairs to the route
-margin, and finish counts the endpoints under it. ``make stage-margins``
-times each stage's database as the stage did, looks up every endpoint of a
-finished sign-off run (functional mode, slow corner) and fails on an endpoint
-that kept the margin and fails at sign-off. It also gives the largest loss
-from the stage to sign-off among the endpoints within 0.5 ns above the
-margin.
+Each stage repairs setup to a margin of its own, which is its aim for an
+endpoint to be safe at sign-off. The margins are set in
+``stage_setup_margin`` of ``flow/settings.tcl``, and placement, the clock
+tree, global route and the ECO stage each take theirs from it. The ECO stage repairs the routed
+database to the route margin, and finish counts the endpoints under it.
+``make stage-margins`` (``scripts/stage_margins.tcl``) times each stage's
+database as the stage did, looks up every endpoint of a finished sign-off run
+(functional mode, slow corner) and fails on an endpoint that kept the margin
+and fails at sign-off (an escape). It also gives the largest loss from the
+stage to sign-off among the endpoints within 0.5 ns above the margin. The
+table gives run 33, before the corner scaling (record RC correlation, stage
+margins and broadcast stages), and run 36, with it (record Corner RC,
+register names and pin pitch).
 
 .. list-table::
    :header-rows: 1
@@ -438,65 +539,90 @@ margin.
      - Stage
      - Margin (ns)
      - Largest loss, run 33 (ns)
-     - Escapes, run 33
+     - Largest loss, run 36 (ns)
+     - Escapes, runs 33 and 36
    * - azi_part
      - place
      - 0.00
      - 0.308
+     - -0.032
      - 0
    * - azi_part
      - cts
      - 0.25
      - 0.277
+     - 0.005
      - 0
    * - azi_part
      - global_route
      - 0.10
      - 0.153
+     - 0.016
      - 0
    * - azi_part
      - route
      - 0.07
      - 0.071
+     - 0.011
      - 0
    * - azi_top
      - place
      - 0.00
      - 0.160
+     - 0.150
      - 0
    * - azi_top
      - cts
      - 0.25
      - 0.461
+     - 0.428
      - 0
    * - azi_top
      - global_route
      - 0.25
      - 0.455
+     - 0.297
      - 0
    * - azi_top
      - route
      - 0.10
      - 0.409
+     - 0.009
      - 0
 
-The losses are those of the record RC correlation, stage margins and
-broadcast stages, on run 33 before the corner RC scaling, and will be stated
-again after the rebuild. Placement runs on ideal clocks and is repaired again
-after the tree, so its margin is zero. The partition's margins were set from
+With the corner scaling, the route stage's extraction reads the endpoints
+near its margin within 0.011 ns of sign-off in the partition and 0.009 ns at
+the top, so the route margin covers the loss from route to sign-off at both
+levels. Since the ECO stage repairs the routed database to that margin, an
+endpoint that an earlier stage leaves short is judged again on the routed
+layout before sign-off. The repair can stop short of the margin, however.
+At run 36 the top's ECO stage ended at 0.081 ns of setup slack in the flow's
+extraction, under its route margin of 0.10 ns, and sign-off read 0.130 ns.
+
+In the partition every loss from an earlier stage lies within its margin.
+At the top, placement, the tree and global route lose more than their
+margins. The losses come from single long solver nets that detailed routing
+lengthens. Over a sample of 4,869 nets of the routed top the global-route
+estimate of wire capacitance is within 3.2% of extraction, and within 2.2%
+over 402 solver nets, but the five nets of one solver path read 20 to 70%
+more after routing. Such a spread is not a bias that the layer table could
+take out. Run 35 raised the top's placement and global-route margins to 0.15
+and 0.40 ns, and the losses moved up with them (0.260, 0.471 and 0.578 ns at
+placement, the tree and global route), because the window of
+near-critical endpoints moves up with the margin. The earlier margins
+therefore stay repair aims. That the top's earlier margins do not cover
+their losses stays listed as open.
+
+Placement runs on ideal clocks and is repaired again after the tree, so its
+margin is zero. The partition's tree and global-route margins were set from
 its first routed run (0.257 ns lost from the tree stage, 0.066 ns from the
 flow's own extraction, record Partition clock tree, routing and first layout
 checks). The top keeps 0.25 ns at global route because sign-off's slow
 extraction read 0.20 ns worse than the flow's on the solver's long paths
 (run 26). That gap came from the cut resistances, which the extraction now
-takes from the kit, and the margin was kept. After routing the top keeps
-0.10 ns for the slow corner's wire scaling, which the flow's timing did not
-apply at run 33. No endpoint escaped at run 33, but
-at both levels the margins of the tree and global-route stages are below the
-largest loss seen near them, and at the top the route margin as well (0.409
-against 0.10 ns at ``u_solver.u_engine.g_lane[2].u_lane.multiplicand_q[9]``).
-An endpoint that repair leaves just above such a margin can still fail at
-sign-off. This stays listed as a weakness.
+takes from the kit. The top's route margin of 0.10 ns was kept for the slow
+corner's wire scaling before the flow applied it, and the loss of run 36
+(0.009 ns) lies well within it. No margin was changed for run 36.
 
 Settings by stage
 -----------------
@@ -581,10 +707,11 @@ Placement and repair
    * - ``slew_margin``, ``cap_margin``
      - 10%, 10%
      - not recorded. The tool's default is 0
-   * - ``setup_margin``
+   * - ``stage_setup_margin``, place
      - 0.0 ns
-     - the tool's default. Placement repairs only the few ends that
-       placement left short, and the stage margins take over after the tree
+     - placement repairs only the few ends that it left short, on ideal
+       clocks, and the later margins take over after the tree (section
+       Stage margins)
    * - ``scan_chains``
      - partition: 8 on ``core_clk``. Top: 16 on ``core_clk`` and 4 on
        ``ingest_clk``
@@ -628,9 +755,9 @@ Clock tree
      - ``sg13g2_dlygate4sd1_1``
      - a plain ``sg13g2_buf_2`` before ``scan_in[7]`` left 9 ps of shift
        hold, and the delay cell leaves at least 86 ps on every scan input
-   * - ``stage_setup_margin``
-     - see Stage margins
-     -
+   * - ``stage_setup_margin``, cts
+     - 0.25 ns
+     - section Stage margins
    * - ``hold_margin``
      - 0.10 ns
      - hold into the kit's SRAMs needed 0.1 ns to survive sign-off
@@ -664,6 +791,9 @@ Global route, fill and detailed route
    * - ``route_bottom_layer``
      - Metal1
      - not recorded
+   * - ``stage_setup_margin``, global_route and route
+     - 0.10 and 0.07 / 0.25 and 0.10 ns
+     - section Stage margins. The ECO stage repairs to the route margin
 
 Settings outside this file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,10 +841,12 @@ A new block on this flow supplies the following.
      - ``rtl/``, ``designs/LEVEL.json`` for each level
    * - Constraints of each mode, naming only ports and clocks. They source
        sign-off's ``sdc.tcl`` for ``at_mean_arrival``, propagate the clocks
-       when ``clock_tree_built`` is set, and at a hardened level leave out
-       the driving cells when ``timing_views`` is set
+       when ``clock_tree_built`` is set, and leave out the input driving
+       cell when ``timing_views`` is set
      - ``constraints/LEVEL.MODE.sdc``. The flow reads ``func``
-   * - Floorplan: outline, macros, halos, blockages and pins, found by query
+   * - Floorplan: outline, macros, halos, blockages and pins, found by
+       query, with a stretch of one pin pitch excluded on each side of every
+       pin placed by hand
      - ``flow/LEVEL/floorplan.tcl``
    * - Power grid and the macros' grids
      - ``flow/LEVEL/pdn.tcl``
