@@ -166,14 +166,15 @@ sign-off held the block to. The views give what the block uses as built, so
 a chip path that meets them at every corner works with the block, within the
 accuracy of the views.
 
-Two things about the views must be known. They are written from the flow's
-extraction, not sign-off's, so they are estimates (section Estimates). The
-top's constraints also set the ``sg13g2_buf_4`` driver whether or not views
-are written, and the view writer counts a port's driving cell into every
-arc, so each input arc of the top's views holds one such driver. The chip's
-own driver is then counted twice, which makes setup at the block's inputs
-pessimistic and hold optimistic by about that buffer's delay. This was not
-measured.
+The views are written from the flow's extraction, not sign-off's, so they
+are estimates (section Estimates). The constraints of both levels leave the
+input driving cell out while the views are written, since the view writer
+would count it into every arc, so the chip counts its own driver once. The
+top's constraints do so from run 36 on. The top's views written before,
+among them those of the record "Accuracy of the timing models and the
+hand-off views", hold an ``sg13g2_buf_4`` driver in each input arc, which
+makes setup at the block's inputs pessimistic and hold optimistic by about
+that buffer's delay. This was not measured.
 
 Pins and supplies
 -----------------
@@ -200,14 +201,17 @@ Pins and supplies
    * - West and east
      - ``VDD`` and ``VSS`` strap ends on TopMetal2
 
-The tables below are generated from the routed top's DEF by
+The tables below are generated from the routed top's DEF of run 36 by
 ``make pin-table`` (``scripts/pin_table.tcl``), and the pins are placed by the
-floorplan script from the port names. On the north edge the scan ports of the
-top's chains are placed one by one and are not held to the ingest pins' pitch.
-Two of them stand 0.48 um (one Metal4 track) from an ingest pin
-(``scan_out[6]`` beside ``ingest_tdata[93]``, ``scan_in[16]`` beside
-``ingest_tdata[253]``), against the least pitch of 1.92 um that the
-specification's pin table gives for that edge.
+floorplan script from the port names. Both clocks and the scan ports of the
+top's chains are placed one by one first, and the script excludes a stretch
+of 1.92 um on each side of each of them before the pin placer places the
+rest, because the placer keeps its pitch only among its own pins. Every pin
+therefore stands at least the pitch of the specification's pin table from
+its neighbours, 1.92 um (four Metal4 tracks) on the north and south edges and
+1.68 um (four Metal3 tracks) on the east and west edges, and the floorplan
+check fails on a closer pair. Without the excluded stretch, run 33 had
+``scan_out[15]`` 0.48 um from ``ingest_tdata[46]``.
 
 .. include:: top_pins.rst
    :start-after: The integration notes include what follows this line.
@@ -701,8 +705,8 @@ are used.
   At run 33 that extraction was read with nominal capacitance at every
   corner, against sign-off's 1.12 at the slow and 0.88 at the fast corner.
   Every figure that the chip computes with them is an estimate. The top's
-  views also count an ``sg13g2_buf_4`` driver into each input arc (section
-  Timing views).
+  views written before run 36 also count an ``sg13g2_buf_4`` driver into
+  each input arc (section Timing views).
 * The top's sign-off slack (setup 0.093 ns, hold 0.086 ns) times the
   partitions by their views. The flat timing with sign-off's extraction of
   both levels (setup 0.092 ns, hold 0.073 ns) does not, and is the figure to
