@@ -17,7 +17,7 @@ define equivalence
 	mkdir -p $(EQUIV_DIR)/$(3)/in
 	cd $(EQUIV_DIR)/$(3) && tclsh $(CURDIR)/tools/equiv/job.tcl $(abspath $(KIT))/views.tcl $(1) \
 		"$(call design_clocks,$(1))" "$(MACROS_$(1))" "$(EQUIV_HELD)" $(EQUIV_WALL_S) $(EQUIV_THREADS) > job.yaml
-	$(SYNTH_TOOL) ref --top $(1) $$(sed 's/^/--lib /' $(EQUIV_DIR)/$(3)/libs.txt) \
+	$(SYNTH_TOOL) ref --top $(1) --names flat $$(sed 's/^/--lib /' $(EQUIV_DIR)/$(3)/libs.txt) \
 		$(foreach block,$(BLOCKS_$(1)),--blackbox $(block)) $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
 		--findings $(EQUIV_DIR)/$(3)/in/ref.findings -o $(EQUIV_DIR)/$(3)/in/ref.v $(call rtl_files,$(1)) \
 		> $(EQUIV_DIR)/$(3)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(3)/ref.log; exit 1; }
