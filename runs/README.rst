@@ -383,6 +383,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,944,645
      - 63.8%
+   * - 37
+     - make signoff on a clean checkout of run 36's commit
+     - whole sign-off, both levels
+     - 0.081 routed; 0.130 sign-off
+     - 0.000
+     - 0.098 routed; 0.097 sign-off
+     - 553, no edge short
+     - 0
+     - 1,944,645
+     - 63.8%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
@@ -531,6 +541,9 @@ Records
   capacitance, array bits named as sign-off's RTL reading names them, the
   pin pitch held at the floorplan and checked, and the stage margins
   measured again (runs 34 to 36).
+* ``2026-12-22-make-signoff.rst``: ``make signoff`` from a clean
+  checkout (run 37), with SIGNOFF PASS at both levels and every project
+  check passing, its figures, the hand-off views and the model accuracy.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops), and a four-state run of the routed top in which
