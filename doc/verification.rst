@@ -648,6 +648,16 @@ named below show. The damaged inputs are ``tests/cases/*fault*`` and the
      - ``make check-floorplan``
      - Fault step ``make check-floorplan-fault``, with the partition's first
        MX bank turned to R0
+   * - Pin pitch in the floorplan check
+     - ``make check-floorplan``
+     - Once, on the layout of run 33, whose hand-placed pins stood one to
+       three tracks from their neighbours (record "Corner RC, register names
+       and pin pitch")
+   * - Partition utilization in the floorplan check
+     - ``make check-floorplan``
+     - Once, on the placed partition of run 36 against a target set to 55%
+       in a scratch copy of the settings: ``FAIL utilization 62.4% ...;
+       target 55.0% within 2.0 points at placement``
    * - Floorplan of the routed levels
      - ``make check-routed``
      - Sign-off fault ``routed_partition_off_column``, with ``u_part2`` moved
