@@ -233,3 +233,49 @@ Estimates and what was not run
   them apart, but a chip merge that binds cells by name must do so too.
 * The figures hold for this layout only. ``make model-accuracy`` repeats
   them on a later build, once sign-off's parasitics of that layout exist.
+
+Run 37
+------
+
+``make handoff`` and ``make model-accuracy`` ran again on the build of
+``make signoff`` (run 37, clean checkout of commit 278468a), with sign-off's
+netlists and extraction from its whole runs, in 85 s together. Every written
+SDC read back alone with the project SDC's figures. The top's views of this
+run leave the input driving cell out of their arcs. Differences are model
+minus netlist, in ns; the top's ports are given without the two reset
+inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Corner
+     - Setup, range
+     - Hold, range
+   * - Partition views, 921 partition pins
+     - slow
+     - -0.026 to +0.019
+     - -0.138 to +0.022
+   * - Partition views
+     - fast
+     - -0.009 to +0.008
+     - -0.061 to +0.007
+   * - Top views, 399 ports
+     - slow
+     - -0.162 to +0.045
+     - -0.080 to +0.135
+   * - Top views
+     - fast
+     - -0.056 to +0.020
+     - -0.031 to +0.046
+   * - Top views, ``core_rst_n``
+     - slow, fast
+     - +3.003, +1.276
+     -
+
+The partition's largest hold difference is at ``u_part1/core_rst_n``, where
+the model is pessimistic. The top's views are optimistic at its outputs for
+hold by up to 46 ps at the fast corner, which the chip should keep as margin,
+and at the reset inputs, whose maximum-delay bound the model does not keep.
+The SRAMs have views at every corner, and the abstracts carry no antenna
+values; these are the figures that still rest on the models.
