@@ -29,6 +29,9 @@ SDC_azi_part ?= constraints/azi_part.func.sdc
 SDC_azi_top ?= constraints/azi_top.func.sdc
 constraint_files = $(SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
 
+# settings: the generic ones, the design's outline and the level's own
+settings_files = flow/settings.tcl flow/design.tcl flow/$(1)/settings.tcl
+
 CORNERS := slow typ fast
 
 # database that the partition views are written from: final, the routed one,
@@ -82,14 +85,14 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call synthesize,$(1))
 
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $(call constraint_files,$(1)) flow/load.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl \
-		flow/$(1)/pdn.tcl flow/scan_swap.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(KIT_FILES) \
+		flow/$(1)/pdn.tcl flow/scan_swap.tcl $(call settings_files,$(1)) $(FLOW_HOOK_FILES) $(KIT_FILES) \
 		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$$(call layout,$(1),floorplan)
 
-$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/load.tcl flow/place.tcl flow/settings.tcl flow/scan_stitch.tcl flow/sram_capture.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) FORCE
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/load.tcl flow/place.tcl $(call settings_files,$(1)) flow/scan_stitch.tcl flow/sram_capture.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
@@ -118,35 +121,35 @@ block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).le
 # stages after placement
 # $(1) level
 define route_rules
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/load.tcl flow/cts.tcl flow/settings.tcl $(KIT)/clock_cells.txt $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/load.tcl flow/cts.tcl $(call settings_files,$(1)) $(KIT)/clock_cells.txt $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call layout,$(1),cts)
 
-$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/cts.odb flow/load.tcl flow/global_route.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/cts.odb flow/load.tcl flow/global_route.tcl $(call settings_files,$(1)) $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
 	$$(call layout,$(1),global_route)
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/load.tcl flow/route.tcl flow/settings.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/load.tcl flow/route.tcl $(call settings_files,$(1)) $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call layout,$(1),route)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl flow/settings.tcl flow/extract.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/load.tcl flow/eco.tcl $(call settings_files,$(1)) flow/extract.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call layout,$(1),eco)
 
-$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl flow/settings.tcl flow/extract.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
+$(BUILD)/$(1)/finish.hash: $(BUILD)/$(1)/eco.odb flow/load.tcl flow/finish.tcl $(call settings_files,$(1)) flow/extract.tcl $(KIT)/extraction_rc.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) \
 		$(call block_views,$(1)) FORCE
 	$$(hash_stamp)
 
@@ -423,7 +426,7 @@ margin_session = $(corr_env) VIEW_SOURCE=$(if $(filter route,$(2)),final,$(2)) M
 	$(PNR_TOOL) -exit -no_splash -threads $(CORR_THREADS) -log $(CORR_DIR)/margin_$(1)_$(2).log scripts/stage_margins.tcl > /dev/null \
 	|| status=1; grep -h "^MARGIN" $(CORR_DIR)/margin_$(1)_$(2).log || grep -h "rror" $(CORR_DIR)/margin_$(1)_$(2).log | tail -5
 
-stage-margins: scripts/stage_margins.tcl flow/settings.tcl $(KIT)/views.tcl
+stage-margins: scripts/stage_margins.tcl flow/settings.tcl flow/design.tcl $(wildcard flow/*/settings.tcl) $(KIT)/views.tcl
 	rm -rf $(foreach level,$(CORR_LEVELS),$(CORR_DIR)/margin_$(level))
 	mkdir -p $(CORR_DIR)
 	$(foreach level,$(CORR_LEVELS),$(call signoff_current,$(level));)
@@ -485,7 +488,7 @@ signoff:
 PIN_TABLE_DEF ?= $(BUILD)/$(TOP)/final.def
 
 .PHONY: cell-tables pin-table
-cell-tables: scripts/cell_tables.tcl flow/settings.tcl $(KIT)/kit.done
+cell-tables: scripts/cell_tables.tcl flow/settings.tcl flow/design.tcl $(wildcard flow/*/settings.tcl) $(KIT)/kit.done
 	tclsh scripts/cell_tables.tcl $(KIT) "$(PART) $(TOP)" doc/cell_lists.rst
 
 pin-table: scripts/pin_table.tcl

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 set buffer_master [$db findMaster sg13g2_buf_2]
 set chain_lengths {}
 set chain_buffers {}
-foreach {clock first count} [dict get $scan_chains $level] {
+foreach {clock first count} $scan_chains {
   if {![dict exists $flops_of_clock $clock]} {
     error "no flop is clocked by $clock"
   }

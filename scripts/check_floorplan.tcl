@@ -297,7 +297,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge inside
   }
-  foreach {pattern wanted} [dict get $pin_edges $level] {
+  foreach {pattern wanted} $pin_edges {
     if {[string match $pattern $name]} {
       break
     }
@@ -315,8 +315,8 @@ if {$edge_faults == 0} {
 
 # pin pitch
 # Neighbouring pins on one edge and layer stand at least the pitch that the
-# specification's pin table gives: four tracks at the top, two in the partition.
-set pitch_tracks [dict get {azi_part 2 azi_top 4} $level]
+# specification's pin table gives, in tracks of their layer.
+set pitch_tracks $pin_pitch_tracks
 set edge_pins [dict create]
 dict for {name box} $pin_box {
   lassign $box x0 y0 x1 y1
@@ -495,7 +495,7 @@ if {$plain_flops > 0} {
 set on_chains 0
 set lengths {}
 set chain_faults 0
-foreach {clock first count} [dict get $scan_chains $level] {
+foreach {clock first count} $scan_chains {
   for {set index $first} {$index < $first + $count} {incr index} {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]

@@ -174,7 +174,7 @@ proc spread_pins {names layer edge from to} {
 }
 set south_chains {}
 set north_chains {}
-foreach {clock first count} [dict get $scan_chains azi_top] {
+foreach {clock first count} $scan_chains {
   for {set index $first} {$index < $first + $count} {incr index} {
     if {$clock eq "ingest_clk"} {
       lappend north_chains "scan_in\[$index\]" "scan_out\[$index\]"
