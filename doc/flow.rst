@@ -6,8 +6,10 @@ database, a merged GDS and the abstract and timing views that the level above
 reads. It is a chain of Tcl stages that make runs in order, one session of the
 layout tool a stage, on the IHP SG13G2 kit under ``$PDK_ROOT`` and the flow
 platform's copy of it under ``$FLOW_HOME``. Every stage reads the settings of
-``flow/settings.tcl``, and each level keeps its floorplan and power grid in a
-folder of its own under ``flow/``. The partition ``azi_part`` is built first.
+``flow/settings.tcl``, which takes the design's outline from
+``flow/design.tcl`` and each level's own settings from
+``flow/LEVEL/settings.tcl``, and each level keeps its floorplan and power grid
+in that folder too. The partition ``azi_part`` is built first.
 The top ``azi_top`` places it four times as a macro and reads its views.
 Synthesis, the layout tool and the simulator, their versions and the step that
 each one runs are listed in ``tools/``, which also holds the make include that
@@ -274,7 +276,7 @@ Restarting a stage
 
 Each stage's database depends on a stamp, ``build/LEVEL/STAGE.hash``, that
 holds the SHA-256 of every input of the stage: the database of the stage
-before, the stage's scripts, ``flow/settings.tcl``, the hooks, the
+before, the stage's scripts, the settings files, the hooks, the
 constraints, the kit set-up files and the hardened blocks' views. Make checks
 the stamp on every call, and the stamp is rewritten only when a hash changes.
 A stage therefore reruns when the content of an input changes, not when a file
@@ -293,7 +295,7 @@ database changed. A stage that stops leaves the database before it in place,
 so a fix to the stage's script or settings is rerun from there. Note the
 following.
 
-* ``flow/settings.tcl`` is an input of every layout stage from the floorplan
+* The settings files are inputs of every layout stage from the floorplan
   on, so any change of a setting, even one that only detailed routing reads,
   reruns the level from its floorplan.
 * The kit stamp covers the set-up scripts, not the installed kit. After a
@@ -520,7 +522,7 @@ Stage margins
 
 Each stage repairs setup to a margin of its own, which is its aim for an
 endpoint to be safe at sign-off. The margins are set in
-``stage_setup_margin`` of ``flow/settings.tcl``, and placement, the clock
+``stage_setup_margin`` of ``flow/LEVEL/settings.tcl``, and placement, the clock
 tree, global route and the ECO stage each take theirs from it. The ECO stage repairs the routed
 database to the route margin, and finish counts the endpoints under it.
 ``make stage-margins`` (``scripts/stage_margins.tcl``) times each stage's
@@ -627,7 +629,8 @@ corner's wire scaling before the flow applied it, and the loss of run 36
 Settings by stage
 -----------------
 
-The settings of ``flow/settings.tcl`` are given below by stage. Where the two
+The settings of ``flow/settings.tcl``, ``flow/design.tcl`` and
+``flow/LEVEL/settings.tcl`` are given below by stage. Where the two
 levels differ the value is given as partition / top. A reason is given for
 every value that is a choice of this flow, and where no run record or comment
 gives one the table says so. Values that the tool takes by default are marked.
@@ -808,15 +811,17 @@ strip's cell area free (runs 28 to 31). That hook tests the level's name.
 Settings of each block
 ----------------------
 
-Block-specific settings are not kept apart from the generic stages today.
-Seven settings are dictionaries keyed by the level's name in
-``flow/settings.tcl``: ``pin_edges``, ``scan_chains``, ``place_density``,
-``keep_pin_buffers``, ``stage_setup_margin``, ``clock_buffer_distance`` and
-``layer_adjustments``. Eight more hold this block's floorplan as plain values
-in the same file: ``partition_size``, ``top_size``, ``partition_origin``,
+``flow/settings.tcl`` holds the values that hold for any block on this kit,
+and sources two files of the block at its end: ``flow/design.tcl``, the
+design's outline (``partition_size``, ``top_size``, ``partition_origin``,
 ``partition_pitch``, ``partition_count``, ``channel_max``,
-``table_east_channel`` and ``utilization_target``. Besides these, the level
-names ``azi_part`` and ``azi_top`` are written into
+``table_east_channel`` and ``utilization_target``), and
+``flow/LEVEL/settings.tcl``, the level's own ``pin_edges``,
+``pin_pitch_tracks``, ``place_density``, ``keep_pin_buffers``,
+``scan_chains``, ``stage_setup_margin``, ``clock_buffer_distance`` and
+``layer_adjustments``. Every stage's content stamp includes all three files,
+and the split left the rebuilt layouts of both levels byte-identical. The
+level names ``azi_part`` and ``azi_top`` are still written into
 ``flow/kit/layers.tcl`` (the highest routing layer of each level),
 ``flow/picture.tcl`` (picture resolution), ``tools/hooks/repair_pricing.tcl``
 (the top's repair pricing), ``scripts/check_floorplan.tcl`` (outline and
@@ -850,9 +855,10 @@ A new block on this flow supplies the following.
      - ``flow/LEVEL/floorplan.tcl``
    * - Power grid and the macros' grids
      - ``flow/LEVEL/pdn.tcl``
-   * - Settings of each level: the dictionaries and floorplan values named
-       under Settings of each block, and the highest routing layer
-     - ``flow/settings.tcl``, ``flow/kit/layers.tcl``
+   * - The design's outline, the settings of each level named under
+       Settings of each block, and the highest routing layer
+     - ``flow/design.tcl``, ``flow/LEVEL/settings.tcl``,
+       ``flow/kit/layers.tcl``
    * - Levels, SRAMs and hardened blocks of each level
      - ``PART``, ``TOP``, ``MACROS_LEVEL``, ``BLOCKS_LEVEL`` in the Makefile
    * - Sign-off configuration and its locked limits
