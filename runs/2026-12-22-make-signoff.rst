@@ -143,6 +143,13 @@ figures. The models against the netlists, with sign-off's extraction
      - +1.276 ns at core_rst_n
      - +0.046 ns
 
+The top's rtl check ran once more on the same layout with the tools'
+time-out at three times instead of six (a scratch copy of the configuration
+with ``patience = 3``, ``--only rtl``). It passed in 1,628 s with the same
+figures (17,170 of 17,601 next states proved), so the register names, and
+not the time-out, had held the proof back at run 33. The configuration keeps
+``patience = 6``, with which the whole runs of this record were signed.
+
 What failed or went unchecked
 -----------------------------
 
