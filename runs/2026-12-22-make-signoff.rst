@@ -150,6 +150,18 @@ figures (17,170 of 17,601 next states proved), so the register names, and
 not the time-out, had held the proof back at run 33. The configuration keeps
 ``patience = 6``, with which the whole runs of this record were signed.
 
+Release bars
+------------
+
+``signoff run --release`` then ran on the same build, the partition first
+(SIGNOFF PASS, 347 s) and the top (SIGNOFF PASS, 2,814 s), excerpted in
+``runs/release-azi_part.txt`` and ``runs/release-azi_top.txt``. Without the
+partition's extra bench its benches catch 27 of 30 mutants and 18 of 20 in
+control logic. The record check compared every figure with
+``runs/signoff.csv`` and passed at both levels. The top's release run notes
+that the kit's extra DRC rules were not run and that density was not
+checked.
+
 What failed or went unchecked
 -----------------------------
 

@@ -19,11 +19,14 @@ pairs on the east side and the kernel table at the south end.
 
 ## Status
 
-Figures are from `make signoff` on a clean checkout of commit 278468a with an
-empty build folder (run 37 of `runs/README.rst`, record
-`runs/2026-12-22-make-signoff.rst`). Later commits change documents and
-records, the cell-table generator and the equivalence run's reference
-reading, and none of the files that build or sign off the layout.
+This is release 1.0 (`doc/release.rst`). Figures are from `make signoff` on
+a clean checkout of commit 278468a with an empty build folder (run 37 of
+`runs/README.rst`, record `runs/2026-12-22-make-signoff.rst`), and
+`signoff run --release` at both levels on that build. Later commits change
+documents and records, the cell-table generator, the equivalence run's
+reference reading and the split of the flow's settings into files of their
+own, whose rebuild gave byte-identical DEF, SPEF, netlists and views at both
+levels; the sign-off configurations, RTL and constraints are unchanged.
 
 Closed: the block is signed off. `make signoff` passed in 64 minutes:
 `signoff run` gives SIGNOFF PASS for `azi_part` and for `azi_top`, in both
@@ -33,8 +36,9 @@ layout (flat timing with sign-off's extraction, RC correlation, stage
 margins, broadcast stages, scan shift through all 52 chains, the four-state
 run and the routed floorplan check). Each corner is timed in the flow with
 sign-off's wire capacitance (1.12, 1.00 and 0.88 times the extraction).
-`make handoff` writes the hand-off views of both levels. RTL is frozen at
-commit 0a5e573.
+`signoff run --release` gives SIGNOFF PASS at both levels on the same
+build. `make handoff` writes the hand-off views of both levels. RTL is frozen
+at commit 0a5e573.
 
 Open, each listed with its figure in the records:
 
@@ -55,10 +59,7 @@ Open, each listed with its figure in the records:
   simulation that shows no port difference in the verification plan. The
   line-bank probe that catches three more runs only in the partition's
   extra bench, which a release does not count.
-* Block-specific settings are per-level dictionaries in `flow/settings.tcl`,
-  not files of their own (flow reference, section Settings).
-* `signoff run --release` at both levels: see the release note in
-  `doc/release.rst`.
+* The kit's extra DRC rules are not run at the top (integration notes).
 
 ## Targets and results
 
