@@ -10,7 +10,8 @@ gds = "build/azi_part/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# the top's kernel table, which the bench builds around the partition
+# the top's kernel table; no bench of the partition builds it since the
+# partition's own bench is the counted one, and the entry was signed off so
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
