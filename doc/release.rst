@@ -6,9 +6,9 @@ Release 1.0 is the azimuth interpolator ``azi_top`` with its four
 the one that ``make signoff`` built from a clean checkout of commit 278468a
 with an empty build folder (run 37). Commit f2602c7 later split the flow's
 settings into files of their own, and its rebuild gave byte-identical DEF,
-SPEF, netlists, LEF and Liberty at both levels. The sign-off configurations,
-RTL, constraints and testbenches are unchanged since 278468a, and this note
-is part of the release commit.
+SPEF, netlists, LEF and Liberty at both levels. The sign-off configurations
+(but for one comment), RTL, constraints and testbenches are unchanged since
+278468a, and this note is part of the release commit.
 
 Verdicts
 --------

@@ -21,12 +21,13 @@ pairs on the east side and the kernel table at the south end.
 
 This is release 1.0 (`doc/release.rst`). Figures are from `make signoff` on
 a clean checkout of commit 278468a with an empty build folder (run 37 of
-`runs/README.rst`, record `runs/2026-12-22-make-signoff.rst`), and
-`signoff run --release` at both levels on that build. Later commits change
-documents and records, the cell-table generator, the equivalence run's
-reference reading and the split of the flow's settings into files of their
-own, whose rebuild gave byte-identical DEF, SPEF, netlists and views at both
-levels; the sign-off configurations, RTL and constraints are unchanged.
+`runs/README.rst`, record `runs/2026-12-22-make-signoff.rst`), and `signoff
+run --release` at both levels on that build. Later commits change documents
+and records, the cell-table generator, the equivalence run's reference
+reading and the split of the flow's settings into files of their own, whose
+rebuild gave byte-identical DEF, SPEF, netlists and views at both levels;
+the sign-off configurations (but for one comment), RTL and constraints are
+unchanged.
 
 Closed: the block is signed off. `make signoff` passed in 64 minutes:
 `signoff run` gives SIGNOFF PASS for `azi_part` and for `azi_top`, in both
