@@ -498,7 +498,7 @@ pin-table: scripts/pin_table.tcl
 # hand-off views and the accuracy of their timing models
 # Each level's views are copied from its final database, views and
 # extraction into one folder, named after sign-off's corners. The SDC is
-# written back by the timer with the helper's port delays resolved and read
+# written back by the timer with sign-off's port delays resolved and read
 # again alone, where it must give the figures of the project's SDC at the
 # slow corner, and a copy without its reference pins must not.
 # HANDOFF_INPUT = a folder that holds copies of build/LEVEL, so that a flow
@@ -525,7 +525,7 @@ define handoff_sdc
 	$(call handoff_session,$(1),$(2),write,$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc,$(1).$(2).write) \
 		|| { tail -20 $(HANDOFF_DIR)/check/$(1).$(2).write.log; exit 1; }
 	if grep -n "/opt/signoff\|at_mean_arrival\|^source" $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc; then \
-		echo "$(1).$(2).sdc still needs the sign-off helper"; exit 1; fi
+		echo "$(1).$(2).sdc still needs sign-off's port-delay script"; exit 1; fi
 	$(call handoff_session,$(1),$(2),check,$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc,$(1).$(2).check) \
 		|| { grep -h "^HANDOFF\|rror" $(HANDOFF_DIR)/check/$(1).$(2).check.log | tail -20; exit 1; }
 	grep -h "^HANDOFF" $(HANDOFF_DIR)/check/$(1).$(2).write.log $(HANDOFF_DIR)/check/$(1).$(2).check.log

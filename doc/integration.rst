@@ -310,9 +310,9 @@ sign-off's corners. The views are built and not committed.
        worst and total setup and hold slack, and the same worst port
        slack, as the project's SDC
 
-The project's SDC takes its port budgets from the sign-off helper, which
-counts each budget from the register nearest the mean clock arrival and is
-not part of the hand-off. ``flow/handoff.tcl`` reads the final database at
+The project's SDC takes its port budgets from sign-off's port-delay
+script, which counts each budget from the register nearest the mean clock
+arrival and is not part of the hand-off. ``flow/handoff.tcl`` reads the final database at
 the slow, typical and fast corners with their SPEF, reads the project's SDC
 with the clock tree marked as built, and writes the constraints back from
 the timer. Each port delay then stands as a plain number with that

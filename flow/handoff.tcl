@@ -24,9 +24,9 @@ foreach corner $corners {
 }
 
 # constraints
-# The project's SDC asks the sign-off helper for its port delays, which then
-# count from the register nearest the mean clock arrival at every corner
-# loaded. write_sdc keeps each as a plain delay with that register's clock
+# The project's SDC asks sign-off's port-delay script for its port delays,
+# which then count from the register nearest the mean clock arrival at every
+# corner loaded. write_sdc keeps each as a plain delay with that register's clock
 # pin as -reference_pin, so the written file stands alone.
 if {$step eq "write"} {
   set ::clock_tree_built 1
@@ -44,7 +44,7 @@ if {$step eq "write"} {
 } else {
   read_sdc $env(HANDOFF_SDC)
   if {[info commands at_mean_arrival] ne "" || [info exists ::clock_tree_built]} {
-    error "$env(HANDOFF_SDC) reached the sign-off helper"
+    error "$env(HANDOFF_SDC) reached sign-off's port-delay script"
   }
 }
 

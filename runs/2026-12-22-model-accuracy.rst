@@ -40,7 +40,7 @@ comparison passes:
    ACCURACY corner=slow compare=partition_pins unmatched u_part2/res_data[0] only in the model
 
 The port delays count from the clock edge at the port, which is the form
-that the sign-off helper gives before the clock tree is marked as built,
+that sign-off's port-delay script gives before the clock tree is marked as built,
 because the top's model has no register that a reference pin could name.
 The port slacks are therefore not the sign-off figures (many are negative),
 but they are the same constraints in every view.
@@ -207,7 +207,7 @@ functional mode:
 
 By hand, the project's partition SDC without its ``source`` line stopped at
 ``invalid command name "at_mean_arrival"``, and the project's SDC read where
-the written one is expected was refused because it reached the helper. The
+the written one is expected was refused because it reached that script. The
 top's written functional SDC was also read in a session of the fast corner
 alone, without error (setup 1.994 ns, hold 0.073 ns).
 

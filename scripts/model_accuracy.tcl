@@ -72,7 +72,7 @@ if {$view eq "flat"} {
 
 # constraints
 # Every view takes the top's constraints of the mode with the port delays
-# counted from the clock edge at the port, which is what the helper gives
+# counted from the clock edge at the port, which is what sign-off's port-delay script gives
 # before the tree is built, because the model holds no register that a
 # reference pin could name. Clocks are propagated after reading.
 read_sdc $env(MODEL_SDC)
