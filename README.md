@@ -56,8 +56,10 @@ Open, each listed with its figure in the records:
   optimistic there (3.0 ns at `core_rst_n`, slow corner); the integration
   notes tell the chip to bound them.
 * One mutant of each level's draw survives (lost reset of `u_mac.weight_q`
-  in the partition, of `u_fetch.word_q` at the top), listed with the
-  simulation that shows no port difference in the verification plan. The
+  in the partition, of `u_fetch.word_q` at the top), listed in the
+  verification plan with a side-by-side simulation that showed no
+  difference at the specified ports; that simulation's script is not in the
+  repository, so its figures cannot be rebuilt from it. The
   line-bank probe that catches three more runs only in the partition's
   extra bench, which a release does not count.
 * The kit's extra DRC rules are not run at the top (integration notes).
