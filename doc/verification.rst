@@ -246,12 +246,11 @@ its workload run. It reaches what the top-level testbench cannot: a core reset
 while every link input is active, scan shifting, and the pins of the line
 banks.
 
-Each run reads ``tests/cases/part_NAME.case``. ``model/gen_part_cases.py``
-writes the normal, reset and scan cases, and ``tests/cases/gen_part_runs.py``
-writes the workload and shift cases with the same case builder. Both take
-their expected results from the reference model's MAC, rounding and
-saturation, and both take ``--check`` to compare the committed files with a
-fresh generation. Records are carried out in order.
+Each run reads ``tests/cases/part_NAME.case``, which
+``model/gen_part_cases.py`` writes for all five runs with expected results
+from the reference model's MAC, rounding and saturation. Its ``--check``
+compares the committed files with a fresh generation. Records are carried
+out in order.
 
 .. list-table::
    :header-rows: 1

@@ -278,15 +278,8 @@ def case_reset():
     return case
 
 
-def case_scan():
-    case = PartCase("part_scan", 13)
-    case.note("all four banks, and a round before the scan shift")
-    case.load()
-    case.set_shift(6)
-    case.burst(20)
-    case.drain()
-
-    case.note("scan shift: writes to every bank, then commands, none of which may reach the banks")
+def scan_traffic(case):
+    """Writes to every bank and commands while scan_en is high; returns the words offered."""
     case.set_scan(1)
     offered = {}
     for index in range(12):
@@ -301,6 +294,19 @@ def case_scan():
     for index in range(16):
         case.command(case.random_pri(), case.random_weights(), judged=False)
     case.drain()
+    return offered
+
+
+def case_scan():
+    case = PartCase("part_scan", 13)
+    case.note("all four banks, and a round before the scan shift")
+    case.load()
+    case.set_shift(6)
+    case.burst(20)
+    case.drain()
+
+    case.note("scan shift: writes to every bank, then commands, none of which may reach the banks")
+    offered = scan_traffic(case)
     case.set_scan(0)
     case.idle(2)
 
@@ -312,10 +318,65 @@ def case_scan():
     return case
 
 
+def case_workload():
+    case = PartCase("part_workload", 14)
+    case.note("all four banks")
+    case.load()
+
+    # back to back at the spacing rule, with no gap between commands
+    case.note("every pair in one word, one command a cycle")
+    case.set_shift(9)
+    for index in range(600):
+        case.command(case.random_pri(odd=False), case.random_weights())
+
+    case.note("a straddled pair in every command, one command per two cycles")
+    for index in range(400):
+        case.command(case.random_pri(odd=True), case.random_weights())
+
+    case.note("both kinds mixed, at another shift")
+    case.set_shift(11)
+    for index in range(1000):
+        kind = int(case.rng.randint(2))
+        case.command(case.random_pri(odd=bool(kind)), case.random_weights())
+    return case
+
+
+def case_shift():
+    case = PartCase("part_shift", 16)
+    case.note("all four banks, and a round before the scan shift")
+    case.load()
+    case.set_shift(5)
+    case.burst(20)
+    case.drain()
+
+    case.note("scan shift: writes to every bank and commands, none of which may reach the banks")
+    offered = scan_traffic(case)
+
+    # a netlist's pin registers hold shifted data when the shift ends, so the
+    # shift ends under a core reset, as a tester would end it
+    case.note("core reset while scan_en is high, scan_en low before the release")
+    held = (3, int(case.rng.randint(BANK_WORDS)), case.random_word())
+    case.reset(*held)
+    case.set_scan(0)
+    case.idle(2)
+
+    case.note("each word offered during the shift or held through the reset keeps its contents")
+    for (channel, address), word in offered.items():
+        case.probe(channel, address, case.words[channel][address], word)
+    channel, address, word = held
+    if word != case.words[channel][address]:
+        case.probe(channel, address, case.words[channel][address], word)
+    case.burst(10)
+    case.sweep()
+    return case
+
+
 CASES = {
     "part_normal": case_normal,
     "part_reset": case_reset,
     "part_scan": case_scan,
+    "part_workload": case_workload,
+    "part_shift": case_shift,
 }
 
 
