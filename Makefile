@@ -488,10 +488,10 @@ signoff:
 PIN_TABLE_DEF ?= $(BUILD)/$(TOP)/final.def
 
 .PHONY: cell-tables pin-table
-cell-tables: scripts/cell_tables.tcl flow/settings.tcl flow/design.tcl $(wildcard flow/*/settings.tcl) $(KIT)/kit.done
+cell-tables: scripts/cell_tables.tcl scripts/rst.tcl flow/settings.tcl flow/design.tcl $(wildcard flow/*/settings.tcl) $(KIT)/kit.done
 	tclsh scripts/cell_tables.tcl $(KIT) "$(PART) $(TOP)" doc/cell_lists.rst
 
-pin-table: scripts/pin_table.tcl
+pin-table: scripts/pin_table.tcl scripts/rst.tcl
 	test -s $(PIN_TABLE_DEF) || { echo "no routed top at $(PIN_TABLE_DEF)"; exit 1; }
 	tclsh scripts/pin_table.tcl $(PIN_TABLE_DEF) doc/top_pins.rst
 
