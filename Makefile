@@ -290,8 +290,8 @@ flat-timing: scripts/flat_timing.tcl $(KIT)/views.tcl $(call flat_netlist,$(PART
 	rm -f $(FLAT_DIR)/summary.txt
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner));))
 	grep -h "^FLAT " $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log)) > $(FLAT_DIR)/summary.txt
-	grep "result=FAIL" $(FLAT_DIR)/summary.txt || echo "flat timing: every limit met"
-	if [ "$(FLAT_REPORT_ONLY)" != 1 ] && grep -q "result=FAIL" $(FLAT_DIR)/summary.txt; then \
+	@grep "result=FAIL" $(FLAT_DIR)/summary.txt || echo "flat timing: every limit met"
+	@if [ "$(FLAT_REPORT_ONLY)" != 1 ] && grep -q "result=FAIL" $(FLAT_DIR)/summary.txt; then \
 		echo "flat timing: limits missed, see $(FLAT_DIR)/summary.txt"; exit 1; fi
 
 # equivalence of the routed netlists to the RTL
@@ -400,10 +400,11 @@ MARGIN_STAGES := place cts global_route route
 corr_env = LEVEL=$(1) STAGE=views CORNER=slow BUILD_DIR=$(CORR_INPUT) KIT_DIR=$(KIT) SDC=constraints/$(1).func.sdc \
 	MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" CORR_SIGNOFF_TIMING=$(SIGNOFF_OUT_$(1))/timing/func/$(CORR_CORNER)/sta.tsv
 
+# $(1) level, $(2) folder of the build copies, CORR_INPUT if not given
 signoff_current = test -s $(SIGNOFF_OUT_$(1))/report.json || { echo "no finished sign-off run of $(1) in $(SIGNOFF_OUT_$(1))"; exit 1; }; \
 	signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
 		$(SIGNOFF_OUT_$(1))/report.json $(BUILD)/$(1)/final.def); \
-	test "$$signed" = "$$(sha256sum < $(CORR_INPUT)/$(1)/final.def | cut -d ' ' -f 1)" \
+	test "$$signed" = "$$(sha256sum < $(or $(2),$(CORR_INPUT))/$(1)/final.def | cut -d ' ' -f 1)" \
 		|| { echo "the sign-off run in $(SIGNOFF_OUT_$(1)) is of another $(1) layout"; exit 1; }
 
 # $(1) level, $(2) phase, $(3) database
@@ -587,12 +588,6 @@ model_signoff = $(filter signoff,$(MODEL_SOURCE))
 model_netlist = $(if $(model_signoff),$(SIGNOFF_OUT_$(1))/layout/final.v,$(HANDOFF_INPUT)/$(1)/final.v)
 model_spef = $(if $(model_signoff),$(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(HANDOFF_INPUT)/$(1)/final_$(2).spef)
 
-# $(1) level
-model_current = signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
-		$(SIGNOFF_OUT_$(1))/report.json $(BUILD)/$(1)/final.def); \
-	test "$$signed" = "$$(sha256sum < $(HANDOFF_INPUT)/$(1)/final.def | cut -d ' ' -f 1)" \
-		|| { echo "the sign-off run in $(SIGNOFF_OUT_$(1)) is of another $(1) layout"; exit 1; }
-
 # $(1) view, $(2) corner
 model_session = mkdir -p $(MODEL_DIR)/$(2)/$(1) && MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_REPORT_DIR=$(MODEL_DIR)/$(2)/$(1) \
 	KIT_DIR=$(KIT) MACROS="$(MACROS_$(TOP))" MODEL_SDC=constraints/$(TOP).func.sdc \
@@ -608,7 +603,7 @@ model_compare = python3 scripts/model_compare.py --corner $(1) --hier $(MODEL_DI
 
 model-accuracy: scripts/model_accuracy.tcl scripts/model_compare.py $(KIT)/views.tcl constraints/$(TOP).func.sdc
 	rm -rf $(addprefix $(MODEL_DIR)/,$(MODEL_CORNERS) summary.txt)
-	$(if $(model_signoff),$(foreach level,$(PART) $(TOP),$(call model_current,$(level));))
+	$(if $(model_signoff),$(foreach level,$(PART) $(TOP),$(call signoff_current,$(level),$(HANDOFF_INPUT));))
 	$(foreach corner,$(MODEL_CORNERS),$(foreach view,$(MODEL_VIEWS),$(call model_session,$(view),$(corner));))
 	$(foreach corner,$(MODEL_CORNERS),$(call model_compare,$(corner),$(MODEL_DIR)/$(corner)/flat/slack.tsv) | tee -a $(MODEL_DIR)/summary.txt;)
 	grep -v -P "^partition\tu_part2/res_data\[0\]\t" $(MODEL_DIR)/slow/flat/slack.tsv > $(MODEL_DIR)/slow/flat_missing_pin.tsv
