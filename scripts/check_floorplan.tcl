@@ -266,6 +266,7 @@ if {$utilization > 100.0 || $cell_area == 0} {
 set signal_pins 0
 set edge_faults 0
 set pin_box [dict create]
+set edge_pins [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set type [$bterm getSigType]
@@ -297,6 +298,8 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge inside
   }
+  set along [expr {$edge in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+  dict lappend edge_pins "$edge $layer" [list $along $name]
   foreach {pattern wanted} $pin_edges {
     if {[string match $pattern $name]} {
       break
@@ -316,25 +319,10 @@ if {$edge_faults == 0} {
 # pin pitch
 # Neighbouring pins on one edge and layer stand at least the pitch that the
 # specification's pin table gives, in tracks of their layer.
-set pitch_tracks $pin_pitch_tracks
-set edge_pins [dict create]
-dict for {name box} $pin_box {
-  lassign $box x0 y0 x1 y1
-  set bterm [$block findBTerm $name]
-  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-  if {$x0 <= 0.01 || $x1 >= $die_width - 0.01} {
-    set edge [expr {$x0 <= 0.01 ? "west" : "east"}]
-    set along [expr {($y0 + $y1) / 2.0}]
-  } else {
-    set edge [expr {$y0 <= 0.01 ? "south" : "north"}]
-    set along [expr {($x0 + $x1) / 2.0}]
-  }
-  dict lappend edge_pins "$edge $layer" [list $along $name]
-}
 set pitch_faults 0
 dict for {key places} $edge_pins {
   lassign $key edge layer
-  set least [expr {$pitch_tracks * [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
+  set least [expr {$pin_pitch_tracks * [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
   set places [lsort -real -index 0 $places]
   for {set index 1} {$index < [llength $places]} {incr index} {
     lassign [lindex $places [expr {$index - 1}]] before before_name
@@ -349,7 +337,7 @@ dict for {key places} $edge_pins {
   }
 }
 if {$pitch_faults == 0} {
-  pass "neighbouring pins at least $pitch_tracks tracks apart on every edge and layer"
+  pass "neighbouring pins at least $pin_pitch_tracks tracks apart on every edge and layer"
 }
 
 # pin places within their edge
