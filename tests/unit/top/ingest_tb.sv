@@ -174,7 +174,7 @@ module ingest_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic logic [47:0] group_word(int group, int w);
     return {8'(group), 12'(w), 28'(w * 7919 + group * 104729)};
   endfunction
