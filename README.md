@@ -32,14 +32,14 @@ unchanged.
 Closed: the block is signed off. `make signoff` passed in 64 minutes:
 `signoff run` gives SIGNOFF PASS for `azi_part` and for `azi_top`, in both
 modes (func, shift) at the slow, typical and fast corners, with no sign-off
-row in `signoff/pending` and no retimed register, and every project check passes on the same
-layout (flat timing with sign-off's extraction, RC correlation, stage
-margins, broadcast stages, scan shift through all 52 chains, the four-state
-run and the routed floorplan check). Each corner is timed in the flow with
-sign-off's wire capacitance (1.12, 1.00 and 0.88 times the extraction).
-`signoff run --release` gives SIGNOFF PASS at both levels on the same
-build. `make handoff` writes the hand-off views of both levels. RTL is frozen
-at commit 0a5e573.
+row in `signoff/pending` and no retimed register, and every project check
+passes on the same layout (flat timing with sign-off's extraction, RC
+correlation, stage margins, broadcast stages, scan shift through all 52
+chains, the four-state run and the routed floorplan check). Each corner is
+timed in the flow with sign-off's wire capacitance (1.12, 1.00 and 0.88
+times the extraction). `signoff run --release` gives SIGNOFF PASS at both
+levels on the same build. `make handoff` writes the hand-off views of both
+levels. RTL is frozen at commit 0a5e573.
 
 Open, each a row of `signoff/pending` under a key of the project's own,
 with its figure (the rows were written after the release run, which found
