@@ -107,9 +107,8 @@ both levels, the early sign-off checks on each placed DEF, sign-off's layout
 and constraint checks on the routed partition, the floorplan check on the
 placed and the routed levels, equivalence of the routed netlists, the scan
 shift and four-state runs of the routed netlists and the broadcast-stage
-count. CI took 830 s (13.8 minutes) on a clean clone of the release's
-build files (commit 3d13546) on this machine, against the requirements' aim
-of 30 minutes.
+count. CI took 858 s (14.3 minutes) on a clean clone of commit d5d3e2d on
+this machine, against the requirements' aim of 30 minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (about 10
