@@ -560,6 +560,98 @@ area at a density that the placer can reach. With the partitions at their
 planned 2040 um the strip was 925 um wide, and the top's cells needed 123% of
 its free area. The measured figures are in the runs table.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in the base layers, so that a functional change
+after the base masks are made can be built and protected in metal alone. The
+cells stand in groups, and every group holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - ``inverter``
+     - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 2
+     - tied low
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 2
+     - tied low
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - tied low
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - tied low
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - tied low
+   * - ``buffer``
+     - ``sg13g2_buf_2``
+     - 1
+     - tied low
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``D`` tied low, ``RESET_B`` tied high, ``CLK`` on the tree, ``SCE``
+       on ``scan_en``, ``SCD`` on its chain
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - tied low
+   * - ``tie_low``, ``tie_high``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - at most eight loads each
+
+A group takes 192.5 um2. Its outputs are left open. The flop is of the
+design's own scan and reset style. It is clocked from the root net of the
+clock that most flops of its tile use, so the tree builder gives it a leaf
+and the scan stitch puts it on a chain of that clock. It is not dont_touch,
+because a dont_touch flop stops the tree builder. The other cells and the tie
+nets are dont_touch, so repair leaves them as placed. The diodes are there for
+an ECO's rerouted nets, since a metal-only change cannot place new ones.
+
+Cells are named ``spare_G_KINDn``, where ``G`` is the group and ``KIND`` the
+kind in the table. A group placed by tile is ``C_R``, its tile's column and
+row counted from the core's south-west corner, and a group in a channel
+between two SRAMs is ``cK_P``, part ``P`` of channel ``K``. The query
+``get_cells spare_*`` finds every spare cell, and
+``get_cells spare_*_flop*`` the flops.
+
+The groups are created after global placement, before the chains are
+stitched. The core is cut into tiles of 200 um, and each tile with free rows
+gets one group at its free point nearest the tile's centre, on a 10 um grid.
+No tile group stands over a macro's halo or in a placement blockage beside an
+SRAM. Each channel between two SRAMs of the weight table (the four capture
+channels and the three gaps between pairs) gets three groups along its
+centre line instead, a sixth of the table's width from each end and in the
+middle.
+
+The pitch comes from the two logic areas. The partition's logic lies in a
+band of 243.84 um between its bank halos and a column of 114.94 um at its
+east end, so 200 um tiles give it two rows of groups along the band and a
+third in the column's north end, and its 15 groups add 0.8 points of
+utilization, inside the floorplan check's two points. The top's strip is
+1614.76 um wide, eight tiles, and the channels between the partitions are
+tiles of their own, so every logic cell lies within 200 um of a group, the
+capture flops of the weight table within about 100 um of a channel group.
+A spare gate 200 um away adds about 200 um of wire to the net that it
+joins. The floorplan check measures the distance on the placed and the
+routed levels and fails above 200 um.
+
 Pins
 ~~~~
 

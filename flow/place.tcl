@@ -10,6 +10,9 @@ run_hook place
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# spare cells, ahead of the chains that take their flops
+source flow/spares.tcl
+
 # scan chains
 source flow/scan_stitch.tcl
 

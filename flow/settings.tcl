@@ -33,6 +33,31 @@ set port_delay_cell sg13g2_dlygate4sd1_1
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 
+# spare cells
+# One group a tile of spare_pitch microns with free rows, and
+# spare_channel_groups in each channel between two SRAMs. A group carries the
+# gates that a small functional change usually needs, one flop of the
+# design's scan and reset style, and two diodes for rerouted nets. The
+# specification derives the pitch (Spare cells).
+set spare_pitch 200.0
+set spare_channel_groups 3
+set spare_grid 10.0
+set spare_group {
+  inverter sg13g2_inv_2 2
+  nand sg13g2_nand2_1 2
+  nor sg13g2_nor2_1 2
+  mux sg13g2_mux2_1 1
+  aoi sg13g2_a21oi_1 1
+  oai sg13g2_o21ai_1 1
+  buffer sg13g2_buf_2 1
+  flop sg13g2_sdfrbpq_1 1
+  diode sg13g2_antennanp 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_group_width 40.0
+
 # fill
 # The decap cells break M1.b in the kit's deck, so rows take plain fill only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

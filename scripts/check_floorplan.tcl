@@ -406,6 +406,112 @@ if {[regexp {(?n)^\s*top_supply_layer\s*=\s*"([^"]+)"} $limits -> locked_supply]
   pass "supply pins on $supply_layers"
 }
 
+# spare cells
+# Every group holds the kinds and counts of the plan, its gate and diode
+# inputs on tie cells and its gate outputs open, and every logic cell has a
+# group within spare_distance microns.
+set group_cells [dict create]
+foreach inst $cells {
+  if {[regexp {^spare_(c?[0-9]+_[0-9]+)_([a-z_]+?)[0-9]+$} [$inst getName] -> group kind]} {
+    dict lappend group_cells $group [list $inst $kind]
+  }
+}
+set group_faults 0
+set group_places {}
+set spare_area 0.0
+dict for {tile members} $group_cells {
+  set found [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  set gates 0
+  foreach member $members {
+    lassign $member inst kind
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match tie_* $kind]} {
+      continue
+    }
+    dict lappend found $kind [$master getName]
+    lassign [box_of $inst] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+    incr gates
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$kind ne "flop" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          fail "spare [$inst getName] drives [$net getName]"
+          incr group_faults
+        }
+        continue
+      }
+      if {$kind eq "flop" && $pin in {CLK SCE SCD}} {
+        continue
+      }
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        fail "spare [$inst getName] pin $pin is not on a tie cell"
+        incr group_faults
+      }
+    }
+  }
+  foreach {kind master count} $spare_group {
+    set masters [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}]
+    if {[llength $masters] != $count || [lsort -unique $masters] ne [list $master]} {
+      fail "spare group $tile holds $kind as {$masters}, planned $count of $master"
+      incr group_faults
+    }
+  }
+  if {$gates > 0} {
+    lappend group_places [list [expr {$sum_x / $gates}] [expr {$sum_y / $gates}]]
+  }
+}
+
+set spare_distance $spare_pitch
+set worst_distance 0.0
+set worst_cell ""
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [box_of $inst] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set nearest 1e30
+  foreach place $group_places {
+    lassign $place group_x group_y
+    set distance [expr {hypot($x - $group_x, $y - $group_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $worst_distance} {
+    set worst_distance $nearest
+    set worst_cell [$inst getName]
+  }
+}
+set summary [format "%d spare groups, %.0f um2; every logic cell within %.0f um of one (worst %.0f um at %s)" \
+  [llength $group_places] $spare_area $spare_distance $worst_distance $worst_cell]
+if {[llength $group_places] == 0} {
+  fail "no spare group"
+} elseif {$worst_distance > $spare_distance} {
+  fail [string map {"every logic cell within" "a logic cell beyond"} $summary]
+} elseif {$group_faults == 0} {
+  pass $summary
+}
+
 # scan
 proc clock_port {net} {
   global clock_of_net
