@@ -44,7 +44,7 @@ include tools/tools.mk
 .PHONY: all kit synth-part floorplan-part place-part views-part synth-top floorplan-top place-top views-top \
 	cts-part global-route-part route-part eco-part final-part gds-part layout-part signoff-layout-part \
 	cts-top global-route-top route-top eco-top final-top gds-top \
-	flow check-floorplan check-routed check-floorplan-fault picture picture-routed early function ci clean FORCE
+	flow check-floorplan check-routed check-floorplan-fault check-antenna-lef picture picture-routed early function ci clean FORCE
 
 all: flow
 
@@ -92,7 +92,7 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $(call constraint_files,$(1)
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$$(call layout,$(1),floorplan)
 
-$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/load.tcl flow/place.tcl $(call settings_files,$(1)) flow/scan_stitch.tcl flow/sram_capture.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) FORCE
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/load.tcl flow/place.tcl $(call settings_files,$(1)) flow/spares.tcl flow/scan_stitch.tcl flow/sram_capture.tcl $(FLOW_HOOK_FILES) $(call constraint_files,$(1)) FORCE
 	$$(hash_stamp)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
@@ -218,12 +218,36 @@ check-routed: $(BUILD)/$(PART)/final.def $(BUILD)/$(TOP)/final.def
 	CHECK_DEF=$(BUILD)/$(PART)/final.def $(call check_floorplan,$(PART))
 	CHECK_DEF=$(BUILD)/$(TOP)/final.def $(call check_floorplan,$(TOP))
 
-# The checker must refuse a placed partition whose first MX bank is turned to R0.
+# The checker must refuse a placed partition whose first MX bank is turned to
+# R0, and one that has lost the spare groups of two tile columns.
 check-floorplan-fault: $(BUILD)/$(PART)/place.def
 	mkdir -p $(BUILD)/ci
 	sed -f tests/cases/floorplan_flipped_bank.sed $< > $(BUILD)/ci/floorplan_flipped_bank.def
 	if CHECK_DEF=$(BUILD)/ci/floorplan_flipped_bank.def $(call check_floorplan,$(PART)); then \
 		echo "check_floorplan passed a flipped bank"; exit 1; fi
+	sed -f tests/cases/spare_groups_lost.sed $< > $(BUILD)/ci/spare_groups_lost.def
+	CHECK_DEF=$(BUILD)/ci/spare_groups_lost.def $(call check_floorplan,$(PART)) > $(BUILD)/ci/spare_groups_lost.log || true
+	grep -q "^FAIL .* a logic cell beyond" $(BUILD)/ci/spare_groups_lost.log || { echo "check_floorplan passed a partition without the spare groups of two tile columns"; exit 1; }
+
+# antenna values of the partition abstract
+# The check recomputes them from the routed netlist and DEF, then runs once
+# more on a copy with one gate area changed, where it must fail.
+ANTENNA_DIR ?= $(BUILD)/ci/antenna
+antenna_check = python3 scripts/check_antenna_lef.py --lef $(1) --netlist $(BUILD)/$(PART)/final.v --def $(BUILD)/$(PART)/final.def \
+	--views $(KIT)/views.tcl --macros "$(MACROS_$(PART))" --top $(PART)
+
+.PHONY: check-antenna-lef
+check-antenna-lef: $(BUILD)/$(PART)/views/$(PART).lef $(BUILD)/$(PART)/final.v $(BUILD)/$(PART)/final.def $(KIT)/views.tcl \
+		scripts/check_antenna_lef.py tests/cases/antenna_lef_wrong_value.sed
+	mkdir -p $(ANTENNA_DIR)
+	$(call antenna_check,$<) > $(ANTENNA_DIR)/check.txt || { grep -v "^ok" $(ANTENNA_DIR)/check.txt | tail -20; exit 1; }
+	tail -1 $(ANTENNA_DIR)/check.txt
+	sed -f tests/cases/antenna_lef_wrong_value.sed $< > $(ANTENNA_DIR)/wrong_value.lef
+	! cmp -s $< $(ANTENNA_DIR)/wrong_value.lef || { echo "check-antenna-lef: the changed value matched nothing"; exit 1; }
+	if $(call antenna_check,$(ANTENNA_DIR)/wrong_value.lef) > $(ANTENNA_DIR)/wrong_value.txt; then \
+		echo "check-antenna-lef: the check passed a changed gate area"; exit 1; fi
+	grep "^FAIL lb_valid gate area" $(ANTENNA_DIR)/wrong_value.txt
+	@echo "check-antenna-lef: the abstract's antenna values match the routed partition, and the changed one fails"
 
 # layout pictures, committed under runs/
 picture: runs/$(PART)_placed.png runs/$(TOP)_placed.png
@@ -247,7 +271,7 @@ function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
-ci: function flow early check-floorplan check-routed signoff-layout-part equiv scan-sim xprop-sim broadcast-stages
+ci: function flow early check-floorplan check-floorplan-fault check-routed check-antenna-lef signoff-layout-part equiv scan-sim xprop-sim broadcast-stages
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
@@ -314,6 +338,7 @@ equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)
 	$(call equivalence_passed,$(PART))
 	$(call equivalence_passed,$(TOP))
 	$(call equivalence_failed,$(PART)_fault) || { echo "equivalence passed a partition netlist with one gate changed"; exit 1; }
+	@echo "equiv: both routed netlists are proved equal to the RTL, and the changed gate is found"
 
 # scan shift and four-state simulation of the routed netlists
 # The netlists are copied first, because the layout targets rewrite them in
@@ -439,8 +464,9 @@ broadcast-stages: scripts/broadcast_stages.py $(KIT)/views.tcl $(CORR_INPUT)/$(P
 
 # whole sign-off
 # Rebuilds every level to GDS with its ECO stage, runs sign-off on the
-# partition and then on the top, and then the project's own checks on the
-# same layout, with sign-off's extraction where a check compares against it.
+# partition and then on the top, and then the project's own checks and the
+# routed netlists' equivalence on the same layout, with sign-off's extraction
+# where a check compares against it.
 # Each step gives one line in the summary, and the target fails when any
 # step fails or cannot run. Threads are pinned so that a rerun repeats.
 # SIGNOFF_RECORD = 1 writes the figures to runs/signoff.csv, and
@@ -479,7 +505,9 @@ signoff:
 	$(call signoff_step,$(TOP),broadcast-stages,$(MAKE) --no-print-directory broadcast-stages) || status=1; \
 	$(call signoff_step,both,scan-shift,$(MAKE) --no-print-directory scan-sim) || status=1; \
 	$(call signoff_step,$(TOP),four-state,$(MAKE) --no-print-directory xprop-sim) || status=1; \
-	$(call signoff_step,both,floorplan,$(MAKE) --no-print-directory check-routed check-floorplan) || status=1; \
+	$(call signoff_step,both,floorplan,$(MAKE) --no-print-directory check-routed check-floorplan check-floorplan-fault) || status=1; \
+	$(call signoff_step,$(PART),antenna-values,$(MAKE) --no-print-directory check-antenna-lef) || status=1; \
+	$(call signoff_step,both,equivalence,$(MAKE) --no-print-directory equiv) || status=1; \
 	cat $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"

@@ -52,7 +52,7 @@ are those under ``build/LEVEL/``, except for the kit set-up.
        set-up
      - ``floorplan.odb``
    * - place
-     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``,
+     - ``flow/place.tcl``, ``flow/spares.tcl``, ``flow/scan_stitch.tcl``,
        ``flow/sram_capture.tcl``
      - ``floorplan.odb``
      - ``place.odb``, ``place.def``, ``place_paths.rpt``,
@@ -189,10 +189,19 @@ Checks
        at the top or two in the partition, or the placed partition is more
        than two points off its 62% utilization. A routed level's
        utilization is only reported, since the tree, repair and fill add
-       cells
+       cells. It fails too when a spare group lacks a planned cell, a spare
+       input is not on a tie cell, a spare gate drives a net, or a logic
+       cell has no spare group within ``spare_pitch``
    * - ``check-floorplan-fault``
-     - a placed partition with one bank flipped
-     - the check passes it
+     - a placed partition with one bank flipped, and one whose spare groups
+       of two tile columns are renamed away
+     - the check passes either
+   * - ``check-antenna-lef``
+     - the partition's LEF, ``final.v`` and ``final.def``, the kit's LEF
+       views
+     - a pin's gate, diffusion, metal, side or cut area in the LEF differs
+       from that recomputed from the routed partition, or a copy with one
+       gate area changed passes
    * - ``early``
      - ``place.def`` of both levels
      - sign-off's constraint and tap checks fail
@@ -231,8 +240,9 @@ Checks
      - a pin of a view cannot be matched with the netlist timing
 
 ``make ci`` runs ``function``, ``flow``, ``early``, ``check-floorplan``,
-``check-routed``, ``signoff-layout-part``, ``equiv``, ``scan-sim``,
-``xprop-sim`` and ``broadcast-stages``. The whole sign-off runs and the
+``check-floorplan-fault``, ``check-routed``, ``check-antenna-lef``,
+``signoff-layout-part``, ``equiv``, ``scan-sim``, ``xprop-sim`` and
+``broadcast-stages``. The whole sign-off runs and the
 targets that read them (``flat-timing``, ``correlation``, ``stage-margins``,
 ``model-accuracy``), and ``handoff``, run outside CI. The integration notes,
 section Hand-off views, list what ``handoff`` writes.
@@ -267,7 +277,11 @@ the summary is complete.
    * - ``broadcast-stages``, ``scan-shift``, ``four-state``
      - ``make broadcast-stages``, ``scan-sim`` and ``xprop-sim``
    * - ``floorplan``
-     - ``make check-routed check-floorplan``
+     - ``make check-routed check-floorplan check-floorplan-fault``
+   * - ``antenna-values``
+     - ``make check-antenna-lef``
+   * - ``equivalence``
+     - ``make equiv``, the routed netlists of both levels against their RTL
 
 The design is signed off when one such run passes every step.
 
@@ -517,6 +531,15 @@ figures come from sign-off runs of the slack and parasitics checks alone
      - -0.113
      - 0.010
 
+The check also times the routed database with sign-off's extraction itself
+and compares that WNS with the worst setup slack of sign-off's table, so that
+an extraction that was read wrongly, or that does not match the table, fails
+it even when the estimate agrees with the table. The limit of that
+comparison and its reason are given in the Kuchipudi-AZI verification
+document, section Project checks. At run 37, whose final DEFs equal those of
+run 36, the two agreed within 0.001 ns at both levels (record WNS of
+sign-off's extraction in the correlation check).
+
 Stage margins
 -------------
 
@@ -726,6 +749,33 @@ Placement and repair
    * - ``scan_chain_max``
      - 1000
      - the specification's chain length
+   * - ``spare_pitch``
+     - 200.0 um
+     - one spare group a tile with free rows, every logic cell within this
+       distance of a group (specification, section Spare cells)
+   * - ``spare_channel_groups``
+     - 3
+     - groups along each channel between two SRAMs, which the tiles' groups
+       keep out of (specification, section Spare cells)
+   * - ``spare_grid``
+     - 10.0 um
+     - the grid on which a tile's free point nearest its centre is found
+   * - ``spare_group``
+     - two ``inv_2``, two ``nand2_1``, two ``nor2_1``, one each of
+       ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_2`` and ``sdfrbpq_1``,
+       two ``antennanp``
+     - the gates of a small functional change, a flop of the design's scan
+       and reset style, and diodes for rerouted nets (specification,
+       section Spare cells)
+   * - ``spare_tie_low``, ``spare_tie_high``, ``spare_tie_fanout``
+     - ``tielo``, ``tiehi``, 8
+     - the kit's fanout limit of 8
+   * - ``spare_group_width``
+     - 40.0 um
+     - a group's cells are set side by side in rows of this width before
+       legalization. With every tie cell left at the origin instead, the
+       legalizer moved 2,040 cells over 50 um, the weight table's capture
+       flops among them, and placement slack fell to -0.046 ns
 
 Clock tree
 ~~~~~~~~~~

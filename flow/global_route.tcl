@@ -13,48 +13,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 run_hook global_route
 
-# diodes at hardened blocks
-# A block's abstract carries no antenna values, so the antenna check can't
-# see a long wire into one of its inputs or out of one of its outputs. A
-# diode goes beside each block input and beside each gate that a block drives.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $env(BLOCKS)} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set targets {}
-    if {[$iterm isInputSignal]} {
-      lappend targets $iterm
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ni $env(BLOCKS)} {
-          lappend targets $load
-        }
-      }
-    }
-    foreach target $targets {
-      set diode [odb::dbInst_create $block $diode_master block_diode_$diodes]
-      [$diode findITerm A] connect $net
-      set box [$target getBBox]
-      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $diode setPlacementStatus PLACED
-      incr diodes
-    }
-  }
-}
-if {$diodes > 0} {
-  detailed_placement
-  global_connect
-}
-puts "block diodes: $diodes"
-
 # global route
 # An overflow stops the stage here, with the congestion report written.
 global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
@@ -75,6 +33,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
 # antennas
+# The partition's abstract carries the gate, diffusion and wire areas of its
+# side of every pin, so a net that crosses a partition's edge is judged whole
+# and gets a diode only where the rules need one.
 estimate_parasitics -global_routing
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 check_antennas
