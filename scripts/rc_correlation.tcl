@@ -179,9 +179,20 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_sla
     set rerun_wns [get_property $path slack]
   }
 }
+if {$rerun_wns eq ""} {
+  stop "no setup path on the routed database"
+}
 set wns_difference [expr {$estimate_wns - $signoff_wns}]
 figure wns_estimate [format %.3f $estimate_wns]
 figure wns_signoff [format %.3f $signoff_wns]
 figure wns_recomputed [format %.3f $rerun_wns]
 figure wns_difference [format %.3f $wns_difference] "|x|<=$wns_limit" [expr {abs($wns_difference) <= $wns_limit ? "PASS" : "FAIL"}]
-exit [expr {abs($delay_error) > $delay_limit || abs($wns_difference) > $wns_limit}]
+
+# sign-off's table against this timing of its extraction
+# At run 37 the two agreed within 0.011 ns on every path they share, output ports aside.
+set recomputed_limit 0.02
+set recomputed_difference [expr {$rerun_wns - $signoff_wns}]
+figure wns_recomputed_difference [format %.3f $recomputed_difference] "|x|<=$recomputed_limit" \
+  [expr {abs($recomputed_difference) <= $recomputed_limit ? "PASS" : "FAIL"}]
+exit [expr {abs($delay_error) > $delay_limit || abs($wns_difference) > $wns_limit ||
+  abs($recomputed_difference) > $recomputed_limit}]
