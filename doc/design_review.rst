@@ -19,6 +19,16 @@ with the RTL assertions on. For P1 to P4 the covering runs are runs of the
 flow, numbered as in the runs table, and the status gives its own commit
 where it differs.
 
+Releases 1.1 and 1.2 change the design after release 1.0, so their plan went
+through a review of the same kind. Release 1.1 adds spare cells to both
+levels and lets the antenna values of the partition's abstract replace the
+top's diodes beside the partition pins. Release 1.2 is a metal-only
+functional ECO of the top on the spare cells of release 1.1. That review
+found E1 to E5, and each fix is part of the plan. Their covering runs are
+the ``make signoff`` run of release 1.1 and the sign-off of the ECO under
+its own configuration, which is release 1.2 work. None of them has been
+run yet, and the status column says so.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 7 30 14 16
@@ -212,3 +222,53 @@ where it differs.
        to 4.77 ns but left setup at -0.01 to -0.32 ns (runs 21 to 25). At
        run 33 (derived outline) 4.25 ns and 0.42 ns with sign-off's
        extraction
+   * - E1
+     - The ECO edits ``rtl/`` in place. ``make`` then reruns the top's
+       synthesis on the changed RTL, so the base layout that the ECO started
+       from can no longer be rebuilt, and the ``[frozen]`` table compares
+       the ECO with the wrong layout.
+     - high
+     - The frozen design's RTL and scripts stay as they are. The change is a
+       patch in ``eco/`` that ``make`` applies to a copy of the RTL.
+     - ``[frozen]`` table of the ECO's sign-off configuration
+       (``signoff/azi_top_eco.toml``)
+     - release 1.2, not yet run
+   * - E2
+     - A ``[frozen]`` table in the top's own sign-off configuration judges
+       the base's files against the changed RTL.
+     - high
+     - The ECO has its own sign-off configuration with the same limits as
+       the top, its ``[frozen]`` table and its own targets. The top's
+       configuration stays that of the base.
+     - whole sign-off run of ``signoff/azi_top_eco.toml``
+     - release 1.2, not yet run
+   * - E3
+     - A spare flip-flop left off the chains fails the scan shift check, one
+       with a tied clock fails flat timing at its clock pin, and one marked
+       dont_touch stops the tree builder.
+     - high
+     - Spare flip-flops take the clock tree, are not dont_touch, and are
+       stitched into the chains by location, with every chain within its
+       1,000-flop limit. The top's longest ``core_clk`` chain holds 954
+       flops at release 1.0, so each of its 16 chains can take 46 more.
+     - ``make scan-sim`` and ``make flat-timing`` in the ``make signoff``
+       run of release 1.1, and the tree builder in that run's flow
+     - release 1.1, not yet run
+   * - E4
+     - ``make equiv`` proves the base's routed netlist against the base's
+       RTL. Run unchanged for release 1.2, it proves only the base and not
+       the ECO.
+     - high
+     - The ECO adds its own equivalence step, which proves the ECO's routed
+       netlist equal to the patched copy of the RTL.
+     - the ECO's equivalence step
+     - release 1.2, not yet run
+   * - E5
+     - Once the top's blanket diodes beside the partition pins are gone, a
+       net that an ECO reroutes may need a diode, which a metal-only change
+       cannot place.
+     - medium
+     - The spare groups hold antenna diodes, which an ECO connects in metal.
+     - sign-off's antenna check in the ``make signoff`` run of release 1.1,
+       and in the sign-off of ``signoff/azi_top_eco.toml``
+     - release 1.1 and release 1.2, neither run yet

@@ -6,8 +6,11 @@ its four partitions and all 25 SRAMs inside. Its outline is 2977 x 2290 um
 (6,817,330 um2), derived at RTL freeze from the measured cell area as the
 specification describes (section Outline at RTL freeze). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
-routes no wire across it. The figures below are those of the layout of run 33
-of the runs table, which signed off at both levels.
+routes no wire across it. Release 1.0 is the layout of run 37 of the runs
+table, which ``make signoff`` rebuilt from a clean checkout of commit 278468a
+and which signed off at both levels. Its final DEFs are byte-identical to
+those of run 36. Each measured figure below names the run that gave it, and
+figures of earlier runs are given only where run 37 did not measure them.
 
 Clocks and resets
 -----------------
@@ -33,34 +36,46 @@ Clocks and resets
      - Asserted at any time, released at any time
 
 ``core_clk`` enters on the south edge at x = 7.68 um (Metal4) and
-``ingest_clk`` on the north edge at x = 2169.6 um (Metal4). Inside the block
-the clock reaches every register and SRAM clock pin of both levels as follows
-(flat timing of run 33 with sign-off's extraction of both levels, rising edge,
-5% late derate).
+``ingest_clk`` on the north edge at x = 2169.6 um (Metal4), as placed in run
+36 and rebuilt unchanged in run 37. Inside the block the clock reaches every
+register and SRAM clock pin of both levels as follows, in flat timing with
+sign-off's extraction of both levels (rising edge, 5% late derate). The
+earliest arrival is the latest less the skew.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Insertion, earliest / mean / latest (ns)
+     - Insertion, earliest / latest (ns)
      - Skew (ns)
+     - Run
    * - ``core_clk``
      - slow
-     - 3.832 / 4.097 / 4.253
-     - 0.421 (0.296 over the registers alone)
+     - 3.111 / 3.682
+     - 0.571
+     - 37
    * - ``core_clk``
      - fast
-     - 1.520 / 1.652 / 1.703
-     - 0.183
+     - 1.334 / 1.598
+     - 0.264
+     - 37
    * - ``ingest_clk``
      - slow
-     - 1.29 to 1.36
+     - 1.29 / 1.36
      - 0.07
+     - 33
 
-The limits are 5.1 ns of insertion and 0.7 ns of skew at the slow corner. The
-port budgets count from the mean clock arrival at the block's port registers,
-which the top's sign-off of run 33 gives as follows.
+The limits are 5.1 ns of insertion and 0.7 ns of skew at the slow corner.
+Run 37 recorded only the latest arrival and the skew of ``core_clk``, so the
+``ingest_clk`` figures are those of run 33 and were not measured on the
+release.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which the top's sign-off of run 33 gave as follows. These
+arrivals were not recorded for run 37, whose ``core_clk`` tree reaches its
+latest pin 0.57 ns earlier than that of run 33 (3.68 against 4.25 ns), so
+the table is not the release's.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +100,10 @@ which the top's sign-off of run 33 gives as follows.
      - 0.018
 
 The chip's registers that exchange data with the block should be clocked at
-about these arrivals, so its ``core_clk`` registers that talk to the block are
-balanced to a latency of about 3.9 ns at the slow corner. The block's timing
-views carry these arrivals in their arcs.
+about the block's own arrivals at its port registers. The release's timing
+views carry these arrivals in their arcs, and the chip should balance its
+``core_clk`` registers that talk to the block to them rather than to the
+3.9 ns of run 33.
 
 Both resets are released inside the block through synchronizers, so the chip
 needs no reset synchronizer of its own for them. Both clocks must keep running
@@ -170,11 +186,12 @@ The views are written from the flow's extraction, not sign-off's, so they
 are estimates (section Estimates). The constraints of both levels leave the
 input driving cell out while the views are written, since the view writer
 would count it into every arc, so the chip counts its own driver once. The
-top's constraints do so from run 36 on. The top's views written before,
-among them those of the record "Accuracy of the timing models and the
-hand-off views", hold an ``sg13g2_buf_4`` driver in each input arc, which
-makes setup at the block's inputs pessimistic and hold optimistic by about
-that buffer's delay. This was not measured.
+top's constraints do so from run 36 on, so the release's views (run 37)
+leave it out. The top's views written before, among them those of run 34 in
+the record "Accuracy of the timing models and the hand-off views", hold an
+``sg13g2_buf_4`` driver in each input arc, which makes setup at the block's
+inputs pessimistic and hold optimistic by about that buffer's delay. This
+was not measured.
 
 Pins and supplies
 -----------------
@@ -231,22 +248,23 @@ own supply pins at the power of the workload run at the typical corner.
 
    * - Level
      - Limit
-     - VDD, run 33
-     - VSS, run 33
-   * - ``azi_part``, from its TopMetal1 pins
+     - VDD, run 37
+     - VSS, run 37
+   * - ``azi_part``, from its TopMetal1 pins, at 41.18 mW
      - 1.5%
-     - 0.047% (0.565 mV)
-     - 0.042% (0.507 mV)
-   * - ``azi_top``, from its TopMetal2 strap ends, at 154.1 mW
+     - 0.062%
+     - 0.073%
+   * - ``azi_top``, from its TopMetal2 strap ends, at 255.9 mW
      - 1.5%
-     - 0.059% (0.713 mV)
-     - 0.060% (0.722 mV)
+     - 0.064%
+     - 0.066%
 
 The block thus claims the whole 3% from its strap ends inward, and any drop
 in the chip's grid up to those ends is outside that share and must be
-budgeted by the chip. The drop measured inside the block is about 0.11%, so a
-chip that holds 3% end to end can give its own grid the rest once it accepts
-the measured figure in place of the block's budget. The drop is static only.
+budgeted by the chip. The drop measured inside the block is at most 0.14%
+(``VSS``, both levels of run 37 added), so a chip that holds 3% end to end
+can give its own grid the rest once it accepts the measured figure in place
+of the block's budget. The drop is static only.
 Dynamic drop and current density were not judged.
 
 Hand-off views
@@ -292,8 +310,10 @@ sign-off's corners. The views are built and not committed.
    * - Netlist with the scan chains stitched, without and with supply pins
      - ``<level>.v``, ``<level>_power.v``
      - ``make final-part``, ``make final-top`` (``flow/finish.tcl``)
-     - Not checked again for the hand-off. ``make equiv`` proves
-       ``final.v`` equal to the RTL, and was last run on an earlier layout
+     - Sign-off's equivalence check against the synthesized netlist, in
+       run 37. ``make equiv`` proves ``final.v`` equal to the RTL in CI, but
+       ``make signoff`` does not run it, so it was not run on the build of
+       run 37
    * - SPEF for each extraction corner of sign-off
      - ``<level>_slow_1p08V_125C.spef``, ``<level>_typ_1p20V_25C.spef``,
        ``<level>_fast_1p32V_m40C.spef``
@@ -322,19 +342,21 @@ without its library name, so that a session of any one corner can read it.
 
 A fresh session then reads the written SDC alone and must give the figures
 of the project's SDC at the slow corner, or ``make handoff`` fails. A copy of
-the written file without its reference pins must give other figures. In the
-run of the record "Accuracy of the timing models and the hand-off views"
-every figure was equal in both modes at both levels (the top's functional
-mode had 0.141 ns of setup and 0.255 ns of hold slack and no negative
-slack), and each copy without reference pins gave other figures (the top's
-functional setup fell to -2.657 ns).
+the written file without its reference pins must give other figures. In
+run 34 (record "Accuracy of the timing models and the hand-off views") every
+figure was equal in both modes at both levels (the top's functional mode had
+0.141 ns of setup and 0.255 ns of hold slack and no negative slack), and
+each copy without reference pins gave other figures (the top's functional
+setup fell to -2.657 ns). On the build of run 37 every written SDC again
+read back with the figures of the project's SDC.
 
-The same run measured the Liberty views against netlist timing of the same
-layout with sign-off's extraction, in the functional mode. The partition's
-views were compared with the partitions as netlists at every partition pin,
-and the top's views with the top's netlist at every port. The table gives
-the largest difference in slack, model minus netlist, in ns, so a positive
-figure is an optimistic model.
+On the build of run 37 ``make model-accuracy`` measured the Liberty views
+against netlist timing of the same layout with sign-off's extraction, in
+the functional mode. The partition's views were compared with the
+partitions as netlists at every partition pin, and the top's views with the
+top's netlist at every port. The table gives the range of the difference in
+slack, model minus netlist, in ns, so a positive figure is an optimistic
+model.
 
 .. list-table::
    :header-rows: 1
@@ -347,51 +369,53 @@ figure is an optimistic model.
    * - Partition
      - 921 partition pins
      - slow
-     - -0.020
-     - +0.017
+     - -0.026 to +0.019
+     - -0.138 to +0.022
    * - 
      - 
      - fast
-     - -0.007
-     - -0.006
+     - -0.009 to +0.008
+     - -0.061 to +0.007
    * - Top
      - 399 ports, resets aside
      - slow
-     - -0.101
-     - +0.086
+     - -0.162 to +0.045
+     - -0.080 to +0.135
    * - 
      - 
      - fast
-     - -0.034
-     - +0.029
+     - -0.056 to +0.020
+     - -0.031 to +0.046
    * - Top
      - ``core_rst_n``
      - slow
-     - +3.254
+     - +3.003
      - 
    * - 
      - 
      - fast
-     - +1.368
+     - +1.276
      -
 
-Against the flow's own extraction, from which the views are written, both
-models are within 11 ps (resets aside), so the differences come from the two
-extractions. The top's model reads the hold slack of its outputs up to 29 ps
-better than the netlist at the fast corner, which the chip should keep as
-margin. The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``, which
-the model does not keep, so the chip must bound both resets itself and not
-take their slack from the model.
+The partition's largest hold difference is at ``u_part1/core_rst_n``, where
+the model is pessimistic. Run 34 made the same comparison against the flow's
+own extraction, from which the views are written, and found both models
+within 11 ps (resets aside), so the differences come from the two
+extractions. The top's model reads the hold slack of its outputs up to 46 ps
+better than the netlist at the fast corner (run 37), which the chip should
+keep as margin. The reset inputs are bounded by ``set_max_delay
+-ignore_clock_latency``, which the model does not keep, so the chip must
+bound both resets itself and not take their slack from the model.
 
 The Liberty files keep the library names that they were written with
 (``azi_part_slow`` and so on). They rest on the flow's extraction and on
 abstracts, and are estimates (section Estimates). The SRAMs' fast views are
 characterised at -55 C, not at the fast corner's -40 C. The top's views of
-that run were written with the constraints' input driving cell counted into
-their arcs (section Timing views). The merged top GDS holds two different
-cells named ``RM_IHPSG13_1P_ROWDEC6`` from the two SRAM layouts, the second
-renamed ``RM_IHPSG13_1P_ROWDEC6$1``, so a chip merge that binds cells by
-name must keep them apart.
+run 34 were written with the constraints' input driving cell counted into
+their arcs, and those of run 37 without it (section Timing views). The
+merged top GDS holds two different cells named ``RM_IHPSG13_1P_ROWDEC6``
+from the two SRAM layouts, the second renamed ``RM_IHPSG13_1P_ROWDEC6$1``,
+so a chip merge that binds cells by name must keep them apart.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +509,10 @@ Scan
 The block has full scan with separate chains for each clock. All 52 chains are
 reached through the top's ports. A partition's chains pass through the top on
 wire and buffers only. Every one of the 23,569 scan flops (17,601 of the top
-and 1,492 in each partition) is on a chain.
+and 1,492 in each partition) is on a chain, as the scan shift check found
+in run 37. The chain lengths below are those traced on the routed netlists
+of run 28. In run 37 the check found 186 to 187 flops in each partition
+chain and at most 954 in a chain of the top.
 
 .. list-table::
    :header-rows: 1
@@ -575,13 +602,15 @@ kernel data register), which the tester must mask.
 
 ``make scan-sim`` shifts a pattern through every chain of both routed levels
 and ``make xprop-sim`` checks that no control output of the routed top is
-unknown after reset. Both ran without a miss on the routed netlists of run 28
-(record Scan shift and four-state runs of the routed netlists), and CI runs
-them on every routed build. They run without cell delays, make one capture
-only, and never combine ``test_mode`` with a reset, so the reset bypass is not
-simulated. Shift timing is judged by sign-off's shift mode, where the top's
-worst hold slack is 0.086 ns at the fast corner (run 33). The project
-delivers no test patterns and no fault coverage figure.
+unknown after reset. Both were first run on the routed netlists of run 28
+(record Scan shift and four-state runs of the routed netlists), both passed
+on those of run 37 in ``make signoff``, and CI runs them on every routed
+build. They run without cell delays, make one capture only, and never
+combine ``test_mode`` with a reset, so the reset bypass is not simulated.
+Shift timing is judged by sign-off's shift mode. In run 37 the top's hold
+slack over both modes and all corners is at least 0.097 ns, and flat timing
+across both levels gives 0.067 ns of hold in the shift mode at the fast
+corner. The project delivers no test patterns and no fault coverage figure.
 
 SRAM test pins
 --------------
@@ -620,16 +649,20 @@ follows, so none of them reaches a pin of the block.
      - every access is a read or a write
 
 The ties are made by the kit's tie cells, which synthesis and the repair after
-placement put in (1,376 tie cells in the top after placement, runs table,
-section Cell counts). The block therefore has no memory test access. The
-SRAMs are neither on a chain nor reachable through their BIST ports, and a
-memory test has to run through the block's function.
+placement put in (1,376 tie cells in the top after placement in run 20,
+runs table, section Cell counts). The block therefore has no memory test
+access. The SRAMs are neither on a chain nor reachable through their BIST
+ports, and a memory test has to run through the block's function.
 
 Sign-off
 --------
 
-Both levels of run 33 passed a whole sign-off run (``SIGNOFF PASS``, 28 checks
-for ``azi_part`` and 30 for ``azi_top``, excerpts in the runs folder). Each
+Both levels of run 37 passed a whole sign-off run in ``make signoff``
+(``SIGNOFF PASS``, excerpts in the runs folder). In ``azi_part`` 28 checks
+passed and frozen, rebuilt, levels, goals, faults and record were not
+applicable. In ``azi_top`` 31 checks passed and frozen, rebuilt and record
+were not applicable. ``signoff run --release`` then passed at both levels on
+the same build (347 s for ``azi_part``, 2,814 s for ``azi_top``). Each
 level was timed in both modes at the slow, typical and fast corners with
 sign-off's own extraction. The checks include the testbench on RTL and
 netlists, coverage, mutants, equivalence, the RTL check, crossings, placement,
@@ -647,11 +680,12 @@ checks must cover what matters to it.
      - Reason or cover
    * - The kit's extra DRC rules
      - top
-     - ``extra_rules = false`` in the top's sign-off configuration: over
-       10,000 cells the extra rules run on one core for over an hour on this
-       die, and a release run leaves them out too. The top's DRC ran 590
-       rules. The partition's own run included them (862 rules), so only the
-       top's own shapes and the joins to the partitions go unchecked by them
+     - ``extra_rules = false`` in the top's sign-off configuration of
+       release 1.0: over 10,000 cells the extra rules run on one core for
+       over an hour on this die, and a release run leaves them out too. The
+       top's DRC ran 590 rules in run 33. The partition's own runs include
+       them (862 rules in run 9), so only the top's own shapes and the joins
+       to the partitions go unchecked by them
    * - The kit's density rules
      - both levels
      - not enabled in either configuration. The block holds filler cells
@@ -668,21 +702,23 @@ checks must cover what matters to it.
      - top
      - the partition's abstract carries no antenna values, so the check sees
        only the top's side. A diode stands beside every partition input and
-       every gate that a partition drives (993 diodes in the routed top with
-       those of antenna repair). The kit's antenna deck was not run in a
-       stricter form that counts these nets
+       every gate that a partition drives (993 diodes at the top in runs 11
+       and 20, the last runs that counted them). The kit's antenna deck was
+       not run in a stricter form that counts these nets
    * - Paths inside the partitions at the top
      - top
      - the top times each partition by its Liberty view. ``make
        flat-timing`` times both levels flat at the slow and fast corners in
-       both modes with sign-off's extraction (setup 0.092 ns, hold 0.073 ns,
-       run 33). The typical corner and crosstalk were not timed flat
+       both modes with sign-off's extraction (setup 0.130 ns, hold 0.067 ns,
+       run 37). The typical corner and crosstalk were not timed flat
    * - A full proof in the RTL check
      - both levels
-     - 431 of 55,951 compare points at the top and 32 of 3,755 in the
-       partition rest on random cycles. ``make equiv`` proves both routed
-       netlists equal to the RTL, with ``scan_en`` held low and the scan
-       outputs left out
+     - in run 37, 17,170 of the top's 17,601 next states were proved and 431
+       of its 55,677 compare points rest on random cycles. In the partition
+       1,076 of 1,492 next states were proved and the others rest on
+       random runs. ``make equiv`` proves both routed netlists equal to the
+       RTL, with ``scan_en`` held low and the scan outputs left out, in CI
+       but not in ``make signoff``
    * - Crossings in the shift mode
      - top
      - not searched. The shift mode's reset entry is listed with its reason
@@ -702,17 +738,19 @@ The following figures rest on an estimate and are marked so wherever they
 are used.
 
 * The Liberty views of both levels are written from the flow's extraction.
-  At run 33 that extraction was read with nominal capacitance at every
-  corner, against sign-off's 1.12 at the slow and 0.88 at the fast corner.
-  Every figure that the chip computes with them is an estimate. The top's
+  From run 34 on, and so in run 37, that extraction takes sign-off's
+  capacitance scale at each corner (1.12 at the slow and 0.88 at the fast
+  corner), but it is not sign-off's own extraction. Every figure that the
+  chip computes with the views is an estimate. The top's
   views written before run 36 also count an ``sg13g2_buf_4`` driver into
   each input arc (section Timing views).
-* The top's sign-off slack (setup 0.093 ns, hold 0.086 ns) times the
-  partitions by their views. The flat timing with sign-off's extraction of
-  both levels (setup 0.092 ns, hold 0.073 ns) does not, and is the figure to
-  use.
-* Power, 154.1 mW, is that of the workload run at the typical corner without
-  cell delays, with each partition counted at the 16.4 mW of its own run.
+* The top's sign-off slack in run 37 (setup 0.130 ns, hold 0.097 ns) times
+  the partitions by their views. The flat timing of run 37 with sign-off's
+  extraction of both levels (setup 0.130 ns, hold 0.067 ns) does not, and is
+  the figure to use.
+* Power, 255.9 mW in run 37, is that of the workload run at the typical
+  corner without cell delays, with each partition counted at the 41.18 mW
+  of its own run.
 * The static drop is computed at that power with ideal supplies at every
   strap end.
 * The port budgets rest on an assumed neighbour, an ``sg13g2_buf_4`` driver

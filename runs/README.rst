@@ -395,9 +395,9 @@ core less the macros grown by their 12 um halos, as
      - 63.8%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
-each level. Runs 6 and 7 are what ``make flow`` builds from a clean checkout,
-and CI ran them with the sign-off early checks and the floorplan check, all
-passing, in about three minutes.
+each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
+of commit dad95ca, and CI ran them with the sign-off early checks and the
+floorplan check, all passing, in about three minutes.
 
 Rows 8 to 11 go past placement with propagated clocks, and repair there
 loads the slow and the fast corner together. Hold is the worst at the fast
@@ -405,15 +405,16 @@ corner. Slack marked sign-off is that of ``make signoff-layout-part`` on
 extracted parasitics, worst over both modes. Overflow is the global router's
 total over gcell edges. Run 11 starts from the placement of run 7, and its
 figures at global route are taken before repair, with congestion allowed.
-The partition takes about 15 seconds from placement to GDS (clock tree 7 s,
-global route 2 s, detailed route 3 s, finish 1 s, GDS 1.4 s).
+In run 9 the partition took about 15 seconds from placement to GDS (clock
+tree 7 s, global route 2 s, detailed route 3 s, finish 1 s, GDS 1.4 s).
 
 Rows 12 to 20 are the top's routing runs. Their overflow is the number of
 tracks over the derated capacity at the first global route, and their slack
-at global route is given before and after repair. Run 20 is what
-``make final-top VIEWS_FROM=final`` builds. The top takes about two and a
-half minutes from floorplan to the routed and extracted database (placement
-19 s, clock tree 60 s, global route 25 s, detailed route 36 s, finish 9 s).
+at global route is given before and after repair. Run 20 was what
+``make final-top VIEWS_FROM=final`` built at commit b53a6e0, and it took about
+two and a half minutes from floorplan to the routed and extracted database
+(placement 19 s, clock tree 60 s, global route 25 s, detailed route 36 s,
+finish 9 s).
 Slack marked routed is that of the flow's own extraction, not of sign-off.
 Rows 21 to 25 start from the placement of run 20 and try the planned clock
 trunk, with slack at global route after repair only.
@@ -423,21 +424,26 @@ run on the same layout, and DRC counts sign-off's markers where a whole run
 was made, else the router's. Area and utilization are the top's standard
 cells after routing, fill left out, over the strip's free area. Runs 29 and
 30 are trials in a copy of the repository at the outline derived at RTL
-freeze. Run 33 is what ``make flow`` builds, and the layout of this pass:
-both levels at the outline derived at RTL freeze, with the ECO and final
-extraction taking the kit's cut resistances. Its partition routes at
-0.138 ns setup and 0.098 ns hold in the flow, 0.110 and 0.058 ns at
-sign-off, with 234,333 um2 of cells (65.6% of its free core after routing,
-62.1% at placement).
+freeze. Run 33 was the first build of both levels at the outline derived at
+RTL freeze, with the ECO and final extraction taking the kit's cut
+resistances. Its partition routes at 0.138 ns setup and 0.098 ns hold in the
+flow, 0.110 and 0.058 ns at sign-off, with 234,333 um2 of cells (65.6% of
+its free core after routing, 62.1% at placement).
 
 Runs 34 to 36 time each corner with sign-off's wire capacitance. Slack
 marked sign-off there is that of the slack and parasitics checks alone, and
 hold marked routed is the flow's after the ECO stage. Run 36 is the layout
-of commit 278468a, which ``make signoff`` rebuilt from a clean checkout with
-byte-identical final DEFs. Its partition routes at 0.312 ns setup and
-0.084 ns hold in the flow, 0.312 and 0.075 ns at sign-off, with
-237,238 um2 of cells (66.4% of its free core after routing, 62.4% at
-placement).
+of commit 278468a. Its partition routes at 0.312 ns setup and 0.084 ns hold
+in the flow, 0.312 and 0.075 ns at sign-off, with 237,238 um2 of cells
+(66.4% of its free core after routing, 62.4% at placement).
+
+Run 37 is ``make signoff`` on a clean checkout of commit 278468a with an
+empty build folder. Its final DEFs are byte-identical to those of run 36,
+and its sign-off figures are those of the whole runs: SIGNOFF PASS at both
+levels, partition setup 0.312 ns and hold 0.075 ns, top setup 0.130 ns and
+hold 0.097 ns. Run 37 is the layout of release 1.0, and
+``signoff run --release`` passed at both levels on its build (347 s for the
+partition, 2,814 s for the top).
 
 Cell counts
 -----------
@@ -452,14 +458,14 @@ Cell counts
      - Flops
      - Tie cells
      - Macros
-   * - azi_part
+   * - azi_part, run 6
      - synthesis
      - 11,311
      - 302
      - 1,492
      - (in logic)
      - 4
-   * - azi_part
+   * - azi_part, run 6
      - placement
      - 11,878
      - 1,105
@@ -517,14 +523,15 @@ Records
 * ``2026-12-22-top-global-route.rst``: the scan ports, channels and layer
   settings that let the top route, and its clock insertion after routing.
 * ``2026-12-22-flat-timing.rst``: the routed top timed with the partitions
-  as netlists (``make flat-timing``). Setup and hold are met, and the
-  insertion delay of ``core_clk`` reaches 5.26 ns against 5.1 ns.
+  as netlists (``make flat-timing``). In run 20 setup and hold are met, and
+  the insertion delay of ``core_clk`` reaches 5.26 ns against 5.1 ns. Its
+  section on run 33 meets every limit.
 * ``2026-12-22-top-clock-trunk.rst``: the planned trunk and spine of
   ``core_clk`` (runs 21 to 25). The insertion delay fell to 4.35 ns, but
   setup failed after routing, so the flow keeps the tree of run 20.
-* ``2026-12-22-equivalence.rst``: the routed netlists of both levels
-  proved equal to the RTL (``make equiv``), in 5 s for the partition and
-  about 15 s for the top. The proof covers the solver registers that the
+* ``2026-12-22-equivalence.rst``: the routed netlists of both levels of
+  run 20 proved equal to the RTL (``make equiv``), in 5 s for the partition
+  and about 15 s for the top. The proof covers the solver registers that the
   sign-off rtl check could not pair.
 * ``2026-12-22-top-drc-eco-outline.rst``: the Metal1 keep-out around the
   SRAMs that cleared M1.e, the kit macro copies in the merged GDS, the repair
@@ -546,14 +553,29 @@ Records
   check passing, its figures, the hand-off views and the model accuracy.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
-  chains, up to 954 flops), and a four-state run of the routed top in which
-  no control output is unknown after reset (``make scan-sim``,
+  chains, up to 954 flops) of run 28, and a four-state run of the routed top
+  in which no control output is unknown after reset (``make scan-sim``,
   ``make xprop-sim``), each seen to fail on a netlist with one fault.
 
 Pictures
 --------
 
-``azi_part_placed.png`` and ``azi_top_placed.png`` show the placed levels of
-run 33, with the Metal1 rails left out (``make picture``), and
-``azi_top_routed.png`` the routed top of run 33 with its clock tree, repair
-and fill (``make picture-routed``).
+Each picture names the run whose layout it shows. ``make picture`` draws the
+placed levels with the Metal1 rails left out, and ``make picture-routed``
+draws the routed top with its clock tree, repair and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Layout
+     - Run
+   * - ``azi_part_placed.png``
+     - placed partition
+     - 36
+   * - ``azi_top_placed.png``
+     - placed top
+     - 36
+   * - ``azi_top_routed.png``
+     - routed top
+     - 36, whose final DEF run 37 rebuilt byte for byte

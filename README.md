@@ -13,9 +13,10 @@ range bins a beat.
 
 ![routed top level](runs/azi_top_routed.png)
 
-The routed top level (run 37 of the runs table): the partition column on the
-west, the top's logic in the strip on the east, the weight table's four SRAM
-pairs on the east side and the kernel table at the south end.
+The routed top level (run 36 of the runs table, whose final DEF run 37
+rebuilt byte for byte): the partition column on the west, the top's logic in
+the strip on the east, the weight table's four SRAM pairs on the east side
+and the kernel table at the south end.
 
 ## Status
 
@@ -38,8 +39,8 @@ correlation, stage margins, broadcast stages, scan shift through all 52
 chains, the four-state run and the routed floorplan check). Each corner is
 timed in the flow with sign-off's wire capacitance (1.12, 1.00 and 0.88
 times the extraction). `signoff run --release` gives SIGNOFF PASS at both
-levels on the same build. `make handoff` writes the hand-off views of both
-levels. RTL is frozen at commit 0a5e573.
+levels on the same build (347 s and 2,814 s). `make handoff` writes the
+hand-off views of both levels. RTL is frozen at commit 0a5e573.
 
 Open, each a row of `signoff/pending` under a key of the project's own,
 with its figure (the rows were written after the release run, which found
@@ -47,16 +48,17 @@ the file empty):
 
 * The top's placement, clock-tree and global-route stages lose more than
   their margins near them (0.150, 0.428 and 0.297 ns against 0, 0.25 and
-  0.25 ns), on single long solver nets; no endpoint escapes, and the route
-  margin covers its loss (0.009 ns against 0.10 ns)
+  0.25 ns in run 36), on single long solver nets; no endpoint escapes, and
+  the route margin covers its loss (0.009 ns against 0.10 ns)
   (`runs/2026-12-22-corner-rc.rst`).
-* The top's ECO stage ended at 0.081 ns in the flow's extraction, short of
-  its 0.10 ns route margin (sign-off 0.130 ns).
-* The flat core_clk skew (0.571 ns) is within its 0.7 ns limit but above the
-  plan's aim of 0.3 ns.
+* The top's ECO stage ended at 0.081 ns in the flow's extraction in run 36,
+  short of its 0.10 ns route margin (sign-off 0.130 ns in run 37, on the
+  same layout).
+* The flat core_clk skew (0.571 ns in run 37) is within its 0.7 ns limit but
+  above the plan's aim of 0.3 ns.
 * The top's timing views keep no bound on the reset inputs, and are
-  optimistic there (3.0 ns at `core_rst_n`, slow corner); the integration
-  notes tell the chip to bound them.
+  optimistic there (3.0 ns at `core_rst_n`, slow corner, run 37); the
+  integration notes tell the chip to bound them.
 * One mutant of each level's draw survives (lost reset of `u_mac.weight_q`
   in the partition, of `u_fetch.word_q` at the top), listed in the
   verification plan with a side-by-side simulation that showed no
@@ -84,7 +86,7 @@ fast corner, worst over both modes.
 | Static IR drop | 1.5% a level | 0.073% partition, 0.066% top | sign-off |
 | Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
 | Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
-| Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.3, 196 | solver unit bench |
+| Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.3, 196 | solver unit bench, RTL of commit 0a5e573 |
 | Weight broadcast | 5 cycles, equal for the four partitions | 5, 5, 5, 5 (384 of 384 MAC input registers) | `make broadcast-stages` |
 | Partition utilization | 62% | 62.4% at placement, 66.4% routed | floorplan check |
 | Outline | 1.3:1, at most 7 mm2 | 2977 x 2290 um, 6,817,330 um2, 1.30:1 | sign-off goal |
@@ -112,12 +114,13 @@ this machine, against the requirements' aim of 30 minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (about 10
-and 40 minutes), and then `make flat-timing` with sign-off's extraction,
-`correlation`, `stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`
-and the floorplan checks, one line each in `build/signoff/summary.txt`.
-`SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` and
-`SIGNOFF_RELEASE=1` judges the release bars. `make handoff` writes the
-hand-off views of both levels into `build/handoff/`, and
+and 40 minutes in run 37), and then `make flat-timing` with sign-off's
+extraction, `correlation`, `stage-margins`, `broadcast-stages`, `scan-sim`,
+`xprop-sim` and the floorplan checks, one line each in
+`build/signoff/summary.txt`. `SIGNOFF_RECORD=1` writes the figures to
+`runs/signoff.csv` and `SIGNOFF_RELEASE=1` judges the release bars.
+`make handoff` writes the hand-off views of both levels into
+`build/handoff/`, and
 `make model-accuracy` compares the timing views with the netlists. Single
 steps are `make kit`, `synth-part`, `place-part`, `cts-part`, `route-part`,
 `eco-part`, `gds-part`, `views-part`, the same for the top, `flat-timing`,
