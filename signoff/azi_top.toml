@@ -97,11 +97,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement; the top's own scan_out bits are tied low in the RTL"
 
-# over 10,000 cells the kit's extra rules run on one core for over an hour on
-# this die; they are left out as at a release
-[decks]
-extra_rules = false
-
 # faults in the project's own checks
 # Each command names the routed databases and the kit to make with -o, so
 # that make takes the built files as they are and rebuilds no stage in the
