@@ -141,8 +141,9 @@ The stages do the following.
   level's floorplan script therefore excludes a stretch of one pitch on each
   side of every hand-placed pin (0.84 um in the partition, 1.92 um at the
   top) before the placer runs.
-* Placement runs timing-driven global placement, stitches the scan chains by
-  location, moves each SRAM read capture flop to its SRAM pin, buffers the
+* Placement runs timing-driven global placement, adds the spare groups,
+  stitches the scan chains by location, the spare flops with them, moves
+  each SRAM read capture flop to its SRAM pin, buffers the
   ports (keeping the input buffers at the top), repairs slew, capacitance and
   fanout, legalizes, and repairs setup to the place margin of the stage
   table.
@@ -151,9 +152,9 @@ The stages do the following.
   constraints again with propagated clocks, removes ladders of repair
   buffers, and repairs electrical limits, setup at its margin and hold at the
   hold margin, at both corners.
-* Global route puts an antenna diode beside every pin of a hardened block
-  and every gate that a block drives, routes, repairs on the global routes at
-  its margin, repairs antennas and places the fill. It stops on overflow.
+* Global route routes, repairs on the global routes at its margin, repairs
+  antennas with the hardened blocks' own antenna values and places the
+  fill. It stops on overflow.
 * Detailed route stops on a router marker or an antenna violation.
 * The ECO stage extracts the routed database, writes the SPEF of each corner
   and repairs where setup is under the route margin or hold is negative.

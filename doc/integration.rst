@@ -698,13 +698,24 @@ checks must cover what matters to it.
      - top
      - black boxes in the top's DRC and LVS, checked by the partition's own
        passing run on the same GDS
-   * - Antennas on nets that cross a partition's edge
+   * - The kit's antenna deck on nets that cross a partition's edge
      - top
-     - the partition's abstract carries no antenna values, so the check sees
-       only the top's side. A diode stands beside every partition input and
-       every gate that a partition drives (993 diodes at the top in runs 11
-       and 20, the last runs that counted them). The kit's antenna deck was
-       not run in a stricter form that counts these nets
+     - the partition's LEF abstract gives every signal pin the antenna
+       values of the partition's side of its net, as the abstract writer
+       takes them from the routed partition. An input carries the gate area
+       of every cell input that its net reaches, an output the diffusion
+       area of its driver, each on the layer at which the net first joins
+       them, and the partial metal, side and cut areas count the
+       partition's wire joined to the pin on the pin's layer and each layer
+       above. ``make check-antenna-lef`` recomputes all of them from the
+       routed netlist and DEF and the kit's LEF views (gate, diffusion and
+       cut areas within 1e-4 um2, metal and side areas within 1% plus
+       0.002 um2), and fails on a copy with one gate area changed.
+       ``test_mode`` has no load inside and no value. The top's antenna
+       repair and sign-off's antenna check therefore judge each crossing net
+       whole, and the diodes that release 1.0 stood beside every partition
+       pin are gone. The kit's KLayout antenna deck, in the stricter form
+       that counts a driver joined only through a higher metal, was not run
    * - Paths inside the partitions at the top
      - top
      - the top times each partition by its Liberty view. ``make
@@ -718,7 +729,7 @@ checks must cover what matters to it.
        1,076 of 1,492 next states were proved and the others rest on
        random runs. ``make equiv`` proves both routed netlists equal to the
        RTL, with ``scan_en`` held low and the scan outputs left out, in CI
-       but not in ``make signoff``
+       and as a step of ``make signoff``
    * - Crossings in the shift mode
      - top
      - not searched. The shift mode's reset entry is listed with its reason

@@ -652,6 +652,32 @@ A spare gate 200 um away adds about 200 um of wire to the net that it
 joins. The floorplan check measures the distance on the placed and the
 routed levels and fails above 200 um.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Flops
+     - Area
+     - Farthest logic cell
+   * - Partition
+     - 15
+     - 255
+     - 15
+     - 2,885 um2 (0.8% of the free area)
+     - 129 um
+   * - Top
+     - 114 by tile, 21 in the weight table
+     - 2,295
+     - 135
+     - 25,964 um2 (0.9% of the free area)
+     - 184 um
+
+The figures are those of the release 1.1 build, placed and routed alike.
+The top's spare flops lengthen its ``core_clk`` chains from 954 to at most
+962 flops.
+
 Pins
 ~~~~
 

@@ -126,6 +126,13 @@ set fill_cells [setting fill_cells]
 set antenna_diode [setting antenna_diode]
 set antenna_ratio_margin [setting antenna_ratio_margin]
 set port_delay_cell [setting port_delay_cell]
+set spare_cells [dict create]
+foreach {kind cell count} [setting spare_group] {
+  dict set spare_cells $cell $count
+}
+foreach cell [list [setting spare_tie_low] [setting spare_tie_high]] {
+  dict set spare_cells $cell ""
+}
 set hold_margin [setting hold_margin]
 
 # kit cells that the RTL instantiates
@@ -181,7 +188,7 @@ foreach cell [lsort [dict keys $dont_use]] {
     lappend placed "fill, after global route and after an ECO"
   }
   if {$cell eq $antenna_diode} {
-    lappend placed "antenna repair, and a diode at each pin of a hardened block"
+    lappend placed "antenna repair"
   }
   if {$cell eq $port_delay_cell} {
     lappend placed "before each input under case analysis, in the clock tree stage"
@@ -191,6 +198,9 @@ foreach cell [lsort [dict keys $dont_use]] {
   }
   if {[dict exists $instantiated $cell]} {
     lappend placed "instantiated in [join [lsort -unique [dict get $instantiated $cell]] {, }]"
+  }
+  if {[dict exists $spare_cells $cell]} {
+    lappend placed "[dict get $spare_cells $cell] in every spare group"
   }
   lappend rows [list "``$cell``" [dict get $dont_use $cell] [expr {[llength $placed] ? [join $placed "; "] : "never"}]]
 }
@@ -290,7 +300,7 @@ line
 set rows {}
 foreach cell [lsort [lsearch -all -inline -regexp $kit_cells {^sg13g2_antenna}]] {
   if {$cell eq $antenna_diode} {
-    lappend rows [list "``$cell``" "antenna repair after global route with a ratio margin of $antenna_ratio_margin%, and one diode beside each input of a hardened block and each gate that a block drives"]
+    lappend rows [list "``$cell``" "antenna repair after global route with a ratio margin of $antenna_ratio_margin%, and [dict get $spare_cells $cell] in every spare group"]
   } else {
     lappend rows [list "``$cell``" "not used"]
   }
