@@ -228,6 +228,7 @@ check-floorplan-fault: $(BUILD)/$(PART)/place.def
 	sed -f tests/cases/spare_groups_lost.sed $< > $(BUILD)/ci/spare_groups_lost.def
 	CHECK_DEF=$(BUILD)/ci/spare_groups_lost.def $(call check_floorplan,$(PART)) > $(BUILD)/ci/spare_groups_lost.log || true
 	grep -q "^FAIL .* a logic cell beyond" $(BUILD)/ci/spare_groups_lost.log || { echo "check_floorplan passed a partition without the spare groups of two tile columns"; exit 1; }
+	@echo "check-floorplan-fault: the flipped bank and the lost spare groups both fail the check"
 
 # antenna values of the partition abstract
 # The check recomputes them from the routed netlist and DEF, then runs once

@@ -142,7 +142,8 @@ The stages do the following.
   side of every hand-placed pin (0.84 um in the partition, 1.92 um at the
   top) before the placer runs.
 * Placement runs timing-driven global placement, adds the spare groups,
-  stitches the scan chains by location, the spare flops with them, moves
+  stitches the scan chains by location, the spare flops with them, ends each
+  chain in the port delay cell and a buffer that hold its scan output, moves
   each SRAM read capture flop to its SRAM pin, buffers the
   ports (keeping the input buffers at the top), repairs slew, capacitance and
   fanout, legalizes, and repairs setup to the place margin of the stage

@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 set buffer_master [$db findMaster sg13g2_buf_2]
+set delay_master [$db findMaster $port_delay_cell]
 set chain_lengths {}
 set chain_buffers {}
 foreach {clock first count} $scan_chains {
@@ -114,19 +115,29 @@ foreach {clock first count} $scan_chains {
         odb::dbInst_destroy $driver
       }
     }
+    # A delay cell ahead of the output buffer holds the scan output in the
+    # shift mode, whose hold the flow's functional constraints do not repair.
+    # Without it, flat timing read -0.023 ns at scan_out[0] at the fast
+    # corner, where the chain ended on a flop clocked early.
+    set delay_net [odb::dbNet_create $block scan_chain_delayed_$index]
+    set delay [odb::dbInst_create $block $delay_master scan_chain_delay_$index]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm X] connect $delay_net
     set out_net [odb::dbNet_create $block scan_chain_out_$index]
     $scan_out connect $out_net
     set buffer [odb::dbInst_create $block $buffer_master scan_chain_buffer_$index]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $delay_net
     [$buffer findITerm X] connect $out_net
     lassign [[lindex $order end] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend chain_buffers [$buffer getName]
+    foreach cell [list $delay $buffer] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend chain_buffers [$cell getName]
+    }
 
     lappend chain_lengths [llength $order]
   }
 }
-# Repair would otherwise hang functional loads on the chain output buffers.
+# Repair would otherwise hang functional loads on the chain output cells.
 set_dont_touch [get_cells $chain_buffers]
 puts "scan stitch: [llength $chain_lengths] chains, lengths $chain_lengths"

@@ -191,7 +191,7 @@ foreach cell [lsort [dict keys $dont_use]] {
     lappend placed "antenna repair"
   }
   if {$cell eq $port_delay_cell} {
-    lappend placed "before each input under case analysis, in the clock tree stage"
+    lappend placed "before each input under case analysis, in the clock tree stage; before each scan chain's output buffer, in placement"
   }
   if {[string match sg13g2_sdf* $cell] && [string match "*scan swap*" [dict get $dont_use $cell]]} {
     lappend placed "scan swap after the floorplan"
@@ -255,7 +255,7 @@ foreach cell $hold_cells {
   set kind [expr {[string match sg13g2_dlygate* $cell] ? "delay cell" : "buffer"}]
   set listed [expr {[dict exists $dont_use $cell] ? "yes" : "no"}]
   if {$cell eq $port_delay_cell} {
-    set use "placed by name before each input under case analysis"
+    set use "placed by name before each input under case analysis and before each scan chain's output buffer"
   } elseif {$listed eq "yes"} {
     set use "none, since the don't-use list keeps it from repair"
   } else {

@@ -59,8 +59,8 @@ read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # annotation
-# A driver without loads has no wire in the extraction, so a small count is
-# accepted. A wrong -path or a SPEF of another netlist leaves thousands.
+# A wrong -path or a SPEF of another netlist leaves thousands of loaded
+# drivers unannotated, and a few are accepted.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -71,8 +71,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "no parasitic annotation report"
 }
+# A driver whose net has no load, as the spare gates' outputs are, has no
+# wire to annotate and is counted apart.
+set open_outputs 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    stop "unparsed line in the annotation report: $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr open_outputs
+  }
+}
+figure open_outputs $open_outputs
 set unannotated_limit 16
-set unannotated [expr {$unannotated + $partial}]
+set unannotated [expr {$unannotated + $partial - $open_outputs}]
 if {$unannotated > $unannotated_limit} {
   figure unannotated_drivers $unannotated "<=$unannotated_limit" FAIL
   stop "$unannotated drivers without parasitics, see $report_dir/annotation.rpt"
