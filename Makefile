@@ -341,6 +341,36 @@ equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)
 	$(call equivalence_failed,$(PART)_fault) || { echo "equivalence passed a partition netlist with one gate changed"; exit 1; }
 	@echo "equiv: both routed netlists are proved equal to the RTL, and the changed gate is found"
 
+# proof that the partition's surviving mutants change no port
+# The lost resets of u_mac.weight_q and u_fetch.word_q are each proved equal
+# to the RTL at the partition's ports, the second under the interface's rules
+# for weights and result data. The lost reset of wt_valid_q must be found to
+# differ there.
+PROOF_DIR := $(BUILD)/mutant-proof
+PROOF_FRAMES := 13
+PROOF_LIMIT_S ?= 600
+PROOF_LIBS := $(foreach macro,$(MACROS_$(PART)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# $(1) name, $(2) patch, $(3) top: the partition, or azi_part_port_rules for the interface's rules
+mutant_proof = PROOF_NAME=$(1) PROOF_PATCH=tests/cases/$(2) PROOF_TOP=$(3) PROOF_DIR=$(PROOF_DIR)/$(1) \
+	PROOF_FRAMES=$(PROOF_FRAMES) PROOF_LIMIT_S=$(PROOF_LIMIT_S) PROOF_FILES="$(call rtl_files,$(PART))" PROOF_LIBS="$(PROOF_LIBS)" \
+	TMPDIR=/tmp tclsh scripts/mutant_proof.tcl
+
+.PHONY: mutant-proof
+mutant-proof: scripts/mutant_proof.tcl tests/cases/azi_part_port_rules.sv tests/cases/azi_part_reset_case.sv \
+		tests/cases/mutant_weight_q_reset.patch tests/cases/mutant_word_q_reset.patch \
+		tests/cases/mutant_wt_valid_q_reset_fault.patch $(call rtl_files,$(PART))
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	$(call mutant_proof,weight_q,mutant_weight_q_reset.patch,$(PART)) > $(PROOF_DIR)/weight_q.log & weight=$$!; \
+	$(call mutant_proof,word_q,mutant_word_q_reset.patch,azi_part_port_rules) > $(PROOF_DIR)/word_q.log & word=$$!; \
+	$(call mutant_proof,wt_valid_q,mutant_wt_valid_q_reset_fault.patch,azi_part_port_rules) > $(PROOF_DIR)/wt_valid_q.log & fault=$$!; \
+	status=0; wait $$weight || status=1; wait $$word || status=1; \
+	if wait $$fault; then echo "mutant-proof: the lost reset of wt_valid_q was proved equal"; status=1; fi; \
+	cat $(PROOF_DIR)/*.log; exit $$status
+	grep -q "^wt_valid_q: differs " $(PROOF_DIR)/wt_valid_q/result.txt || { echo "mutant-proof: no verdict on wt_valid_q"; exit 1; }
+	@cat $(PROOF_DIR)/*/result.txt
+
 # scan shift and four-state simulation of the routed netlists
 # The netlists are copied first, because the layout targets rewrite them in
 # place. Each check then runs once more on a copy with a deliberate fault,

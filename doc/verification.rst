@@ -355,6 +355,14 @@ where ``BANK_PROBE`` is defined. The partition's sign-off configuration adds
 the bench again as an extra bench with that define, which counts in every
 normal sign-off run but not at a release.
 
+The probe cannot move into the counted bench. The pins that it judges
+(``A_MEN``, ``A_WEN`` and ``A_REN``) are not partition ports, so a probe that
+sees them has to be bound into the macros. A copy of the design description
+whose bench has the define fails the design check
+(``signoff run --only design``) with this item::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/azi_part_tb.sv:422 bind RM_IHPSG13_1P_256x48_c2_bm_bist
+
 Partition runs
 ^^^^^^^^^^^^^^
 
@@ -562,73 +570,126 @@ catches.
    * - ``wt_valid_q`` without reset
      - The reset run
 
-The survivors that remain are listed below with the run that shows them.
+Neither remaining survivor can be caught by a run that keeps to the
+interface specification. ``make mutant-proof`` proves both equal to the RTL
+at the partition's ports (section Proof of the survivors).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 26 44 30
 
    * - Survivor
      - Why no run catches it
-     - Run that shows it
-   * - Lost reset of ``u_mac.weight_q`` (in every run)
+     - Shown by
+   * - Lost reset of ``u_mac.weight_q`` (partition draw)
      - With eight MAC columns the MAC input register reloads taps and
        weights in every cycle, and the reset clears the taps and the
        products. The weights differ only from the reset's fall to the next
        edge, where they meet zero taps, so no output changes. The mutant
-       check's proof does not finish in its time
-     - Differential simulation below: no difference at any output
-   * - Lost reset of ``u_fetch.word_q`` (not in the current draw)
-     - Its old read data reaches ``res_data`` only in cycles in which
-       ``res_valid`` is low, which the interface specification leaves free,
-       because every command reads its words again before its taps are taken
-     - Differential simulation below: ``res_data`` differs only while
-       ``res_valid`` is low
+       check's own proof does not finish in its time
+     - Proved equal at every output and macro pin in every cycle, with the
+       inputs free
+   * - Lost reset of ``u_fetch.word_q`` (drawn at the top as
+       ``u_part3.u_fetch.word_q``, not in the partition's draw)
+     - Its old read data reaches the MAC input register only at the second
+       edge after a release. A result from it needs weights at the pins in
+       the first cycle after the release, which belong to a command issued
+       during the reset, and the partition's reset rule excludes them. Other
+       old data reaches ``res_data`` only while ``res_valid`` is low, which
+       the interface specification leaves free
+     - Proved equal at the partition's ports under the interface's rules,
+       and argued at the top below
    * - At a release only: ``tap_valid`` stuck at 1 in the bank read enable,
        ``~write`` stuck at 1 at ``A_REN`` (two draws) and ``tap_valid_q``
        without reset
-     - Each changes only the line banks' pins, and ``res_data`` while
-       ``res_valid`` is low. Only the probe sees them, and the design check
-       keeps it out of the counted bench
+     - Each reads a bank when no command asks for it. Only the probe sees
+       the reads, and the design check keeps it out of the counted bench
      - The run as a release counts it, in the table above
 
-The differential simulation ran the RTL and a copy with the mutant side by
-side in Verilator from the same inputs, and compared ``res_valid`` and
-``res_data`` at every edge. Line-bank writes and command bursts were kept
-apart as between rounds, commands kept the spacing rule with their weights
-three cycles later, the weight link carried random data in every cycle, and a
-core reset came about every 150 cycles, half of them pulses that ended before
-the next edge, with every link input active while the reset was low. The
-memories started at zero in both copies. The harness was run from the build
-folder and is not kept in the repository.
+The proof does not change the count of the mutant check, which still lists
+the lost reset of ``u_mac.weight_q`` as a survivor.
+``signoff run signoff/azi_part.toml --only bench,mutants`` gave 29 of 30 and
+20 of 20 in 55 s, and 90.0% of both draws by the partition testbench alone,
+as before.
+
+Proof of the survivors
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make mutant-proof`` compares the RTL with a copy that carries one mutant,
+for each survivor, and requires a third copy to differ. Each copy comes from
+a patch in ``tests/cases``. The mutant register loads at every edge and has
+no reset, as the mutant check's "is never reset" does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 34 36 30
 
-   * - Copy (three seeds, about 1,008,000 cycles each)
-     - Core resets
-     - Cycles differing with ``res_valid`` high
-     - Cycles differing with ``res_valid`` low
-   * - ``u_mac.weight_q`` without reset
-     - 6,618, 6,545, 6,745
-     - 0
-     - 0
-   * - ``u_fetch.word_q`` without reset
-     - 6,618, 6,545, 6,745
-     - 0
-     - 6,355, 6,286, 6,464
-   * - ``tap_valid_q`` without reset
-     - 6,618, 6,545, 6,745
-     - 0
-     - 78,438, 80,588, 80,861
+   * - Copy
+     - Compared
+     - Result
+   * - ``mutant_weight_q_reset.patch``
+     - ``res_valid``, ``res_data``, ``scan_out`` and every macro pin, in
+       every cycle, with the inputs free
+     - Proved in all 14 cases, 264 s
+   * - ``mutant_word_q_reset.patch``
+     - The same, through the rules wrapper
+     - Proved in all 14 cases, 272 s
+   * - ``mutant_wt_valid_q_reset_fault.patch`` (the lost reset of
+       ``wt_valid_q``, which the reset run catches)
+     - The same, through the rules wrapper
+     - Differs in 1 of 14 cases, with the last reset in cycle 6 and a stray
+       result in cycle 12, 267 s
+
+The rules wrapper (``tests/cases/azi_part_port_rules.sv``) holds
+``res_data`` at zero while ``res_valid`` is low, and drives ``wt_valid``
+high exactly three cycles after each ``tap_valid`` since the last release.
+While the reset is low it leaves ``wt_valid`` free. The weight rule is that
+of the interface specification, section Partition ports, and the reset rule
+there excludes the weights of a command that the reset abandoned. That
+section does not say in so many words that ``wt_valid`` stays low in the
+three cycles after a release, but the RTL's assertion on ``wt_valid_q``
+requires it, and the RTL itself would give a stray result otherwise.
+
+Yosys reads both copies and turns each line-bank macro into ports, so that
+both copies get the same read data and their macro pins are compared. The
+miter is true in a cycle in which any compared output differs. The
+asynchronous resets act at the clock edges in this model, which is exact
+because the partition's reset is released on a ``core_clk`` edge. ABC
+unrolls the miter over 13 cycles from a free state of both copies and proves
+it false in the last cycle. The reset is split into 14 cases by the cycle of
+the last reset in the window (none, or cycle 0 to 12), which
+``tests/cases/azi_part_reset_case.sv`` forces, and the cases together cover
+every reset pattern. A proof for every start state covers every cycle of
+every run that begins with a reset. Every register of the partition is
+reloaded from its inputs within nine cycles, which is why the last cycle of
+the window no longer depends on the start state. An undecided case, or one
+that runs past ``PROOF_LIMIT_S`` (600 s), fails the target. The target runs
+the three proofs side by side in about 4.5 minutes.
+
+One check of the whole window without the cases had no answer after 900 s
+for ``u_fetch.word_q``. The equivalence checker's sequential mode from reset
+gave no answer for ``u_mac.weight_q`` within 600 s (Tools, section
+Equivalence), so the proof runs on Yosys and ABC.
+
+The proof covers the partition. A reset pulse that ends between two edges is
+outside it. At the top, the four partitions carry the lost reset of
+``u_fetch.word_q`` together, and the top is not proved as a whole. The top
+keeps the wrapper's rules by construction: ``part_tap_valid`` is
+``issue_valid`` one register later and ``part_wt_valid`` four registers
+later, through the weight broadcast, all cleared by the core reset. The
+merger writes a result entry only when ``res_valid`` of partition 0 is high,
+with the four partitions in step (assertion ``lanes_in_step``), and the
+partition's assertion that ``wt_valid_q`` follows ``tap_valid_q`` by
+``TAP_TO_WEIGHT`` holds in every run of the top-level testbench. With the
+partition proof, no top port can show the mutant, but this is an argument
+from the RTL and not a proof.
 
 Project checks
 --------------
 
 Besides the testbenches, the project checks the built layouts with scripts of
 its own, for what sign-off does not measure. Every such check must fail on a
-bad input. Four make targets repeat their check on a damaged copy and
+bad input. Five make targets repeat their check on a damaged copy and
 require it to fail. Three checks have a fault in the top's sign-off
 configuration, which every whole run of the top plants in a copy of the
 project and its build, where the check must pass without the fault and fail
@@ -668,9 +729,10 @@ named below show. The damaged inputs are ``tests/cases/*fault*`` and the
    * - RC correlation
      - ``make correlation``
      - Once, with the partition's sign-off extraction at doubled capacitance
-       (``correlation_capacitance_fault.sed``), and in the run record "RC
-       correlation, stage margins and broadcast stages", section Checks on
-       bad inputs
+       (``correlation_capacitance_fault.sed``) and with ten times the ground
+       capacitance at the line bank read data pins
+       (``correlation_read_data_fault.sed``), in the run record "WNS of
+       sign-off's extraction in the correlation check"
    * - Stage margins
      - ``make stage-margins``
      - Once, with one endpoint of the partition's sign-off table at
@@ -695,6 +757,10 @@ named below show. The damaged inputs are ``tests/cases/*fault*`` and the
      - route stage of the flow
      - Once, in the run record "Partition clock tree, routing and first
        layout checks", section Route checks
+   * - Surviving mutants of the partition
+     - ``make mutant-proof``
+     - Fault step, with the lost reset of ``wt_valid_q``, which must be found
+       to differ at the ports
    * - Partition testbench
      - sign-off's bench and mutant checks
      - The broken copies in section Partition bench
@@ -705,10 +771,13 @@ named below show. The damaged inputs are ``tests/cases/*fault*`` and the
 The correlation and stage-margin checks read sign-off's extraction and
 endpoint table, but a sign-off fault's copy of the project holds only
 ``report.json`` of each sign-off folder, so these two cannot be sign-off
-faults. Their make targets were run on the layout rebuilt after run 33 with
-the synthesis script's new register names, against a slack-only sign-off run
-of that partition (``signoff run --only slack``), once on its clean output
-and once on a copy with the damaged input.
+faults. Each damaged input is applied to a copy of the partition's sign-off
+folder, and the make target is pointed at the copy with
+``SIGNOFF_OUT_azi_part``. The stage-margin target was run on the layout
+rebuilt after run 33 with the synthesis script's new register names, against
+a slack-only sign-off run of that partition (``signoff run --only slack``).
+The correlation target was run on the layout of run 37 against that run's
+sign-off folders.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +786,15 @@ and once on a copy with the damaged input.
    * - Check
      - Clean input
      - Damaged input
-   * - RC correlation
-     - mean delay error 0.60%, pass
-     - mean delay error -8.80% against 5%, fail
+   * - RC correlation, doubled capacitance
+     - mean delay error 0.31%, recomputed WNS within 0.001 ns of the table,
+       pass
+     - mean delay error -9.09% against 5%, recomputed WNS 0.980 ns below the
+       table against 0.02 ns, fail
+   * - RC correlation, read data pins
+     - as above
+     - mean delay error 0.02%, recomputed WNS 0.041 ns below the table
+       against 0.02 ns, fail
    * - Stage margins
      - no escape at any stage, pass
      - ``u_mac.q_product_q[68]`` escapes at all four stages, fail
@@ -767,8 +842,24 @@ a difference (run record "Equivalence of the routed netlists to the RTL",
 section Bad inputs).
 
 The correlation check's WNS figure compares the estimate with sign-off's
-endpoint table, and its own timing of sign-off's extraction is printed
-(``wns_recomputed``) but not judged. With the doubled capacitance that timing
-gave -0.624 ns against the table's 0.314 ns, and the WNS figure still passed.
-The delay figure caught the fault, but an extraction that disagrees with its
-table in WNS alone would pass. This weakness is open.
+endpoint table and does not use the extraction that the check reads. The check
+therefore also times sign-off's extraction itself (``wns_recomputed``) and
+fails when that WNS differs from the worst setup slack of the table
+(functional mode, slow corner) by more than 0.02 ns
+(``wns_recomputed_difference``). Both timings read the same netlist and
+extraction. At run 37 they agreed within 0.001 ns in WNS at both levels, and
+within 0.011 ns on each of the 864 paths, outputs aside, that have the same
+start and end point in both. The largest of these differences were the
+partitions' reset inputs at the top (``u_part1/core_rst_n``), which are timed
+through the partition's Liberty view. The read data fault loads only the line
+bank read data nets, which are the first nets of the partition's worst paths.
+It moves no other figure out of its limit, and the check passed it before this
+figure was judged.
+
+The two timings differ at output ports, because sign-off's port-delay script
+refers each output delay to the clock pin of a port register, and the
+project's constraints do not. At run 37 the top's ``status_wait`` and
+``status_err_refused`` read 0.147 ns worse in the check's timing than in the
+table. Every output lay 0.86 ns or more above WNS, so the figure did not see
+this. An output that becomes the worst endpoint can fail the check on this
+difference alone.
