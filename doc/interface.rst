@@ -515,7 +515,9 @@ come from registers of the top, and its outputs go to registers of the top.
 Cycle k at the partition's pins is the cycle whose ending edge samples the
 inputs. For a command in cycle c:
 
-* its weights are at the pins in cycle c + 3 (``wt_valid`` high);
+* its weights are at the pins in cycle c + 3 (``wt_valid`` high), and
+  ``wt_valid`` is high in no other cycle, so it stays low for the first
+  three cycles after ``core_rst_n`` is released;
 * the partition's MAC input register loads its taps and its weights together
   at the edge that ends cycle c + 4;
 * its result is at the pins in cycle c + ``PART_RESULT_LATENCY``.
