@@ -689,7 +689,7 @@ Project checks
 
 Besides the testbenches, the project checks the built layouts with scripts of
 its own, for what sign-off does not measure. Every such check must fail on a
-bad input. Five make targets repeat their check on a damaged copy and
+bad input. Six make targets repeat their check on a damaged copy and
 require it to fail. Three checks have a fault in the top's sign-off
 configuration, which every whole run of the top plants in a copy of the
 project and its build, where the check must pass without the fault and fail
@@ -718,6 +718,17 @@ named below show. The damaged inputs are ``tests/cases/*fault*`` and the
      - Once, on the placed partition of run 36 against a target set to 55%
        in a scratch copy of the settings: ``FAIL utilization 62.4% ...;
        target 55.0% within 2.0 points at placement``
+   * - Spare groups in the floorplan check
+     - ``make check-floorplan``, ``make check-routed``
+     - Fault step ``make check-floorplan-fault``, with the spare groups of
+       the partition's tile columns 2 and 3 renamed away
+       (``spare_groups_lost.sed``): ``FAIL 13 spare groups, 2500 um2; a
+       logic cell beyond 200 um of one (worst 315 um ...)`` on the placed
+       partition of run 38
+   * - Antenna values of the partition's abstract
+     - ``make check-antenna-lef``
+     - Fault step, with ``lb_valid``'s gate area raised by 1.0 um2
+       (``antenna_lef_wrong_value.sed``)
    * - Floorplan of the routed levels
      - ``make check-routed``
      - Sign-off fault ``routed_partition_off_column``, with ``u_part2`` moved
