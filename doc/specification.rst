@@ -672,9 +672,10 @@ routed levels and fails above 200 um.
      - 2,295
      - 135
      - 25,964 um2 (0.9% of the free area)
-     - 184 um
+     - 182 um placed, 189 um routed
 
-The figures are those of the release 1.1 build, placed and routed alike.
+The figures are those of release 1.1 (run 40 of the runs table), placed and
+routed alike where one figure is given.
 The top's spare flops lengthen its ``core_clk`` chains from 954 to at most
 962 flops.
 
