@@ -26,8 +26,8 @@ top's diodes beside the partition pins. Release 1.2 is a metal-only
 functional ECO of the top on the spare cells of release 1.1. That review
 found E1 to E5, and each fix is part of the plan. Their covering runs are
 the ``make signoff`` run of release 1.1 and the sign-off of the ECO under
-its own configuration, which is release 1.2 work. None of them has been
-run yet, and the status column says so.
+its own configuration, which is release 1.2 work. The status column says
+which have been run.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,8 @@ run yet, and the status column says so.
        flops at release 1.0, so each of its 16 chains can take 46 more.
      - ``make scan-sim`` and ``make flat-timing`` in the ``make signoff``
        run of release 1.1, and the tree builder in that run's flow
-     - release 1.1, not yet run
+     - passed in run 40: 150 spare flops on the chains, the longest 962
+       flops, every register clock pin reached in flat timing
    * - E4
      - ``make equiv`` proves the base's routed netlist against the base's
        RTL. Run unchanged for release 1.2, it proves only the base and not
@@ -271,4 +272,5 @@ run yet, and the status column says so.
      - The spare groups hold antenna diodes, which an ECO connects in metal.
      - sign-off's antenna check in the ``make signoff`` run of release 1.1,
        and in the sign-off of ``signoff/azi_top_eco.toml``
-     - release 1.1 and release 1.2, neither run yet
+     - release 1.1 passed in run 40 (270 spare diodes at the top, no other
+       diode, no antenna net); release 1.2 not yet run

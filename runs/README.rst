@@ -393,6 +393,36 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,944,645
      - 63.8%
+   * - 38
+     - spare groups, no diodes at the partition pins
+     - sign-off without the function, drc and project checks
+     - 0.079 routed; 0.081 sign-off
+     - 0.000
+     - 0.077 routed; 0.027 sign-off
+     - 373, no edge short
+     - 0
+     - 1,950,206
+     - 63.9%
+   * - 39
+     - make signoff on a clean checkout of run 38's commit
+     - whole sign-off, both levels; flat timing failed
+     - 0.079 routed; 0.081 sign-off
+     - 0.000
+     - 0.077 routed; 0.027 sign-off; -0.023 flat
+     - 373, no edge short
+     - 0
+     - 1,950,206
+     - 63.9%
+   * - 40
+     - delay cell at every scan chain's end
+     - whole sign-off, both levels
+     - 0.059 routed; 0.068 sign-off
+     - 0.000
+     - 0.047 routed; 0.048 sign-off
+     - 200, no edge short
+     - 0
+     - 1,954,713
+     - 64.1%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -444,6 +474,23 @@ levels, partition setup 0.312 ns and hold 0.075 ns, top setup 0.130 ns and
 hold 0.097 ns. Run 37 is the layout of release 1.0, and
 ``signoff run --release`` passed at both levels on its build (347 s for the
 partition, 2,814 s for the top).
+
+Runs 38 to 40 add the spare groups of release 1.1 and take the diodes away
+from the partition pins (run record "Spare cells and the top's antennas").
+Run 38 is the working build of commit 3715121, and its top was signed off
+without the function, drc and project checks. Run 39 is ``make signoff`` on
+a clean checkout of the same commit, which rebuilt run 38's final DEFs byte
+for byte. Every sign-off check but the top's faults passed, the kit's extra
+DRC rules among them, and flat timing failed twice: it counted the spare
+gates' 1,950 open outputs as drivers without parasitics, and once they were
+counted apart it read -0.023 ns of hold at ``scan_out[0]`` in the shift mode
+at the fast corner, where chain 0 ends on a spare flop clocked 0.21 ns
+before the port's reference register. The top's fault check failed with it,
+because its flat-timing fault stopped at the same count. Run 40 ends every
+chain in the port delay cell and is ``make signoff`` on a clean checkout of
+commit a912d05, the layout of release 1.1 (record "Whole sign-off of
+release 1.1"). Its partition routes at 0.250 ns setup and 0.047 ns hold in
+the flow and 0.253 and 0.044 ns at sign-off.
 
 Cell counts
 -----------
@@ -551,6 +598,16 @@ Records
 * ``2026-12-22-make-signoff.rst``: ``make signoff`` from a clean
   checkout (run 37), with SIGNOFF PASS at both levels and every project
   check passing, its figures, the hand-off views and the model accuracy.
+* ``2026-12-23-correlation-wns.rst``: the correlation check's own timing
+  of sign-off's extraction judged against sign-off's endpoint table (run
+  37), and the read-data fault that only that figure catches.
+* ``2026-12-23-surviving-mutants.rst``: the proof that the partition's two
+  surviving mutants change no port, and why neither can get a port test.
+* ``2026-12-23-spare-cells.rst``: the spare groups of both levels and the
+  top's antennas without the diodes at the partition pins (run 38).
+* ``2026-12-23-make-signoff.rst``: ``make signoff`` of release 1.1 from a
+  clean checkout (runs 39 and 40), with the flat-timing miss of run 39, its
+  fix, and the release runs.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops) of run 28, and a four-state run of the routed top
@@ -572,10 +629,10 @@ draws the routed top with its clock tree, repair and fill.
      - Run
    * - ``azi_part_placed.png``
      - placed partition
-     - 36
+     - 40
    * - ``azi_top_placed.png``
      - placed top
-     - 36
+     - 40
    * - ``azi_top_routed.png``
      - routed top
-     - 36, whose final DEF run 37 rebuilt byte for byte
+     - 40
