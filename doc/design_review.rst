@@ -253,7 +253,7 @@ which have been run.
        flops at release 1.0, so each of its 16 chains can take 46 more.
      - ``make scan-sim`` and ``make flat-timing`` in the ``make signoff``
        run of release 1.1, and the tree builder in that run's flow
-     - passed in run 40: 150 spare flops on the chains, the longest 962
+     - passed in run 40: 195 spare flops on the chains, the longest 962
        flops, every register clock pin reached in flat timing
    * - E4
      - ``make equiv`` proves the base's routed netlist against the base's

@@ -1,5 +1,168 @@
-Kuchipudi-AZI release 1.0
-=========================
+Kuchipudi-AZI releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to both levels of release 1.0 and takes the
+diodes away that release 1.0 stood beside every partition pin. Its layout is
+the one that ``make signoff`` built from a clean checkout of commit
+a912d05 with an empty build folder (run 40). RTL, constraints and the
+function of the block are those of release 1.0, and release 1.0 still
+builds from its own commit, eb309e0.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells. Every 200 um tile of either level with free rows holds one
+  group of ordinary gates (two ``inv_2``, two ``nand2_1``, two ``nor2_1``,
+  a ``mux2_1``, an ``a21oi_1``, an ``o21ai_1`` and a ``buf_2``), a scan flop
+  of the design's reset style and two antenna diodes, with its inputs tied
+  and its outputs open, and the weight table's seven channels between SRAMs
+  hold three groups each. The flops take the clock tree and the scan
+  chains. The specification, section Spare cells, gives the plan and the
+  query that finds the cells.
+* Antennas. The top's antenna repair and sign-off's antenna check judge each
+  net that crosses a partition's edge with the antenna values of the
+  partition's abstract, which ``make check-antenna-lef`` recomputes from the
+  routed partition. The top needs no diode for them.
+* Scan outputs. Every chain ends in the port delay cell ahead of its output
+  buffer, which holds the scan output in the shift mode.
+* Sign-off. Every whole run of the top runs the kit's extra DRC rules, and
+  ``make signoff`` also proves both routed netlists equal to their RTL and
+  runs the antenna-value and floorplan fault checks. The correlation check
+  judges its own timing of sign-off's extraction.
+* Surviving mutants. The lost resets of ``u_mac.weight_q`` and ``u_fetch.word_q``
+  still survive and stay listed. ``make mutant-proof`` proves both equal to
+  the RTL at the partition's ports, the second under the interface's rules,
+  and finds a third lost reset different. No port test can exist for either
+  (verification plan, section Proof of the survivors).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 37)
+     - Release 1.1 (run 40)
+   * - Spare groups, partition
+     - none
+     - 15 (255 cells, 2,885 um2)
+   * - Spare groups, top
+     - none
+     - 135 (2,295 cells, 25,964 um2)
+   * - Diodes beside the partition pins
+     - 993
+     - none
+   * - Antenna nets at the top (sign-off)
+     - 0
+     - 0
+   * - Kit's extra DRC rules at the top
+     - not run
+     - 862 rules, no marker
+   * - Top drc check
+     - 1,795 s
+     - 5,936 s
+   * - make signoff
+     - 64 minutes
+     - 130 minutes
+   * - Partition utilization, placed
+     - 62.4%
+     - 63.2%
+   * - Longest top chain
+     - 954 flops
+     - 962 flops
+   * - Setup, hold at sign-off, partition
+     - 0.312, 0.075 ns
+     - 0.253, 0.044 ns
+   * - Setup, hold at sign-off, top
+     - 0.130, 0.097 ns
+     - 0.068, 0.048 ns
+   * - Setup, hold, flat
+     - 0.130, 0.067 ns
+     - 0.068, 0.044 ns
+   * - core_clk insertion, skew, flat
+     - 3.68, 0.571 ns
+     - 3.86, 0.523 ns
+   * - Power, partition and top
+     - 41.2, 255.9 mW
+     - 41.0, 259.9 mW
+   * - Static IR drop, worst rail
+     - 0.073%, 0.066%
+     - 0.135%, 0.072%
+   * - Top global route overflow
+     - 553 tracks
+     - 200 tracks
+   * - Cells, top (counted, synthesized)
+     - 70,698, 75,387
+     - 71,145, 75,860
+   * - CI on a clean clone
+     - 858 s
+     - 1,079 s
+   * - Release runs, partition and top
+     - 347 s, 2,814 s
+     - 270 s, @RELTOP@ s
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - azi_part
+     - azi_top
+     - Time
+   * - ``make signoff`` (whole runs with ``--record``, then the project's
+       checks)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - 130 minutes in all
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 270 s
+     - SIGNOFF PASS, @RELTOP@ s
+     - @RELMIN@ minutes
+
+Every project check of ``make signoff`` passed: flat timing with sign-off's
+extraction, RC correlation, stage margins, broadcast stages, scan shift
+through all 52 chains, the four-state run, the floorplan checks with their
+faults, the partition abstract's antenna values and the equivalence of both
+routed netlists. Run 39, the same run on the commit before, failed at flat
+timing, which read -0.023 ns of hold at ``scan_out[0]`` in the shift mode,
+where chain 0 ended on an early-clocked spare flop, and counted the spare
+gates' open outputs as unannotated drivers. The delay cell at every chain's
+end and the count of loaded drivers only are the fix. The figures are in
+the run record "Whole sign-off of release 1.1" and in ``runs/signoff.csv``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The top's placement, clock-tree and global-route stages lose more than
+  their margins near them (up to 0.221, 0.581 and 0.623 ns against 0, 0.25
+  and 0.25 ns) on single long solver nets and SRAM reads. No endpoint
+  escapes, and the route margin covers its loss.
+* The top's ECO stage ends at 0.059 ns in the flow's extraction, short of
+  its 0.10 ns route margin, while sign-off reads 0.068 ns.
+* The flat core_clk skew is 0.523 ns, within the 0.7 ns limit but above the
+  plan's aim of 0.3 ns.
+* The top's timing views keep no bound on ``core_rst_n`` and
+  ``ingest_rst_n`` and are optimistic there (3.4 ns at ``core_rst_n``, slow
+  corner). The chip must bound both resets itself.
+* A release run leaves the kit's extra DRC rules out by the sign-off
+  command's own rule, so they count in the whole runs of ``make signoff``.
+  No run checks metal density, since the block holds filler cells but no
+  metal fill.
+* The lost resets of ``u_mac.weight_q`` and ``u_fetch.word_q`` survive as
+  mutants, proved to change no port of the partition. At the top the second
+  rests on an argument from the RTL. The line-bank probe that catches three
+  more partition mutants runs only in the extra bench.
+* Hold repair is not held to the listed hold cells. It used only the
+  buffers of drive 1, 2 and 4.
+
+Release 1.0
+-----------
 
 Release 1.0 is the azimuth interpolator ``azi_top`` with its four
 ``azi_part`` partitions, signed off on IHP SG13G2 at 155 MHz. The layout is
@@ -11,7 +174,7 @@ SPEF, netlists, LEF and Liberty at both levels. The sign-off configurations
 278468a, and this note is part of the release commit.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +204,7 @@ partition's extra bench, the partition's benches catch 27 of 30 mutants and
 "Whole sign-off from a clean checkout" and in ``runs/signoff.csv``.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes each level's views into ``build/handoff/LEVEL/``:
 the merged GDS, the LEF abstract, Liberty at the slow, typical and fast
@@ -52,7 +215,7 @@ file, how it is made and what it was checked against, and give the accuracy
 of the timing models.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The top's placement, clock-tree and global-route stages lose more than
   their margins near them (up to 0.150, 0.428 and 0.297 ns against 0, 0.25

@@ -13,91 +13,92 @@ range bins a beat.
 
 ![routed top level](runs/azi_top_routed.png)
 
-The routed top level (run 36 of the runs table, whose final DEF run 37
-rebuilt byte for byte): the partition column on the west, the top's logic in
-the strip on the east, the weight table's four SRAM pairs on the east side
-and the kernel table at the south end.
+The routed top level of release 1.1 (run 40 of the runs table): the
+partition column on the west, the top's logic in the strip on the east, the
+weight table's four SRAM pairs on the east side and the kernel table at the
+south end.
 
 ## Status
 
-This is release 1.0 (`doc/release.rst`). Figures are from `make signoff` on
-a clean checkout of commit 278468a with an empty build folder (run 37 of
-`runs/README.rst`, record `runs/2026-12-22-make-signoff.rst`), and `signoff
-run --release` at both levels on that build. Later commits change documents
-and records, the cell-table generator, the equivalence run's reference
-reading and the split of the flow's settings into files of their own, whose
-rebuild gave byte-identical DEF, SPEF, netlists and views at both levels;
-the sign-off configurations (but for one comment), RTL and constraints are
-unchanged.
+This is release 1.1 (`doc/release.rst`), release 1.0 with spare cells in
+both levels, no diodes beside the partition pins, a delay cell at the end
+of every scan chain and the kit's extra DRC rules in the top's sign-off.
+Figures are from `make signoff` on a clean checkout of commit a912d05 with
+an empty build folder (run 40 of `runs/README.rst`, record
+`runs/2026-12-23-make-signoff.rst`), and `signoff run --release` at both
+levels on that build. Later commits change documents, records and the
+surviving mutants' proof target only. Release 1.0 builds from commit
+eb309e0, release 1.1 from this branch (see Using the repository).
 
-Closed: the block is signed off. `make signoff` passed in 64 minutes:
+Closed: the block is signed off. `make signoff` passed in 130 minutes:
 `signoff run` gives SIGNOFF PASS for `azi_part` and for `azi_top`, in both
-modes (func, shift) at the slow, typical and fast corners, with no sign-off
-row in `signoff/pending` and no retimed register, and every project check
-passes on the same layout (flat timing with sign-off's extraction, RC
-correlation, stage margins, broadcast stages, scan shift through all 52
-chains, the four-state run and the routed floorplan check). Each corner is
-timed in the flow with sign-off's wire capacitance (1.12, 1.00 and 0.88
-times the extraction). `signoff run --release` gives SIGNOFF PASS at both
-levels on the same build (347 s and 2,814 s). `make handoff` writes the
-hand-off views of both levels. RTL is frozen at commit 0a5e573.
+modes (func, shift) at the slow, typical and fast corners, with the kit's
+extra DRC rules in the top's run, no sign-off row in `signoff/pending` and
+no retimed register, and every project check passes on the same layout
+(flat timing with sign-off's extraction, RC correlation, stage margins,
+broadcast stages, scan shift through all 52 chains, the four-state run, the
+floorplan checks with their faults, the partition abstract's antenna values
+and the equivalence of both routed netlists). `signoff run --release` gives
+SIGNOFF PASS at both levels on the same build (270 s and @RELTOP@ s).
+Each level holds spare groups for metal-only changes (specification,
+section Spare cells), and the top needs no diode at the partition pins.
+`make handoff` writes the hand-off views of both levels. RTL is frozen at
+commit 0a5e573.
 
 Open, each a row of `signoff/pending` under a key of the project's own,
-with its figure (the rows were written after the release run, which found
-the file empty):
+with its figure:
 
 * The top's placement, clock-tree and global-route stages lose more than
-  their margins near them (0.150, 0.428 and 0.297 ns against 0, 0.25 and
-  0.25 ns in run 36), on single long solver nets; no endpoint escapes, and
-  the route margin covers its loss (0.009 ns against 0.10 ns)
-  (`runs/2026-12-22-corner-rc.rst`).
-* The top's ECO stage ended at 0.081 ns in the flow's extraction in run 36,
-  short of its 0.10 ns route margin (sign-off 0.130 ns in run 37, on the
-  same layout).
-* The flat core_clk skew (0.571 ns in run 37) is within its 0.7 ns limit but
+  their margins near them (0.221, 0.581 and 0.623 ns against 0, 0.25 and
+  0.25 ns in run 40), on single long solver nets and SRAM reads; no
+  endpoint escapes, and the route margin covers its loss (0.033 ns against
+  0.10 ns).
+* The top's ECO stage ends at 0.059 ns in the flow's extraction in run 40,
+  short of its 0.10 ns route margin (sign-off 0.068 ns).
+* The flat core_clk skew (0.523 ns in run 40) is within its 0.7 ns limit but
   above the plan's aim of 0.3 ns.
 * The top's timing views keep no bound on the reset inputs, and are
-  optimistic there (3.0 ns at `core_rst_n`, slow corner, run 37); the
+  optimistic there (3.4 ns at `core_rst_n`, slow corner, run 40); the
   integration notes tell the chip to bound them.
 * One mutant of each level's draw survives (lost reset of `u_mac.weight_q`
-  in the partition, of `u_fetch.word_q` at the top), listed in the
-  verification plan with a side-by-side simulation that showed no
-  difference at the specified ports; that simulation's script is not in the
-  repository, so its figures cannot be rebuilt from it. The
-  line-bank probe that catches three more runs only in the partition's
-  extra bench, which a release does not count.
-* The kit's extra DRC rules are not run at the top (integration notes).
+  in the partition, of `u_fetch.word_q` at the top). `make mutant-proof`
+  proves both equal to the RTL at the partition's ports, the second under
+  the interface's rules; at the top the second rests on an argument from the
+  RTL. The line-bank probe that catches three more runs only in the
+  partition's extra bench, which a release does not count, because the
+  design check refuses its bind in the counted bench.
 
 ## Targets and results
 
-Figures come from run 37 (commit 278468a). Timing is at the slow corner
+Figures come from run 40 (commit a912d05). Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the setup uncertainty, and hold at the
 fast corner, worst over both modes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup slack, partition | 0 or more | 0.312 ns | sign-off, extracted |
-| Hold slack, partition | 0 or more | 0.075 ns | sign-off, extracted |
-| Setup slack, top | 0 or more | 0.130 ns | sign-off, extracted, partition by its timing view |
-| Hold slack, top | 0 or more | 0.097 ns | sign-off, extracted |
-| Setup and hold, flat | 0 or more | 0.130 ns, 0.067 ns | `make flat-timing`, sign-off extraction |
-| Clock insertion delay | at most 5.1 ns | 3.68 ns | `make flat-timing` |
-| Clock skew | within 0.7 ns | 0.571 ns | `make flat-timing` |
-| Static IR drop | 1.5% a level | 0.073% partition, 0.066% top | sign-off |
+| Setup slack, partition | 0 or more | 0.253 ns | sign-off, extracted |
+| Hold slack, partition | 0 or more | 0.044 ns | sign-off, extracted |
+| Setup slack, top | 0 or more | 0.068 ns | sign-off, extracted, partition by its timing view |
+| Hold slack, top | 0 or more | 0.048 ns | sign-off, extracted |
+| Setup and hold, flat | 0 or more | 0.068 ns, 0.044 ns | `make flat-timing`, sign-off extraction |
+| Clock insertion delay | at most 5.1 ns | 3.86 ns | `make flat-timing` |
+| Clock skew | within 0.7 ns | 0.523 ns | `make flat-timing` |
+| Static IR drop | 1.5% a level | 0.135% partition, 0.072% top | sign-off |
 | Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
 | Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
 | Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.3, 196 | solver unit bench, RTL of commit 0a5e573 |
 | Weight broadcast | 5 cycles, equal for the four partitions | 5, 5, 5, 5 (384 of 384 MAC input registers) | `make broadcast-stages` |
-| Partition utilization | 62% | 62.4% at placement, 66.4% routed | floorplan check |
+| Partition utilization | 62% | 63.2% at placement (spare cells counted), 67.3% routed | floorplan check |
 | Outline | 1.3:1, at most 7 mm2 | 2977 x 2290 um, 6,817,330 um2, 1.30:1 | sign-off goal |
 | Channels between partitions | at most 60 um | 59.56 um | floorplan check |
-| Scan chains | at most 1000 flops | 187 (partition), 954 (top) | floorplan check, routed |
+| Scan chains | at most 1000 flops | 189 (partition), 962 (top) | floorplan check, routed |
+| Spare groups | a group near every logic cell | 15 and 135, every logic cell within 129 and 189 um | floorplan check, routed |
 | Partition size | 26,000 instances estimated | 13,229 cells at MAC_COLUMNS = 8 | sign-off |
-| Top size | 60,000 planned; sign-off allows 90,000 | 70,698 cells (buffers and ties aside); 75,387 synthesized | sign-off |
+| Top size | 60,000 planned; sign-off allows 90,000 | 71,145 cells (buffers and ties aside); 75,860 synthesized | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 at both levels | sign-off |
 | Coverage | 90% lines and branches | 100% (partition), 98.1% lines, 96.8% branches (top) | sign-off |
-| Power | | 41.2 mW partition, 255.9 mW top | sign-off, workload runs |
-| RC correlation | mean delay within 5%, WNS within 0.2 ns | 0.31%, -0.025 ns (partition); 0.18%, 0.010 ns (top) | `make correlation` |
+| Power | | 41.0 mW partition, 259.9 mW top | sign-off, workload runs |
+| RC correlation | mean delay within 5%, WNS within 0.2 ns | 0.56%, -0.011 ns (partition); 0.34%, -0.037 ns (top) | `make correlation` |
 | Stage margins | no endpoint passes a stage's margin and fails sign-off | none at either level | `make stage-margins` |
 
 ## Using the repository
@@ -107,30 +108,39 @@ command's lock, design, bench, coverage and mutant checks at both levels,
 the flow at full size through detailed routing, the ECO stage and GDS at
 both levels, the early sign-off checks on each placed DEF, sign-off's layout
 and constraint checks on the routed partition, the floorplan check on the
-placed and the routed levels, equivalence of the routed netlists, the scan
-shift and four-state runs of the routed netlists and the broadcast-stage
-count. CI took 858 s (14.3 minutes) on a clean clone of commit d5d3e2d on
-this machine, against the requirements' aim of 30 minutes.
+placed and the routed levels with its fault step, the check of the
+partition abstract's antenna values, equivalence of the routed netlists,
+the scan shift and four-state runs of the routed netlists and the
+broadcast-stage count. CI took 1,079 s (18 minutes) on a clean clone of
+commit 3a2994d on this machine, while a sign-off run of the top shared it,
+against the requirements' aim of 30 minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
-levels, runs `signoff run` on the partition and then on the top (about 10
-and 40 minutes in run 37), and then `make flat-timing` with sign-off's
-extraction, `correlation`, `stage-margins`, `broadcast-stages`, `scan-sim`,
-`xprop-sim` and the floorplan checks, one line each in
+levels, runs `signoff run` on the partition and then on the top (about 12
+and 100 minutes in run 40, most of the top's in the kit's extra DRC rules),
+and then `make flat-timing` with sign-off's extraction, `correlation`,
+`stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`, the floorplan
+checks and their faults, `check-antenna-lef` and `equiv`, one line each in
 `build/signoff/summary.txt`. `SIGNOFF_RECORD=1` writes the figures to
 `runs/signoff.csv` and `SIGNOFF_RELEASE=1` judges the release bars.
 `make handoff` writes the hand-off views of both levels into
-`build/handoff/`, and
-`make model-accuracy` compares the timing views with the netlists. Single
-steps are `make kit`, `synth-part`, `place-part`, `cts-part`, `route-part`,
-`eco-part`, `gds-part`, `views-part`, the same for the top, `flat-timing`,
-`check-floorplan`, `check-routed`, `picture`, `picture-routed`, `early`,
-`function`, `cell-tables` and `pin-table`. `tb/run.sh` builds the testbench
-and runs all or some of its runs. Build output goes to `build/`.
+`build/handoff/`, `make model-accuracy` compares the timing views with the
+netlists, and `make mutant-proof` proves the surviving mutants equal at the
+partition's ports. Single steps are `make kit`, `synth-part`, `place-part`,
+`cts-part`, `route-part`, `eco-part`, `gds-part`, `views-part`, the same for
+the top, `flat-timing`, `check-floorplan`, `check-routed`,
+`check-antenna-lef`, `picture`, `picture-routed`, `early`, `function`,
+`cell-tables` and `pin-table`. `tb/run.sh` builds the testbench and runs all
+or some of its runs. Build output goes to `build/`.
+
+Each release builds from its own commit with `make flow`, or `make signoff`
+to sign it off again: release 1.0 from commit eb309e0 and release 1.1 from
+commit a912d05 or any later commit of this branch that leaves the flow,
+RTL and constraints as they are.
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the sign-off command
-`signoff`, OpenROAD (pictures and the floorplan check), Verilator, Yosys,
-KLayout, Python 3 and GNU make. The synthesis, layout, simulation and
+`signoff`, OpenROAD (pictures and the floorplan check), Verilator, Yosys
+with ABC (the mutant proof), KLayout, Python 3, patch and GNU make. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are listed in
 `tools/README.rst`.
 
