@@ -556,8 +556,9 @@ database as the stage did, looks up every endpoint of a finished sign-off run
 and fails at sign-off (an escape). It also gives the largest loss from the
 stage to sign-off among the endpoints within 0.5 ns above the margin. The
 table gives run 33, before the corner scaling (record RC correlation, stage
-margins and broadcast stages), and run 36, with it (record Corner RC,
-register names and pin pitch).
+margins and broadcast stages), run 36, with it (record Corner RC,
+register names and pin pitch), and run 40, release 1.1 with its spare cells
+(record Whole sign-off of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -567,54 +568,63 @@ register names and pin pitch).
      - Margin (ns)
      - Largest loss, run 33 (ns)
      - Largest loss, run 36 (ns)
-     - Escapes, runs 33 and 36
+     - Largest loss, run 40 (ns)
+     - Escapes, runs 33, 36 and 40
    * - azi_part
      - place
      - 0.00
      - 0.308
      - -0.032
+     - 0.032
      - 0
    * - azi_part
      - cts
      - 0.25
      - 0.277
      - 0.005
+     - 0.028
      - 0
    * - azi_part
      - global_route
      - 0.10
      - 0.153
      - 0.016
+     - 0.010
      - 0
    * - azi_part
      - route
      - 0.07
      - 0.071
      - 0.011
+     - 0.010
      - 0
    * - azi_top
      - place
      - 0.00
      - 0.160
      - 0.150
+     - 0.221
      - 0
    * - azi_top
      - cts
      - 0.25
      - 0.461
      - 0.428
+     - 0.581
      - 0
    * - azi_top
      - global_route
      - 0.25
      - 0.455
      - 0.297
+     - 0.623
      - 0
    * - azi_top
      - route
      - 0.10
      - 0.409
      - 0.009
+     - 0.033
      - 0
 
 With the corner scaling, the route stage's extraction reads the endpoints
@@ -625,6 +635,7 @@ endpoint that an earlier stage leaves short is judged again on the routed
 layout before sign-off. The repair can stop short of the margin, however.
 At run 36 the top's ECO stage ended at 0.081 ns of setup slack in the flow's
 extraction, under its route margin of 0.10 ns, and sign-off read 0.130 ns.
+At run 40 it ended at 0.059 ns, and sign-off read 0.068 ns.
 
 In the partition every loss from an earlier stage lies within its margin.
 At the top, placement, the tree and global route lose more than their

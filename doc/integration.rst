@@ -6,11 +6,12 @@ its four partitions and all 25 SRAMs inside. Its outline is 2977 x 2290 um
 (6,817,330 um2), derived at RTL freeze from the measured cell area as the
 specification describes (section Outline at RTL freeze). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
-routes no wire across it. Release 1.0 is the layout of run 37 of the runs
-table, which ``make signoff`` rebuilt from a clean checkout of commit 278468a
-and which signed off at both levels. Its final DEFs are byte-identical to
-those of run 36. Each measured figure below names the run that gave it, and
-figures of earlier runs are given only where run 37 did not measure them.
+routes no wire across it. Release 1.1 is the layout of run 40 of the runs
+table, which ``make signoff`` built from a clean checkout of commit a912d05
+and which signed off at both levels. Release 1.0 (run 37, commit eb309e0)
+still builds from its commit. Each measured figure below names the run that
+gave it, and figures of earlier runs are given only where run 40 did not
+measure them.
 
 Clocks and resets
 -----------------
@@ -37,7 +38,7 @@ Clocks and resets
 
 ``core_clk`` enters on the south edge at x = 7.68 um (Metal4) and
 ``ingest_clk`` on the north edge at x = 2169.6 um (Metal4), as placed in run
-36 and rebuilt unchanged in run 37. Inside the block the clock reaches every
+36 and unchanged in run 40. Inside the block the clock reaches every
 register and SRAM clock pin of both levels as follows, in flat timing with
 sign-off's extraction of both levels (rising edge, 5% late derate). The
 earliest arrival is the latest less the skew.
@@ -52,30 +53,30 @@ earliest arrival is the latest less the skew.
      - Run
    * - ``core_clk``
      - slow
-     - 3.111 / 3.682
-     - 0.571
-     - 37
+     - 3.334 / 3.857
+     - 0.523
+     - 40
    * - ``core_clk``
      - fast
-     - 1.334 / 1.598
-     - 0.264
-     - 37
+     - 1.437 / 1.651
+     - 0.214
+     - 40
    * - ``ingest_clk``
      - slow
-     - 1.29 / 1.36
-     - 0.07
-     - 33
+     - 1.295 / 1.388
+     - 0.093
+     - 40
+   * - ``ingest_clk``
+     - fast
+     - 0.537 / 0.603
+     - 0.066
+     - 40
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at the slow corner.
-Run 37 recorded only the latest arrival and the skew of ``core_clk``, so the
-``ingest_clk`` figures are those of run 33 and were not measured on the
-release.
 
 The port budgets count from the mean clock arrival at the block's port
-registers, which the top's sign-off of run 33 gave as follows. These
-arrivals were not recorded for run 37, whose ``core_clk`` tree reaches its
-latest pin 0.57 ns earlier than that of run 33 (3.68 against 4.25 ns), so
-the table is not the release's.
+registers, which the top's sign-off of run 40 gave as follows in the
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -88,22 +89,20 @@ the table is not the release's.
      - Farthest from the mean, slow (ns)
    * - ``core_clk``
      - 150
-     - 3.932
-     - 2.426
-     - 1.579
-     - 0.084
+     - 3.563
+     - 2.244
+     - 1.518
+     - 0.122
    * - ``ingest_clk``
      - 259
-     - 1.263
-     - 0.805
-     - 0.547
-     - 0.018
+     - 1.273
+     - 0.807
+     - 0.545
+     - 0.039
 
 The chip's registers that exchange data with the block should be clocked at
 about the block's own arrivals at its port registers. The release's timing
-views carry these arrivals in their arcs, and the chip should balance its
-``core_clk`` registers that talk to the block to them rather than to the
-3.9 ns of run 33.
+views carry these arrivals in their arcs.
 
 Both resets are released inside the block through synchronizers, so the chip
 needs no reset synchronizer of its own for them. Both clocks must keep running
@@ -186,7 +185,7 @@ The views are written from the flow's extraction, not sign-off's, so they
 are estimates (section Estimates). The constraints of both levels leave the
 input driving cell out while the views are written, since the view writer
 would count it into every arc, so the chip counts its own driver once. The
-top's constraints do so from run 36 on, so the release's views (run 37)
+top's constraints do so from run 36 on, so the release's views (run 40)
 leave it out. The top's views written before, among them those of run 34 in
 the record "Accuracy of the timing models and the hand-off views", hold an
 ``sg13g2_buf_4`` driver in each input arc, which makes setup at the block's
@@ -218,7 +217,7 @@ Pins and supplies
    * - West and east
      - ``VDD`` and ``VSS`` strap ends on TopMetal2
 
-The tables below are generated from the routed top's DEF of run 36 by
+The tables below are generated from the routed top's DEF of run 40 by
 ``make pin-table`` (``scripts/pin_table.tcl``), and the pins are placed by the
 floorplan script from the port names. Both clocks and the scan ports of the
 top's chains are placed one by one first, and the script excludes a stretch
@@ -248,21 +247,21 @@ own supply pins at the power of the workload run at the typical corner.
 
    * - Level
      - Limit
-     - VDD, run 37
-     - VSS, run 37
-   * - ``azi_part``, from its TopMetal1 pins, at 41.18 mW
+     - VDD, run 40
+     - VSS, run 40
+   * - ``azi_part``, from its TopMetal1 pins, at 40.97 mW
      - 1.5%
-     - 0.062%
-     - 0.073%
-   * - ``azi_top``, from its TopMetal2 strap ends, at 255.9 mW
+     - 0.061%
+     - 0.135%
+   * - ``azi_top``, from its TopMetal2 strap ends, at 259.9 mW
      - 1.5%
-     - 0.064%
      - 0.066%
+     - 0.072%
 
 The block thus claims the whole 3% from its strap ends inward, and any drop
 in the chip's grid up to those ends is outside that share and must be
-budgeted by the chip. The drop measured inside the block is at most 0.14%
-(``VSS``, both levels of run 37 added), so a chip that holds 3% end to end
+budgeted by the chip. The drop measured inside the block is at most 0.21%
+(``VSS``, both levels of run 40 added), so a chip that holds 3% end to end
 can give its own grid the rest once it accepts the measured figure in place
 of the block's budget. The drop is static only.
 Dynamic drop and current density were not judged.
@@ -310,10 +309,9 @@ sign-off's corners. The views are built and not committed.
    * - Netlist with the scan chains stitched, without and with supply pins
      - ``<level>.v``, ``<level>_power.v``
      - ``make final-part``, ``make final-top`` (``flow/finish.tcl``)
-     - Sign-off's equivalence check against the synthesized netlist, in
-       run 37. ``make equiv`` proves ``final.v`` equal to the RTL in CI, but
-       ``make signoff`` does not run it, so it was not run on the build of
-       run 37
+     - Sign-off's equivalence check against the synthesized netlist, and
+       ``make equiv`` against the RTL, which runs in CI and as a step of
+       ``make signoff``. Both passed at both levels in run 40
    * - SPEF for each extraction corner of sign-off
      - ``<level>_slow_1p08V_125C.spef``, ``<level>_typ_1p20V_25C.spef``,
        ``<level>_fast_1p32V_m40C.spef``
@@ -330,6 +328,15 @@ sign-off's corners. The views are built and not committed.
        worst and total setup and hold slack, and the same worst port
        slack, as the project's SDC
 
+Both levels hold groups of spare cells in their base layers, so that a
+functional change after the base masks can be made in metal alone
+(specification, section Spare cells). The partition holds 15 groups of 17
+cells and the top 135, and ``get_cells spare_*`` finds every spare cell in
+the netlists and databases. The spare gates have their inputs tied and their
+outputs open, so a netlist check of the chip will report their outputs as
+unloaded. The spare flops take the clock tree and are stitched into the scan
+chains (section Scan).
+
 The project's SDC takes its port budgets from sign-off's port-delay
 script, which counts each budget from the register nearest the mean clock
 arrival and is not part of the hand-off. ``flow/handoff.tcl`` reads the final database at
@@ -342,15 +349,15 @@ without its library name, so that a session of any one corner can read it.
 
 A fresh session then reads the written SDC alone and must give the figures
 of the project's SDC at the slow corner, or ``make handoff`` fails. A copy of
-the written file without its reference pins must give other figures. In
-run 34 (record "Accuracy of the timing models and the hand-off views") every
-figure was equal in both modes at both levels (the top's functional mode had
-0.141 ns of setup and 0.255 ns of hold slack and no negative slack), and
-each copy without reference pins gave other figures (the top's functional
-setup fell to -2.657 ns). On the build of run 37 every written SDC again
-read back with the figures of the project's SDC.
+the written file without its reference pins must give other figures. The
+check was first made in run 34 (record "Accuracy of the timing models and
+the hand-off views"). On the build of run 40 every figure was equal in both
+modes at both levels (the top's functional mode had 0.059 ns of setup and
+0.129 ns of hold slack and no negative slack), and each copy without
+reference pins gave other figures (the top's functional setup fell to
+-2.714 ns).
 
-On the build of run 37 ``make model-accuracy`` measured the Liberty views
+On the build of run 40 ``make model-accuracy`` measured the Liberty views
 against netlist timing of the same layout with sign-off's extraction, in
 the functional mode. The partition's views were compared with the
 partitions as netlists at every partition pin, and the top's views with the
@@ -369,41 +376,53 @@ model.
    * - Partition
      - 921 partition pins
      - slow
-     - -0.026 to +0.019
-     - -0.138 to +0.022
+     - -0.034 to +0.024
+     - -0.026 to +0.028
    * - 
      - 
      - fast
-     - -0.009 to +0.008
-     - -0.061 to +0.007
+     - -0.012 to +0.010
+     - -0.010 to +0.010
    * - Top
      - 399 ports, resets aside
      - slow
-     - -0.162 to +0.045
-     - -0.080 to +0.135
+     - -0.108 to +0.043
+     - -0.059 to +0.089
    * - 
      - 
      - fast
-     - -0.056 to +0.020
-     - -0.031 to +0.046
+     - -0.035 to +0.016
+     - -0.021 to +0.030
    * - Top
      - ``core_rst_n``
      - slow
-     - +3.003
+     - +3.436
      - 
    * - 
      - 
      - fast
-     - +1.276
+     - +1.442
+     -
+   * - Top
+     - ``ingest_rst_n``
+     - slow
+     - +1.151
+     - 
+   * - 
+     - 
+     - fast
+     - +0.479
      -
 
-The partition's largest hold difference is at ``u_part1/core_rst_n``, where
-the model is pessimistic. Run 34 made the same comparison against the flow's
+The partition's largest differences are at its ``res_data[26]`` output,
+where at the slow corner the model reads setup 34 ps worse and hold 28 ps
+better than the netlist. Run 34 made the same comparison against the flow's
 own extraction, from which the views are written, and found both models
 within 11 ps (resets aside), so the differences come from the two
-extractions. The top's model reads the hold slack of its outputs up to 46 ps
-better than the netlist at the fast corner (run 37), which the chip should
-keep as margin. The reset inputs are bounded by ``set_max_delay
+extractions. The top's model reads the hold slack of its outputs up to 89 ps
+better than the netlist at the slow corner and 30 ps at the fast corner
+(run 40, both at the status outputs), which the chip should keep as
+margin. The reset inputs are bounded by ``set_max_delay
 -ignore_clock_latency``, which the model does not keep, so the chip must
 bound both resets itself and not take their slack from the model.
 
@@ -412,7 +431,7 @@ The Liberty files keep the library names that they were written with
 abstracts, and are estimates (section Estimates). The SRAMs' fast views are
 characterised at -55 C, not at the fast corner's -40 C. The top's views of
 run 34 were written with the constraints' input driving cell counted into
-their arcs, and those of run 37 without it (section Timing views). The
+their arcs, and those of runs 37 and 40 without it (section Timing views). The
 merged top GDS holds two different cells named ``RM_IHPSG13_1P_ROWDEC6``
 from the two SRAM layouts, the second renamed ``RM_IHPSG13_1P_ROWDEC6$1``,
 so a chip merge that binds cells by name must keep them apart.
@@ -508,11 +527,12 @@ Scan
 
 The block has full scan with separate chains for each clock. All 52 chains are
 reached through the top's ports. A partition's chains pass through the top on
-wire and buffers only. Every one of the 23,569 scan flops (17,601 of the top
-and 1,492 in each partition) is on a chain, as the scan shift check found
-in run 37. The chain lengths below are those traced on the routed netlists
-of run 28. In run 37 the check found 186 to 187 flops in each partition
-chain and at most 954 in a chain of the top.
+wire and buffers only. Every one of the 23,764 scan flops (17,736 of the top
+and 1,507 in each partition, the spare flops included) is on a chain, as
+the scan shift check found in run 40. The chain lengths below are those
+that the check traced on the routed netlists of run 40. Every chain ends in
+a port delay cell (``sg13g2_dlygate4sd1_1``) ahead of the buffer that drives
+its scan output, which holds the output in the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -526,25 +546,25 @@ chain and at most 954 in a chain of the top.
    * - 0 to 15
      - ``core_clk``
      - top
-     - 953 to 954
+     - 961 to 962
      - south, east of the kernel table
      - north
    * - 16 to 19
      - ``ingest_clk``
      - top
-     - 585 to 586
+     - 588 to 589
      - north
      - north
    * - 20 to 27
      - ``core_clk``
      - ``u_part0``
-     - 186 to 187
+     - 188 to 189
      - south, at the east end of the partition column
      - south, at the east end of the partition column
    * - 20 + 8p to 27 + 8p, p = 1 to 3
      - ``core_clk``
      - ``u_part1`` to ``u_part3``
-     - 186 to 187
+     - 188 to 189
      - west, in the channel below partition p
      - west, in the channel below partition p
 
@@ -596,21 +616,24 @@ constraints bound the resets to half a shift period for that reason.
 Capture cycles are applied with ``scan_en`` low at the shift frequency. The
 SRAMs are not tested by scan, and the registers that take an SRAM's read data
 capture an unknown value unless every SRAM has been read once before the
-capture. In the routed top of run 28 these were 1,184 bits (768 in the
-partitions, 384 in the weight table's capture registers and 32 in the solver's
-kernel data register), which the tester must mask.
+capture. The scan shift check of run 40 counted 1,184 such bits in the
+routed top, 192 in each partition and 416 at the top, and the tester must
+mask them. Run 28 found the same count and placed 384 of the top's bits in
+the weight table's capture registers and 32 in the solver's kernel data
+register.
 
 ``make scan-sim`` shifts a pattern through every chain of both routed levels
 and ``make xprop-sim`` checks that no control output of the routed top is
 unknown after reset. Both were first run on the routed netlists of run 28
 (record Scan shift and four-state runs of the routed netlists), both passed
-on those of run 37 in ``make signoff``, and CI runs them on every routed
+on those of run 40 in ``make signoff``, and CI runs them on every routed
 build. They run without cell delays, make one capture only, and never
 combine ``test_mode`` with a reset, so the reset bypass is not simulated.
-Shift timing is judged by sign-off's shift mode. In run 37 the top's hold
-slack over both modes and all corners is at least 0.097 ns, and flat timing
-across both levels gives 0.067 ns of hold in the shift mode at the fast
-corner. The project delivers no test patterns and no fault coverage figure.
+Shift timing is judged by sign-off's shift mode. In run 40 the top's hold
+slack over both modes and all corners is at least 0.048 ns (functional mode,
+fast corner) and 0.068 ns in the shift mode, and flat timing across both
+levels gives 0.053 ns of hold in the shift mode at the fast corner. The
+project delivers no test patterns and no fault coverage figure.
 
 SRAM test pins
 --------------
@@ -649,28 +672,31 @@ follows, so none of them reaches a pin of the block.
      - every access is a read or a write
 
 The ties are made by the kit's tie cells, which synthesis and the repair after
-placement put in (1,376 tie cells in the top after placement in run 20,
-runs table, section Cell counts). The block therefore has no memory test
-access. The SRAMs are neither on a chain nor reachable through their BIST
-ports, and a memory test has to run through the block's function.
+placement put in, and every spare group holds four more (1,916 tie cells in
+the top after placement in run 40, 540 of them in the spare groups). The
+block therefore has no memory test access. The SRAMs are neither on a chain
+nor reachable through their BIST ports, and a memory test has to run through
+the block's function.
 
 Sign-off
 --------
 
-Both levels of run 37 passed a whole sign-off run in ``make signoff``
-(``SIGNOFF PASS``, excerpts in the runs folder). In ``azi_part`` 28 checks
-passed and frozen, rebuilt, levels, goals, faults and record were not
+Both levels of run 40, the layout of release 1.1, passed a whole sign-off
+run in ``make signoff`` (``SIGNOFF PASS``, 745 s for ``azi_part`` and
+6,113 s for ``azi_top``, excerpts in the runs folder). In ``azi_part`` 28
+checks passed and frozen, rebuilt, levels, goals, faults and record were not
 applicable. In ``azi_top`` 31 checks passed and frozen, rebuilt and record
-were not applicable. ``signoff run --release`` then passed at both levels on
-the same build (347 s for ``azi_part``, 2,814 s for ``azi_top``). Each
-level was timed in both modes at the slow, typical and fast corners with
-sign-off's own extraction. The checks include the testbench on RTL and
-netlists, coverage, mutants, equivalence, the RTL check, crossings, placement,
-macros, grid, routing, antennas, power, IR drop, DRC and LVS. Flat timing
-across both levels, the RC correlation, the stage margins and the broadcast
-stages are the project's own scripts, run on the same layout, and the scan
-runs are described under Scan. Sign-off left out the following, and the chip's own
-checks must cover what matters to it.
+were not applicable. ``signoff run --release`` then passed at both levels at
+run 40's build (@RELTIMES@). Each level was timed in both modes at the
+slow, typical and fast corners with sign-off's own extraction. The checks
+include the testbench on RTL and netlists, coverage, mutants, equivalence,
+the RTL check, crossings, placement, macros, grid, routing, antennas, power,
+IR drop, DRC and LVS. Flat timing across both levels, the RC correlation,
+the stage margins, the broadcast stages, the floorplan check, the partition
+abstract's antenna values and ``make equiv`` are the project's own scripts,
+run on the same layout, and the scan runs are described under Scan.
+Sign-off left out the following, and the chip's own checks must cover what
+matters to it.
 
 .. list-table::
    :header-rows: 1
@@ -678,14 +704,13 @@ checks must cover what matters to it.
    * - Left out
      - Where
      - Reason or cover
-   * - The kit's extra DRC rules
+   * - The kit's extra DRC rules, in a release run
      - top
-     - ``extra_rules = false`` in the top's sign-off configuration of
-       release 1.0: over 10,000 cells the extra rules run on one core for
-       over an hour on this die, and a release run leaves them out too. The
-       top's DRC ran 590 rules in run 33. The partition's own runs include
-       them (862 rules in run 9), so only the top's own shapes and the joins
-       to the partitions go unchecked by them
+     - every whole run of the top runs them since release 1.1 (862 rules
+       and no marker in run 40, where the drc check took 5,936 s).
+       ``signoff run --release`` leaves them out by its own rule over
+       10,000 cells. The whole runs of release 1.0 left them out
+       (``extra_rules = false``)
    * - The kit's density rules
      - both levels
      - not enabled in either configuration. The block holds filler cells
@@ -713,23 +738,26 @@ checks must cover what matters to it.
        0.002 um2), and fails on a copy with one gate area changed.
        ``test_mode`` has no load inside and no value. The top's antenna
        repair and sign-off's antenna check therefore judge each crossing net
-       whole, and the diodes that release 1.0 stood beside every partition
-       pin are gone. The kit's KLayout antenna deck, in the stricter form
-       that counts a driver joined only through a higher metal, was not run
+       whole (0 nets over a rule at either level in run 40), and the
+       diodes that release 1.0 stood beside every partition pin are gone.
+       The kit's KLayout antenna deck, in the stricter form that counts a
+       driver joined only through a higher metal, was not run
    * - Paths inside the partitions at the top
      - top
      - the top times each partition by its Liberty view. ``make
        flat-timing`` times both levels flat at the slow and fast corners in
-       both modes with sign-off's extraction (setup 0.130 ns, hold 0.067 ns,
-       run 37). The typical corner and crosstalk were not timed flat
+       both modes with sign-off's extraction (setup 0.068 ns, hold 0.044 ns,
+       run 40). The typical corner and crosstalk were not timed flat
    * - A full proof in the RTL check
      - both levels
-     - in run 37, 17,170 of the top's 17,601 next states were proved and 431
-       of its 55,677 compare points rest on random cycles. In the partition
-       1,076 of 1,492 next states were proved and the others rest on
-       random runs. ``make equiv`` proves both routed netlists equal to the
-       RTL, with ``scan_en`` held low and the scan outputs left out, in CI
-       and as a step of ``make signoff``
+     - in run 40, 17,172 of the top's 17,601 next states were proved and 429
+       of its 55,677 compare points rest on 64 random runs of 20,000 cycles,
+       which found no difference. In the partition 1,076 of 1,492 next
+       states were proved and 416 of its 5,381 compare points rest on 64
+       random runs of its own, which found no difference. ``make equiv``
+       proves both routed netlists equal to the RTL, with ``scan_en`` held
+       low and the scan outputs left out, in CI and as a step of ``make
+       signoff``, and passed in run 40
    * - Crossings in the shift mode
      - top
      - not searched. The shift mode's reset entry is listed with its reason
@@ -749,18 +777,18 @@ The following figures rest on an estimate and are marked so wherever they
 are used.
 
 * The Liberty views of both levels are written from the flow's extraction.
-  From run 34 on, and so in run 37, that extraction takes sign-off's
+  From run 34 on, and so in run 40, that extraction takes sign-off's
   capacitance scale at each corner (1.12 at the slow and 0.88 at the fast
   corner), but it is not sign-off's own extraction. Every figure that the
   chip computes with the views is an estimate. The top's
   views written before run 36 also count an ``sg13g2_buf_4`` driver into
   each input arc (section Timing views).
-* The top's sign-off slack in run 37 (setup 0.130 ns, hold 0.097 ns) times
-  the partitions by their views. The flat timing of run 37 with sign-off's
-  extraction of both levels (setup 0.130 ns, hold 0.067 ns) does not, and is
+* The top's sign-off slack in run 40 (setup 0.068 ns, hold 0.048 ns) times
+  the partitions by their views. The flat timing of run 40 with sign-off's
+  extraction of both levels (setup 0.068 ns, hold 0.044 ns) does not, and is
   the figure to use.
-* Power, 255.9 mW in run 37, is that of the workload run at the typical
-  corner without cell delays, with each partition counted at the 41.18 mW
+* Power, 259.9 mW in run 40, is that of the workload run at the typical
+  corner without cell delays, with each partition counted at the 40.97 mW
   of its own run.
 * The static drop is computed at that power with ideal supplies at every
   strap end.
