@@ -687,7 +687,7 @@ run in ``make signoff`` (``SIGNOFF PASS``, 745 s for ``azi_part`` and
 checks passed and frozen, rebuilt, levels, goals, faults and record were not
 applicable. In ``azi_top`` 31 checks passed and frozen, rebuilt and record
 were not applicable. ``signoff run --release`` then passed at both levels at
-run 40's build (@RELTIMES@). Each level was timed in both modes at the
+run 40's build (270 s for ``azi_part``, 2,319 s for ``azi_top``). Each level was timed in both modes at the
 slow, typical and fast corners with sign-off's own extraction. The checks
 include the testbench on RTL and netlists, coverage, mutants, equivalence,
 the RTL check, crossings, placement, macros, grid, routing, antennas, power,

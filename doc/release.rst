@@ -103,7 +103,7 @@ Figures before and after
      - 1,079 s
    * - Release runs, partition and top
      - 347 s, 2,814 s
-     - 270 s, @RELTOP@ s
+     - 270 s, 2,319 s
 
 Verdicts
 ~~~~~~~~
@@ -122,8 +122,8 @@ Verdicts
      - 130 minutes in all
    * - ``signoff run --release`` on the same build
      - SIGNOFF PASS, 270 s
-     - SIGNOFF PASS, @RELTOP@ s
-     - @RELMIN@ minutes
+     - SIGNOFF PASS, 2,319 s
+     - 43 minutes
 
 Every project check of ``make signoff`` passed: flat timing with sign-off's
 extraction, RC correlation, stage margins, broadcast stages, scan shift

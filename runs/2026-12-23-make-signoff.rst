@@ -173,4 +173,13 @@ in setup and 0.089 ns in hold.
 Release runs
 ------------
 
-@RELEASE@
+``signoff run --release`` then ran on run 40's build, one level after the
+other: SIGNOFF PASS for ``azi_part`` in 270 s (29 checks passed, not
+applicable: frozen, rebuilt, levels, goals, faults) and for ``azi_top`` in
+2,319 s (32 passed, not applicable: frozen, rebuilt). Both record checks
+passed against the figures that run 40 wrote. At the release bars, which do
+not count the partition's extra bench, the partition's benches catch 27 of
+30 mutants and 18 of 20 in control logic. The top's release run leaves the
+kit's extra DRC rules out by the command's own rule, and its drc check took
+1,807 s. Excerpts are in ``runs/release-azi_part.txt`` and
+``runs/release-azi_top.txt``.

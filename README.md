@@ -39,7 +39,7 @@ no retimed register, and every project check passes on the same layout
 broadcast stages, scan shift through all 52 chains, the four-state run, the
 floorplan checks with their faults, the partition abstract's antenna values
 and the equivalence of both routed netlists). `signoff run --release` gives
-SIGNOFF PASS at both levels on the same build (270 s and @RELTOP@ s).
+SIGNOFF PASS at both levels on the same build (270 s and 2,319 s).
 Each level holds spare groups for metal-only changes (specification,
 section Spare cells), and the top needs no diode at the partition pins.
 `make handoff` writes the hand-off views of both levels. RTL is frozen at
