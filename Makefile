@@ -309,7 +309,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(FLAT_DIR)/$(1)_
 	|| { grep -h "^FLAT\|rror" $(FLAT_DIR)/$(1)_$(2).log | tail -20; exit 1; }
 
 .PHONY: flat-timing
-flat-timing: scripts/flat_timing.tcl $(KIT)/views.tcl $(call flat_netlist,$(PART)) $(call flat_netlist,$(TOP)) \
+flat-timing: scripts/flat_timing.tcl scripts/open_outputs.tcl $(KIT)/views.tcl $(call flat_netlist,$(PART)) $(call flat_netlist,$(TOP)) \
 		$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(PART),$(corner)) $(call flat_spef,$(TOP),$(corner)))
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/summary.txt
@@ -470,7 +470,7 @@ corr_session = $(corr_env) VIEW_SOURCE=$(3) CORR_PHASE=$(2) CORR_DIR=$(CORR_DIR)
 	|| status=1; grep -h "^CORR" $(CORR_DIR)/rc_$(1)_$(2).log || grep -h "rror" $(CORR_DIR)/rc_$(1)_$(2).log | tail -5
 
 .PHONY: correlation stage-margins broadcast-stages
-correlation: scripts/rc_correlation.tcl $(KIT)/views.tcl
+correlation: scripts/rc_correlation.tcl scripts/open_outputs.tcl $(KIT)/views.tcl
 	rm -rf $(foreach level,$(CORR_LEVELS),$(CORR_DIR)/rc_$(level))
 	mkdir -p $(CORR_DIR)
 	$(foreach level,$(CORR_LEVELS),$(call signoff_current,$(level));)

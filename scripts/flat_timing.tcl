@@ -71,26 +71,9 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "no parasitic annotation report"
 }
-# A driver whose net has no load, as the spare gates' outputs are, has no
-# wire to annotate and is counted apart.
-set open_outputs 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} {
-    set pin [get_ports -quiet $name]
-  }
-  if {[llength $pin] != 1} {
-    stop "unparsed line in the annotation report: $name"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-    incr open_outputs
-  }
-}
+# Drivers whose net has no load are counted apart.
+source [file join [file dirname [info script]] open_outputs.tcl]
+set open_outputs [open_outputs $annotation]
 figure open_outputs $open_outputs
 set unannotated_limit 16
 set unannotated [expr {$unannotated + $partial - $open_outputs}]

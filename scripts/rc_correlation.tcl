@@ -97,27 +97,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "no parasitic annotation report"
 }
-# A driver without loads has no wire in the extraction, as the spare gates'
-# outputs are, and is left out. A SPEF of another netlist leaves thousands of
-# loaded drivers unannotated, and a few are accepted.
-set open_outputs 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} {
-    set pin [get_ports -quiet $name]
-  }
-  if {[llength $pin] != 1} {
-    stop "unparsed line in the annotation report: $name"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-    incr open_outputs
-  }
-}
+# Drivers whose net has no load are left out. A SPEF of another netlist
+# leaves thousands of loaded drivers unannotated, and a few are accepted.
+source [file join [file dirname [info script]] open_outputs.tcl]
+set open_outputs [open_outputs $annotation]
 set unannotated [expr {$unannotated - $open_outputs}]
 set unannotated_limit 16
 if {$unannotated + $partial > $unannotated_limit} {

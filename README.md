@@ -27,7 +27,9 @@ Figures are from `make signoff` on a clean checkout of commit a912d05 with
 an empty build folder (run 40 of `runs/README.rst`, record
 `runs/2026-12-23-make-signoff.rst`), and `signoff run --release` at both
 levels on that build. Later commits change documents, records and the
-surviving mutants' proof target only. Release 1.0 builds from commit
+surviving mutants' proof target, and move the count of unloaded drivers
+that flat timing and correlation share into one procedure, whose rerun on
+run 40's build gave the same figures. Release 1.0 builds from commit
 eb309e0, release 1.1 from this branch (see Using the repository).
 
 Closed: the block is signed off. `make signoff` passed in 130 minutes:
