@@ -27,6 +27,18 @@ layout = mkdir -p $(BUILD)/$(1)/logs && $(layout_env) \
 	-log $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log flow/$(2).tcl > /dev/null \
 	|| { tail -30 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 
+# functional ECO of the top
+# $(1) level: the stage runs on a copy of the frozen database in ECO_BUILD
+functional_eco = mkdir -p $(ECO_BUILD)/$(1)/logs && LEVEL=$(1) STAGE=eco CORNER=slow BUILD_DIR=$(ECO_BUILD) KIT_DIR=$(KIT) \
+	SDC=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" FLOW_HOOKS=tools/hooks \
+	ECO_PLAN=$(ECO_BUILD)/$(1)/plan.txt ECO_PREFIX=$(ECO_PREFIX) ECO_START=$(BUILD)/$(1)/final.odb \
+	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(ECO_BUILD)/$(1)/logs/functional_eco.log flow/functional_eco.tcl > /dev/null \
+	|| { tail -30 $(ECO_BUILD)/$(1)/logs/functional_eco.log; exit 1; }
+
+# the changed cones mapped onto the spare gates' masters
+eco_map = KIT_DIR=$(KIT) ECO_SPARES="$(2)" ECO_CONE=$(1)/cone.v ECO_MAPPED=$(1)/mapped.v \
+	$(SYNTH_TOOL) tools/eco_map.tcl > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; exit 1; }
+
 # The checker and the picture read DEF, because openroad can't read the
 # placer's own database.
 check_floorplan = $(layout_env) $(PICTURE_TOOL) -exit -no_splash -threads 1 scripts/check_floorplan.tcl
