@@ -22,7 +22,8 @@ BLOCKS_azi_part :=
 BLOCKS_azi_top := $(PART)
 
 # sources from the design description, else every RTL file with the package first
-rtl_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),rtl/azi_pkg.sv $(filter-out rtl/azi_pkg.sv,$(wildcard rtl/*.sv)))
+# DESIGN_<level> names another design description, such as a release's
+rtl_files = $(if $(wildcard $(or $(DESIGN_$(1)),designs/$(1).json)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(or $(DESIGN_$(1)),designs/$(1).json)),rtl/azi_pkg.sv $(filter-out rtl/azi_pkg.sv,$(wildcard rtl/*.sv)))
 
 # constraints of the functional mode, and every file they read
 SDC_azi_part ?= constraints/azi_part.func.sdc
@@ -199,6 +200,113 @@ eco-top: $(BUILD)/$(TOP)/eco.odb
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
+# release 1.2: functional ECO of the top
+# Release 1.1's database is rebuilt by the rules above and stays as it is.
+# The patches in eco/ are applied to a copy of rtl/ and model/, the copy is
+# synthesized as the new reference, and the changed cones are connected from
+# spare gates in a copy of the routed top. Everything of the ECO lies in
+# ECO_BUILD, with the partition and the top's earlier stages linked from
+# release 1.1, so that the rules above, run with BUILD=$(ECO_BUILD), write
+# its final views, GDS and checks.
+ECO_BUILD := $(BUILD)/release-1.2
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_DESIGN := designs/azi_top_eco.json
+ECO_PREFIX := eco_1_2_
+# instances whose RTL the patch changes
+ECO_SCOPE := u_status.
+ECO_SPARE_KINDS := inverter nand nor mux aoi oai buffer
+ECO_LINKED := place.odb place.def cts.odb global_route.odb route.odb
+eco_spare_masters = $(shell python3 -c 'import re,sys; block = re.search(r"set spare_group \{(.*?)\}", open(sys.argv[1]).read(), re.S).group(1).split(); \
+	kinds = dict(zip(block[0::3], block[1::3])); print(" ".join(kinds[kind] for kind in sys.argv[2:]))' flow/settings.tcl $(ECO_SPARE_KINDS))
+eco_liberty = $(shell sed -n 's/^set cell_lib(slow) //p' $(KIT)/views.tcl) \
+	$(foreach macro,$(MACROS_$(TOP)),$(shell sed -n 's/^set macro_lib($(macro),slow) //p' $(KIT)/views.tcl)) \
+	$(foreach block,$(BLOCKS_$(TOP)),$(BUILD)/$(block)/views/$(block)_slow.lib)
+
+# the rules above on the ECO's build folder, taking release 1.1's partition
+# and the ECO's database as built
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) DESIGN_$(TOP)=$(ECO_DESIGN) \
+	-o $(KIT)/kit.done -o $(ECO_BUILD)/$(TOP)/eco.odb \
+	$(foreach file,final.odb final.gds views/$(PART).lef,-o $(ECO_BUILD)/$(PART)/$(file))
+
+# the project's checks on the ECO's layout, against its own sign-off run
+eco_checks = $(eco_make) -o $(ECO_BUILD)/$(TOP)/final.odb SIGNOFF_OUT_$(TOP)=$(SIGNOFF_OUT_$(TOP)_eco) \
+	SIGNOFF_OUT_$(PART)=$(SIGNOFF_OUT_$(PART))
+
+.PHONY: eco eco-synth eco-plan eco-stage eco-report
+$(ECO_BUILD)/src.hash: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard model/*.py) FORCE
+	$(hash_stamp)
+
+$(ECO_SOURCES)/patched: $(ECO_BUILD)/src.hash
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl model $(ECO_SOURCES)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+$(ECO_BUILD)/links: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(PART)/final.gds $(BUILD)/$(PART)/views/$(PART).lef
+	mkdir -p $(ECO_BUILD)/$(TOP)
+	ln -sfn ../$(PART) $(ECO_BUILD)/$(PART)
+	$(foreach file,$(filter-out route.odb,$(ECO_LINKED)),ln -sfn ../../$(TOP)/$(file) $(ECO_BUILD)/$(TOP)/$(file) &&) true
+	# the ECO stage reads its start as the route stage's database
+	ln -sfn ../../$(TOP)/final.odb $(ECO_BUILD)/$(TOP)/route.odb
+	touch $@
+
+# the sub-make decides by content whether the copy is synthesized again
+$(ECO_BUILD)/$(TOP)/synth.v: $(ECO_SOURCES)/patched $(ECO_BUILD)/links FORCE
+	$(eco_make) $@
+
+eco-synth: $(ECO_BUILD)/$(TOP)/synth.v
+
+$(ECO_BUILD)/$(TOP)/plan.hash: $(ECO_BUILD)/$(TOP)/synth.v $(BUILD)/$(TOP)/synth.v scripts/eco_derive.py tools/eco_map.tcl flow/settings.tcl $(KIT)/views.tcl FORCE
+	$(hash_stamp)
+
+$(ECO_BUILD)/$(TOP)/plan.txt: $(ECO_BUILD)/$(TOP)/plan.hash
+	rm -rf $(ECO_BUILD)/$(TOP)/derive
+	mkdir -p $(ECO_BUILD)/$(TOP)/derive
+	python3 scripts/eco_derive.py cone --old $(BUILD)/$(TOP)/synth.v --new $(ECO_BUILD)/$(TOP)/synth.v \
+		$(foreach file,$(eco_liberty),--liberty $(file)) $(foreach scope,$(ECO_SCOPE),--scope $(scope)) \
+		--work $(ECO_BUILD)/$(TOP)/derive/proofs --out-verilog $(ECO_BUILD)/$(TOP)/derive/cone.v \
+		--out-leaves $(ECO_BUILD)/$(TOP)/derive/leaves.txt | tee $(ECO_BUILD)/$(TOP)/derive/derive.log
+	$(call eco_map,$(ECO_BUILD)/$(TOP)/derive,$(eco_spare_masters))
+	python3 scripts/eco_derive.py plan --mapped $(ECO_BUILD)/$(TOP)/derive/mapped.v --leaves $(ECO_BUILD)/$(TOP)/derive/leaves.txt \
+		$(foreach file,$(eco_liberty),--liberty $(file)) $(foreach master,$(eco_spare_masters),--spare $(master)) --out $@
+
+eco-plan: $(ECO_BUILD)/$(TOP)/plan.txt
+
+$(ECO_BUILD)/$(TOP)/functional_eco.hash: $(ECO_BUILD)/$(TOP)/plan.txt $(BUILD)/$(TOP)/final.odb flow/load.tcl flow/functional_eco.tcl \
+		flow/extract.tcl $(KIT)/extraction_rc.tcl $(call settings_files,$(TOP)) $(call constraint_files,$(TOP)) $(call block_views,$(TOP)) FORCE
+	$(hash_stamp)
+
+$(ECO_BUILD)/$(TOP)/eco.odb: $(ECO_BUILD)/$(TOP)/functional_eco.hash $(ECO_BUILD)/links
+	$(call functional_eco,$(TOP))
+
+eco-stage: $(ECO_BUILD)/$(TOP)/eco.odb
+
+# the ECO's final database, GDS and views
+eco: eco-stage
+	$(eco_make) $(ECO_BUILD)/$(TOP)/final.gds $(ECO_BUILD)/$(TOP)/views/$(TOP).lef
+
+# The ECO's figures: sign-off's frozen figures and slack from its run of the
+# ECO's layout, the stage's own record, and the GDS layers of the top that
+# differ from release 1.1. The layer comparison must fail once on a copy with
+# one cell moved.
+ECO_REPORT_DIR := $(ECO_BUILD)/report
+GDS_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+mask_diff = python3 scripts/mask_diff.py --before $(BUILD)/$(TOP)/final.gds --after $(1) --top $(TOP) --map $(GDS_MAP) --out $(2)
+
+eco-report: scripts/mask_diff.py scripts/eco_report.py tests/cases/mask_diff_moved_cell.py
+	rm -rf $(ECO_REPORT_DIR)
+	mkdir -p $(ECO_REPORT_DIR)
+	$(call mask_diff,$(ECO_BUILD)/$(TOP)/final.gds,$(ECO_REPORT_DIR)/layers.txt)
+	python3 tests/cases/mask_diff_moved_cell.py $(ECO_BUILD)/$(TOP)/final.gds $(ECO_REPORT_DIR)/moved_cell.gds $(TOP)
+	if $(call mask_diff,$(ECO_REPORT_DIR)/moved_cell.gds,$(ECO_REPORT_DIR)/moved_cell.txt) > /dev/null; then \
+		echo "eco-report: the layer comparison passed a GDS with a cell moved"; exit 1; fi
+	rm $(ECO_REPORT_DIR)/moved_cell.gds
+	grep "^instances differ: sg13g2_" $(ECO_REPORT_DIR)/moved_cell.txt
+	python3 scripts/eco_report.py --signoff $(SIGNOFF_OUT_$(TOP)_eco)/report.json --def $(ECO_BUILD)/$(TOP)/final.def \
+		--base $(SIGNOFF_OUT_$(TOP))/report.json --base-def $(BUILD)/$(TOP)/final.def --stage $(ECO_BUILD)/$(TOP)/functional_eco.txt --layers $(ECO_REPORT_DIR)/layers.txt | tee $(ECO_REPORT_DIR)/summary.txt
+
 # the routed partition and its views
 layout-part: gds-part views-part
 
@@ -216,7 +324,7 @@ check-floorplan: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
 # the same targets on the routed levels, with the tree, repair and fill in
 check-routed: $(BUILD)/$(PART)/final.def $(BUILD)/$(TOP)/final.def
 	CHECK_DEF=$(BUILD)/$(PART)/final.def $(call check_floorplan,$(PART))
-	CHECK_DEF=$(BUILD)/$(TOP)/final.def $(call check_floorplan,$(TOP))
+	CHECK_DEF=$(BUILD)/$(TOP)/final.def CHECK_USED_SPARES=$(wildcard $(BUILD)/$(TOP)/functional_eco.txt) $(call check_floorplan,$(TOP))
 
 # The checker must refuse a placed partition whose first MX bank is turned to
 # R0, and one that has lost the spare groups of two tile columns.
@@ -291,6 +399,7 @@ FLAT_SOURCE_azi_part ?= flow
 FLAT_SOURCE_azi_top ?= flow
 SIGNOFF_OUT_azi_part ?= $(BUILD)/signoff/azi_part
 SIGNOFF_OUT_azi_top ?= $(BUILD)/signoff/azi_top
+SIGNOFF_OUT_azi_top_eco ?= $(BUILD)/signoff/azi_top_eco
 FLAT_SPEF_slow := slow_1p08V_125C
 FLAT_SPEF_fast := fast_1p32V_m40C
 FLAT_MODES := func shift
@@ -329,17 +438,23 @@ EQUIV_REMOVED := scan_out
 EQUIV_NETLIST_$(PART) ?= $(BUILD)/$(PART)/final.v
 EQUIV_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/final.v
 
-.PHONY: equiv
-equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)) $(call rtl_files,$(TOP)) $(KIT)/views.tcl
+.PHONY: equiv equiv-top
+equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)) $(call rtl_files,$(TOP)) $(KIT)/views.tcl eco
 	$(call equivalence,$(PART),$(EQUIV_NETLIST_$(PART)),$(PART))
 	$(call equivalence,$(TOP),$(EQUIV_NETLIST_$(TOP)),$(TOP))
+	$(eco_make) equiv-top
 	mkdir -p $(EQUIV_DIR)/faults
 	$(call equivalence_fault_netlist,$(EQUIV_NETLIST_$(PART)),$(EQUIV_DIR)/faults/$(PART).v)
 	$(call equivalence,$(PART),$(EQUIV_DIR)/faults/$(PART).v,$(PART)_fault)
 	$(call equivalence_passed,$(PART))
 	$(call equivalence_passed,$(TOP))
 	$(call equivalence_failed,$(PART)_fault) || { echo "equivalence passed a partition netlist with one gate changed"; exit 1; }
-	@echo "equiv: both routed netlists are proved equal to the RTL, and the changed gate is found"
+	@echo "equiv: both routed netlists are proved equal to the RTL, the ECO's top to the patched RTL, and the changed gate is found"
+
+# the top alone, run on the ECO's build folder by equiv
+equiv-top:
+	$(call equivalence,$(TOP),$(EQUIV_NETLIST_$(TOP)),$(TOP))
+	$(call equivalence_passed,$(TOP))
 
 # proof that the partition's surviving mutants change no port
 # The lost resets of u_mac.weight_q and u_fetch.word_q are each proved equal
@@ -539,6 +654,17 @@ signoff:
 	$(call signoff_step,both,floorplan,$(MAKE) --no-print-directory check-routed check-floorplan check-floorplan-fault) || status=1; \
 	$(call signoff_step,$(PART),antenna-values,$(MAKE) --no-print-directory check-antenna-lef) || status=1; \
 	$(call signoff_step,both,equivalence,$(MAKE) --no-print-directory equiv) || status=1; \
+	$(call signoff_step,eco,flow,$(MAKE) --no-print-directory eco THREADS=8) || exit 1; \
+	$(call signoff_step,eco,signoff,signoff run signoff/$(TOP)_eco.toml $(signoff_options) --out $(SIGNOFF_OUT_$(TOP)_eco) \
+		&& tail -1 $(BUILD)/signoff/eco-signoff.log | grep -q "^SIGNOFF PASS") || status=1; \
+	$(call signoff_step,eco,flat-timing,$(eco_checks) flat-timing FLAT_SOURCE_$(PART)=signoff FLAT_SOURCE_$(TOP)=signoff FLAT_THREADS=3) || status=1; \
+	$(call signoff_step,eco,correlation,$(eco_checks) correlation CORR_LEVELS=$(TOP) CORR_THREADS=3) || status=1; \
+	$(call signoff_step,eco,stage-margins,$(eco_checks) stage-margins CORR_LEVELS=$(TOP) CORR_THREADS=3) || status=1; \
+	$(call signoff_step,eco,broadcast-stages,$(eco_checks) broadcast-stages) || status=1; \
+	$(call signoff_step,eco,scan-shift,$(eco_checks) scan-sim) || status=1; \
+	$(call signoff_step,eco,four-state,$(eco_checks) xprop-sim) || status=1; \
+	$(call signoff_step,eco,floorplan,$(eco_checks) check-routed check-floorplan) || status=1; \
+	$(call signoff_step,eco,frozen-figures,$(MAKE) --no-print-directory eco-report) || status=1; \
 	cat $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -617,17 +743,23 @@ define handoff_level
 	)
 endef
 
-.PHONY: handoff model-accuracy
+.PHONY: handoff handoff-top model-accuracy
 handoff: flow/handoff.tcl flow/handoff_gds.py $(KIT)/views.tcl $(foreach level,$(PART) $(TOP),$(call handoff_inputs,$(level)) \
-		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc))
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) eco
 	$(call handoff_level,$(PART))
 	$(call handoff_level,$(TOP))
+	$(eco_make) handoff-top -o $(ECO_BUILD)/$(TOP)/final.odb
 	if python3 flow/handoff_gds.py --gds $(HANDOFF_DIR)/$(PART)/$(PART).gds --def $(HANDOFF_INPUT)/$(PART)/final.def \
 		--stamp $(HANDOFF_INPUT)/$(PART)/gds.hash --top $(PART) --views $(KIT)/views.tcl --macros "$(MACROS_$(PART))" \
 		--empty $(firstword $(MACROS_$(PART))) > $(HANDOFF_DIR)/check/gds_fault.txt; then \
 		echo "the GDS check passed $(PART).gds without the layout of $(firstword $(MACROS_$(PART)))"; exit 1; fi
 	grep "FAIL $(firstword $(MACROS_$(PART))): no layout" $(HANDOFF_DIR)/check/gds_fault.txt
-	@echo "handoff: views of $(PART) and $(TOP) in $(HANDOFF_DIR)"
+	@echo "handoff: views of $(PART) and $(TOP) in $(HANDOFF_DIR), and of the ECO's $(TOP) in $(ECO_BUILD)/handoff"
+
+# the top alone, run on the ECO's build folder by handoff
+handoff-top: flow/handoff.tcl flow/handoff_gds.py $(KIT)/views.tcl $(call handoff_inputs,$(TOP)) \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc)
+	$(call handoff_level,$(TOP))
 
 # accuracy of the timing models
 # The partitions' timing models are compared with the partitions as netlists

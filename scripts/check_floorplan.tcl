@@ -416,6 +416,22 @@ foreach inst $cells {
     dict lappend group_cells $group [list $inst $kind]
   }
 }
+# A functional ECO's record names the spare cells that it connected, which
+# are then in use and left out of the tie and open-output rules.
+set used_spares {}
+if {[info exists env(CHECK_USED_SPARES)] && $env(CHECK_USED_SPARES) ne ""} {
+  set handle [open $env(CHECK_USED_SPARES)]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] in {spare diode}} {
+      lappend used_spares [lindex $line 1]
+    }
+  }
+  close $handle
+  if {[llength $used_spares] == 0} {
+    fail "the ECO record $env(CHECK_USED_SPARES) names no spare cell"
+  }
+}
+set used_found 0
 set group_faults 0
 set group_places {}
 set spare_area 0.0
@@ -436,6 +452,10 @@ dict for {tile members} $group_cells {
     set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
     set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
     incr gates
+    if {[$inst getName] in $used_spares} {
+      incr used_found
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} {
         continue
@@ -510,6 +530,11 @@ if {[llength $group_places] == 0} {
   fail [string map {"every logic cell within" "a logic cell beyond"} $summary]
 } elseif {$group_faults == 0} {
   pass $summary
+}
+if {$used_found != [llength $used_spares]} {
+  fail "the ECO record names [llength $used_spares] spare cells, of which $used_found stand in the groups"
+} elseif {[llength $used_spares] > 0} {
+  pass "$used_found spare cells in use, as the ECO record names"
 }
 
 # scan
