@@ -287,6 +287,31 @@ eco-stage: $(ECO_BUILD)/$(TOP)/eco.odb
 eco: eco-stage
 	$(eco_make) $(ECO_BUILD)/$(TOP)/final.gds $(ECO_BUILD)/$(TOP)/views/$(TOP).lef
 
+# release 1.2's new bench run on both RTL copies
+# pivot_kept must fail on release 1.1's RTL at its status_pivot check and
+# pass, with the changed line_ends, on the patched copy.
+ECO_BENCH_DIR := $(abspath $(ECO_BUILD))/bench
+eco_bench_design = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS_$(TOP)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(abspath $(filter-out %/azi_pkg.sv,$(1)))
+
+.PHONY: eco-bench
+eco-bench: $(ECO_SOURCES)/patched tb/run.sh tb/azi_tb.sv $(wildcard tests/cases/release-1.2/*)
+	rm -rf $(ECO_BENCH_DIR)
+	mkdir -p $(ECO_BENCH_DIR)/release-1.1/release-1.2 $(ECO_BENCH_DIR)/release-1.2/release-1.2
+	if DUT_FILES="$(call eco_bench_design,$(call rtl_files,$(TOP)))" BENCH_DIR=$(ECO_BENCH_DIR)/release-1.1 \
+		tb/run.sh release-1.2/pivot_kept > $(ECO_BENCH_DIR)/release-1.1.txt; then \
+		echo "eco-bench: pivot_kept passed on release 1.1's RTL"; exit 1; fi
+	cat $(ECO_BENCH_DIR)/release-1.1.txt
+	grep -q "MISMATCH .*status_pivot is 0, expected 1" $(ECO_BENCH_DIR)/release-1.1/release-1.2/pivot_kept.log
+	DUT_FILES="$(call eco_bench_design,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))" \
+		BENCH_DIR=$(ECO_BENCH_DIR)/release-1.2 tb/run.sh $(patsubst +test=%,%,$(filter +test=%,$(shell python3 -c \
+		'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN)))) \
+		| tee $(ECO_BENCH_DIR)/release-1.2.txt
+	@echo "eco-bench: pivot_kept fails on release 1.1's RTL and every release 1.2 run passes on the patched copy"
+
 # The ECO's figures: sign-off's frozen figures and slack from its run of the
 # ECO's layout, the stage's own record, and the GDS layers of the top that
 # differ from release 1.1. The layer comparison must fail once on a copy with
@@ -664,6 +689,7 @@ signoff:
 	$(call signoff_step,eco,scan-shift,$(eco_checks) scan-sim) || status=1; \
 	$(call signoff_step,eco,four-state,$(eco_checks) xprop-sim) || status=1; \
 	$(call signoff_step,eco,floorplan,$(eco_checks) check-routed check-floorplan) || status=1; \
+	$(call signoff_step,eco,bench-change,$(MAKE) --no-print-directory eco-bench) || status=1; \
 	$(call signoff_step,eco,frozen-figures,$(MAKE) --no-print-directory eco-report) || status=1; \
 	cat $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \

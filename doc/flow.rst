@@ -174,6 +174,51 @@ The stages do the following.
   timing view would count the driver into every arc. The abstract is written
   with the slow session.
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+A functional change of a released top is made in metal on the spare cells,
+and the release's RTL, benches and stage scripts stay as they were, so that
+``make flow`` still rebuilds the released database. The change is a pair of
+patches in ``eco/``: ``rtl.patch`` for the RTL and ``bench.patch`` for the
+reference model and the case generator. ``make eco`` builds release 1.2 in
+``build/release-1.2``, where the partition and the top's stages up to
+detailed routing are links to the release 1.1 build.
+
+* The patches are applied to a copy of ``rtl/`` and ``model/`` in
+  ``build/release-1.2/src``, and the copy is synthesized with the design
+  description ``designs/azi_top_eco.json`` as the new reference netlist.
+* ``scripts/eco_derive.py`` compares the reference with release 1.1's
+  synthesized netlist. Register and macro inputs outside the instances that
+  the patch changes (``ECO_SCOPE``) must agree under 2,048 random patterns,
+  and each one inside is proved equal or different by a SAT proof, since a
+  decoded command such as ``CLEAR`` never shows under random patterns. The
+  new cone of each changed input is cut at nets of the old netlist with the
+  same random signature, each cut proved by SAT, and the old netlist with
+  the cone added is proved equal to the reference at every changed input.
+  The stage stops when an input outside the scope changes, a register is
+  added or removed, or the cone exceeds 40 gates.
+* Synthesis maps the cone onto the masters of the spare groups' gates
+  (``ECO_SPARE_KINDS``), and the plan lists each gate with its sources.
+* ``flow/functional_eco.tcl`` runs on a copy of the released top's final
+  database. Each gate takes the free spare of its master nearest its own
+  sources and targets, its inputs leave their tie nets, and the changed
+  register pins take the new nets. No cell is placed, moved or resized, and
+  the fill stays. The nets whose pins changed lose their wiring and are
+  routed again, with antenna violations cured by metal bridges only. A net
+  still in violation takes the nearest free spare diode, up to three rounds.
+  The stage stops on a router marker, an antenna net or negative slack at
+  either corner, and writes ``functional_eco.txt`` with the spares, the
+  nets routed again, slack before and after, and its run time.
+* The finish stage, the GDS merge and the views then run on the ECO's build
+  folder as for any level.
+
+``signoff/azi_top_eco.toml`` signs the ECO off with the top's limits and a
+``[frozen]`` table against release 1.1's final DEF. ``make eco-report``
+collects sign-off's frozen figures and slack of both releases, the stage's
+record and the GDS layers of the top cell that differ from release 1.1
+(``scripts/mask_diff.py``, which fails once on a copy with one cell moved).
+
 Checks
 ~~~~~~
 
@@ -193,7 +238,9 @@ Checks
        utilization is only reported, since the tree, repair and fill add
        cells. It fails too when a spare group lacks a planned cell, a spare
        input is not on a tie cell, a spare gate drives a net, or a logic
-       cell has no spare group within ``spare_pitch``
+       cell has no spare group within ``spare_pitch``. On the ECO's top the
+       spares that its record names are in use and left out of the last
+       two rules
    * - ``check-floorplan-fault``
      - a placed partition with one bank flipped, and one whose spare groups
        of two tile columns are renamed away
@@ -214,9 +261,9 @@ Checks
      - RTL and benches
      - sign-off's lock, design, bench, coverage or mutant checks fail
    * - ``equiv``
-     - ``final.v`` of both levels
-     - a routed netlist is not proved equal to its RTL, or a netlist with
-       one gate changed is
+     - ``final.v`` of both levels and of the ECO's top
+     - a routed netlist is not proved equal to its RTL, the ECO's top to the
+       patched copy, or a netlist with one gate changed is
    * - ``scan-sim``, ``xprop-sim``
      - copies of ``final.v``
      - a chain does not shift, a control output is unknown after reset, or a
@@ -284,6 +331,20 @@ the summary is complete.
      - ``make check-antenna-lef``
    * - ``equivalence``
      - ``make equiv``, the routed netlists of both levels against their RTL
+       and the ECO's top against the patched copy
+   * - ``flow``, ECO
+     - ``make eco``, release 1.2 from release 1.1's database
+   * - ``signoff``, ECO
+     - ``signoff run`` of ``signoff/azi_top_eco.toml``
+   * - ``flat-timing`` to ``floorplan``, ECO
+     - the same project checks on the ECO's build folder, against the ECO's
+       sign-off run, with the partition's as before
+   * - ``bench-change``, ECO
+     - ``make eco-bench``: the new run ``pivot_kept`` fails on release 1.1's
+       RTL at its ``status_pivot`` check, and every run of release 1.2's
+       bench passes on the patched copy
+   * - ``frozen-figures``, ECO
+     - ``make eco-report``
 
 The design is signed off when one such run passes every step.
 

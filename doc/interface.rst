@@ -135,7 +135,7 @@ Top-level ports
      - 1
      - core_clk
      - Sticky. The solver replaced a Cholesky pivot by the minimum pivot, or
-       saturated a weight
+       saturated a weight. From release 1.2 a core reset alone clears it
    * - ``scan_en``
      - in
      - 1
@@ -160,7 +160,17 @@ Top-level ports
      - Chain outputs, low until the chains are stitched
 
 Every status output is registered. The sticky flags are cleared by a core
-reset and by the ``CLEAR`` command. ``status_solving`` rises in the cycle after
+reset and by the ``CLEAR`` command, except ``status_pivot`` from release 1.2,
+which only a core reset clears.
+
+Release 1.2 changes this one rule. ``status_pivot`` reports that a weight
+table was solved with a replaced pivot or a saturated weight, so that its
+weights fall short of the accuracy that the specification gives. It
+describes the tables, which ``CLEAR`` leaves as they are, and a host that
+clears the stream's error flags with a ``CLEAR`` in each configuration
+packet lost the warning while the table it concerns was still in use. In
+release 1.1 and earlier ``CLEAR`` clears ``status_pivot`` with the other
+flags. ``status_solving`` rises in the cycle after
 the solver accepts a start, and ``status_table_ready`` rises within two cycles
 after the last weight set of that table is written. The distance between the
 two rising edges is taken as the solver's table time.
@@ -285,7 +295,8 @@ core reset are given in the table.
      - ``COMMAND``
      - bits 2:0
      - none
-     - Bit 2 ``CLEAR`` (sticky flags), bit 1 ``SELECT``, bit 0 ``START``,
+     - Bit 2 ``CLEAR`` (sticky flags, from release 1.2 all but
+       ``status_pivot``), bit 1 ``SELECT``, bit 0 ``START``,
        carried out in that order when several are set
 
 Any other address is ignored and sets ``status_err_packet``. The kernel table

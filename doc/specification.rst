@@ -182,9 +182,11 @@ arithmetic specification, sections Factorization engine and Cycle figures.
 
 A tap index outside 0 to 510 is clamped, and a pivot below the minimum
 positive pivot is replaced by it. The weights are saturated to 12 bits. Each
-case sets its sticky flag. The number formats, the minimum pivot and the
-rounding are given in the weight solver arithmetic specification, and the
-reference model reproduces them bit for bit.
+case sets its sticky flag. From release 1.2 the flag of the pivot and the
+weights, ``status_pivot``, is cleared by a core reset alone (interface
+specification, section Top-level ports). The number formats, the minimum
+pivot and the rounding are given in the weight solver arithmetic
+specification, and the reference model reproduces them bit for bit.
 
 Sequencer and weight broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
