@@ -226,8 +226,8 @@ eco_liberty = $(shell sed -n 's/^set cell_lib(slow) //p' $(KIT)/views.tcl) \
 # the rules above on the ECO's build folder, taking release 1.1's partition
 # and the ECO's database as built
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) DESIGN_$(TOP)=$(ECO_DESIGN) \
-	-o $(KIT)/kit.done -o $(ECO_BUILD)/$(TOP)/eco.odb \
-	$(foreach file,final.odb final.gds views/$(PART).lef,-o $(ECO_BUILD)/$(PART)/$(file))
+	-o $(KIT)/kit.done -o $(ECO_BUILD)/$(TOP)/eco.odb $(foreach file,$(ECO_LINKED),-o $(ECO_BUILD)/$(TOP)/$(file)) \
+	$(foreach file,floorplan.odb place.odb place.def final.odb final.gds views/$(PART).lef,-o $(ECO_BUILD)/$(PART)/$(file))
 
 # the project's checks on the ECO's layout, against its own sign-off run
 eco_checks = $(eco_make) -o $(ECO_BUILD)/$(TOP)/final.odb SIGNOFF_OUT_$(TOP)=$(SIGNOFF_OUT_$(TOP)_eco) \

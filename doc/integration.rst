@@ -337,6 +337,19 @@ outputs open, so a netlist check of the chip will report their outputs as
 unloaded. The spare flops take the clock tree and are stitched into the scan
 chains (section Scan).
 
+Release 1.2 is release 1.1 with one functional change made in metal (the
+release notes, section Release 1.2). Its GDS differs from release 1.1's
+only in the top cell's wires and vias on Metal1, Via1, Metal2, Via2,
+Metal3, Via3, Metal4 and Metal5, which ``make eco-report`` finds by
+comparing the two GDS files layer by layer. Every other layer, every cell
+and its place, the fill, the pins, the outline and the partitions are
+release 1.1's, as sign-off's frozen check confirmed (no cell added, removed,
+resized or moved, 9 nets routed again). Two spare gates of the top,
+``spare_11_2_aoi0`` and ``spare_11_2_inverter1``, are in use from release
+1.2, and a netlist check of the chip no longer finds their outputs unloaded.
+The views of release 1.2's top are written by ``make handoff`` into
+``build/release-1.2/handoff/azi_top``.
+
 The project's SDC takes its port budgets from sign-off's port-delay
 script, which counts each budget from the register nearest the mean clock
 arrival and is not part of the hand-off. ``flow/handoff.tcl`` reads the final database at

@@ -1,6 +1,102 @@
 Kuchipudi-AZI releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the status outputs: ``CLEAR`` no longer
+clears ``status_pivot``, which a core reset alone clears (interface
+specification, section Top-level ports, with the reason). The change is
+made in metal on release 1.1's spare cells, and the partition is release
+1.1's. Release 1.1's RTL, bench and stage scripts are unchanged, so that
+``make flow`` still rebuilds release 1.1. The RTL and bench changes are the
+patches ``eco/rtl.patch`` and ``eco/bench.patch``, and ``make eco`` builds
+release 1.2 from release 1.1's routed top (flow reference, section
+Functional ECO).
+
+The figures below come from the build of commit 49a5da1 in the working build
+folder, whose release 1.1 databases are those of run 40 (run 41 of the
+runs table). ``signoff run`` of ``signoff/azi_top_eco.toml`` gave SIGNOFF
+PASS in about 5,470 s with the kit's extra DRC rules (32 checks passed), and the
+project's checks passed on the ECO's layout. ``make signoff`` on a clean
+checkout, which runs all three sign-offs in one run, has not been run for
+this release yet.
+
+The change
+~~~~~~~~~~
+
+Synthesis of the patched copy and the cone derivation found exactly one
+changed register input, ``u_status.status_pivot``'s D, whose new function
+``status_pivot | (out_pivot & out_valid)`` of three existing registers
+replaces ``(status_pivot & ~clear) | (out_pivot & out_valid)``. Synthesis
+mapped it onto two spare gates, which the ECO stage connected in the group of
+tile 11_2, about 60 um from the flop. The old cone's gates stay in place and
+drive nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Master
+     - Place (um)
+     - Connection
+   * - ``spare_11_2_aoi0``
+     - ``sg13g2_a21oi_1``
+     - 2306.88, 502.74
+     - A1 ``out_pivot``, A2 ``out_valid``, B1 ``status_pivot``
+   * - ``spare_11_2_inverter1``
+     - ``sg13g2_inv_2``
+     - 2296.80, 495.18
+     - drives ``status_pivot``'s D
+
+No spare diode was needed: after the route, which cured antennas with metal
+bridges alone, no net broke an antenna rule.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 40)
+     - Release 1.2 (run 41)
+   * - Cells added, removed, resized, moved (sign-off, frozen)
+     - 
+     - 0, 0, 0, 0
+   * - Nets routed again (sign-off, frozen)
+     - 
+     - 9 (the 8 that the stage touched and one neighbour)
+   * - GDS layers of the top cell that differ
+     - 
+     - Metal1 to Metal5, Via1 to Via3
+   * - Setup, hold at sign-off, top
+     - 0.068, 0.048 ns
+     - 0.068, 0.048 ns
+   * - Setup, hold in the ECO stage's extraction
+     - 0.059, 0.047 ns
+     - 0.059, 0.047 ns
+   * - Flat setup, hold (sign-off's extraction)
+     - 0.068, 0.044 ns
+     - 0.068, 0.044 ns
+   * - Flat ``core_clk`` insertion, skew
+     - 3.857, 0.523 ns
+     - 3.857, 0.523 ns
+   * - RC correlation, top
+     - 0.34%, -0.037 ns
+     - 0.34%, -0.037 ns
+   * - ECO stage run time (8 threads)
+     - 
+     - 25 s, with its two extractions
+   * - Top sign-off, whole run
+     - 6,113 s
+     - about 5,470 s
+
+``make eco-report`` gives the frozen figures, slack and layers, and ``make
+eco-bench`` shows the new bench run ``pivot_kept`` failing on release 1.1's
+RTL (``status_pivot is 0, expected 1``) and all eleven runs of release 1.2
+passing on the patched copy.
+
 Release 1.1
 -----------
 

@@ -423,6 +423,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,954,713
      - 64.1%
+   * - 41
+     - release 1.2, functional ECO on two spare gates
+     - whole sign-off of the ECO's top
+     - 0.059 routed; 0.068 sign-off
+     - 0.000
+     - 0.047 routed; 0.048 sign-off
+     - 200, no edge short
+     - 0
+     - 1,954,713
+     - 64.1%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout

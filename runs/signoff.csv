@@ -30,3 +30,20 @@ azi_top,setup_slack_ns,0.067951
 azi_top,synth_cells,75860
 azi_top,timed_endpoints,108813
 azi_top,wire_length_um,7.05146e+06
+azi_top_eco,bench_compute_cycles,2865
+azi_top_eco,bench_compute_cycles_allowed,2865
+azi_top_eco,bench_solver_table_cycles,27438
+azi_top_eco,cell_area_um2,1.95471e+06
+azi_top_eco,compute_cycle_ratio,1
+azi_top_eco,core_area_um2,6.77238e+06
+azi_top_eco,die_area_um2,6.81733e+06
+azi_top_eco,excepted_endpoints,36350
+azi_top_eco,exceptions,18
+azi_top_eco,hold_slack_ns,0.048357
+azi_top_eco,max_delays_ns,26.4516
+azi_top_eco,period_ns,6.4516
+azi_top_eco,power_mw,259.878
+azi_top_eco,setup_slack_ns,0.067951
+azi_top_eco,synth_cells,75235
+azi_top_eco,timed_endpoints,108813
+azi_top_eco,wire_length_um,7.05201e+06

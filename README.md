@@ -20,7 +20,22 @@ south end.
 
 ## Status
 
-This is release 1.1 (`doc/release.rst`), release 1.0 with spare cells in
+Release 1.2 (`doc/release.rst`) is in progress on this branch: `CLEAR` no
+longer clears `status_pivot`, made in metal on two spare gates of release
+1.1's top (`make eco`, flow reference, section Functional ECO). Its own
+sign-off configuration, `signoff/azi_top_eco.toml`, gave SIGNOFF PASS on the
+build of commit 49a5da1 (run 41, record `runs/2026-12-23-release-1.2.rst`),
+with no cell added, removed, resized or moved, 9 nets routed again, the
+changes on Metal1 to Metal5 and Via1 to Via3 alone, and setup and hold
+unchanged at 0.068 and 0.048 ns. Flat timing, correlation, stage margins,
+broadcast stages, scan shift, the four-state run, the floorplan checks, the
+equivalence of the ECO's top to the patched RTL and the new bench run's
+failure on release 1.1's RTL passed on that layout. Still open for release
+1.2: `make signoff` on a clean checkout, which gives the partition's, the
+base top's and the ECO's verdicts in one run, and `signoff run --release` of
+the partition on that build.
+
+The figures below are release 1.1's. Release 1.1 is release 1.0 with spare cells in
 both levels, no diodes beside the partition pins, a delay cell at the end
 of every scan chain and the kit's extra DRC rules in the top's sign-off.
 Figures are from `make signoff` on a clean checkout of commit a912d05 with
@@ -111,7 +126,8 @@ the flow at full size through detailed routing, the ECO stage and GDS at
 both levels, the early sign-off checks on each placed DEF, sign-off's layout
 and constraint checks on the routed partition, the floorplan check on the
 placed and the routed levels with its fault step, the check of the
-partition abstract's antenna values, equivalence of the routed netlists,
+partition abstract's antenna values, equivalence of the routed netlists
+and of release 1.2's top (for which it builds release 1.2),
 the scan shift and four-state runs of the routed netlists and the
 broadcast-stage count. CI took 1,079 s (18 minutes) on a clean clone of
 commit 3a2994d on this machine, while a sign-off run of the top shared it,
@@ -138,11 +154,15 @@ or some of its runs. Build output goes to `build/`.
 Each release builds from its own commit with `make flow`, or `make signoff`
 to sign it off again: release 1.0 from commit eb309e0 and release 1.1 from
 commit a912d05 or any later commit of this branch that leaves the flow,
-RTL and constraints as they are.
+RTL and constraints as they are. Release 1.2 builds from this branch with
+`make eco`, which first builds release 1.1 and then applies the patches in
+`eco/` to a copy of the RTL, synthesizes it and connects the changed cone
+from spare cells in a copy of release 1.1's routed top, in
+`build/release-1.2/`. `make signoff` builds and signs off both releases.
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the sign-off command
 `signoff`, OpenROAD (pictures and the floorplan check), Verilator, Yosys
-with ABC (the mutant proof), KLayout, Python 3, patch and GNU make. The synthesis, layout, simulation and
+with ABC (the mutant proof and the ECO's SAT proofs), KLayout, Python 3, patch and GNU make. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are listed in
 `tools/README.rst`.
 
