@@ -18,7 +18,10 @@ The figures below come from the build of commit 49a5da1 in the working build
 folder, whose release 1.1 databases are those of run 40 (run 41 of the
 runs table). ``signoff run`` of ``signoff/azi_top_eco.toml`` gave SIGNOFF
 PASS in about 5,470 s with the kit's extra DRC rules (32 checks passed), and the
-project's checks passed on the ECO's layout. ``make signoff`` on a clean
+project's checks passed on the ECO's layout. ``signoff run --release``
+then passed on the same build for the ECO's configuration (33 checks, about
+3,100 s) and for the partition (279 s). CI rebuilt both releases' top DEFs
+byte-identical to this build from a clean clone. ``make signoff`` on a clean
 checkout, which runs all three sign-offs in one run, has not been run for
 this release yet.
 

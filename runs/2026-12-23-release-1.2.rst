@@ -81,5 +81,15 @@ overwrote the base top's placement database with one of the patched copy.
 The ECO's sub-make now takes every linked database as built, and the base
 placement was rebuilt and gave run 40's stage-margin figures again.
 
+CI (``.ci/run``, which now builds release 1.2 for ``make equiv``) passed in
+1,155 s on a clean clone of commit 6981cb5 with an empty build folder, and
+rebuilt release 1.1's and release 1.2's top DEFs byte-identical to this
+run's (SHA-256 69350e4f... and 24117d2c...), with the same two spares.
+
+``signoff run --release`` then passed on this build for the ECO's
+configuration (SIGNOFF PASS, 33 checks, rtl the longest at 2,929 s, the
+extra DRC rules left out by the command's rule) and for the partition
+(SIGNOFF PASS, 279 s).
+
 Not run: ``make signoff`` on a clean checkout with all three sign-offs in
-one run, and ``signoff run --release`` of the partition on that build.
+one run.

@@ -30,10 +30,11 @@ changes on Metal1 to Metal5 and Via1 to Via3 alone, and setup and hold
 unchanged at 0.068 and 0.048 ns. Flat timing, correlation, stage margins,
 broadcast stages, scan shift, the four-state run, the floorplan checks, the
 equivalence of the ECO's top to the patched RTL and the new bench run's
-failure on release 1.1's RTL passed on that layout. Still open for release
-1.2: `make signoff` on a clean checkout, which gives the partition's, the
-base top's and the ECO's verdicts in one run, and `signoff run --release` of
-the partition on that build.
+failure on release 1.1's RTL passed on that layout. `signoff run --release`
+then gave SIGNOFF PASS for the ECO's configuration (about 3,100 s) and for
+the partition (279 s) on the same build. Still open for release 1.2: `make
+signoff` on a clean checkout, which gives the partition's, the base top's and
+the ECO's verdicts in one run.
 
 The figures below are release 1.1's. Release 1.1 is release 1.0 with spare cells in
 both levels, no diodes beside the partition pins, a delay cell at the end
@@ -129,9 +130,10 @@ placed and the routed levels with its fault step, the check of the
 partition abstract's antenna values, equivalence of the routed netlists
 and of release 1.2's top (for which it builds release 1.2),
 the scan shift and four-state runs of the routed netlists and the
-broadcast-stage count. CI took 1,079 s (18 minutes) on a clean clone of
-commit 3a2994d on this machine, while a sign-off run of the top shared it,
-against the requirements' aim of 30 minutes.
+broadcast-stage count. CI took 1,155 s (19 minutes) on a clean clone of
+commit 6981cb5 on this machine, while a release run of the ECO's top shared
+it, against the requirements' aim of 30 minutes, and rebuilt both
+releases' top DEFs byte-identical to run 41's.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (about 12
