@@ -213,6 +213,12 @@ detailed routing are links to the release 1.1 build.
 * The finish stage, the GDS merge and the views then run on the ECO's build
   folder as for any level.
 
+The stage repeats the timing ECO stage's routing set-up and its
+remove-wires, route and marker-count steps, since that stage's script is
+part of release 1.1's build and stays as it is. The two should share one
+procedure at the next change of the flow's scripts. The spare diode step has
+not yet run, because release 1.2's nets broke no antenna rule.
+
 ``signoff/azi_top_eco.toml`` signs the ECO off with the top's limits and a
 ``[frozen]`` table against release 1.1's final DEF. ``make eco-report``
 collects sign-off's frozen figures and slack of both releases, the stage's

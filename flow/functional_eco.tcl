@@ -80,7 +80,9 @@ proc iterm_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# free spare gates, those whose output is open
+# free spare cells
+# A spare gate or diode is free while no output drives a net and every
+# signal input is still on its group's tie net.
 set spare_masters {}
 foreach {kind master count} $spare_group {
   lappend spare_masters $master
@@ -93,7 +95,11 @@ foreach inst [$block getInsts] {
   }
   set open 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] ? $net ne "NULL" : $net eq "NULL" || ![string match spare_* [$net getName]]} {
       set open 0
     }
   }
@@ -277,16 +283,6 @@ set markers [route_touched 1]
 
 # Antenna violations left on the touched nets take a spare diode each, the
 # free one nearest the net's farthest sink.
-set free_diodes {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    set diode_net [[lindex [$inst getITerms] 0] getNet]
-    if {$diode_net eq "NULL" || [string match spare_* [$diode_net getName]]} {
-      lappend free_diodes $inst
-    }
-  }
-}
-dict set free sg13g2_antennanp $free_diodes
 set round 1
 while {1} {
   set violating {}
@@ -302,19 +298,22 @@ while {1} {
   global_route -start_incremental
   foreach net $violating {
     set driver ""
-    set far ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
+    if {$driver eq ""} {
+      error "the antenna net [$net getName] has no driver"
+    }
+    lassign [iterm_point $driver] driver_x driver_y
+    set far ""
     set far_distance -1
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} {
         continue
       }
       lassign [iterm_point $iterm] x y
-      lassign [expr {$driver eq "" ? [list $x $y] : [iterm_point $driver]}] driver_x driver_y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance > $far_distance} {
         set far_distance $distance
