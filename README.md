@@ -13,7 +13,8 @@ range bins a beat.
 
 ![routed top level](runs/azi_top_routed.png)
 
-The routed top level of release 1.1 (run 40 of the runs table): the
+The routed top level of release 1.1 (run 40 of the runs table), which
+release 1.2 changes only in the wires of 9 nets: the
 partition column on the west, the top's logic in the strip on the east, the
 weight table's four SRAM pairs on the east side and the kernel table at the
 south end.
@@ -32,9 +33,9 @@ broadcast stages, scan shift, the four-state run, the floorplan checks, the
 equivalence of the ECO's top to the patched RTL and the new bench run's
 failure on release 1.1's RTL passed on that layout. `signoff run --release`
 then gave SIGNOFF PASS for the ECO's configuration (about 3,100 s) and for
-the partition (279 s) on the same build. Still open for release 1.2: `make
-signoff` on a clean checkout, which gives the partition's, the base top's and
-the ECO's verdicts in one run.
+the partition (279 s) on the same build. Still open for release 1.2, and listed in
+`signoff/pending`: `make signoff` on a clean checkout, which gives the
+partition's, the base top's and the ECO's verdicts in one run.
 
 The figures below are release 1.1's. Release 1.1 is release 1.0 with spare cells in
 both levels, no diodes beside the partition pins, a delay cell at the end
