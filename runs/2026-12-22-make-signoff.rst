@@ -167,10 +167,11 @@ What failed or went unchecked
 
 * CI on the same commit, run beside this one in another clean clone, failed
   in the equivalence run of the top: the reference was read with the old
-  array names, and eqcheck found no partner for 2,014 registers and ended
+  array names, and the equivalence checker found no partner for 2,014
+  registers and ended
   without an answer after 600 s. Commit 9567bdd reads the reference with
   the array names that synthesis now uses, and the top proves in 43 s.
-  make signoff does not run eqcheck.
+  make signoff of that commit did not run the equivalence checker.
 * The top's views are optimistic at ``core_rst_n`` and ``ingest_rst_n``
   because the model keeps no bound of the reset's maximum delay.
 * The flat core_clk skew (0.571 ns) meets its limit but is above the plan's
