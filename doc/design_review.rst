@@ -232,9 +232,10 @@ which have been run.
        patch in ``eco/`` that ``make`` applies to a copy of the RTL.
      - ``[frozen]`` table of the ECO's sign-off configuration
        (``signoff/azi_top_eco.toml``)
-     - passed in run 41: frozen check against release 1.1's final DEF, and
-       ``make flow`` still rebuilds release 1.1's top (stage margins read
-       its placement, tree and global-route databases)
+     - passed in runs 41 and 42: frozen check against release 1.1's final
+       DEF, and ``make flow`` still rebuilds release 1.1's top (stage
+       margins read its placement, tree and global-route databases; run 42
+       rebuilt its final DEF byte for byte from a clean checkout)
    * - E2
      - A ``[frozen]`` table in the top's own sign-off configuration judges
        the base's files against the changed RTL.
@@ -243,8 +244,10 @@ which have been run.
        the top, its ``[frozen]`` table and its own targets. The top's
        configuration stays that of the base.
      - whole sign-off run of ``signoff/azi_top_eco.toml``
-     - passed in run 41 (SIGNOFF PASS, 32 checks); the top's own
-       configuration is unchanged
+     - passed in run 41 and in run 42, ``make signoff`` on a clean
+       checkout (SIGNOFF PASS, 32 checks, beside SIGNOFF PASS of the
+       partition and of the base top); the top's own configuration is
+       unchanged
    * - E3
      - A spare flip-flop left off the chains fails the scan shift check, one
        with a tied clock fails flat timing at its clock pin, and one marked
@@ -266,9 +269,10 @@ which have been run.
      - The ECO adds its own equivalence step, which proves the ECO's routed
        netlist equal to the patched copy of the RTL.
      - the ECO's equivalence step
-     - passed in run 41: ``make equiv`` proves the ECO's routed top equal to
-       the patched RTL (eqcheck exit 0 after 31 s), and sign-off's equiv
-       and rtl checks passed
+     - passed in runs 41 and 42: ``make equiv`` proves the ECO's routed top
+       equal to the patched RTL (the equivalence checker's proof ended
+       without a difference after 31 s in run 41), and sign-off's equiv and
+       rtl checks passed
    * - E5
      - Once the top's blanket diodes beside the partition pins are gone, a
        net that an ECO reroutes may need a diode, which a metal-only change
@@ -278,5 +282,5 @@ which have been run.
      - sign-off's antenna check in the ``make signoff`` run of release 1.1,
        and in the sign-off of ``signoff/azi_top_eco.toml``
      - release 1.1 passed in run 40 (270 spare diodes at the top, no other
-       diode, no antenna net); release 1.2 passed in run 41 with no diode
-       connected and no antenna net
+       diode, no antenna net); release 1.2 passed in runs 41 and 42 with no
+       diode connected and no antenna net

@@ -338,7 +338,9 @@ unloaded. The spare flops take the clock tree and are stitched into the scan
 chains (section Scan).
 
 Release 1.2 is release 1.1 with one functional change made in metal (the
-release notes, section Release 1.2). Its GDS differs from release 1.1's
+release notes, section Release 1.2). Its layout is the one that ``make
+signoff`` built and signed off from a clean checkout of commit 966d4df (run
+42), byte for byte that of run 41. Its GDS differs from release 1.1's
 only in the top cell's wires and vias on Metal1, Via1, Metal2, Via2,
 Metal3, Via3, Metal4 and Metal5, which ``make eco-report`` finds by
 comparing the two GDS files layer by layer. Every other layer, every cell

@@ -14,16 +14,19 @@ patches ``eco/rtl.patch`` and ``eco/bench.patch``, and ``make eco`` builds
 release 1.2 from release 1.1's routed top (flow reference, section
 Functional ECO).
 
-The figures below come from the build of commit 49a5da1 in the working build
-folder, whose release 1.1 databases are those of run 40 (run 41 of the
-runs table). ``signoff run`` of ``signoff/azi_top_eco.toml`` gave SIGNOFF
-PASS in about 5,470 s with the kit's extra DRC rules (32 checks passed), and the
-project's checks passed on the ECO's layout. ``signoff run --release``
-then passed on the same build for the ECO's configuration (33 checks, about
-3,100 s) and for the partition (279 s). CI rebuilt both releases' top DEFs
-byte-identical to this build from a clean clone. ``make signoff`` on a clean
-checkout, which runs all three sign-offs in one run, has not been run for
-this release yet.
+Release 1.2 is signed off by ``make signoff`` on a clean checkout of commit
+966d4df with an empty build folder (run 42 of the runs table, record
+"Release 1.2, the metal-only ECO of the top"). In one run of 3 h 49 min it
+built release 1.1's levels and then the ECO, and gave SIGNOFF PASS for the
+partition (558 s), for release 1.1's top (5,675 s) and for the ECO's
+configuration ``signoff/azi_top_eco.toml`` (5,916 s, 32 checks, with the
+kit's extra DRC rules), and every project check passed on both tops'
+layouts. The ECO's layout and every figure below are byte for byte those of
+run 41, the first build of the ECO in the working build folder, where the
+figures were first taken. ``signoff run --release`` passed for the ECO's
+configuration and for the partition on run 41's build (33 checks in about
+3,100 s, and 279 s). CI rebuilt both releases' top DEFs byte-identical to
+these runs from a clean clone.
 
 The change
 ~~~~~~~~~~
@@ -63,7 +66,7 @@ Figures before and after
 
    * - Figure
      - Release 1.1 (run 40)
-     - Release 1.2 (run 41)
+     - Release 1.2 (runs 41, 42)
    * - Cells added, removed, resized, moved (sign-off, frozen)
      - 
      - 0, 0, 0, 0
@@ -90,10 +93,10 @@ Figures before and after
      - 0.34%, -0.037 ns
    * - ECO stage run time (8 threads)
      - 
-     - 25 s, with its two extractions
+     - 25 s in run 41, 20 s in run 42, with its two extractions
    * - Top sign-off, whole run
-     - 6,113 s
-     - about 5,470 s
+     - 6,113 s in run 40, 5,675 s in run 42
+     - about 5,470 s in run 41, 5,916 s in run 42
 
 ``make eco-report`` gives the frozen figures, slack and layers, and ``make
 eco-bench`` shows the new bench run ``pivot_kept`` failing on release 1.1's

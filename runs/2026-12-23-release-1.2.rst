@@ -1,5 +1,5 @@
-Release 1.2, the metal-only ECO of the top (run 41)
-===================================================
+Release 1.2, the metal-only ECO of the top (runs 41 and 42)
+===========================================================
 
 Run 41 is ``make eco`` on commit 49a5da1 in the working build folder, whose
 release 1.1 databases are run 40's (the flow is deterministic at a fixed
@@ -91,5 +91,41 @@ configuration (SIGNOFF PASS, 33 checks, rtl the longest at 2,929 s, the
 extra DRC rules left out by the command's rule) and for the partition
 (SIGNOFF PASS, 279 s).
 
-Not run: ``make signoff`` on a clean checkout with all three sign-offs in
-one run.
+Run 42: whole sign-off from a clean checkout
+--------------------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` ran on a fresh clone of commit 966d4df
+with an empty build folder, at 8 flow threads and 10 sign-off jobs, from
+15:45 to 19:35 UTC on 2026-12-23 (3 h 49 min), with nothing else running.
+It built release 1.1's levels, signed off the partition and the base top,
+ran the project's checks on release 1.1's layout, then built the ECO and
+signed it off with the same checks on release 1.2's layout. Every step
+passed (``runs/make-signoff-summary.txt``):
+
+.. code-block:: text
+
+   both     flow               PASS     526 s
+   azi_part signoff            PASS     558 s  SIGNOFF PASS azi_part: 28 passed
+   azi_top  signoff            PASS    5675 s  SIGNOFF PASS azi_top: 31 passed
+   both     flat-timing ... equivalence        PASS (9 steps, 515 s)
+   eco      flow               PASS       6 s  (built by the equivalence step before it)
+   eco      signoff            PASS    5916 s  SIGNOFF PASS azi_top_eco: 32 passed
+   eco      flat-timing ... frozen-figures     PASS (9 steps, 567 s)
+   make signoff: PASS
+
+It rebuilt release 1.1's final DEFs of both levels and release 1.2's top DEF
+byte for byte (SHA-256 69350e4f... for release 1.1's top, 24117d2c... for
+release 1.2's), with the same two spares. The ECO stage took 20 s. The
+figures that ``--record`` wrote to ``runs/signoff.csv`` equal those already
+there, so the file did not change. The ECO's sign-off lines are in
+``runs/signoff-azi_top_eco.txt`` (drc 5,682 s with the extra rules), and
+``make eco-report`` of this run in ``runs/eco-report-azi_top.txt``, which
+reads both releases' verdicts as PASS. Every figure of the results table
+above came out the same in this run: frozen figures 0, 0, 0, 0 and 9;
+setup and hold 0.068 and 0.048 ns at sign-off and 0.059 and 0.047 ns in the
+stage; flat setup 0.068, hold 0.044, insertion 3.857 and skew 0.523 ns;
+correlation 0.34% and -0.037 ns; stage margins 0 escapes; broadcast 5
+stages; 52 chains shifted; the same layers.
+
+``signoff run --release`` then ran on this build, first on the partition
+and then on the ECO's configuration (see below).

@@ -433,6 +433,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,954,713
      - 64.1%
+   * - 42
+     - make signoff on a clean checkout of commit 966d4df
+     - whole sign-off, partition, base top and ECO's top
+     - 0.059 routed; 0.068 sign-off
+     - 0.000
+     - 0.047 routed; 0.048 sign-off
+     - 200, no edge short
+     - 0
+     - 1,954,713
+     - 64.1%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -501,6 +511,16 @@ chain in the port delay cell and is ``make signoff`` on a clean checkout of
 commit a912d05, the layout of release 1.1 (record "Whole sign-off of
 release 1.1"). Its partition routes at 0.250 ns setup and 0.047 ns hold in
 the flow and 0.253 and 0.044 ns at sign-off.
+
+Runs 41 and 42 are release 1.2, the metal-only ECO of release 1.1's top on
+two spare gates (run record "Release 1.2, the metal-only ECO of the top").
+Run 41 is ``make eco`` of commit 49a5da1 in the working build folder, with
+the ECO's own sign-off and the project's checks run on its layout. Run 42 is
+``make signoff`` on a clean checkout of commit 966d4df with an empty build
+folder: it rebuilt release 1.1's DEFs and release 1.2's top DEF byte for
+byte, and gave SIGNOFF PASS for the partition, the base top and the ECO's
+top, with every project check passing on both tops, in 3 h 49 min. Rows 41
+and 42 show the ECO's top, whose figures equal release 1.1's.
 
 Cell counts
 -----------
@@ -618,6 +638,10 @@ Records
 * ``2026-12-23-make-signoff.rst``: ``make signoff`` of release 1.1 from a
   clean checkout (runs 39 and 40), with the flat-timing miss of run 39, its
   fix, and the release runs.
+* ``2026-12-23-release-1.2.rst``: release 1.2, the metal-only ECO of the
+  top: how the changed cone was found, the frozen table, the ECO's sign-off
+  (run 41) and ``make signoff`` from a clean checkout with all three
+  sign-offs (run 42), and the release runs.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops) of run 28, and a four-state run of the routed top

@@ -21,21 +21,23 @@ south end.
 
 ## Status
 
-Release 1.2 (`doc/release.rst`) is in progress on this branch: `CLEAR` no
-longer clears `status_pivot`, made in metal on two spare gates of release
-1.1's top (`make eco`, flow reference, section Functional ECO). Its own
-sign-off configuration, `signoff/azi_top_eco.toml`, gave SIGNOFF PASS on the
-build of commit 49a5da1 (run 41, record `runs/2026-12-23-release-1.2.rst`),
-with no cell added, removed, resized or moved, 9 nets routed again, the
-changes on Metal1 to Metal5 and Via1 to Via3 alone, and setup and hold
-unchanged at 0.068 and 0.048 ns. Flat timing, correlation, stage margins,
-broadcast stages, scan shift, the four-state run, the floorplan checks, the
-equivalence of the ECO's top to the patched RTL and the new bench run's
-failure on release 1.1's RTL passed on that layout. `signoff run --release`
-then gave SIGNOFF PASS for the ECO's configuration (about 3,100 s) and for
-the partition (279 s) on the same build. Still open for release 1.2, and listed in
-`signoff/pending`: `make signoff` on a clean checkout, which gives the
-partition's, the base top's and the ECO's verdicts in one run.
+Release 1.2 (`doc/release.rst`) is closed: `CLEAR` no longer clears
+`status_pivot`, made in metal on two spare gates of release 1.1's top
+(`make eco`, flow reference, section Functional ECO). `make signoff` on a
+clean checkout of commit 966d4df with an empty build folder (run 42 of
+`runs/README.rst`, record `runs/2026-12-23-release-1.2.rst`, summary
+`runs/make-signoff-summary.txt`) built release 1.1's levels and then the
+ECO, and gave SIGNOFF PASS for the partition, for release 1.1's top and for
+the ECO's own configuration, `signoff/azi_top_eco.toml`, in 3 h 49 min. The
+ECO adds, removes, resizes and moves no cell, routes 9 nets again, changes
+Metal1 to Metal5 and Via1 to Via3 alone, and leaves setup and hold at 0.068
+and 0.048 ns. Flat timing, correlation, stage margins, broadcast stages,
+scan shift, the four-state run, the floorplan checks, the equivalence of the
+ECO's top to the patched RTL and the new bench run's failure on release
+1.1's RTL passed on the ECO's layout in the same run. `signoff run
+--release` gave SIGNOFF PASS for the ECO's configuration (about 3,100 s)
+and for the partition (279 s) on run 41's build, whose layout run 42
+rebuilt byte for byte.
 
 The figures below are release 1.1's. Release 1.1 is release 1.0 with spare cells in
 both levels, no diodes beside the partition pins, a delay cell at the end
@@ -46,8 +48,10 @@ an empty build folder (run 40 of `runs/README.rst`, record
 levels on that build. Later commits change documents, records and the
 surviving mutants' proof target, and move the count of unloaded drivers
 that flat timing and correlation share into one procedure, whose rerun on
-run 40's build gave the same figures. Release 1.0 builds from commit
-eb309e0, release 1.1 from this branch (see Using the repository).
+run 40's build gave the same figures, and run 42 (`make signoff` of commit
+966d4df) rebuilt run 40's layout byte for byte and wrote the same figures
+to `runs/signoff.csv`. Release 1.0 builds from commit eb309e0, releases 1.1
+and 1.2 from this branch (see Using the repository).
 
 Closed: the block is signed off. `make signoff` passed in 130 minutes:
 `signoff run` gives SIGNOFF PASS for `azi_part` and for `azi_top`, in both
@@ -89,7 +93,8 @@ with its figure:
 
 ## Targets and results
 
-Figures come from run 40 (commit a912d05). Timing is at the slow corner
+Figures come from run 40 (commit a912d05); run 42 (commit 966d4df) gave
+the same ones, for release 1.1's top and for release 1.2's. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the setup uncertainty, and hold at the
 fast corner, worst over both modes.
 
@@ -134,15 +139,19 @@ the scan shift and four-state runs of the routed netlists and the
 broadcast-stage count. CI took 1,155 s (19 minutes) on a clean clone of
 commit 6981cb5 on this machine, while a release run of the ECO's top shared
 it, against the requirements' aim of 30 minutes, and rebuilt both
-releases' top DEFs byte-identical to run 41's.
+releases' top DEFs byte-identical to run 41's; on the landing of commit
+966d4df it took 1,197 s.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (about 12
 and 100 minutes in run 40, most of the top's in the kit's extra DRC rules),
 and then `make flat-timing` with sign-off's extraction, `correlation`,
 `stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`, the floorplan
-checks and their faults, `check-antenna-lef` and `equiv`, one line each in
-`build/signoff/summary.txt`. `SIGNOFF_RECORD=1` writes the figures to
+checks and their faults, `check-antenna-lef` and `equiv`. It then builds
+release 1.2 (`make eco`), runs `signoff run` on `signoff/azi_top_eco.toml`
+(about 100 minutes in run 42) and the same project checks on the ECO's
+layout, with `eco-bench` and `eco-report`. Each step writes one line in
+`build/signoff/summary.txt`; the whole run took 3 h 49 min in run 42. `SIGNOFF_RECORD=1` writes the figures to
 `runs/signoff.csv` and `SIGNOFF_RELEASE=1` judges the release bars.
 `make handoff` writes the hand-off views of both levels into
 `build/handoff/`, `make model-accuracy` compares the timing views with the
