@@ -24,8 +24,8 @@ kit's extra DRC rules), and every project check passed on both tops'
 layouts. The ECO's layout and every figure below are byte for byte those of
 run 41, the first build of the ECO in the working build folder, where the
 figures were first taken. ``signoff run --release`` passed for the ECO's
-configuration and for the partition on run 41's build (33 checks in about
-3,100 s, and 279 s). CI rebuilt both releases' top DEFs byte-identical to
+configuration and for the partition on run 42's build (33 checks in 2,827
+s, and 29 checks in 368 s), as it had on run 41's. CI rebuilt both releases' top DEFs byte-identical to
 these runs from a clean clone.
 
 The change

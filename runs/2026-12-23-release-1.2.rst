@@ -128,4 +128,10 @@ correlation 0.34% and -0.037 ns; stage margins 0 escapes; broadcast 5
 stages; 52 chains shifted; the same layers.
 
 ``signoff run --release`` then ran on this build, first on the partition
-and then on the ECO's configuration (see below).
+and then on the ECO's configuration, with nothing else running. Both gave
+SIGNOFF PASS: the partition with 29 checks in 368 s
+(``runs/release-1.2-azi_part.txt``), the ECO's configuration with 33 checks
+in 2,827 s, rtl the longest at 2,655 s and drc, with the extra rules left
+out by the command's rule, at 2,277 s (``runs/release-azi_top_eco.txt``).
+``make handoff`` then wrote the hand-off views of both levels and of the
+ECO's top on this build in about 2.5 minutes; it rebuilt no stage.

@@ -35,9 +35,8 @@ and 0.048 ns. Flat timing, correlation, stage margins, broadcast stages,
 scan shift, the four-state run, the floorplan checks, the equivalence of the
 ECO's top to the patched RTL and the new bench run's failure on release
 1.1's RTL passed on the ECO's layout in the same run. `signoff run
---release` gave SIGNOFF PASS for the ECO's configuration (about 3,100 s)
-and for the partition (279 s) on run 41's build, whose layout run 42
-rebuilt byte for byte.
+--release` then gave SIGNOFF PASS on run 42's build for the ECO's
+configuration (2,827 s) and for the partition (368 s).
 
 The figures below are release 1.1's. Release 1.1 is release 1.0 with spare cells in
 both levels, no diodes beside the partition pins, a delay cell at the end
