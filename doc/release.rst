@@ -21,12 +21,12 @@ built release 1.1's levels and then the ECO, and gave SIGNOFF PASS for the
 partition (558 s), for release 1.1's top (5,675 s) and for the ECO's
 configuration ``signoff/azi_top_eco.toml`` (5,916 s, 32 checks, with the
 kit's extra DRC rules), and every project check passed on both tops'
-layouts. The ECO's layout and every figure below are byte for byte those of
-run 41, the first build of the ECO in the working build folder, where the
-figures were first taken. ``signoff run --release`` passed for the ECO's
-configuration and for the partition on run 42's build (33 checks in 2,827
-s, and 29 checks in 368 s), as it had on run 41's. CI rebuilt both releases' top DEFs byte-identical to
-these runs from a clean clone.
+layouts. The ECO's layout is byte for byte that of run 41, the first build
+of the ECO in the working build folder, and every figure below but the run
+times is the same in both runs. ``signoff run --release`` passed for the
+ECO's configuration and for the partition on run 42's build (33 checks in
+2,827 s, and 29 checks in 368 s), as it had on run 41's. CI rebuilt both
+releases' top DEFs byte-identical to these runs from a clean clone.
 
 The change
 ~~~~~~~~~~

@@ -121,11 +121,7 @@ there, so the file did not change. The ECO's sign-off lines are in
 ``runs/signoff-azi_top_eco.txt`` (drc 5,682 s with the extra rules), and
 ``make eco-report`` of this run in ``runs/eco-report-azi_top.txt``, which
 reads both releases' verdicts as PASS. Every figure of the results table
-above came out the same in this run: frozen figures 0, 0, 0, 0 and 9;
-setup and hold 0.068 and 0.048 ns at sign-off and 0.059 and 0.047 ns in the
-stage; flat setup 0.068, hold 0.044, insertion 3.857 and skew 0.523 ns;
-correlation 0.34% and -0.037 ns; stage margins 0 escapes; broadcast 5
-stages; 52 chains shifted; the same layers.
+above but the run times came out the same in this run.
 
 ``signoff run --release`` then ran on this build, first on the partition
 and then on the ECO's configuration, with nothing else running. Both gave

@@ -93,9 +93,9 @@ with its figure:
 ## Targets and results
 
 Figures come from run 40 (commit a912d05); run 42 (commit 966d4df) gave
-the same ones, for release 1.1's top and for release 1.2's. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and the setup uncertainty, and hold at the
-fast corner, worst over both modes.
+the same ones, for release 1.1's top and for release 1.2's. Timing is at
+the slow corner (1.08 V, 125 C) with 5% derates and the setup uncertainty,
+and hold at the fast corner, worst over both modes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -150,8 +150,9 @@ checks and their faults, `check-antenna-lef` and `equiv`. It then builds
 release 1.2 (`make eco`), runs `signoff run` on `signoff/azi_top_eco.toml`
 (about 100 minutes in run 42) and the same project checks on the ECO's
 layout, with `eco-bench` and `eco-report`. Each step writes one line in
-`build/signoff/summary.txt`; the whole run took 3 h 49 min in run 42. `SIGNOFF_RECORD=1` writes the figures to
-`runs/signoff.csv` and `SIGNOFF_RELEASE=1` judges the release bars.
+`build/signoff/summary.txt`; the whole run took 3 h 49 min in run 42.
+`SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` and
+`SIGNOFF_RELEASE=1` judges the release bars.
 `make handoff` writes the hand-off views of both levels into
 `build/handoff/`, `make model-accuracy` compares the timing views with the
 netlists, and `make mutant-proof` proves the surviving mutants equal at the
