@@ -200,21 +200,22 @@ eco-top: $(BUILD)/$(TOP)/eco.odb
 final-top: $(BUILD)/$(TOP)/final.odb
 gds-top: $(BUILD)/$(TOP)/final.gds
 
-# release 1.2: functional ECO of the top
-# Release 1.1's database is rebuilt by the rules above and stays as it is.
+# functional ECO of the top
+# The base database is rebuilt by the rules above and stays as it is.
 # The patches in eco/ are applied to a copy of rtl/ and model/, the copy is
 # synthesized as the new reference, and the changed cones are connected from
 # spare gates in a copy of the routed top. Everything of the ECO lies in
-# ECO_BUILD, with the partition and the top's earlier stages linked from
-# release 1.1, so that the rules above, run with BUILD=$(ECO_BUILD), write
-# its final views, GDS and checks.
-ECO_BUILD := $(BUILD)/release-1.2
+# ECO_BUILD, with the partition and the top's earlier stages linked from the
+# base build, so that the rules above, run with BUILD=$(ECO_BUILD), write its
+# final views, GDS and checks. A change brings its patches, its design
+# description (the patched copy's files and the bench runs), its sign-off
+# configuration and the instances that it touches.
+ECO_BUILD := $(BUILD)/eco
 ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_DESIGN := designs/azi_top_eco.json
-ECO_PREFIX := eco_1_2_
-# instances whose RTL the patch changes
-ECO_SCOPE := u_status.
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_DESIGN ?= designs/$(TOP)_eco.json
+ECO_PREFIX ?= eco_
+ECO_SCOPE ?=
 ECO_SPARE_KINDS := inverter nand nor mux aoi oai buffer
 ECO_LINKED := place.odb place.def cts.odb global_route.odb route.odb
 eco_spare_masters = $(shell python3 -c 'import re,sys; block = re.search(r"set spare_group \{(.*?)\}", open(sys.argv[1]).read(), re.S).group(1).split(); \
@@ -238,6 +239,7 @@ $(ECO_BUILD)/src.hash: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard model/*.py
 	$(hash_stamp)
 
 $(ECO_SOURCES)/patched: $(ECO_BUILD)/src.hash
+	test -n "$(ECO_PATCHES)" || { echo "eco: no functional change in eco/"; exit 1; }
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl model $(ECO_SOURCES)/
@@ -286,31 +288,6 @@ eco-stage: $(ECO_BUILD)/$(TOP)/eco.odb
 # the ECO's final database, GDS and views
 eco: eco-stage
 	$(eco_make) $(ECO_BUILD)/$(TOP)/final.gds $(ECO_BUILD)/$(TOP)/views/$(TOP).lef
-
-# release 1.2's new bench run on both RTL copies
-# pivot_kept must fail on release 1.1's RTL at its status_pivot check and
-# pass, with the changed line_ends, on the patched copy.
-ECO_BENCH_DIR := $(abspath $(ECO_BUILD))/bench
-eco_bench_design = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(foreach macro,$(MACROS_$(TOP)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(abspath $(filter-out %/azi_pkg.sv,$(1)))
-
-.PHONY: eco-bench
-eco-bench: $(ECO_SOURCES)/patched tb/run.sh tb/azi_tb.sv $(wildcard tests/cases/release-1.2/*)
-	rm -rf $(ECO_BENCH_DIR)
-	mkdir -p $(ECO_BENCH_DIR)/release-1.1/release-1.2 $(ECO_BENCH_DIR)/release-1.2/release-1.2
-	if DUT_FILES="$(call eco_bench_design,$(call rtl_files,$(TOP)))" BENCH_DIR=$(ECO_BENCH_DIR)/release-1.1 \
-		tb/run.sh release-1.2/pivot_kept > $(ECO_BENCH_DIR)/release-1.1.txt; then \
-		echo "eco-bench: pivot_kept passed on release 1.1's RTL"; exit 1; fi
-	cat $(ECO_BENCH_DIR)/release-1.1.txt
-	grep -q "MISMATCH .*status_pivot is 0, expected 1" $(ECO_BENCH_DIR)/release-1.1/release-1.2/pivot_kept.log
-	DUT_FILES="$(call eco_bench_design,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))" \
-		BENCH_DIR=$(ECO_BENCH_DIR)/release-1.2 tb/run.sh $(patsubst +test=%,%,$(filter +test=%,$(shell python3 -c \
-		'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN)))) \
-		| tee $(ECO_BENCH_DIR)/release-1.2.txt
-	@echo "eco-bench: pivot_kept fails on release 1.1's RTL and every release 1.2 run passes on the patched copy"
 
 # The ECO's figures: sign-off's frozen figures and slack from its run of the
 # ECO's layout, the stage's own record, and the GDS layers of the top that
@@ -464,19 +441,18 @@ EQUIV_NETLIST_$(PART) ?= $(BUILD)/$(PART)/final.v
 EQUIV_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/final.v
 
 .PHONY: equiv equiv-top
-equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)) $(call rtl_files,$(TOP)) $(KIT)/views.tcl eco
+equiv: $(EQUIV_NETLIST_$(PART)) $(EQUIV_NETLIST_$(TOP)) $(call rtl_files,$(PART)) $(call rtl_files,$(TOP)) $(KIT)/views.tcl
 	$(call equivalence,$(PART),$(EQUIV_NETLIST_$(PART)),$(PART))
 	$(call equivalence,$(TOP),$(EQUIV_NETLIST_$(TOP)),$(TOP))
-	$(eco_make) equiv-top
 	mkdir -p $(EQUIV_DIR)/faults
 	$(call equivalence_fault_netlist,$(EQUIV_NETLIST_$(PART)),$(EQUIV_DIR)/faults/$(PART).v)
 	$(call equivalence,$(PART),$(EQUIV_DIR)/faults/$(PART).v,$(PART)_fault)
 	$(call equivalence_passed,$(PART))
 	$(call equivalence_passed,$(TOP))
 	$(call equivalence_failed,$(PART)_fault) || { echo "equivalence passed a partition netlist with one gate changed"; exit 1; }
-	@echo "equiv: both routed netlists are proved equal to the RTL, the ECO's top to the patched RTL, and the changed gate is found"
+	@echo "equiv: both routed netlists are proved equal to the RTL, and the changed gate is found"
 
-# the top alone, run on the ECO's build folder by equiv
+# the top alone, for an ECO's build folder
 equiv-top:
 	$(call equivalence,$(TOP),$(EQUIV_NETLIST_$(TOP)),$(TOP))
 	$(call equivalence_passed,$(TOP))
@@ -679,18 +655,6 @@ signoff:
 	$(call signoff_step,both,floorplan,$(MAKE) --no-print-directory check-routed check-floorplan check-floorplan-fault) || status=1; \
 	$(call signoff_step,$(PART),antenna-values,$(MAKE) --no-print-directory check-antenna-lef) || status=1; \
 	$(call signoff_step,both,equivalence,$(MAKE) --no-print-directory equiv) || status=1; \
-	$(call signoff_step,eco,flow,$(MAKE) --no-print-directory eco THREADS=8) || exit 1; \
-	$(call signoff_step,eco,signoff,signoff run signoff/$(TOP)_eco.toml $(signoff_options) --out $(SIGNOFF_OUT_$(TOP)_eco) \
-		&& tail -1 $(BUILD)/signoff/eco-signoff.log | grep -q "^SIGNOFF PASS") || status=1; \
-	$(call signoff_step,eco,flat-timing,$(eco_checks) flat-timing FLAT_SOURCE_$(PART)=signoff FLAT_SOURCE_$(TOP)=signoff FLAT_THREADS=3) || status=1; \
-	$(call signoff_step,eco,correlation,$(eco_checks) correlation CORR_LEVELS=$(TOP) CORR_THREADS=3) || status=1; \
-	$(call signoff_step,eco,stage-margins,$(eco_checks) stage-margins CORR_LEVELS=$(TOP) CORR_THREADS=3) || status=1; \
-	$(call signoff_step,eco,broadcast-stages,$(eco_checks) broadcast-stages) || status=1; \
-	$(call signoff_step,eco,scan-shift,$(eco_checks) scan-sim) || status=1; \
-	$(call signoff_step,eco,four-state,$(eco_checks) xprop-sim) || status=1; \
-	$(call signoff_step,eco,floorplan,$(eco_checks) check-routed check-floorplan) || status=1; \
-	$(call signoff_step,eco,bench-change,$(MAKE) --no-print-directory eco-bench) || status=1; \
-	$(call signoff_step,eco,frozen-figures,$(MAKE) --no-print-directory eco-report) || status=1; \
 	cat $(SIGNOFF_SUMMARY); \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -771,18 +735,17 @@ endef
 
 .PHONY: handoff handoff-top model-accuracy
 handoff: flow/handoff.tcl flow/handoff_gds.py $(KIT)/views.tcl $(foreach level,$(PART) $(TOP),$(call handoff_inputs,$(level)) \
-		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) eco
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc))
 	$(call handoff_level,$(PART))
 	$(call handoff_level,$(TOP))
-	$(eco_make) handoff-top -o $(ECO_BUILD)/$(TOP)/final.odb
 	if python3 flow/handoff_gds.py --gds $(HANDOFF_DIR)/$(PART)/$(PART).gds --def $(HANDOFF_INPUT)/$(PART)/final.def \
 		--stamp $(HANDOFF_INPUT)/$(PART)/gds.hash --top $(PART) --views $(KIT)/views.tcl --macros "$(MACROS_$(PART))" \
 		--empty $(firstword $(MACROS_$(PART))) > $(HANDOFF_DIR)/check/gds_fault.txt; then \
 		echo "the GDS check passed $(PART).gds without the layout of $(firstword $(MACROS_$(PART)))"; exit 1; fi
 	grep "FAIL $(firstword $(MACROS_$(PART))): no layout" $(HANDOFF_DIR)/check/gds_fault.txt
-	@echo "handoff: views of $(PART) and $(TOP) in $(HANDOFF_DIR), and of the ECO's $(TOP) in $(ECO_BUILD)/handoff"
+	@echo "handoff: views of $(PART) and $(TOP) in $(HANDOFF_DIR)"
 
-# the top alone, run on the ECO's build folder by handoff
+# the top alone, for an ECO's build folder
 handoff-top: flow/handoff.tcl flow/handoff_gds.py $(KIT)/views.tcl $(call handoff_inputs,$(TOP)) \
 		$(foreach mode,$(HANDOFF_MODES),constraints/$(TOP).$(mode).sdc)
 	$(call handoff_level,$(TOP))

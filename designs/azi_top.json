@@ -59,7 +59,8 @@
       "+test=reset_ingest",
       "+test=early_groups",
       "+test=line_ends",
-      "+test=bad_packets"
+      "+test=bad_packets",
+      "+test=pivot_kept"
     ]
   },
   "spec": "doc/specification.rst",

@@ -179,16 +179,21 @@ Functional ECO
 
 A functional change of a released top is made in metal on the spare cells,
 and the release's RTL, benches and stage scripts stay as they were, so that
-``make flow`` still rebuilds the released database. The change is a pair of
-patches in ``eco/``: ``rtl.patch`` for the RTL and ``bench.patch`` for the
-reference model and the case generator. ``make eco`` builds release 1.2 in
-``build/release-1.2``, where the partition and the top's stages up to
-detailed routing are links to the release 1.1 build.
+``make flow`` still rebuilds the released database. The change is a set of
+patches in ``eco/`` for the RTL, the reference model and the case generator,
+a design description ``designs/azi_top_eco.json`` of the patched copy, a
+sign-off configuration ``signoff/azi_top_eco.toml`` that includes the
+locked ``signoff/azi_top_eco.limits.toml``, and ``ECO_SCOPE``, the instances
+that the patches change. ``make eco`` builds it in ``build/eco``, where the
+partition and the top's stages up to detailed routing are links to the base
+build. With no patch in ``eco/`` the stage stops at once. Release 1.2 was
+made so (commit 2d1c281 holds its patches and configuration), and release
+1.3 carries its change in ``rtl/``.
 
 * The patches are applied to a copy of ``rtl/`` and ``model/`` in
-  ``build/release-1.2/src``, and the copy is synthesized with the design
+  ``build/eco/src``, and the copy is synthesized with the design
   description ``designs/azi_top_eco.json`` as the new reference netlist.
-* ``scripts/eco_derive.py`` compares the reference with release 1.1's
+* ``scripts/eco_derive.py`` compares the reference with the base's
   synthesized netlist. Register and macro inputs outside the instances that
   the patch changes (``ECO_SCOPE``) must agree under 2,048 random patterns,
   and each one inside is proved equal or different by a SAT proof, since a
@@ -214,16 +219,15 @@ detailed routing are links to the release 1.1 build.
   folder as for any level.
 
 The stage repeats the timing ECO stage's routing set-up and its
-remove-wires, route and marker-count steps, since that stage's script is
-part of release 1.1's build and stays as it is. The two should share one
-procedure at the next change of the flow's scripts. The spare diode step has
-not yet run, because release 1.2's nets broke no antenna rule.
+remove-wires, route and marker-count steps, since that stage's script was
+part of release 1.1's build. The two should share one procedure at the next
+change of the flow's scripts. The spare diode step has not yet run, because
+release 1.2's nets broke no antenna rule.
 
-``signoff/azi_top_eco.toml`` signs the ECO off with the top's limits and a
-``[frozen]`` table against release 1.1's final DEF. ``make eco-report``
-collects sign-off's frozen figures and slack of both releases, the stage's
-record and the GDS layers of the top cell that differ from release 1.1
-(``scripts/mask_diff.py``, which fails once on a copy with one cell moved).
+``make eco-report`` collects sign-off's frozen figures and slack of the base
+and the ECO, the stage's record and the GDS layers of the top cell that
+differ from the base (``scripts/mask_diff.py``, which fails once on a copy
+with one cell moved).
 
 Checks
 ~~~~~~
@@ -337,20 +341,9 @@ the summary is complete.
      - ``make check-antenna-lef``
    * - ``equivalence``
      - ``make equiv``, the routed netlists of both levels against their RTL
-       and the ECO's top against the patched copy
-   * - ``flow``, ECO
-     - ``make eco``, release 1.2 from release 1.1's database
-   * - ``signoff``, ECO
-     - ``signoff run`` of ``signoff/azi_top_eco.toml``
-   * - ``flat-timing`` to ``floorplan``, ECO
-     - the same project checks on the ECO's build folder, against the ECO's
-       sign-off run, with the partition's as before
-   * - ``bench-change``, ECO
-     - ``make eco-bench``: the new run ``pivot_kept`` fails on release 1.1's
-       RTL at its ``status_pivot`` check, and every run of release 1.2's
-       bench passes on the patched copy
-   * - ``frozen-figures``, ECO
-     - ``make eco-report``
+
+A functional ECO, when there is one, adds ``make eco``, its sign-off run and
+the same project checks on the ECO's build folder.
 
 The design is signed off when one such run passes every step.
 

@@ -169,7 +169,8 @@ run's time, so the cases use as few fills as their checks allow.
        coincident phase centres, a clamp at the first output alone, and
        command bits under an unmapped address
      - Outputs, ``status_clamp``, ``status_pivot``, no select or clear
-       from the unmapped write
+       from the unmapped write, ``status_pivot`` still high after the last
+       ``CLEAR``
      - R7, S5
    * - bad_packets
      - ``+test=bad_packets``
@@ -179,44 +180,21 @@ run's time, so the cases use as few fills as their checks allow.
      - ``status_err_packet``, ``status_err_refused``, outputs of the packets
        that follow
      - S4
-
-Release 1.2 runs
-~~~~~~~~~~~~~~~~
-
-Release 1.2 changes the clearing of ``status_pivot`` (interface
-specification, section Top-level ports). Its bench is release 1.1's with
-two runs changed, and the sign-off configuration ``signoff/azi_top_eco.toml``
-runs it on the patched copy of the RTL. The model and the case generator of
-release 1.2 are those of ``model/`` with ``eco/bench.patch`` applied, and
-they write the changed cases into ``tests/cases/release-1.2/``. The other
-cases are the same as release 1.1's but for their first line.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Plusargs
-     - Stimulus
-     - Checked
-   * - line_ends, release 1.2
-     - ``+test=release-1.2/line_ends``
-     - as line_ends, and the last ``CLEAR`` leaves ``status_pivot`` set
-     - as line_ends, and ``status_pivot`` still high at the end
    * - pivot_kept
-     - ``+test=release-1.2/pivot_kept``
-     - one solve that raises ``status_pivot`` and ``status_clamp``, an
+     - ``+test=pivot_kept``
+     - One solve that raises ``status_pivot`` and ``status_clamp``, an
        unmapped address, a refused write and two dropped line groups, then
        a ``CLEAR`` and, 200 cycles later, a core reset
-     - after the ``CLEAR`` ``status_pivot`` is high and the other four sticky
-       flags low, and after the core reset every flag is low
+     - After the ``CLEAR`` ``status_pivot`` is high and the other four
+       sticky flags low, and after the core reset every flag is low
+     - E1
 
-``pivot_kept`` fails on release 1.1's RTL, as it must: with the 1.1 model's
-expectations replaced by 1.2's, the bench reported ``MISMATCH case line
-1726: status_pivot is 0, expected 1`` and ``BENCH FAIL (1 mismatches)``
-after 32,083 core cycles. On the patched copy all eleven runs pass, and
-sign-off's bench check of the ECO's configuration timed them at 33 s
-together. No case
-has a ``CLEAR`` while a solve that raises the pivot flag is still running.
+Release 1.2 changed the clearing of ``status_pivot`` (interface
+specification, section Top-level ports) and, with it, the last check of
+``line_ends`` and the run ``pivot_kept``. Release 1.2 was built as a metal
+change of release 1.1, and ``pivot_kept`` failed on release 1.1's RTL with
+``MISMATCH case line 1726: status_pivot is 0, expected 1``. Since release
+1.3 the change is part of ``rtl/`` and ``model/``.
 
 Partition mutants
 ~~~~~~~~~~~~~~~~~

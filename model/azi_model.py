@@ -44,6 +44,8 @@ ROUND_OVERHEAD = 64
 
 TRACKED = ("table_ready", "solving", "err_packet", "err_refused", "err_dropped", "clamp", "pivot")
 FLAGS = ("err_packet", "err_refused", "err_dropped", "clamp", "pivot")
+# status_pivot reports on the weight tables, so only a core reset clears it
+CLEARED = ("err_packet", "err_refused", "err_dropped", "clamp")
 
 
 class CaseError(Exception):
@@ -304,7 +306,7 @@ class Block:
         self.solver_table = None
         for name, raised in zip(("clamp", "pivot"), table.flags):
             if raised:
-                self.flags[name] = None if self.solver_cleared else 1
+                self.flags[name] = None if self.solver_cleared and name in CLEARED else 1
         self.record_all(event)
         if self.select_pending:
             self.activate(index, event)
@@ -378,13 +380,13 @@ class Block:
             self.set_flag("err_refused")
 
     def clear(self):
-        for name in FLAGS:
+        for name in CLEARED:
             self.flags[name] = 0
             self.record(name, False)
         if self.solver_table is not None:
             self.solver_cleared = True
             for name, raised in zip(("clamp", "pivot"), self.tables[self.solver_table].flags):
-                if raised:
+                if raised and name in CLEARED:
                     self.raise_uncertain(name)
 
     # registers

@@ -69,6 +69,11 @@ WORKLOAD = dict(t0=0.99, spacing=0.998, count=512, shift=9, regularization=0.01,
                 offsets=(0.0, 0.25, 0.5, 0.75), drifts=(0.0, 2e-6, -3e-6, 1e-6))
 
 
+# channels 0 and 1 one PRI apart share their tap positions
+COINCIDENT = dict(t0=10.3, spacing=0.95, count=32, shift=9, regularization=0.0,
+                  offsets=(0.0, 1.0, 0.35, 0.6))
+
+
 def with_changes(base, **changes):
     result = dict(base)
     result.update(changes)
@@ -476,9 +481,6 @@ def line_ends():
     # t - o runs from -0.5 at output 0 to 511.5 at output 511 on channel 0
     ends = dict(t0=-0.5, spacing=1.0, count=512, shift=9, regularization=0.01,
                 offsets=(0.0, -0.25, -0.5, -0.75), drifts=(-32832, -32832, -32832, -32832))
-    # channels 0 and 1 one PRI apart share their tap positions
-    coincident = dict(t0=10.3, spacing=0.95, count=32, shift=9, regularization=0.0,
-                      offsets=(0.0, 1.0, 0.35, 0.6))
     # channels 2 and 3 clamp at output 0 and nowhere else
     first_only = dict(t0=0.3, spacing=0.99, count=16, shift=9, regularization=0.01,
                       offsets=(0.0, 0.26, 0.51, 0.77))
@@ -498,20 +500,52 @@ def line_ends():
     case.note("coincident phase centres")
     case.config([case.command("clear")])
     case.wait("clamp", 0)
-    case.config(geometry(**coincident) + [case.command("start")])
+    case.config(geometry(**COINCIDENT) + [case.command("start")])
     case.wait("table_ready", 1)
     case.check("pivot", 1)
     case.check("clamp", 0)
     case.config([case.command("select")])
     case.group()
-    case.beats(ends["count"] + coincident["count"])
-    case.note("a clamp in the first set alone")
+    case.beats(ends["count"] + COINCIDENT["count"])
+    case.note("a clamp in the first set alone, status_pivot kept through the clear")
     case.config([case.command("clear")])
-    case.wait("pivot", 0)
     case.config(geometry(**first_only) + [case.command("start")])
     case.wait("table_ready", 1)
     case.check("clamp", 1)
-    case.check("pivot", 0)
+    case.check("pivot", 1)
+    case.end()
+    return case
+
+
+def pivot_kept():
+    case = Case("pivot_kept", 11)
+    case.kernel()
+    case.note("coincident phase centres, and clamps at output 0")
+    case.config(geometry(**with_changes(COINCIDENT, t0=0.3)) + [case.command("start")])
+    case.wait("table_ready", 1)
+    case.check("pivot", 1)
+    case.check("clamp", 1)
+
+    case.note("unmapped address and refused count")
+    case.config([(0x0005, 0), (model.REG_COUNT, 0)])
+    case.wait("err_refused", 1)
+    case.note("second line group with no table selected")
+    case.group()
+    case.group()
+    case.wait("err_dropped", 1)
+    case.check_flags(err_packet=1, err_refused=1, err_dropped=1, clamp=1, pivot=1)
+
+    case.note("the clear leaves status_pivot set")
+    case.config([case.command("clear")])
+    case.wait("clamp", 0)
+    case.add("D 200")
+    case.check_flags(pivot=1)
+
+    case.note("a core reset clears it")
+    case.reset("core")
+    case.check_flags()
+    case.config([])
+    case.check_flags()
     case.end()
     return case
 
@@ -606,7 +640,7 @@ def bad_packets():
 
 
 CASES = [smoke, workload, backpressure, midsegment, swap, reset_core, reset_ingest,
-         early_groups, line_ends, bad_packets]
+         early_groups, line_ends, bad_packets, pivot_kept]
 
 
 def generate(names):

@@ -17,8 +17,9 @@ declare -A plusargs=(
   [early_groups]="+test=early_groups"
   [line_ends]="+test=line_ends"
   [bad_packets]="+test=bad_packets"
+  [pivot_kept]="+test=pivot_kept"
 )
-order="smoke workload backpressure midsegment swap reset_core reset_ingest early_groups line_ends bad_packets"
+order="smoke workload backpressure midsegment swap reset_core reset_ingest early_groups line_ends bad_packets pivot_kept"
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then

@@ -21,6 +21,16 @@ south end.
 
 ## Status
 
+Release 1.3, a power recovery at the same clocks, outline, pins,
+floorplan, limits and throughput, is in progress on this branch. Release
+1.2's change to `status_pivot` is now part of `rtl/` and `model/`, the
+top's bench runs `line_ends` and `pivot_kept` as release 1.2 wrote them,
+and the ECO steps that patched a copy of the RTL have left `make equiv`,
+`make signoff` and CI. Releases 1.1 and 1.2 build and sign off together
+from commit 2d1c281, the last commit before that change. The sections
+below describe the signed-off releases 1.1 and 1.2; no figure of release
+1.3 is quoted yet.
+
 Release 1.2 (`doc/release.rst`) is closed: `CLEAR` no longer clears
 `status_pivot`, made in metal on two spare gates of release 1.1's top
 (`make eco`, flow reference, section Functional ECO). `make signoff` on a
@@ -132,8 +142,7 @@ the flow at full size through detailed routing, the ECO stage and GDS at
 both levels, the early sign-off checks on each placed DEF, sign-off's layout
 and constraint checks on the routed partition, the floorplan check on the
 placed and the routed levels with its fault step, the check of the
-partition abstract's antenna values, equivalence of the routed netlists
-and of release 1.2's top (for which it builds release 1.2),
+partition abstract's antenna values, equivalence of the routed netlists,
 the scan shift and four-state runs of the routed netlists and the
 broadcast-stage count. CI took 1,155 s (19 minutes) on a clean clone of
 commit 6981cb5 on this machine, while a release run of the ECO's top shared
@@ -146,11 +155,9 @@ levels, runs `signoff run` on the partition and then on the top (about 12
 and 100 minutes in run 40, most of the top's in the kit's extra DRC rules),
 and then `make flat-timing` with sign-off's extraction, `correlation`,
 `stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`, the floorplan
-checks and their faults, `check-antenna-lef` and `equiv`. It then builds
-release 1.2 (`make eco`), runs `signoff run` on `signoff/azi_top_eco.toml`
-(about 100 minutes in run 42) and the same project checks on the ECO's
-layout, with `eco-bench` and `eco-report`. Each step writes one line in
-`build/signoff/summary.txt`; the whole run took 3 h 49 min in run 42.
+checks and their faults, `check-antenna-lef` and `equiv`. Each step writes
+one line in `build/signoff/summary.txt`. At commit 2d1c281 it also built
+and signed off release 1.2's ECO, and took 3 h 49 min in run 42.
 `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` and
 `SIGNOFF_RELEASE=1` judges the release bars.
 `make handoff` writes the hand-off views of both levels into
@@ -164,13 +171,13 @@ the top, `flat-timing`, `check-floorplan`, `check-routed`,
 or some of its runs. Build output goes to `build/`.
 
 Each release builds from its own commit with `make flow`, or `make signoff`
-to sign it off again: release 1.0 from commit eb309e0 and release 1.1 from
-commit a912d05 or any later commit of this branch that leaves the flow,
-RTL and constraints as they are. Release 1.2 builds from this branch with
-`make eco`, which first builds release 1.1 and then applies the patches in
-`eco/` to a copy of the RTL, synthesizes it and connects the changed cone
-from spare cells in a copy of release 1.1's routed top, in
-`build/release-1.2/`. `make signoff` builds and signs off both releases.
+to sign it off again: release 1.0 from commit eb309e0, and releases 1.1 and
+1.2 together from commit 2d1c281. There `make eco` first builds release 1.1
+and then applies the patches in `eco/` to a copy of the RTL, synthesizes it
+and connects the changed cone from spare cells in a copy of release 1.1's
+routed top, in `build/release-1.2/`, and `make signoff` builds and signs off
+both releases. On this branch `make eco` is the stage for the next
+metal-only change (flow reference, section Functional ECO).
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the sign-off command
 `signoff`, OpenROAD (pictures and the floorplan check), Verilator, Yosys
