@@ -659,6 +659,35 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
 
+# power by group and by unit
+# Sign-off's power check on the built layout of each level, and on the
+# partition's workload run cut into its bank-write phase and its compute
+# span. The partition bench resets for four cycles and writes 1,024 words
+# before its first command, which the partition samples at the edge of
+# 6,642 ns, so the phases meet at 6,638 ns. The window configurations are
+# written here, because the partition's own configuration counts the whole
+# run.
+POWER_DIR := $(BUILD)/power-breakdown
+POWER_SPLIT_NS := 6638
+POWER_JOBS ?= 8
+power_window = printf 'include = "signoff/$(PART).toml"\nname = "$(PART)"\n[power]\n%s = $(POWER_SPLIT_NS)\n' $(1) > $(POWER_DIR)/$(PART)_$(2).toml
+power_check = signoff run $(1) --only power -j $(POWER_JOBS) -v --out $(POWER_DIR)/$(2) > $(POWER_DIR)/$(2).log; \
+	grep -q "^PASS  power" $(POWER_DIR)/$(2).log || { tail -5 $(POWER_DIR)/$(2).log; exit 1; }
+
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py $(BUILD)/$(PART)/final.def $(BUILD)/$(TOP)/final.def
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	$(call power_window,to_ns,write)
+	$(call power_window,from_ns,compute)
+	$(call power_check,signoff/$(PART).toml,$(PART))
+	$(call power_check,$(POWER_DIR)/$(PART)_write.toml,$(PART)_write)
+	$(call power_check,$(POWER_DIR)/$(PART)_compute.toml,$(PART)_compute)
+	$(call power_check,signoff/$(TOP).toml,$(TOP))
+	python3 scripts/power_breakdown.py --run workload=$(POWER_DIR)/$(PART) --run bank-write=$(POWER_DIR)/$(PART)_write \
+		--run compute=$(POWER_DIR)/$(PART)_compute | tee $(POWER_DIR)/$(PART).txt
+	python3 scripts/power_breakdown.py --run workload=$(POWER_DIR)/$(TOP) --registers 40 | tee $(POWER_DIR)/$(TOP).txt
+
 # generated tables of the flow reference and the integration notes
 # The pin table reads the routed top as built and does not rebuild it.
 PIN_TABLE_DEF ?= $(BUILD)/$(TOP)/final.def

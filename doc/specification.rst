@@ -933,6 +933,33 @@ The supplies are ``VDD`` (1.2 V) and ``VSS``. The SRAMs' ``VDD!`` and
 levels add, so the 3% static limit of each rail is shared as 1.5% in each
 level. Each level is judged from its own supply pins.
 
+Power budget
+~~~~~~~~~~~~
+
+From release 1.3 the block's budget is 10% under release 1.1's sign-off
+power, at the typical corner with the activity of each level's workload
+run, as sign-off measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 (run 40)
+     - Budget
+   * - Partition
+     - 40.97 mW
+     - 36.87 mW
+   * - Top, each partition at its own run's figure
+     - 259.88 mW
+     - 233.89 mW
+
+Of the top's 259.88 mW, 96.01 mW is its own logic and SRAMs and 163.87 mW
+the four partitions. The partition's budget therefore gives 16.4 mW of the
+top's cut of 26.0 mW, and the top's own logic must give the other 9.6 mW.
+Both budgets are goals in the levels' sign-off configurations. The
+breakdown of release 1.1's power by group, phase and unit is in the runs
+(run 43).
+
 Test
 ----
 

@@ -443,6 +443,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,954,713
      - 64.1%
+   * - 43
+     - release 1.1's layout from commit 2d1c281, ``make power-breakdown``
+     - power check of both levels, the partition also by phase
+     - as run 40 (the same top DEF)
+     - 0.000
+     - as run 40
+     - 200, no edge short
+     - 0
+     - 1,954,713
+     - 64.1%
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -642,6 +652,9 @@ Records
   top: how the changed cone was found, the frozen table, the ECO's sign-off
   (run 41) and ``make signoff`` from a clean checkout with all three
   sign-offs (run 42), and the release runs.
+* ``2026-12-23-power-breakdown.rst``: release 1.1's power by group and by
+  unit at both levels, and the partition's by bank-write phase and compute
+  span (run 43), from which release 1.3's savings are chosen.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops) of run 28, and a four-state run of the routed top

@@ -73,3 +73,9 @@ files = ["tb/azi_part_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["BANK_PROBE"]
 plusargs = ["+test=workload", "+test=normal", "+test=reset", "+test=shift", "+test=scan"]
+
+# power budget from release 1.3, 10% under release 1.1's 40.97 mW
+# (specification, section Power budget)
+[[goal]]
+figure = "power_mw"
+max = 36.87

@@ -29,6 +29,13 @@ lef = "build/azi_part/views/azi_part.lef"
 gds = "build/azi_part/final.gds"
 lib = { slow = "build/azi_part/views/azi_part_slow.lib", typical = "build/azi_part/views/azi_part_typ.lib", fast = "build/azi_part/views/azi_part_fast.lib" }
 
+# power budget from release 1.3, 10% under release 1.1's 259.88 mW, with
+# each partition counted at its own run's figure (specification, section
+# Power budget)
+[[goal]]
+figure = "power_mw"
+max = 233.89
+
 [[mode]]
 name = "func"
 sdc = ["constraints/azi_top.func.sdc"]
