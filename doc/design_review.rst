@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R9 come from that review and were fixed in the plan. A second review of
 the revised plan found S1 to S5, which were settled in the specification.
-Findings P1 to P4 were found after the plan's review, by synthesis,
+Findings L1 to L4 were found after the plan's review, by synthesis,
 placement, the clock tree and routing at full size. Their fixes change the
 floorplan, the solver and the clock tree, and have not yet been through a
 review of the same kind. The fix column gives the design as it is now
@@ -15,7 +15,7 @@ The covering runs are runs of the top-level testbench, selected by its
 plusargs. A run named with a figure is judged by the locked goal on that
 figure. The status column records the result at commit dad95ca, at which all
 ten runs pass under ``signoff run --only lock,design,bench`` at both levels,
-with the RTL assertions on. For P1 to P4 the covering runs are runs of the
+with the RTL assertions on. For L1 to L4 the covering runs are runs of the
 flow, numbered as in the runs table, and the status gives its own commit
 where it differs.
 
@@ -28,6 +28,11 @@ found E1 to E5, and each fix is part of the plan. Their covering runs are
 the ``make signoff`` run of release 1.1 and the sign-off of the ECO under
 its own configuration, which is release 1.2 work. The status column says
 which have been run.
+
+Release 1.3 recovers power at the same clocks, outline, pins, floorplan,
+limits and throughput, so its plan went through a review of the same kind,
+which found P1 to P5. P3 is not a fault. Their covers are the power
+breakdown of release 1.1 (run 43) and the runs of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +169,7 @@ which have been run.
        weights are saturated to 12 bits.
      - line_ends
      - pass
-   * - P1
+   * - L1
      - With the partition outline at 2040 x 515 um the top strip was 925 um
        wide. The top's measured cells needed 123% of the strip's free area,
        and global placement stopped, while each partition's cells filled
@@ -176,7 +181,7 @@ which have been run.
        to 1613.92 um.
      - floorplan check, placement runs 3, 6 and 7
      - pass, partition at 61.7% and top placed at 75.8%
-   * - P2
+   * - L2
      - The top's own logic synthesizes to 100,782 cells against 30,000
        estimated, about three times the estimate and over the 90,000 that
        the sign-off size check allows. The solver takes about 64,600 of them,
@@ -188,7 +193,7 @@ which have been run.
      - size check of sign-off
      - pass at commit 0a5e573: 70,192 cells without buffers; the ten runs
        pass
-   * - P3
+   * - L3
      - The top's first global route (run 11) was 6,955 tracks over the
        derated capacity and stopped. The crowding was at the south-edge scan
        pins, where the partition column meets the strip, and at the middle
@@ -204,7 +209,7 @@ which have been run.
        20)
      - pass at commit b53a6e0: the top routes with no router violation, 12
        tracks over the derated capacity at global route (run 20)
-   * - P4
+   * - L4
      - With the tree builder's own tree from the south-west pin, the top's
        own registers are clocked at about 5.26 ns against the 5.1 ns limit,
        and the ``core_clk`` registers are 0.785 ns apart at the tree stage
@@ -284,3 +289,67 @@ which have been run.
      - release 1.1 passed in run 40 (270 spare diodes at the top, no other
        diode, no antenna net); release 1.2 passed in runs 41 and 42 with no
        diode connected and no antenna net
+   * - P1
+     - At ``MAC_COLUMNS = 8`` every partition datapath register loads every
+       cycle and the line banks are enabled only for a used access, so
+       gating on enables saves almost nothing in the partition's counted
+       workload if the saving is chosen from the partition's power in the
+       top's workload, where it idles.
+     - high
+     - The partition's breakdown is of its own workload run, cut into its
+       bank-write phase and its compute span, and its savings come from
+       those cycles' clock pins and from the layout, each with its
+       expected gain.
+     - the breakdown (run 43) and the before-and-after power table of
+       release 1.3 (release note)
+     - breakdown done in run 43: the bank-write phase takes 23.2 mW with
+       no command, 14.3 mW of it in clock pins and the clock tree
+   * - P2
+     - An enable on a register that feeds ``res_data`` or ``out_tdata``,
+       stuck open, behaves as release 1.1 and changes outputs only in
+       cycles that the benches do not compare. Sign-off's proof counts
+       every cycle, so the mutant survives, and a survivor leaves the
+       release open.
+     - high
+     - Each enable goes through the mutant check with the counted benches
+       alone before it lands, and is kept only where its stuck-open mutant
+       changes no port in any cycle. One that neither the benches nor the
+       proof can settle is not taken into the design.
+     - ``make mutant-proof`` with each new enable tied open, and the mutant
+       check at the release bars in ``make signoff`` and ``--release`` of
+       release 1.3
+     - not yet run
+   * - P3
+     - The locked pending row ``*`` looked like a project key that admits
+       no sign-off row.
+     - none
+     - None. With ``*`` locked, the project's own rows and rows such as
+       ``azi_part:mutants`` pass ``signoff lock``.
+     - ``signoff lock`` in CI
+     - passes on the release 1.3 branch
+   * - P4
+     - A ``[power]`` table with ``macro_mw.azi_part``, a narrowed workload
+       window, or a workload run dropped from a design description meets
+       both budgets with no design change, and the lock still passes.
+     - high
+     - Neither configuration has a ``[power]`` table or a window, and the
+       counted runs stay as they are but for release 1.2's two cases. The
+       phase windows of the breakdown are written into scratch
+       configurations under ``build/`` by ``make power-breakdown``.
+     - reading of both configurations and design descriptions at release
+     - not yet run
+   * - P5
+     - The ECO's patch applied to an RTL that already carries it fails, so
+       CI and ``make equiv`` fail at the roll-in. Release 1.1's commit lacks
+       release 1.2's cases, and the mutant-proof patches are hunks against
+       the current text.
+     - high
+     - The lock holds only the cases that every release shares. The ECO
+       steps leave CI, ``make equiv`` and ``make signoff`` in the roll-in
+       change (commit 06eab56). The README names commit 2d1c281 for
+       releases 1.1 and 1.2. The mutant-proof patches are refreshed with
+       any change to their units.
+     - CI on the roll-in commit, ``signoff lock`` at every release's commit,
+       ``make mutant-proof``
+     - ``signoff lock``, design, bench (11 runs), coverage and mutants
+       (29 of 30, 20 of 20) passed at the top on commit 06eab56

@@ -880,7 +880,7 @@ the partitions' own trees are about 1.5 ns deep and the top's registers are
 balanced to the partition pins, not to the partitions' inner sinks.
 
 With the builder's tree at the partition's spacing the top missed the
-insertion target (design review, finding P4: 5.26 ns at run 20, 5.20 ns at
+insertion target (design review, finding L4: 5.26 ns at run 20, 5.20 ns at
 run 31). Five forms of the planned trunk and spine reached 4.35 to 4.77 ns
 but cost setup (runs 21 to 25). The longer repeater spacing on the upper
 layers met the target at run 32 with setup and hold kept (3.85 ns). At
