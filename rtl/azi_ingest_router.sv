@@ -63,6 +63,7 @@ module azi_ingest_router
   logic [3:0][9:0] word_count;
   logic [3:0] pop;
   logic [2:0][256:0] stage_source;
+  logic [2:0] stage_load;
   logic [2:0] stage_clk;
   logic buffer_open;
 
@@ -94,12 +95,17 @@ module azi_ingest_router
     end
   end
 
+  // a stage loads only when a beat moves into it, so an empty pipeline holds
+  // still. Only stage_valid says whether a stage holds a beat.
   assign stage_source = {stage_beat[1:0], fifo_rdata};
+  assign stage_load[0] = fifo_read;
+  assign stage_load[1] = stage_free[1] & stage_valid[0];
+  assign stage_load[2] = stage_free[2] & stage_valid[1];
 
   for (genvar i = 0; i < 3; i++) begin : g_stage
     azi_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (stage_free[i]),
+      .enable    (stage_load[i]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk[i])
     );
