@@ -1,6 +1,7 @@
 module azi_geometry (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     load,
   input  logic                     advance,
   input  logic signed [31:0]       t0,
@@ -18,12 +19,20 @@ module azi_geometry (
 
   logic signed [31:0] position_state_q;
   logic [39:0]        centre_state_q [CHANNELS];
+  logic               state_clk;
 
   // state of output j
   // The centre is kept with eight more fractional bits and starts from the
   // offset, so bits 39:8 of the sum are OFFSET + floor(j * DRIFT / 256)
   // modulo 2^32 for every j. The offset is read only at a load.
-  always_ff @(posedge clk or negedge rst_n) begin
+  azi_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (load | advance),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_state_q <= '0;
     end else if (load) begin
@@ -34,7 +43,7 @@ module azi_geometry (
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_state
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         centre_state_q[c] <= '0;
       end else if (load) begin

@@ -157,6 +157,7 @@ module azi_sequencer
   azi_geometry u_geometry (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .load     (request & (requested == 10'd0)),
     .advance  (request & (requested != 10'd0)),
     .t0       (round_t0),

@@ -81,6 +81,7 @@ module azi_solver
   azi_geometry u_geometry (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .load     (accept),
     .advance  (geometry_advance),
     .t0       (settings.t0),
