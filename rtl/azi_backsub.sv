@@ -99,21 +99,45 @@ module azi_backsub (
   logic signed [28:0]        rounded;
   logic signed [25:0]        updated [2];
 
+  logic [1:0]                partial_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid_q <= '0;
       partial_target_q[0] <= '0;
       partial_target_q[1] <= '0;
-      low_q <= '0;
-      high_q <= '0;
-      other_low_q <= '0;
-      other_high_q <= '0;
     end else begin
       partial_valid_q <= input_valid_q;
       partial_target_q[0] <= input_target_q[0];
       partial_target_q[1] <= input_target_q[1];
+    end
+  end
+
+  // each multiplier's products load only with its operation
+  for (genvar p = 0; p < 2; p++) begin : g_partial_gate
+    azi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (input_valid_q[p]),
+      .scan_en   (scan_en),
+      .gated_clk (partial_clk[p])
+    );
+  end
+
+  always_ff @(posedge partial_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      low_q <= '0;
+      high_q <= '0;
+    end else if (input_valid_q[0]) begin
       low_q <= multiplicand_q * signed'({1'b0, multiplier_q[11:0]});
       high_q <= multiplicand_q * signed'(multiplier_q[24:12]);
+    end
+  end
+
+  always_ff @(posedge partial_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      other_low_q <= '0;
+      other_high_q <= '0;
+    end else if (input_valid_q[1]) begin
       other_low_q <= other_multiplicand_q * signed'({1'b0, other_multiplier_q[10:0]});
       other_high_q <= other_multiplicand_q * signed'(other_multiplier_q[20:11]);
     end

@@ -1,6 +1,8 @@
 module azi_recip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [5:0]  stage_load,
   input  logic [15:0] mantissa,
   output logic [16:0] quotient
 );
@@ -56,10 +58,19 @@ module azi_recip (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic stage_clk;
+
+    azi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         quotient_q <= '0;
-      end else begin
+      end else if (stage_load[s]) begin
         quotient_q <= partial[KNOWN:0];
       end
     end
@@ -70,11 +81,11 @@ module azi_recip (
       logic [15:0] remainder_q;
       logic [15:0] divisor_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
           remainder_q <= '0;
           divisor_q <= '0;
-        end else begin
+        end else if (stage_load[s]) begin
           remainder_q <= remainder;
           divisor_q <= divisor;
         end

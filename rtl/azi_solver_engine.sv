@@ -134,7 +134,16 @@ module azi_solver_engine #(
   logic                    first_replaced_q;
 
   // pivot of step 0, the same for every set of a table
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic diag_clk;
+
+  azi_clock_gate u_diag_gate (
+    .clk       (clk),
+    .enable    (diag_valid),
+    .scan_en   (scan_en),
+    .gated_clk (diag_clk)
+  );
+
+  always_ff @(posedge diag_clk or negedge rst_n) begin
     if (!rst_n) begin
       diag_q <= '0;
     end else if (diag_valid) begin
@@ -370,6 +379,7 @@ module azi_solver_engine #(
   ) u_pivot (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (pivot_in_valid),
     .in_value     (pivot_in_value),
     .in_tag       (pivot_in_tag),

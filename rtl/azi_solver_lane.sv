@@ -109,8 +109,9 @@ module azi_solver_lane #(
   end
 
   // multiplier input registers
-  // Data registers load in every cycle, because only their valid bit is
-  // ever read when no operation is in flight.
+  // Each stage's data registers load only with an operation, on a clock
+  // gated by the same condition, so an idle lane holds still. Only the valid
+  // bit is read when no operation is in flight.
   logic                      input_valid_q;
   logic [1:0]                input_slot_q;
   logic                      input_update_q;
@@ -120,6 +121,7 @@ module azi_solver_lane #(
   logic signed [21:0]        multiplicand_q;
   logic signed [24:0]        multiplier_q;
   logic signed [21:0]        accumulate_q;
+  logic                      input_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,9 +131,6 @@ module azi_solver_lane #(
       input_upper_q <= 1'b0;
       input_column_q <= '0;
       input_pivot_q <= 1'b0;
-      multiplicand_q <= '0;
-      multiplier_q <= '0;
-      accumulate_q <= '0;
     end else begin
       input_valid_q <= issue;
       input_slot_q <= issue_slot;
@@ -139,6 +138,22 @@ module azi_solver_lane #(
       input_upper_q <= issue_upper;
       input_column_q <= issue_column;
       input_pivot_q <= issue_pivot;
+    end
+  end
+
+  azi_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand_q <= '0;
+      multiplier_q <= '0;
+      accumulate_q <= '0;
+    end else if (issue) begin
       accumulate_q <= stored;
       if (issue_update) begin
         multiplicand_q <= 22'(issue_row_factor);
@@ -160,6 +175,7 @@ module azi_solver_lane #(
   logic signed [21:0]        partial_accumulate_q;
   logic signed [30:0]        piece_q [3];
   logic signed [8:0]         multiplier_piece [3];
+  logic                      partial_clk;
 
   // two unsigned eight-bit pieces and a signed top piece of nine bits
   assign multiplier_piece[0] = signed'({1'b0, multiplier_q[7:0]});
@@ -174,10 +190,6 @@ module azi_solver_lane #(
       partial_upper_q <= 1'b0;
       partial_column_q <= '0;
       partial_pivot_q <= 1'b0;
-      partial_accumulate_q <= '0;
-      for (int p = 0; p < 3; p++) begin
-        piece_q[p] <= '0;
-      end
     end else begin
       partial_valid_q <= input_valid_q;
       partial_slot_q <= input_slot_q;
@@ -185,6 +197,23 @@ module azi_solver_lane #(
       partial_upper_q <= input_upper_q;
       partial_column_q <= input_column_q;
       partial_pivot_q <= input_pivot_q;
+    end
+  end
+
+  azi_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (input_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_accumulate_q <= '0;
+      for (int p = 0; p < 3; p++) begin
+        piece_q[p] <= '0;
+      end
+    end else if (input_valid_q) begin
       partial_accumulate_q <= accumulate_q;
       for (int p = 0; p < 3; p++) begin
         piece_q[p] <= multiplicand_q * multiplier_piece[p];
@@ -202,6 +231,7 @@ module azi_solver_lane #(
   logic               sum_pivot_q;
   logic signed [21:0] sum_accumulate_q;
   logic signed [28:0] rounded_q;
+  logic               sum_clk;
 
   assign product = (47'(piece_q[2]) <<< 16) + (47'(piece_q[1]) <<< 8) + 47'(piece_q[0]) + 47'sd131072;
 
@@ -213,8 +243,6 @@ module azi_solver_lane #(
       sum_upper_q <= 1'b0;
       sum_column_q <= '0;
       sum_pivot_q <= 1'b0;
-      sum_accumulate_q <= '0;
-      rounded_q <= '0;
     end else begin
       sum_valid_q <= partial_valid_q;
       sum_slot_q <= partial_slot_q;
@@ -222,6 +250,21 @@ module azi_solver_lane #(
       sum_upper_q <= partial_upper_q;
       sum_column_q <= partial_column_q;
       sum_pivot_q <= partial_pivot_q;
+    end
+  end
+
+  azi_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (partial_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_accumulate_q <= '0;
+      rounded_q <= '0;
+    end else if (partial_valid_q) begin
       sum_accumulate_q <= partial_accumulate_q;
       rounded_q <= product[46:18];
     end

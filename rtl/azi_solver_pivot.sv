@@ -3,6 +3,7 @@ module azi_solver_pivot #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                in_valid,
   input  logic signed [21:0]  in_value,
   input  logic [TAG_BITS-1:0] in_tag,
@@ -30,19 +31,37 @@ module azi_solver_pivot #(
   logic [TAG_BITS-1:0]       tag_delay_q [RECURRENCE_STAGES];
   logic [15:0]               root;
   logic [16:0]               quotient;
+  logic [RECURRENCE_STAGES-1:0] stage_load;
+  logic                      capture_clk;
+  logic                      normal_clk;
+  logic                      out_clk;
 
   // capture
+  // Every data register of the unit loads only with a valid pivot, on a
+  // clock gated by the same condition, so the unit holds still between
+  // pivots.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid_q <= 1'b0;
-      capture_value_q <= '0;
-      capture_tag_q <= '0;
     end else begin
       capture_valid_q <= in_valid;
-      if (in_valid) begin
-        capture_value_q <= in_value;
-        capture_tag_q <= in_tag;
-      end
+    end
+  end
+
+  azi_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_value_q <= '0;
+      capture_tag_q <= '0;
+    end else if (in_valid) begin
+      capture_value_q <= in_value;
+      capture_tag_q <= in_tag;
     end
   end
 
@@ -79,32 +98,53 @@ module azi_solver_pivot #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normal_valid_q <= 1'b0;
-      mantissa_q <= '0;
       normal_half_shift_q <= '0;
       normal_replaced_q <= 1'b0;
       normal_tag_q <= '0;
     end else begin
       normal_valid_q <= capture_valid_q;
-      mantissa_q <= normal[21:6];
       normal_half_shift_q <= half_shift;
       normal_replaced_q <= replaced;
       normal_tag_q <= capture_tag_q;
     end
   end
 
+  azi_clock_gate u_normal_gate (
+    .clk       (clk),
+    .enable    (capture_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (normal_clk)
+  );
+
+  always_ff @(posedge normal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa_q <= '0;
+    end else if (capture_valid_q) begin
+      mantissa_q <= normal[21:6];
+    end
+  end
+
   // root and reciprocal in parallel
+  // Stage s of both recurrences loads when the pivot in front of it is
+  // valid.
+  assign stage_load = {valid_delay_q[RECURRENCE_STAGES-2:0], normal_valid_q};
+
   azi_sqrt u_sqrt (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .mantissa (mantissa_q),
-    .root     (root)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .stage_load (stage_load),
+    .mantissa   (mantissa_q),
+    .root       (root)
   );
 
   azi_recip u_recip (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .mantissa (mantissa_q),
-    .quotient (quotient)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .stage_load (stage_load),
+    .mantissa   (mantissa_q),
+    .quotient   (quotient)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,14 +177,27 @@ module azi_solver_pivot #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_scale <= '0;
       out_replaced <= 1'b0;
       out_tag <= '0;
     end else begin
       out_valid <= valid_delay_q[RECURRENCE_STAGES-1];
-      out_scale <= 24'(inverse) << half_shift_delay_q[RECURRENCE_STAGES-1];
       out_replaced <= replaced_delay_q[RECURRENCE_STAGES-1];
       out_tag <= tag_delay_q[RECURRENCE_STAGES-1];
+    end
+  end
+
+  azi_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (valid_delay_q[RECURRENCE_STAGES-1]),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_scale <= '0;
+    end else if (valid_delay_q[RECURRENCE_STAGES-1]) begin
+      out_scale <= 24'(inverse) << half_shift_delay_q[RECURRENCE_STAGES-1];
     end
   end
 
