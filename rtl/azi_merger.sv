@@ -33,7 +33,9 @@ module azi_merger
   logic pop;
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
+  logic equal_clk;
   logic output_clk;
+  logic data_clk;
 
   // last command of the round, carried beside the partitions
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -47,14 +49,29 @@ module azi_merger
   assign round_end = last_line[LAST_DELAY-1];
 
   // equalizing registers
+  // The data registers here and at the output load only with a result, on
+  // a clock gated by the same condition.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       equal_valid <= 1'b0;
       equal_last <= 1'b0;
-      equal_data <= '0;
     end else begin
       equal_valid <= res_valid[0];
       equal_last <= round_end;
+    end
+  end
+
+  azi_clock_gate u_equal_gate (
+    .clk       (core_clk),
+    .enable    (res_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (equal_clk)
+  );
+
+  always_ff @(posedge equal_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      equal_data <= '0;
+    end else if (res_valid[0]) begin
       equal_data <= res_data;
     end
   end
@@ -132,9 +149,25 @@ module azi_merger
   always_ff @(posedge output_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       out_tlast <= 1'b0;
-      out_tdata <= '0;
     end else begin
-      {out_tlast, out_tdata} <= head;
+      out_tlast <= head[OUT_BITS];
+    end
+  end
+
+  // out_tdata changes only with a beat taken from the fifo, so it holds the
+  // last beat while out_tvalid is low
+  azi_clock_gate u_data_gate (
+    .clk       (core_clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      out_tdata <= '0;
+    end else if (pop) begin
+      out_tdata <= head[OUT_BITS-1:0];
     end
   end
 

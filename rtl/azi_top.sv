@@ -457,10 +457,27 @@ module azi_top
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       res_valid <= '0;
-      res_data <= '0;
     end else begin
       res_valid <= part_res_valid;
-      res_data <= part_res_data;
+    end
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_result
+    logic result_clk;
+
+    azi_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (part_res_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        res_data[p] <= '0;
+      end else if (part_res_valid[p]) begin
+        res_data[p] <= part_res_data[p];
+      end
     end
   end
 
