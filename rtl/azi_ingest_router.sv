@@ -63,6 +63,7 @@ module azi_ingest_router
   logic [3:0][9:0] word_count;
   logic [3:0] pop;
   logic [2:0][256:0] stage_source;
+  logic [2:0] source_valid;
   logic [2:0] stage_load;
   logic [2:0] stage_clk;
   logic buffer_open;
@@ -95,9 +96,11 @@ module azi_ingest_router
     end
   end
 
-  // a stage loads only when a beat moves into it, so an empty pipeline holds
-  // still. Only stage_valid says whether a stage holds a beat.
+  // a stage is clocked only when a beat moves into it, so an empty pipeline
+  // holds still. Each stage also takes its source only while the source holds
+  // a beat, so that an open gate alone never loads an empty stage's word.
   assign stage_source = {stage_beat[1:0], fifo_rdata};
+  assign source_valid = {stage_valid[1:0], fifo_not_empty};
   assign stage_load[0] = fifo_read;
   assign stage_load[1] = stage_free[1] & stage_valid[0];
   assign stage_load[2] = stage_free[2] & stage_valid[1];
@@ -113,7 +116,7 @@ module azi_ingest_router
     always_ff @(posedge stage_clk[i] or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         stage_beat[i] <= '0;
-      end else begin
+      end else if (source_valid[i]) begin
         stage_beat[i] <= stage_source[i];
       end
     end
