@@ -71,7 +71,8 @@ Top-level ports
      - 128
      - core_clk
      - Lane p (bits 32p+31:32p) is partition p, I in the upper 16 bits and Q
-       in the lower 16
+       in the lower 16. While ``out_tvalid`` is low it holds the last beat, or
+       zero after a core reset
    * - ``out_tvalid``
      - out
      - 1
