@@ -253,11 +253,13 @@ Clock gating
 Registers that hold data for a later valid cycle are clocked through an
 ``azi_clock_gate`` whose enable is the condition under which they take new
 data, so they hold still between reads, commands, results and tables. The
-valid bits, tags and control state beside them are not gated. Where the data
-can reach a top port, the register also keeps its enable in its own process
-and takes new data only when that enable is set. Its value then never depends
-on the gate, for example when ``scan_en`` opens every gate. Registers whose
-data reach only partition or SRAM pins are gated alone.
+valid bits, tags and control state beside them are not gated. Every gated
+register except the weight table's capture also keeps that condition in its
+own process and takes new data only while it holds. Its value then never
+depends on the gate, for example when ``scan_en`` opens every gate. The
+capture register has nothing in front of its data pins, because the SRAM's
+read data arrive late in the cycle, and the select register takes a pair's
+capture only in the cycle after it was loaded.
 
 .. list-table::
    :header-rows: 1
@@ -265,86 +267,66 @@ data reach only partition or SRAM pins are gated alone.
    * - Unit
      - Registers
      - Loaded when
-     - Enable kept in the register
    * - Weight table
      - ``capture``, one gate per SRAM pair
      - the pair was read at the previous edge
-     - no
    * - Weight broadcast
      - ``select_data``
      - ``read_valid[1]``
-     - no
    * - Weight broadcast
      - ``wt_data``, one gate per partition branch
      - ``select_valid``
-     - no
    * - Partition links
      - ``part_lb_channel``, ``part_lb_addr`` and ``part_lb_data``, one gate
        per partition
      - ``lb_valid`` of that partition
-     - no
    * - Partition links
      - ``part_tap_pri``, one gate per partition
      - ``issue_valid``
-     - no
    * - Ingest router
      - ``stage_beat`` of each read stage
-     - a beat moves into the stage, which is free while its source holds a
-       beat (the FIFO read for stage 0)
-     - the source holds a beat
+     - a beat moves into the stage (the FIFO read for stage 0). The process
+       keeps only the condition that the source holds a beat
    * - Geometry of the sequencer and of the solver
      - position and centre state
      - ``load`` or ``advance``
-     - yes
    * - Solver lanes
      - ``multiplicand_q``, ``multiplier_q``, ``accumulate_q``
      - ``issue``
-     - yes
    * - Solver lanes
      - ``piece_q``, ``partial_accumulate_q``
      - ``input_valid_q``
-     - yes
    * - Solver lanes
      - ``rounded_q``, ``sum_accumulate_q``
      - ``partial_valid_q``
-     - yes
    * - Pivot unit
      - ``capture_value_q``, ``capture_tag_q``
      - ``in_valid``
-     - yes
    * - Pivot unit
      - ``mantissa_q``
      - ``capture_valid_q``
-     - yes
    * - Pivot unit
      - each stage of the square root and the reciprocal
      - the pivot in front of the stage is valid (``normal_valid_q`` for
        stage 0, ``valid_delay_q`` of the stage before for the others)
-     - yes
    * - Pivot unit
      - ``out_scale``
      - the last recurrence stage is valid
-     - yes
    * - Back substitution
      - ``low_q``, ``high_q`` and ``other_low_q``, ``other_high_q``
      - ``input_valid_q`` of their multiplier
-     - yes
    * - Factorization engine
      - ``diag_q``
      - ``diag_valid``
-     - yes
    * - Result links
      - ``res_data``, one gate per partition
      - ``res_valid`` of that partition at its pins
-     - yes
    * - Merger
      - ``equal_data``
      - ``res_valid[0]``
-     - yes
    * - Merger
      - ``out_tdata``
      - a beat leaves the FIFO (``pop``)
-     - yes
 
 The SRAMs are enabled only for an access whose data is used. A weight table
 pair is read only for the set of a command, and the kernel table only for the

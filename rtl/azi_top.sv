@@ -349,7 +349,7 @@ module azi_top
         part_lb_channel[p] <= '0;
         part_lb_addr[p] <= '0;
         part_lb_data[p] <= '0;
-      end else begin
+      end else if (lb_valid[p]) begin
         part_lb_channel[p] <= lb_channel[p];
         part_lb_addr[p] <= lb_addr[p];
         part_lb_data[p] <= lb_data[p];
@@ -366,7 +366,7 @@ module azi_top
     always_ff @(posedge tap_clk or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         part_tap_pri[p] <= '0;
-      end else begin
+      end else if (issue_valid) begin
         part_tap_pri[p] <= issue_pri;
       end
     end

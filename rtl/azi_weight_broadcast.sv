@@ -49,7 +49,7 @@ module azi_weight_broadcast
   always_ff @(posedge select_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       select_data <= '0;
-    end else begin
+    end else if (read_valid[1]) begin
       select_data <= {capture[2 * read_pair[1] + 1], capture[2 * read_pair[1]]};
     end
   end
@@ -76,7 +76,7 @@ module azi_weight_broadcast
     always_ff @(posedge branch_clk[p] or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         wt_data[p] <= '0;
-      end else begin
+      end else if (select_valid) begin
         wt_data[p] <= select_data;
       end
     end
