@@ -306,7 +306,7 @@ capture only in the cycle after it was loaded.
      - ``mantissa_q``
      - ``capture_valid_q``
    * - Pivot unit
-     - each stage of the square root and the reciprocal
+     - each stage of the reciprocal
      - the pivot in front of the stage is valid (``normal_valid_q`` for
        stage 0, ``valid_delay_q`` of the stage before for the others)
    * - Pivot unit
@@ -328,6 +328,8 @@ capture only in the cycle after it was loaded.
      - ``out_tdata``
      - a beat leaves the FIFO (``pop``)
 
+The stages of the square root are not gated, because their stage-to-stage
+paths leave no room for the skew of a gated clock and the hold multiplexer.
 The SRAMs are enabled only for an access whose data is used. A weight table
 pair is read only for the set of a command, and the kernel table only for the
 36 entries of a set and the diagonal entry at the start of a table.

@@ -125,17 +125,16 @@ module azi_solver_pivot #(
   end
 
   // root and reciprocal in parallel
-  // Stage s of both recurrences loads when the pivot in front of it is
-  // valid.
+  // Stage s of the reciprocal loads when the pivot in front of it is valid.
+  // The root's stages load every cycle, because their stage-to-stage paths
+  // have no room for the gated clock's skew and the hold multiplexer.
   assign stage_load = {valid_delay_q[RECURRENCE_STAGES-2:0], normal_valid_q};
 
   azi_sqrt u_sqrt (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .stage_load (stage_load),
-    .mantissa   (mantissa_q),
-    .root       (root)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .mantissa (mantissa_q),
+    .root     (root)
   );
 
   azi_recip u_recip (

@@ -1,8 +1,6 @@
 module azi_sqrt (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [5:0]  stage_load,
   input  logic [15:0] mantissa,
   output logic [15:0] root
 );
@@ -62,20 +60,11 @@ module azi_sqrt (
       end
     end
 
-    logic stage_clk;
-
-    azi_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (stage_load[s]),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         remainder_q <= '0;
         root_q <= '0;
-      end else if (stage_load[s]) begin
+      end else begin
         remainder_q <= remainder[KNOWN:0];
         root_q <= partial[KNOWN-1:0];
       end
@@ -87,10 +76,10 @@ module azi_sqrt (
     if (PENDING > 0) begin : g_pending
       logic [PENDING-1:0] pending_q;
 
-      always_ff @(posedge stage_clk or negedge rst_n) begin
+      always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           pending_q <= '0;
-        end else if (stage_load[s]) begin
+        end else begin
           pending_q <= pending[15:16-PENDING];
         end
       end
