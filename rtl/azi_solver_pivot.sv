@@ -37,9 +37,8 @@ module azi_solver_pivot #(
   logic                      out_clk;
 
   // capture
-  // Every data register of the unit loads only with a valid pivot, on a
-  // clock gated by the same condition, so the unit holds still between
-  // pivots.
+  // The data registers of the unit, but those of the root, load only with a
+  // valid pivot, on a clock gated by the same condition.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid_q <= 1'b0;
@@ -125,9 +124,8 @@ module azi_solver_pivot #(
   end
 
   // root and reciprocal in parallel
-  // Stage s of the reciprocal loads when the pivot in front of it is valid.
   // The root's stages load every cycle, because their stage-to-stage paths
-  // have no room for the gated clock's skew and the hold multiplexer.
+  // have no room for the skew of a gated clock and the hold multiplexer.
   assign stage_load = {valid_delay_q[RECURRENCE_STAGES-2:0], normal_valid_q};
 
   azi_sqrt u_sqrt (

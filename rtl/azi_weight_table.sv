@@ -74,8 +74,8 @@ module azi_weight_table
   end
 
   // read data capture at the macro pins, one gated clock per pair
-  // A pair's capture loads only at the edge after its read, so it holds the
-  // set read last until the next read of that pair.
+  // The gate alone holds a pair's capture between its reads, because nothing
+  // may stand between the macro's read data and the register.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       pair_read <= '0;
