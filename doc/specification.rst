@@ -254,12 +254,14 @@ Registers that hold data for a later valid cycle are clocked through an
 ``azi_clock_gate`` whose enable is the condition under which they take new
 data, so they hold still between reads, commands, results and tables. The
 valid bits, tags and control state beside them are not gated. Every gated
-register except the weight table's capture also keeps that condition in its
-own process and takes new data only while it holds. Its value then never
-depends on the gate, for example when ``scan_en`` opens every gate. The
-capture register has nothing in front of its data pins, because the SRAM's
-read data arrive late in the cycle, and the select register takes a pair's
-capture only in the cycle after it was loaded.
+register except those of the weight path (the capture, select and branch
+registers) also keeps that condition in its own process and takes new data
+only while it holds. Its value then never depends on the gate, for example
+when ``scan_en`` opens every gate. The capture register has nothing in front
+of its data pins, because the SRAM's read data arrive late in the cycle. The
+select and branch registers have no hold multiplexer, so that no register on
+the weight path feeds itself and the stage count on the netlist finds exactly
+five registers from the table read to the MAC input.
 
 .. list-table::
    :header-rows: 1

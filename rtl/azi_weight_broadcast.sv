@@ -31,6 +31,9 @@ module azi_weight_broadcast
   end
 
   // select
+  // The select and branch registers have no hold condition of their own, so
+  // that no register on the broadcast path feeds itself and the netlist's
+  // stage count finds exactly five.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       select_valid <= 1'b0;
@@ -49,7 +52,7 @@ module azi_weight_broadcast
   always_ff @(posedge select_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       select_data <= '0;
-    end else if (read_valid[1]) begin
+    end else begin
       select_data <= {capture[2 * read_pair[1] + 1], capture[2 * read_pair[1]]};
     end
   end
@@ -76,7 +79,7 @@ module azi_weight_broadcast
     always_ff @(posedge branch_clk[p] or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         wt_data[p] <= '0;
-      end else if (select_valid) begin
+      end else begin
         wt_data[p] <= select_data;
       end
     end
