@@ -254,14 +254,21 @@ Registers that hold data for a later valid cycle are clocked through an
 ``azi_clock_gate`` whose enable is the condition under which they take new
 data, so they hold still between reads, commands, results and tables. The
 valid bits, tags and control state beside them are not gated. Every gated
-register except those of the weight path (the capture, select and branch
-registers) also keeps that condition in its own process and takes new data
+register also keeps that condition in its own process and takes new data
 only while it holds. Its value then never depends on the gate, for example
-when ``scan_en`` opens every gate. The capture register has nothing in front
-of its data pins, because the SRAM's read data arrive late in the cycle. The
-select and branch registers have no hold multiplexer, so that no register on
-the weight path feeds itself and the stage count on the netlist finds exactly
-five registers from the table read to the MAC input.
+when ``scan_en`` opens every gate, so a mutant of either enable alone
+changes no output and the mutant check's proof settles it.
+
+The weight path (the capture, select and branch registers) and the tap
+positions of the partition links load every cycle. A gate on the weight path
+could not keep its condition in the process: the capture has nothing in
+front of its data pins, because the SRAM's read data arrive late in the
+cycle, and a hold multiplexer on the select or branch registers makes each
+feed itself, so that the stage count on the netlist no longer finds exactly
+five registers from the table read to the MAC input. A gate alone there
+would leave a stuck-open mutant that the benches cannot catch. Gated tap
+positions keep their value across a core reset, and their lost reset
+survived the mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -269,22 +276,10 @@ five registers from the table read to the MAC input.
    * - Unit
      - Registers
      - Loaded when
-   * - Weight table
-     - ``capture``, one gate per SRAM pair
-     - the pair was read at the previous edge
-   * - Weight broadcast
-     - ``select_data``
-     - ``read_valid[1]``
-   * - Weight broadcast
-     - ``wt_data``, one gate per partition branch
-     - ``select_valid``
    * - Partition links
      - ``part_lb_channel``, ``part_lb_addr`` and ``part_lb_data``, one gate
        per partition
      - ``lb_valid`` of that partition
-   * - Partition links
-     - ``part_tap_pri``, one gate per partition
-     - ``issue_valid``
    * - Ingest router
      - ``stage_beat`` of each read stage
      - a beat moves into the stage (the FIFO read for stage 0). The process

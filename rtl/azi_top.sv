@@ -307,7 +307,6 @@ module azi_top
   azi_weight_broadcast u_broadcast (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
-    .scan_en         (scan_en),
     .read            (issue_valid),
     .read_table      (issue_table),
     .read_upper      (issue_set[8]),
@@ -317,17 +316,21 @@ module azi_top
   );
 
   // link registers toward the partitions
-  // The data registers load only with their valid bit, because a partition
-  // reads its link data and tap positions only while these are valid.
+  // The line-bank data registers load only with their valid bit, because a
+  // partition reads its link data only while it is valid. The tap positions
+  // load every cycle: held across a core reset, their lost reset survived
+  // the mutant check, since no bench or proof sees the stale value.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       part_lb_valid <= '0;
       part_tap_valid <= '0;
+      part_tap_pri <= '0;
       part_cfg_shift <= '0;
     end else begin
       part_lb_valid <= lb_valid;
       for (int p = 0; p < PARTITIONS; p++) begin
         part_tap_valid[p] <= issue_valid;
+        part_tap_pri[p] <= issue_pri;
         part_cfg_shift[p] <= cfg_shift;
       end
     end
@@ -335,7 +338,6 @@ module azi_top
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
     logic line_clk;
-    logic tap_clk;
 
     azi_clock_gate u_line_gate (
       .clk       (core_clk),
@@ -353,21 +355,6 @@ module azi_top
         part_lb_channel[p] <= lb_channel[p];
         part_lb_addr[p] <= lb_addr[p];
         part_lb_data[p] <= lb_data[p];
-      end
-    end
-
-    azi_clock_gate u_tap_gate (
-      .clk       (core_clk),
-      .enable    (issue_valid),
-      .scan_en   (scan_en),
-      .gated_clk (tap_clk)
-    );
-
-    always_ff @(posedge tap_clk or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
-        part_tap_pri[p] <= '0;
-      end else if (issue_valid) begin
-        part_tap_pri[p] <= issue_pri;
       end
     end
   end

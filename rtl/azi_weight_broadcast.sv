@@ -3,7 +3,6 @@ module azi_weight_broadcast
 (
   input  logic                               core_clk,
   input  logic                               core_rst_sync_n,
-  input  logic                               scan_en,
   input  logic                               read,
   input  logic                               read_table,
   input  logic                               read_upper,
@@ -16,8 +15,6 @@ module azi_weight_broadcast
   logic [1:0][1:0] read_pair;
   logic select_valid;
   logic [SET_BITS-1:0] select_data;
-  logic select_clk;
-  logic [PARTITIONS-1:0] branch_clk;
 
   // read tags, aligned with the macro edge and the capture
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -31,28 +28,12 @@ module azi_weight_broadcast
   end
 
   // select
-  // The select and branch registers have no hold condition of their own, so
-  // that no register on the broadcast path feeds itself and the netlist's
-  // stage count finds exactly five.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       select_valid <= 1'b0;
-    end else begin
-      select_valid <= read_valid[1];
-    end
-  end
-
-  azi_clock_gate u_select_gate (
-    .clk       (core_clk),
-    .enable    (read_valid[1]),
-    .scan_en   (scan_en),
-    .gated_clk (select_clk)
-  );
-
-  always_ff @(posedge select_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
       select_data <= '0;
     end else begin
+      select_valid <= read_valid[1];
       select_data <= {capture[2 * read_pair[1] + 1], capture[2 * read_pair[1]]};
     end
   end
@@ -61,25 +42,10 @@ module azi_weight_broadcast
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       wt_valid <= '0;
+      wt_data <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         wt_valid[p] <= select_valid;
-      end
-    end
-  end
-
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_branch
-    azi_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (select_valid),
-      .scan_en   (scan_en),
-      .gated_clk (branch_clk[p])
-    );
-
-    always_ff @(posedge branch_clk[p] or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
-        wt_data[p] <= '0;
-      end else begin
         wt_data[p] <= select_data;
       end
     end

@@ -22,8 +22,6 @@ module azi_weight_table
   logic [7:0] write_select;
   logic [7:0][47:0] read_data;
   logic request_clk;
-  logic [3:0] pair_read;
-  logic [3:0] capture_clk;
 
   // solver write request
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -73,33 +71,12 @@ module azi_weight_table
     );
   end
 
-  // read data capture at the macro pins, one gated clock per pair
-  // The gate alone holds a pair's capture between its reads, because nothing
-  // may stand between the macro's read data and the register.
+  // read data capture at the macro pins
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      pair_read <= '0;
+      capture <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        pair_read[k] <= read_select[2 * k];
-      end
-    end
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_capture
-    azi_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (pair_read[k]),
-      .scan_en   (scan_en),
-      .gated_clk (capture_clk[k])
-    );
-
-    always_ff @(posedge capture_clk[k] or negedge core_rst_sync_n) begin
-      if (!core_rst_sync_n) begin
-        capture[2 * k +: 2] <= '0;
-      end else begin
-        capture[2 * k +: 2] <= read_data[2 * k +: 2];
-      end
+      capture <= read_data;
     end
   end
 
