@@ -56,11 +56,24 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# tree buffers, those of the kit's list that the settings name
+set tree_buffers {}
+foreach cell $clock_cells(buffers) {
+  if {$cell in $clock_tree_buffers} {
+    lappend tree_buffers $cell
+  }
+}
+if {$clock_leaf_buffer ni $tree_buffers} {
+  error "leaf buffer $clock_leaf_buffer is not among the tree buffers $tree_buffers"
+}
+
 # clock tree
+set_max_transition -clock_path $clock_sink_slew [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf $clock_cells(root) \
-  -buf_list $clock_cells(buffers) \
+  -buf_list $tree_buffers \
+  -sink_clustering_buffer $clock_leaf_buffer \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \

@@ -25,8 +25,21 @@ set hold_margin 0.10
 # sinks at most. The skew limit keeps the tree inside the plan's aim of
 # 0.3 ns.
 set clock_cluster_size 8
+# Leaf clusters stay well inside 60 um, since the slew aim below bounds them
+# first. Wider clusters took larger leaf buffers or split into smaller ones.
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.25
+# The tree builder aims the leaves at the clock paths' transition limit,
+# within twice the library's own pace (0.115 ns here). At the library's aim
+# of 0.084 ns a sg13g2_buf_2 leaf drove four or five flops, and the
+# partition's tree took 434 buffers. Sign-off allows 0.15 ns at register
+# clock pins at the typical corner.
+set clock_sink_slew 0.15
+# With every size of the kit's list the upper levels took sg13g2_buf_8 and
+# _16 cells, which cost more power than the buffers they saved. Leaves of
+# sg13g2_buf_2 drive six to eight flops at the slew aim.
+set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_2}
+set clock_leaf_buffer sg13g2_buf_2
 set port_delay_cell sg13g2_dlygate4sd1_1
 
 # antennas
