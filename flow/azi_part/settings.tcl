@@ -18,8 +18,10 @@ set scan_chains {core_clk 0 8}
 set stage_setup_margin {place 0.0 cts 0.25 global_route 0.10 route 0.07}
 
 # clock tree
-# Tree buffers stand at most 40 rows apart.
-set clock_buffer_distance 151.2
+# At 40 rows apart the way from the east clock pin to the west sinks took 13
+# levels of buffers. At 80 rows it takes 7, with less insertion and skew. At
+# 120 rows the tree skew rose by 0.09 ns.
+set clock_buffer_distance 302.4
 
 # global route
 # Metal2 carries the pin access and Metal3 most of the short wires, so both
