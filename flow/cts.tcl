@@ -112,7 +112,7 @@ if {[llength $ladder_buffers] > 0} {
 # setup and hold repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin [dict get $stage_setup_margin cts]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -28,7 +28,7 @@ report_tns -digits 3
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin [dict get $stage_setup_margin global_route]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 

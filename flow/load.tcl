@@ -68,3 +68,20 @@ proc run_hook {name} {
     uplevel #0 [list source $path]
   }
 }
+
+# hold repair
+# The SRAM inputs are repaired first to their own margin, while every
+# register is out of the hold checks, and then every endpoint to the hold
+# margin. Taking back the false paths leaves the constraints' own.
+proc repair_hold {} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {![get_property $cell is_memory]} {
+      lappend registers $cell
+    }
+  }
+  set_false_path -hold -to $registers
+  repair_timing -hold -hold_margin $::sram_hold_margin
+  unset_path_exceptions -hold -to $registers
+  repair_timing -hold -hold_margin $::hold_margin
+}

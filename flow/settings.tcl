@@ -16,9 +16,12 @@ set scan_band 20.0
 set scan_chain_max 1000
 
 # hold
-# Hold into the kit's SRAMs needed 0.1 ns to survive sign-off extraction, and
-# the same margin is kept at every endpoint.
-set hold_margin 0.10
+# Hold into the kit's SRAMs needed 0.1 ns to survive sign-off extraction.
+# Register endpoints gain hold slack from the tree stage to the routed
+# database, and 0.03 ns left none of them short at sign-off, so the SRAM
+# inputs alone keep the larger margin.
+set hold_margin 0.03
+set sram_hold_margin 0.10
 
 # clock tree
 # The kit's fanout limit of 8 applies to clock nets too, so leaves take eight
