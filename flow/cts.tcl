@@ -63,17 +63,20 @@ foreach cell $clock_cells(buffers) {
     lappend tree_buffers $cell
   }
 }
-if {$clock_leaf_buffer ni $tree_buffers} {
-  error "leaf buffer $clock_leaf_buffer is not among the tree buffers $tree_buffers"
+foreach cell [list $clock_root_buffer $clock_leaf_buffer] {
+  if {$cell ne "" && $cell ni $clock_cells(buffers)} {
+    error "$cell is not among the kit's clock buffers $clock_cells(buffers)"
+  }
 }
+set leaf_option [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
 
 # clock tree
 set_max_transition -clock_path $clock_sink_slew [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -root_buf $clock_cells(root) \
+  -root_buf $clock_root_buffer \
   -buf_list $tree_buffers \
-  -sink_clustering_buffer $clock_leaf_buffer \
+  {*}$leaf_option \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \

@@ -43,6 +43,7 @@ set clock_sink_slew 0.15
 # sg13g2_buf_2 drive six to eight flops at the slew aim.
 set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_2}
 set clock_leaf_buffer sg13g2_buf_2
+set clock_root_buffer sg13g2_buf_16
 set port_delay_cell sg13g2_dlygate4sd1_1
 
 # antennas

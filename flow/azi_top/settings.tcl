@@ -48,6 +48,19 @@ set stage_setup_margin {place 0.0 cts 0.25 global_route 0.25 route 0.10}
 # TopMetal2, whose resistance lets a tree buffer drive 400 um, which took the
 # insertion to 3.75 ns with the skew unchanged (run 32).
 set clock_buffer_distance 400.0
+# The storage behind the top's clock gates is placed by bit, so the
+# registers of one gate stand about 18 um apart, and leaves of 60 um took
+# two or three of them. Leaves of 120 um take about five, and the tree has
+# 4,300 buffers in place of 6,800.
+set clock_cluster_diameter 120.0
+# Such leaves need more drive than a sg13g2_buf_2, and a tree of
+# sg13g2_buf_4 and _2 alone was 32 levels deep with 5.0 ns of insertion, so
+# the top keeps every size and lets the tree builder size its leaves.
+set clock_tree_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_leaf_buffer ""
+# Every clock gate's tree has a root cell of its own. With the kit's
+# sg13g2_buf_16 as the root, 262 of the 268 gates drove one.
+set clock_root_buffer sg13g2_buf_4
 
 # global route
 # The solver packs more pins into its rows than the partition does, and at
