@@ -50,8 +50,8 @@ set stage_setup_margin {place 0.0 cts 0.25 global_route 0.25 route 0.10}
 set clock_buffer_distance 400.0
 # The storage behind the top's clock gates is placed by bit, so the
 # registers of one gate stand about 18 um apart, and leaves of 60 um took
-# two or three of them. Leaves of 120 um take about five, and the tree has
-# 4,300 buffers in place of 6,800.
+# two or three of them. Leaves of 120 um take five to seven, and the tree
+# had 4,314 buffers in place of 6,741.
 set clock_cluster_diameter 120.0
 # Such leaves need more drive than a sg13g2_buf_2, and a tree of
 # sg13g2_buf_4 and _2 alone was 32 levels deep with 5.0 ns of insertion, so
