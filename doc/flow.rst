@@ -149,13 +149,16 @@ The stages do the following.
   fanout, legalizes, and repairs setup to the place margin of the stage
   table.
 * The clock tree stage puts a delay cell before each input under case
-  analysis, builds the tree from the root and buffer lists, reads the
+  analysis, builds the tree of the level's root, tree and leaf buffers from
+  the kit's list with the leaves aimed at the clock slew setting, reads the
   constraints again with propagated clocks, removes ladders of repair
-  buffers, and repairs electrical limits, setup at its margin and hold at the
-  hold margin, at both corners.
-* Global route routes, repairs on the global routes at its margin, repairs
-  antennas with the hardened blocks' own antenna values and places the
-  fill. It stops on overflow.
+  buffers, and repairs electrical limits and setup at its margin, at both
+  corners. Hold is repaired in two passes: the SRAM inputs first to their
+  own margin, with every register out of the hold checks for that pass,
+  then every endpoint to the hold margin.
+* Global route routes, repairs on the global routes at its margin, with hold
+  repaired as after the tree, repairs antennas with the hardened blocks' own
+  antenna values and places the fill. It stops on overflow.
 * Detailed route stops on a router marker or an antenna violation.
 * The ECO stage extracts the routed database, writes the SPEF of each corner
   and repairs where setup is under the route margin or hold is negative.
@@ -433,8 +436,9 @@ still placed by name, are generated into the document Cell lists by
 clock-tree, hold and delay, fill, tie and antenna cells. Note the following
 from those lists.
 
-* The clock tree is built of the root and the buffers. The inverters of the
-  list are not passed to the tree builder.
+* The clock tree is built of the root and those buffers of the list that
+  the level's settings name (section Settings by stage). The inverters of
+  the list are not passed to the tree builder.
 * The hold list holds the buffers of drive 4 and less, among which hold
   repair chooses. The file is read by no stage, and hold repair is given no
   list of its own, so the list records what repair was seen to use: in run 36
@@ -869,21 +873,61 @@ Clock tree
    * - ``clock_cluster_size``
      - 8
      - the kit's fanout limit of 8 applies to clock nets too
+   * - ``clock_sink_slew``
+     - 0.15 ns
+     - the tree builder aims the leaves at the transition limit of the clock
+       paths, within twice the library's own pace, which gives 0.115 ns. At
+       the library's aim of 0.084 ns a ``sg13g2_buf_2`` leaf of the
+       partition drove four or five flops and its tree took 434 buffers.
+       Sign-off allows 0.15 ns at register clock pins at the typical corner
+   * - ``clock_tree_buffers``
+     - partition: ``sg13g2_buf_4``, ``_2``. Top: every buffer of the kit's
+       list
+     - in the partition the larger sizes went into the upper levels and cost
+       more power than the buffers they saved. With the library's slew aim
+       the whole list gave 430 buffers and 4.07 mW of clock power estimated
+       after the tree, ``_4`` and ``_2`` alone 417 buffers and 3.65 mW. At
+       the top a tree of ``_4`` and ``_2`` alone was 32 levels deep, with
+       up to 4.96 ns of latency and -0.055 ns of setup after the tree
+   * - ``clock_leaf_buffer``
+     - ``sg13g2_buf_2`` / none
+     - partition: a leaf of ``_2`` drives six to eight flops at the slew aim.
+       The tree then has 7 levels, 3.04 mW of estimated power and 0.29 ns
+       between registers by the timer, against 9 levels, 3.26 mW and
+       0.39 ns with leaves sized by the tree builder. Top: its
+       120 um leaves need more drive, so the tree builder sizes them
+   * - ``clock_root_buffer``
+     - ``sg13g2_buf_16`` / ``sg13g2_buf_4``
+     - every clock gate's tree starts at a root cell of its own. With the
+       kit's ``_16`` as the root at the top, 262 of the 268 clock gates
+       drove one, and a ``_4`` root took the tree's estimated power from
+       24.3 to 23.3 mW. The partition has no gates, and a ``_4`` root there
+       added 0.16 ns of latency for 0.07 mW
    * - ``clock_cluster_diameter``
-     - 60.0 um
-     - not recorded
+     - 60.0 / 120.0 um
+     - partition: the slew aim bounds the leaves first, and wider clusters
+       took larger leaf buffers or split into smaller ones. Top: the storage
+       behind the clock gates is placed by bit, so the registers of one gate
+       stand about 18 um apart and 60 um leaves took two or three of them.
+       At 120 um the top's tree had 4,314 buffers in place of 6,741 and
+       24.3 mW of estimated power in place of 24.7 mW
    * - ``clock_buffer_distance``
-     - 151.2 / 400.0 um
-     - partition: 40 rows, the least value that the tree builder accepts.
-       No other reason is recorded. Top: at 151.2 um the path to the far
-       sinks was a chain of about 37 buffers and the flat insertion delay
-       5.20 ns. The clock routes on TopMetal1 and TopMetal2, where a buffer
-       drives 400 um, and the insertion fell to 3.75 ns with the flow's
-       extraction (run 32)
+     - 302.4 / 400.0 um
+     - partition: at 40 rows apart the way from the east clock pin to the
+       west sinks took 13 levels. At 80 rows it takes 7, with 1.20 to
+       1.36 ns of latency in place of 1.87 to 1.98 ns after the tree. At
+       120 rows the tree's skew rose by 0.09 ns. Top: at 151.2 um the path
+       to the far sinks was a chain of about 37 buffers and the flat
+       insertion delay 5.20 ns. The clock routes on TopMetal1 and TopMetal2,
+       where a buffer drives 400 um, and the insertion fell to 3.75 ns with
+       the flow's extraction (run 32). At 302.4 um the top's latency rose to
+       4.5 ns after the tree
    * - ``clock_max_skew``
      - 0.25 ns
      - keeps the tree inside the plan's skew aim of 0.3 ns. The tree builder
-       otherwise spends skew on data paths
+       otherwise spends skew on data paths. At 0.10 ns the partition's tree
+       kept 0.06 ns of its own skew, but setup after the tree fell from
+       0.278 to 0.196 ns and hold repair took 341 buffers in place of 253
    * - ``port_delay_cell``
      - ``sg13g2_dlygate4sd1_1``
      - a plain ``sg13g2_buf_2`` before ``scan_in[7]`` left 9 ps of shift
@@ -891,10 +935,18 @@ Clock tree
    * - ``stage_setup_margin``, cts
      - 0.25 ns
      - section Stage margins
-   * - ``hold_margin``
+   * - ``sram_hold_margin``
      - 0.10 ns
      - hold into the kit's SRAMs needed 0.1 ns to survive sign-off
-       extraction, and every endpoint keeps the same
+       extraction. Their inputs lost up to 0.053 ns from the tree stage to
+       the routed partition of release 1.1
+   * - ``hold_margin``
+     - 0.03 ns
+     - every other endpoint. Register endpoints gain hold slack from the
+       tree stage to the routed database. On the partition's present tree
+       0.03 ns took 515 hold buffers in place of 621 at 0.10 ns, and
+       sign-off read 0.051 ns of hold. The ECO stage repairs missed hold to
+       this margin
 
 Global route, fill and detailed route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -949,8 +1001,11 @@ design's outline (``partition_size``, ``top_size``, ``partition_origin``,
 ``flow/LEVEL/settings.tcl``, the level's own ``pin_edges``,
 ``pin_pitch_tracks``, ``place_density``, ``keep_pin_buffers``,
 ``scan_chains``, ``stage_setup_margin``, ``clock_buffer_distance`` and
-``layer_adjustments``. Every stage's content stamp includes all three files,
-and the split left the rebuilt layouts of both levels byte-identical. The
+``layer_adjustments``, and at the top ``clock_cluster_diameter``,
+``clock_tree_buffers``, ``clock_leaf_buffer`` and ``clock_root_buffer``,
+which replace the generic values. Every stage's content stamp includes all
+three files, and the split left the rebuilt layouts of both levels
+byte-identical. The
 level names ``azi_part`` and ``azi_top`` are still written into
 ``flow/kit/layers.tcl`` (the highest routing layer of each level),
 ``flow/picture.tcl`` (picture resolution), ``tools/hooks/repair_pricing.tcl``
