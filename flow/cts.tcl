@@ -56,11 +56,27 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# tree buffers, those of the kit's list that the settings name
+set tree_buffers {}
+foreach cell $clock_cells(buffers) {
+  if {$cell in $clock_tree_buffers} {
+    lappend tree_buffers $cell
+  }
+}
+foreach cell [list $clock_root_buffer $clock_leaf_buffer] {
+  if {$cell ne "" && $cell ni $clock_cells(buffers)} {
+    error "$cell is not among the kit's clock buffers $clock_cells(buffers)"
+  }
+}
+set leaf_option [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
+
 # clock tree
+set_max_transition -clock_path $clock_sink_slew [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -root_buf $clock_cells(root) \
-  -buf_list $clock_cells(buffers) \
+  -root_buf $clock_root_buffer \
+  -buf_list $tree_buffers \
+  {*}$leaf_option \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
@@ -99,7 +115,7 @@ if {[llength $ladder_buffers] > 0} {
 # setup and hold repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin [dict get $stage_setup_margin cts]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 
