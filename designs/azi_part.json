@@ -2,6 +2,7 @@
   "top": "azi_part",
   "files": [
     "rtl/azi_pkg.sv",
+    "rtl/azi_clock_gate.sv",
     "rtl/azi_sram_256x48.sv",
     "rtl/azi_line_banks.sv",
     "rtl/azi_tap_fetch.sv",

@@ -3,6 +3,7 @@ module azi_mac
 (
   input  logic                              core_clk,
   input  logic                              core_rst_n,
+  input  logic                              scan_en,
   input  logic                              load,
   input  logic [TAPS-1:0][SAMPLE_BITS-1:0]  taps,
   input  logic [TAPS-1:0][WEIGHT_BITS-1:0]  weights,
@@ -30,19 +31,38 @@ module azi_mac
   logic signed [ACC_BITS-1:0]        i_acc_q;
   logic signed [ACC_BITS-1:0]        q_acc_q;
   logic                              acc_valid_q;
+  logic                              weight_clk;
+  logic                              product_load;
+  logic                              group_load;
 
   // mac input register
   // With fewer than eight columns the register shifts down by one column
   // group a pass, so the multipliers always take the lowest columns. The top
-  // groups reload every cycle, which leaves them without a select.
+  // groups reload their taps in every cycle, which leaves them without a
+  // select, and load their weights only with a command. The taps are not
+  // gated, because the words behind them load on the fetch's own enables and
+  // a gate here could only be shown harmless through the multipliers.
+  azi_clock_gate u_weight_gate (
+    .clk       (core_clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
   for (genvar k = 0; k < TAPS; k++) begin : g_input
     if (k + MAC_COLUMNS >= TAPS) begin : g_load
       always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           tap_q[k] <= '0;
-          weight_q[k] <= '0;
         end else begin
           tap_q[k] <= taps[k];
+        end
+      end
+
+      always_ff @(posedge weight_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          weight_q[k] <= '0;
+        end else begin
           weight_q[k] <= weights[k];
         end
       end
@@ -81,16 +101,30 @@ module azi_mac
   end
 
   // products
+  // The products load in the cycle after a command's MAC input and the column
+  // groups in the cycle after the products, so that a group that is not
+  // loaded already holds what it would load.
+  assign product_load = input_pass_q != '0;
+  assign group_load = product_pass_q != '0;
+
   for (genvar k = 0; k < MAC_COLUMNS; k++) begin : g_column
     logic signed [PART_BITS-1:0]    sample_i;
     logic signed [PART_BITS-1:0]    sample_q;
     logic signed [WEIGHT_BITS-1:0]  weight;
+    logic                           product_clk;
 
     assign sample_i = tap_q[k][SAMPLE_BITS-1:PART_BITS];
     assign sample_q = tap_q[k][PART_BITS-1:0];
     assign weight = weight_q[k];
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    azi_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (product_load),
+      .scan_en   (scan_en),
+      .gated_clk (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         i_product_q[k] <= '0;
         q_product_q[k] <= '0;
@@ -113,6 +147,7 @@ module azi_mac
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic signed [GROUP_BITS-1:0] i_sum;
     logic signed [GROUP_BITS-1:0] q_sum;
+    logic                         group_clk;
 
     always_comb begin
       i_sum = '0;
@@ -123,7 +158,14 @@ module azi_mac
       end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    azi_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (group_load),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         i_group_q[g] <= '0;
         q_group_q[g] <= '0;
@@ -144,7 +186,9 @@ module azi_mac
 
   // accumulator
   // The first pass starts from the rounding term of the output stage
-  // instead of zero, which saves an adder there.
+  // instead of zero, which saves an adder there. The accumulator is not
+  // gated, because an enable here would show at res_data in the cycles with
+  // res_valid low.
   logic                       pass_first;
   logic                       pass_active;
   logic signed [ACC_BITS-1:0] i_base;

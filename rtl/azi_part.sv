@@ -29,6 +29,9 @@ module azi_part
   logic                                wt_valid_q;
   logic [TAPS-1:0][WEIGHT_BITS-1:0]    wt_data_q;
   logic [SHIFT_BITS-1:0]               cfg_shift_q;
+  logic                                line_clk;
+  logic                                tap_clk;
+  logic                                weight_clk;
 
   logic [CHANNELS-1:0]                 read_enable;
   logic [CHANNELS-1:0][7:0]            read_addr;
@@ -43,24 +46,64 @@ module azi_part
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lb_valid_q <= 1'b0;
-      lb_channel_q <= '0;
-      lb_addr_q <= '0;
-      lb_data_q <= '0;
       tap_valid_q <= 1'b0;
-      tap_pri_q <= '0;
       wt_valid_q <= 1'b0;
-      wt_data_q <= '0;
       cfg_shift_q <= '0;
     end else begin
       lb_valid_q <= lb_valid;
+      tap_valid_q <= tap_valid;
+      wt_valid_q <= wt_valid;
+      cfg_shift_q <= cfg_shift;
+    end
+  end
+
+  // data pin registers, loaded only with their valid
+  azi_clock_gate u_line_gate (
+    .clk       (core_clk),
+    .enable    (lb_valid),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lb_channel_q <= '0;
+      lb_addr_q <= '0;
+      lb_data_q <= '0;
+    end else begin
       lb_channel_q <= lb_channel;
       lb_addr_q <= lb_addr;
       lb_data_q <= lb_data;
-      tap_valid_q <= tap_valid;
+    end
+  end
+
+  azi_clock_gate u_tap_gate (
+    .clk       (core_clk),
+    .enable    (tap_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tap_pri_q <= '0;
+    end else begin
       tap_pri_q <= tap_pri;
-      wt_valid_q <= wt_valid;
+    end
+  end
+
+  azi_clock_gate u_weight_gate (
+    .clk       (core_clk),
+    .enable    (wt_valid),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wt_data_q <= '0;
+    end else begin
       wt_data_q <= wt_data;
-      cfg_shift_q <= cfg_shift;
     end
   end
 
@@ -80,6 +123,7 @@ module azi_part
   azi_tap_fetch u_fetch (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .tap_valid   (tap_valid_q),
     .tap_pri     (tap_pri_q),
     .read_enable (read_enable),
@@ -91,6 +135,7 @@ module azi_part
   azi_mac u_mac (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
     .load       (wt_valid_q),
     .taps       (taps),
     .weights    (wt_data_q),

@@ -5,8 +5,11 @@ SEED ?= 1
 JOBS ?= 3
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-RTL := $(addprefix $(ROOT)/rtl/,azi_sram_256x48.sv azi_line_banks.sv azi_tap_fetch.sv azi_mac.sv azi_output_stage.sv azi_part.sv)
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+RTL := $(addprefix $(ROOT)/rtl/,azi_clock_gate.sv azi_sram_256x48.sv azi_line_banks.sv azi_tap_fetch.sv azi_mac.sv \
+	azi_output_stage.sv azi_part.sv)
 COLUMNS := 8 4 2
 
 VERILATOR_FLAGS := -Wall --assert -DFUNCTIONAL --timescale 1ns/1ps lint.vlt
@@ -29,8 +32,14 @@ $(BUILD)/columns%/azi_pkg.sv: $(PACKAGE)
 lint-%: $(BUILD)/columns%/azi_pkg.sv
 	verilator --lint-only $(VERILATOR_FLAGS) --top-module azi_part $< $(RTL) $(MODELS)
 
+# the cells come from their Liberty, because the reader refuses the specify
+# blocks of the kit's cell models
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 slang-%: $(BUILD)/columns%/azi_pkg.sv
-	yosys -q -p 'read_slang -DFUNCTIONAL $< $(RTL) $(MODELS) --top azi_part; hierarchy -check -top azi_part'
+	yosys -q -p 'read_liberty -lib $(CELL_LIBERTY)' \
+	  -p 'read_slang -DFUNCTIONAL $< $(RTL) $(filter-out $(CELL_MODELS)/%,$(MODELS)) --top azi_part' \
+	  -p 'hierarchy -check -top azi_part'
 
 $(BUILD)/columns%/obj/Vpart_tb: $(BUILD)/columns%/azi_pkg.sv $(RTL) part_tb.sv lint.vlt
 	verilator --binary $(VERILATOR_FLAGS) --top-module part_tb --build-jobs $(JOBS) -Mdir $(@D) \

@@ -33,3 +33,9 @@ lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.head'"
 lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.tail'"
 lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.word_count'"
 lint_off -rule MULTIDRIVEN -file "*/azi_config_decoder.sv" -match "*bank'"
+lint_off -rule MULTIDRIVEN -file "*/azi_tap_fetch.sv" -match "*.word_q'"
+lint_off -rule MULTIDRIVEN -file "*/azi_tap_fetch.sv" -match "*.first_word_q'"
+lint_off -rule MULTIDRIVEN -file "*/azi_mac.sv" -match "*.tap_q'"
+lint_off -rule MULTIDRIVEN -file "*/azi_mac.sv" -match "*.weight_q'"
+lint_off -rule MULTIDRIVEN -file "*/azi_mac.sv" -match "*_product_q'"
+lint_off -rule MULTIDRIVEN -file "*/azi_mac.sv" -match "*_group_q'"
