@@ -31,38 +31,30 @@ module azi_mac
   logic signed [ACC_BITS-1:0]        i_acc_q;
   logic signed [ACC_BITS-1:0]        q_acc_q;
   logic                              acc_valid_q;
-  logic                              weight_clk;
   logic                              product_load;
   logic                              group_load;
 
   // mac input register
   // With fewer than eight columns the register shifts down by one column
   // group a pass, so the multipliers always take the lowest columns. The top
-  // groups reload their taps in every cycle, which leaves them without a
-  // select, and load their weights only with a command. The taps are not
-  // gated, because the words behind them load on the fetch's own enables and
-  // a gate here could only be shown harmless through the multipliers.
-  azi_clock_gate u_weight_gate (
-    .clk       (core_clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (weight_clk)
-  );
-
+  // groups have no select and load only with a command.
   for (genvar k = 0; k < TAPS; k++) begin : g_input
     if (k + MAC_COLUMNS >= TAPS) begin : g_load
-      always_ff @(posedge core_clk or negedge core_rst_n) begin
+      logic input_clk;
+
+      azi_clock_gate u_gate (
+        .clk       (core_clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (input_clk)
+      );
+
+      always_ff @(posedge input_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           tap_q[k] <= '0;
-        end else begin
-          tap_q[k] <= taps[k];
-        end
-      end
-
-      always_ff @(posedge weight_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
           weight_q[k] <= '0;
         end else begin
+          tap_q[k] <= taps[k];
           weight_q[k] <= weights[k];
         end
       end
@@ -101,9 +93,9 @@ module azi_mac
   end
 
   // products
-  // The products load in the cycle after a command's MAC input and the column
-  // groups in the cycle after the products, so that a group that is not
-  // loaded already holds what it would load.
+  // The products load in the cycle after the MAC input and the column groups
+  // in the cycle after the products, so that a register that is not loaded
+  // already holds what it would load.
   assign product_load = input_pass_q != '0;
   assign group_load = product_pass_q != '0;
 
