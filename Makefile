@@ -481,35 +481,53 @@ equiv-top:
 	$(call equivalence,$(TOP),$(EQUIV_NETLIST_$(TOP)),$(TOP))
 	$(call equivalence_passed,$(TOP))
 
-# proof that the partition's surviving mutants change no port
-# The lost resets of u_mac.weight_q and u_fetch.word_q are each proved equal
-# to the RTL at the partition's ports, the second under the interface's rules
-# for weights and result data. The lost reset of wt_valid_q must be found to
-# differ there.
+# proofs that mutants of the partition change no port
+# Each proof compares the RTL with a copy that carries one mutant, from a
+# patch in tests/cases, at the partition's ports and line-bank pins from a
+# start of zeros, with scan_en low. Each clock gate's enable stuck at 1 must
+# be proved equal, and so must the lost resets of u_mac.weight_q and of
+# u_fetch.word_q and first_word_q, which survive the benches; the last two
+# under the interface's rules for weights and result data, and the last over
+# more cycles, since its old words meet a command's weights only after the
+# fetch. The lost reset of wt_valid_q must be found to differ.
 PROOF_DIR := $(BUILD)/mutant-proof
-PROOF_FRAMES := 13
-PROOF_LIMIT_S ?= 600
-PROOF_LIBS := $(foreach macro,$(MACROS_$(PART)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+PROOF_LIMIT_S ?= 900
+PROOF_JOBS ?= 4
 
-# $(1) name, $(2) patch, $(3) top: the partition, or azi_part_port_rules for the interface's rules
-mutant_proof = PROOF_NAME=$(1) PROOF_PATCH=tests/cases/$(2) PROOF_TOP=$(3) PROOF_DIR=$(PROOF_DIR)/$(1) \
-	PROOF_FRAMES=$(PROOF_FRAMES) PROOF_LIMIT_S=$(PROOF_LIMIT_S) PROOF_FILES="$(call rtl_files,$(PART))" PROOF_LIBS="$(PROOF_LIBS)" \
-	TMPDIR=/tmp tclsh scripts/mutant_proof.tcl
+# name:patch:top:cycles of the induction
+PROOFS := lb_gate:mutant_lb_gate_open.patch:azi_part_function_mode:3 \
+	tap_pri_gate:mutant_tap_pri_gate_open.patch:azi_part_function_mode:3 \
+	wt_data_gate:mutant_wt_data_gate_open.patch:azi_part_function_mode:3 \
+	word_gate:mutant_word_gate_open.patch:azi_part_function_mode:3 \
+	first_word_gate:mutant_first_word_gate_open.patch:azi_part_function_mode:3 \
+	input_gate:mutant_input_gate_open.patch:azi_part_function_mode:3 \
+	product_gate:mutant_product_gate_open.patch:azi_part_function_mode:3 \
+	group_gate:mutant_group_gate_open.patch:azi_part_function_mode:3 \
+	weight_q:mutant_weight_q_reset.patch:azi_part_function_mode:3 \
+	word_q:mutant_word_q_reset.patch:azi_part_port_rules:3 \
+	first_word_q:mutant_first_word_q_reset.patch:azi_part_port_rules:6
+PROOF_FAULT := wt_valid_q:mutant_wt_valid_q_reset_fault.patch:azi_part_port_rules:3
+proof_patches = $(foreach proof,$(PROOFS) $(PROOF_FAULT),tests/cases/$(word 2,$(subst :, ,$(proof))))
+
+# $(1) name, $(2) patch, $(3) top, $(4) cycles
+mutant_proof = PROOF_NAME=$(1) PROOF_PATCH=tests/cases/$(2) PROOF_TOP=$(3) PROOF_DEPTH=$(4) PROOF_DIR=$(PROOF_DIR)/$(1) \
+	PROOF_LIMIT_S=$(PROOF_LIMIT_S) PROOF_FILES="$(call rtl_files,$(PART))" TMPDIR=/tmp tclsh scripts/mutant_proof.tcl
 
 .PHONY: mutant-proof
-mutant-proof: scripts/mutant_proof.tcl tests/cases/azi_part_port_rules.sv tests/cases/azi_part_reset_case.sv \
-		tests/cases/mutant_weight_q_reset.patch tests/cases/mutant_word_q_reset.patch \
-		tests/cases/mutant_wt_valid_q_reset_fault.patch $(call rtl_files,$(PART))
+mutant-proof: scripts/mutant_proof.tcl tests/cases/azi_part_port_rules.sv tests/cases/azi_part_function_mode.sv \
+		tests/cases/azi_part_proof_models.sv $(proof_patches) $(call rtl_files,$(PART))
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)
-	$(call mutant_proof,weight_q,mutant_weight_q_reset.patch,$(PART)) > $(PROOF_DIR)/weight_q.log & weight=$$!; \
-	$(call mutant_proof,word_q,mutant_word_q_reset.patch,azi_part_port_rules) > $(PROOF_DIR)/word_q.log & word=$$!; \
-	$(call mutant_proof,wt_valid_q,mutant_wt_valid_q_reset_fault.patch,azi_part_port_rules) > $(PROOF_DIR)/wt_valid_q.log & fault=$$!; \
-	status=0; wait $$weight || status=1; wait $$word || status=1; \
-	if wait $$fault; then echo "mutant-proof: the lost reset of wt_valid_q was proved equal"; status=1; fi; \
-	cat $(PROOF_DIR)/*.log; exit $$status
-	grep -q "^wt_valid_q: differs " $(PROOF_DIR)/wt_valid_q/result.txt || { echo "mutant-proof: no verdict on wt_valid_q"; exit 1; }
-	@cat $(PROOF_DIR)/*/result.txt
+	printf '%s\n' $(PROOFS) $(PROOF_FAULT) | tr ':' ' ' | \
+		xargs -P $(PROOF_JOBS) -L 1 sh -c '$(call mutant_proof,$$0,$$1,$$2,$$3) > $(PROOF_DIR)/$$0.log 2>&1' || true
+	status=0; \
+	for proof in $(PROOFS); do \
+		name=$${proof%%:*}; \
+		grep -q "^$$name: proved" $(PROOF_DIR)/$$name/result.txt 2>/dev/null || { echo "mutant-proof: $$name is not proved"; status=1; }; \
+	done; \
+	grep -q "^wt_valid_q: differs " $(PROOF_DIR)/wt_valid_q/result.txt 2>/dev/null || { echo "mutant-proof: the lost reset of wt_valid_q was not found to differ"; status=1; }; \
+	cat $(PROOF_DIR)/*/result.txt; \
+	exit $$status
 
 # scan shift and four-state simulation of the routed netlists
 # The netlists are copied first, because the layout targets rewrite them in

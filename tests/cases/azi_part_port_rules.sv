@@ -14,7 +14,6 @@ module azi_part_port_rules
   input  logic [SHIFT_BITS-1:0]       cfg_shift,
   output logic                        res_valid,
   output logic [RESULT_BITS-1:0]      res_data,
-  input  logic                        scan_en,
   input  logic                        test_mode,
   input  logic [PART_SCAN_CHAINS-1:0] scan_in,
   output logic [PART_SCAN_CHAINS-1:0] scan_out
@@ -37,6 +36,7 @@ module azi_part_port_rules
 
   assign part_wt_valid = core_rst_n ? command_line[TAP_TO_WEIGHT-1] : wt_valid;
 
+  // scan_en is held low, as in every functional cycle
   azi_part u_part (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -51,7 +51,7 @@ module azi_part_port_rules
     .cfg_shift  (cfg_shift),
     .res_valid  (res_valid),
     .res_data   (part_res_data),
-    .scan_en    (scan_en),
+    .scan_en    (1'b0),
     .test_mode  (test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
