@@ -138,7 +138,7 @@ What changed
   still survive and stay listed. ``make mutant-proof`` proves both equal to
   the RTL at the partition's ports, the second under the interface's rules,
   and finds a third lost reset different. No port test can exist for either
-  (verification plan, section Proof of the survivors).
+  (verification plan, section Mutant proofs).
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~

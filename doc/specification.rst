@@ -278,6 +278,73 @@ only when its line group is complete and the next group loads only after the
 round's last tap read. The cycle positions at the partition pins are given in
 the interface specification, section Partition ports.
 
+Gated registers
+~~~~~~~~~~~~~~~
+
+The partition's datapath registers load only in the cycles in which their
+data is new. Each group takes its clock from an ``azi_clock_gate`` whose
+enable is high in the cycle before the loading edge. For a command in cycle c
+at the partition pins, as the interface specification counts cycles in its
+section Partition ports, the groups load at the edges that end the cycles
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+     - Loads at the end of cycle
+   * - ``lb_channel_q``, ``lb_addr_q``, ``lb_data_q``
+     - 1
+     - ``lb_valid``
+     - each line-bank write at the pins
+   * - ``tap_pri_q``
+     - 1
+     - ``tap_valid``
+     - c
+   * - ``u_fetch.word_q``
+     - 1 per channel
+     - ``word_load_q``, the channel's bank read enable one cycle later
+     - c + 2, and c + 3 for a straddled pair
+   * - ``u_fetch.first_word_q``
+     - 1 per channel
+     - ``first_load_q``, ``word_load_q`` one cycle later
+     - c + 3, and c + 4 for a straddled pair
+   * - ``wt_data_q``
+     - 1
+     - ``wt_valid``
+     - c + 3
+   * - ``u_mac.tap_q``, ``u_mac.weight_q``
+     - 1 per column
+     - ``load`` (``wt_valid_q``)
+     - c + 4
+   * - ``u_mac.i_product_q``, ``u_mac.q_product_q``
+     - 1 per column
+     - any bit of ``input_pass_q``
+     - c + 5, and each later pass
+   * - ``u_mac.i_group_q``, ``u_mac.q_group_q``
+     - 1 per column group
+     - any bit of ``product_pass_q``
+     - c + 6, and each later pass
+
+Each enable is either the enable of the group's source one cycle later, or
+the cycle in which the group's input is valid (pins, read data, a command's
+taps and weights). A register that is not loaded therefore holds what it
+would load, or is read in no cycle before its next load, so the same design
+with every register loading at every edge gives the same ports and line-bank
+pins in every cycle while ``scan_en`` is low. With fewer than eight columns
+the shifting groups of the MAC input register load at every edge.
+
+The accumulator, the output stage, ``cfg_shift_q``,
+``u_fetch.second_addr_q`` and the valid, pass and control bits load at every
+edge. An enable on the accumulator or the output stage would show at
+``res_data`` in the cycles with ``res_valid`` low, so neither a bench nor a
+proof could settle its mutant. ``second_addr_q`` is read only in the cycle
+after it loads, so its gate with an inverted clock gave a mutant that no run
+and no proof settles. The proofs of the enables are listed in the
+Kuchipudi-AZI verification document, section Mutant proofs.
+
 Throughput and latency
 ----------------------
 

@@ -315,17 +315,19 @@ out in order.
        inputs set to the given values. The next record drives the first
        cycle after the release
 
-The bench is built from the project's root with the kit's SRAM models and
-run once for each plusarg set in the table below, with ``+period_ns`` as in
-the top-level runs. Adding ``-DBANK_PROBE`` to the build gives the bench with
-the line-bank probe::
+The bench is built from the project's root with the kit's SRAM and cell
+models and run once for each plusarg set in the table below, with
+``+period_ns`` as in the top-level runs. Adding ``-DBANK_PROBE`` to the build
+gives the bench with the line-bank probe::
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
      --top-module azi_part_tb -Mdir build/partbench/obj \
      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-     rtl/azi_pkg.sv rtl/azi_sram_256x48.sv rtl/azi_line_banks.sv rtl/azi_tap_fetch.sv \
-     rtl/azi_mac.sv rtl/azi_output_stage.sv rtl/azi_part.sv tb/azi_part_tb.sv
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+     rtl/azi_pkg.sv rtl/azi_clock_gate.sv rtl/azi_sram_256x48.sv rtl/azi_line_banks.sv \
+     rtl/azi_tap_fetch.sv rtl/azi_mac.sv rtl/azi_output_stage.sv rtl/azi_part.sv tb/azi_part_tb.sv
    build/partbench/obj/Vazi_part_tb +test=reset
 
 Inputs change a quarter period after each rising edge, and outputs are read
@@ -610,7 +612,7 @@ catches.
 
 Neither remaining survivor can be caught by a run that keeps to the
 interface specification. ``make mutant-proof`` proves both equal to the RTL
-at the partition's ports (section Proof of the survivors).
+at the partition's ports (section Mutant proofs).
 
 .. list-table::
    :header-rows: 1
@@ -625,8 +627,8 @@ at the partition's ports (section Proof of the survivors).
        products. The weights differ only from the reset's fall to the next
        edge, where they meet zero taps, so no output changes. The mutant
        check's own proof does not finish in its time
-     - Proved equal at every output and macro pin in every cycle, with the
-       inputs free
+     - Proved equal at every output and macro pin in every cycle, with
+       ``scan_en`` low and the other inputs free
    * - Lost reset of ``u_fetch.word_q`` (drawn at the top as
        ``u_part3.u_fetch.word_q``, not in the partition's draw)
      - Its old read data reaches the MAC input register only at the second
@@ -650,64 +652,190 @@ the lost reset of ``u_mac.weight_q`` as a survivor.
 20 of 20 in 55 s, and 90.0% of both draws by the partition testbench alone,
 as before.
 
-Proof of the survivors
-^^^^^^^^^^^^^^^^^^^^^^
+Clock gates
+^^^^^^^^^^^
 
-``make mutant-proof`` compares the RTL with a copy that carries one mutant,
-for each survivor, and requires a third copy to differ. Each copy comes from
-a patch in ``tests/cases``. The mutant register loads at every edge and has
-no reset, as the mutant check's "is never reset" does.
+Release 1.3 gates the clocks of the partition's datapath registers
+(specification, section Gated registers). A gate whose enable is stuck at 1
+loads its registers at every edge, as release 1.1 did, so no run can catch
+it, and the mutant check counts it as a survivor unless its own proof settles
+it. Each enable is therefore kept only where ``make mutant-proof`` proves the
+copy with that enable tied to 1 equal to the RTL (section Mutant proofs). On
+a scratch copy with the enable tied to 0, each fails the workload and normal
+runs of the partition testbench at the first result:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 40 60
+
+   * - Enable tied to 0
+     - First failing line of ``+test=workload``
+   * - ``lb_valid`` at the line gate
+     - ``MISMATCH cycle 1039: result 00000000, expected 24f8f347``
+   * - ``tap_valid`` at the ``tap_pri_q`` gate
+     - ``MISMATCH cycle 1039: result f733bb42, expected 24f8f347``
+   * - ``wt_valid`` at the ``wt_data_q`` gate, ``word_load_q``,
+       ``first_load_q``, ``load`` at the MAC input, ``product_load``,
+       ``group_load``
+     - ``MISMATCH cycle 1039: result 00000000, expected 24f8f347``
+
+The check draws the mutants of the changed text anew. On the gated RTL,
+coverage is 100% of lines (144 of 144) and of branches (45 of 45).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Run of ``--only lock,design,bench,coverage,mutants``
+     - All (at least 26)
+     - Control (at least 14)
+   * - Partition testbench, counted, with the probe build as extra bench
+     - 29 of 30
+     - 20 of 20
+   * - Partition testbench alone, as a release counts it
+     - 28 of 30
+     - 18 of 20
+
+The survivor of both runs is the lost reset of ``u_fetch.first_word_q``.
+After a release the old words stay until the channel's next read, and they
+reach a product only with weights at the pins in the first cycles after the
+release that no command asked for, which the interface's weight rule
+excludes. ``make mutant-proof`` proves it equal under that rule. The lost
+reset of ``u_mac.weight_q`` is no longer drawn and is still proved. The check
+set aside ``first_load_q[3]`` stuck at 1, which loads ``first_word_q`` as its
+gate's enable stuck at 1 does, and a gate's test pin stuck at 0, which shows
+only in scan mode. At a release the three mutants that only the probe
+catches survive, as before.
+
+A gate on ``u_fetch.second_addr_q`` was tried and removed. With its clock
+pin inverted the register loads half a cycle early, which neither the runs
+nor the check's proof can see, and that mutant survived.
+
+The top's check, whose draw takes the partition's RTL four times, catches 30
+of 30 and 20 of 20 on the gated RTL. The lost reset of ``u_fetch.word_q`` is
+no longer drawn there, and a gate's enable stuck at 0 at the pin of
+``u_part0.u_tap_gate`` is caught by the smoke run.
+
+Mutant proofs
+^^^^^^^^^^^^^
+
+``make mutant-proof`` compares the RTL with copies that each carry one
+mutant, from a patch in ``tests/cases``. A patch that ties a gate's enable to
+1 names its mutant in its first line. Every copy must be proved equal to the
+RTL at the partition's ports and line-bank pins in every cycle, and a copy
+with the lost reset of ``wt_valid_q``, which the reset run catches, must be
+found to differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 10 30
 
    * - Copy
-     - Compared
+     - Wrapper
+     - Cycles
      - Result
+   * - ``mutant_lb_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 36 s
+   * - ``mutant_tap_pri_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 63 s
+   * - ``mutant_wt_data_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 35 s
+   * - ``mutant_word_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 45 s
+   * - ``mutant_first_word_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 39 s
+   * - ``mutant_input_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 97 s
+   * - ``mutant_product_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 34 s
+   * - ``mutant_group_gate_open.patch``
+     - function mode
+     - 3
+     - proved, 59 s
    * - ``mutant_weight_q_reset.patch``
-     - ``res_valid``, ``res_data``, ``scan_out`` and every macro pin, in
-       every cycle, with the inputs free
-     - Proved in all 14 cases, 264 s
+     - function mode
+     - 3
+     - proved, 68 s
    * - ``mutant_word_q_reset.patch``
-     - The same, through the rules wrapper
-     - Proved in all 14 cases, 272 s
-   * - ``mutant_wt_valid_q_reset_fault.patch`` (the lost reset of
-       ``wt_valid_q``, which the reset run catches)
-     - The same, through the rules wrapper
-     - Differs in 1 of 14 cases, with the last reset in cycle 6 and a stray
-       result in cycle 12, 267 s
+     - port rules
+     - 3
+     - proved, 26 s
+   * - ``mutant_first_word_q_reset.patch``
+     - port rules
+     - 6
+     - proved, 37 s
+   * - ``mutant_wt_valid_q_reset_fault.patch``
+     - port rules
+     - 3
+     - differs, found in a 16-cycle search, 126 s
 
-The rules wrapper (``tests/cases/azi_part_port_rules.sv``) holds
-``res_data`` at zero while ``res_valid`` is low, and drives ``wt_valid``
-high exactly three cycles after each ``tap_valid`` since the last release.
-While the reset is low it leaves ``wt_valid`` free. The weight rule is that
-of the interface specification, section Partition ports, and the reset rule
-there excludes the weights of a command that the reset abandoned. That
-section does not say in so many words that ``wt_valid`` stays low in the
-three cycles after a release, but the RTL's assertion on ``wt_valid_q``
-requires it, and the RTL itself would give a stray result otherwise.
+The function-mode wrapper (``tests/cases/azi_part_function_mode.sv``) holds
+``scan_en`` low, as in every functional cycle. With ``scan_en`` high every
+gate is open and the scan flip-flops, which the RTL does not have, take
+their chain data. The rules wrapper (``tests/cases/azi_part_port_rules.sv``)
+also holds ``scan_en`` low, holds ``res_data`` at zero while ``res_valid`` is
+low, and drives ``wt_valid`` high exactly three cycles after each
+``tap_valid`` since the last release. While the reset is low it leaves
+``wt_valid`` free. The weight rule is that of the interface specification,
+section Partition ports, and the reset rule there excludes the weights of a
+command that the reset abandoned. That section does not say in so many words
+that ``wt_valid`` stays low in the three cycles after a release, but the
+RTL's assertion on ``wt_valid_q`` requires it, and the RTL itself would give
+a stray result otherwise.
 
-Yosys reads both copies and turns each line-bank macro into ports, so that
-both copies get the same read data and their macro pins are compared. The
-miter is true in a cycle in which any compared output differs. The
-asynchronous resets act at the clock edges in this model, which is exact
-because the partition's reset is released on a ``core_clk`` edge. ABC
-unrolls the miter over 13 cycles from a free state of both copies and proves
-it false in the last cycle. The reset is split into 14 cases by the cycle of
-the last reset in the window (none, or cycle 0 to 12), which
-``tests/cases/azi_part_reset_case.sv`` forces, and the cases together cover
-every reset pattern. A proof for every start state covers every cycle of
-every run that begins with a reset. Every register of the partition is
-reloaded from its inputs within nine cycles, which is why the last cycle of
-the window no longer depends on the start state. An undecided case, or one
-that runs past ``PROOF_LIMIT_S`` (600 s), fails the target. The target runs
-the three proofs side by side in about 4.5 minutes.
+Yosys reads both copies with the proof's own models from
+``tests/cases/azi_part_proof_models.sv``. The clock gate cell is a latch open
+while the clock is low and an AND, and each gated register becomes a
+register with an enable on ``core_clk``. The script stops if a latch is left,
+because an unconverted gate would let its registers load at every edge. Each
+line-bank macro passes its pins out as the macro reads them: address and
+controls while ``A_MEN`` is high, data and bit mask only in a write. Its read
+data comes in from outside, so both copies get the same read data.
 
-One check of the whole window without the cases had no answer after 900 s
-for ``u_fetch.word_q``. The equivalence checker's sequential mode from reset
-gave no answer for ``u_mac.weight_q`` within 600 s (Tools, section
-Equivalence), so the proof runs on Yosys and ABC.
+The two copies are compared at every signal that they share by name, from a
+start of zeros. That is the state after a reset, since every register of the
+partition resets to zero, and the reset stays a free input in every later
+cycle. The asynchronous resets act at the clock edges in this model, which is
+exact because the partition's reset is released on a ``core_clk`` edge. The
+pairs are proved together by induction over the number of cycles in the
+table and checked over as many cycles from zeros, with the SMT solver Yices.
+A pair that fails either is left out and the rest tried again, and the proof
+stands when every pair that is left holds and every output and macro pin is
+among them. The multipliers become one uninterpreted function of their
+operands, so that the solver compares products without multiplying, and a
+proof holds for any function in their place. When an output leaves the
+pairs, a search of 16 cycles from zeros with the real multipliers must find
+the difference, else the result is undecided. An undecided result, or one
+past ``PROOF_LIMIT_S`` (900 s), fails the target. The target runs four
+proofs side by side, in about 4 minutes in all.
+
+The old words of ``first_word_q`` meet a command's weights only after the
+fetch, four cycles after the command, so its proof needs six cycles of
+induction. With three it left the outputs and gave no answer.
+
+Earlier releases unrolled the miter over 13 cycles from a free state of both
+copies, because every register of the partition reloaded from its inputs
+within nine cycles. A clock-gated register holds its value for any number of
+cycles, so that window no longer covers the design. ABC's induction on the
+miter and Yosys's own induction over the shared signals gave no answer within
+600 s and 900 s wherever a product had to be compared across cycles (the gate
+of the MAC input and the lost reset of ``u_mac.weight_q``), which the
+uninterpreted function removed. The equivalence checker's sequential mode had
+given no answer for ``u_mac.weight_q`` before (Tools, section Equivalence).
 
 The proof covers the partition. A reset pulse that ends between two edges is
 outside it. At the top, the four partitions carry the lost reset of

@@ -82,13 +82,13 @@ with its figure:
 * The top's timing views keep no bound on the reset inputs, and are
   optimistic there (3.4 ns at `core_rst_n`, slow corner, run 40); the
   integration notes tell the chip to bound them.
-* One mutant of each level's draw survives (lost reset of `u_mac.weight_q`
-  in the partition, of `u_fetch.word_q` at the top). `make mutant-proof`
-  proves both equal to the RTL at the partition's ports, the second under
-  the interface's rules; at the top the second rests on an argument from the
-  RTL. The line-bank probe that catches three more runs only in the
-  partition's extra bench, which a release does not count, because the
-  design check refuses its bind in the counted bench.
+* One mutant of the partition's draw survives (lost reset of
+  `u_fetch.first_word_q`); the top's draw has none since the partition's
+  clock gates. `make mutant-proof` proves it equal to the RTL at the
+  partition's ports under the interface's rules, and with it every clock
+  gate's enable stuck at 1. The line-bank probe that catches three more runs
+  only in the partition's extra bench, which a release does not count,
+  because the design check refuses its bind in the counted bench.
 
 ## Targets and results
 
