@@ -134,6 +134,7 @@ foreach cell [list [setting spare_tie_low] [setting spare_tie_high]] {
   dict set spare_cells $cell ""
 }
 set hold_margin [setting hold_margin]
+set sram_hold_margin [setting sram_hold_margin]
 
 # kit cells that the RTL instantiates
 set instantiated [dict create]
@@ -246,8 +247,9 @@ line
 set hold_readers [readers hold_cells.txt]
 line "The buffers of drive 4 and less, among which hold repair chooses, since"
 line "the kit's delay cells are on the don't-use list and are placed only by"
-line "name at the ports. Hold repair keeps $hold_margin ns of slack at every"
-line "endpoint. The list itself is read by"
+line "name at the ports. Hold repair keeps $sram_hold_margin ns of slack at the"
+line "SRAM inputs and $hold_margin ns at every other endpoint. The list itself"
+line "is read by"
 line "[expr {[llength $hold_readers] ? [join $hold_readers {, }] : {no stage of the flow}}]."
 line
 set rows {}
