@@ -1,6 +1,227 @@
 Kuchipudi-AZI releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function at the same clocks, outline, pins,
+floorplan, limits and throughput, with less power: 35.85 mW for the
+partition and 213.23 mW for the top at sign-off, against the budgets of
+36.87 and 233.89 mW (specification, section Power budget) and release
+1.1's 40.97 and 259.88 mW. It is a new build from RTL. Release 1.2's change
+to ``status_pivot`` is part of ``rtl/`` and ``model/``, and its patches and
+ECO configuration stay at commit 2d1c281, which builds and signs off
+releases 1.1 and 1.2.
+
+Release 1.3 is signed off by ``make signoff`` on a clean checkout of commit
+409199b with an empty build folder (run 45 of the runs table, record
+"Release 1.3, power recovery"), which gave SIGNOFF PASS for the partition
+and the top with both power budgets as goals, and every project check
+passed on the same layout. ``signoff run --release`` RELEASE_RUNS.
+
+What changed
+~~~~~~~~~~~~
+
+Each change was chosen from the breakdown of release 1.1 (run 43, record
+"Power breakdown of release 1.1"), whose largest lines were the clock pins
+of registers that load unchanged data: 23.2 mW in the partition's
+bank-write phase with no command, and 49.6 mW of flip-flops and 26.3 mW of
+clock network in the top's own 96.0 mW.
+
+* The partition's datapath registers load through clock gates only in the
+  cycle their data is new (specification, section Gated registers). The
+  accumulator, the output stage and ``cfg_shift_q`` still load every cycle,
+  because an enable there would show at ``res_data`` while ``res_valid`` is
+  low, where no bench looks.
+* At the top, the router's read stages, the geometry state, the solver's
+  lane, pivot, reciprocal and back-substitution registers, the line-bank
+  links and the result and output registers are gated, each with its enable
+  also kept in its own process (specification, section Clock gating).
+  ``out_tdata`` now holds its last beat, or zero after a core reset, while
+  ``out_tvalid`` is low (interface specification, section Top-level ports).
+* The clock trees take fewer levels in the partition and larger leaf
+  clusters at the top, and hold repair keeps 0.10 ns only at the SRAM
+  inputs and 0.03 ns elsewhere (flow reference, section Clock tree).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of runs 40 and 43 (the same layout), and
+release 1.3's those of run 45.
+
+.. list-table:: Power by group (mW), sign-off's power check
+   :header-rows: 1
+
+   * - Group
+     - Partition 1.1
+     - Partition 1.3
+     - Top's own cells 1.1
+     - Top's own cells 1.3
+   * - Clock network
+     - 4.04
+     - 3.31
+     - 26.27
+     - 16.38
+   * - Sequential
+     - 13.90
+     - 10.24
+     - 49.63
+     - 34.12
+   * - Combinational
+     - 6.95
+     - 6.21
+     - 16.91
+     - 16.14
+   * - Macro
+     - 16.08
+     - 16.08
+     - 3.20
+     - 3.20
+   * - Leakage
+     - 0.004
+     - 0.004
+     - 0.027
+     - 0.027
+   * - Total
+     - 40.97
+     - 35.85
+     - 96.01
+     - 69.84
+   * - Sign-off figure, partitions counted at their own run's figure
+     -
+     -
+     - 259.88
+     - 213.23
+
+.. list-table:: Power by unit (mW), from sign-off's instance tables
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 1.3
+   * - Partition line banks (SRAMs)
+     - 16.08
+     - 16.08
+   * - Partition ``u_mac``
+     - 7.94
+     - 5.66
+   * - Partition ``u_fetch``
+     - 3.95
+     - 3.39
+   * - Partition clock tree
+     - 4.04
+     - 3.09
+   * - Partition pin registers
+     - 1.58
+     - 1.02
+   * - Partition logic without a unit name
+     - 6.95
+     - 6.21
+   * - Top ``u_solver``
+     - 28.25
+     - 21.80
+   * - Top clock tree
+     - 25.54
+     - 15.54
+   * - Top ``u_router``
+     - 5.23
+     - 1.27
+   * - Top ``u_merger``
+     - 2.45
+     - 0.74
+   * - Top ``u_sequencer``
+     - 1.85
+     - 0.67
+   * - Top registers outside a unit (partition links, result capture)
+     - 3.37
+     - 1.32
+   * - Top ``u_broadcast``, ``u_weight_table`` and their SRAMs
+     - 6.63
+     - 6.58
+   * - Top logic without a unit name
+     - 16.91
+     - 16.16
+
+.. list-table:: Layout and timing
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.1
+     - Partition 1.3
+     - Top 1.1
+     - Top 1.3
+   * - Synthesized cells
+     - 13,229
+     - 13,450
+     - 75,860
+     - 81,160
+   * - Cell area (um2)
+     - 240,480
+     - 244,862
+     - 1,954,713
+     - 1,988,755
+   * - Wire length (m)
+     - 0.77
+     - 0.82
+     - 7.05
+     - 7.29
+   * - Clock buffers
+     - 434
+     - 566
+     - 7,371
+     - 5,148
+   * - Clock gates
+     - 0
+     - 29
+     - 268
+     - 304
+   * - Hold cells
+     - 675
+     - 692
+     - 3,799
+     - 3,458
+   * - Setup slack at sign-off (ns)
+     - 0.253
+     - 0.291
+     - 0.068
+     - 0.145
+   * - Hold slack at sign-off (ns)
+     - 0.044
+     - 0.037
+     - 0.048
+     - 0.061
+   * - Flat core_clk insertion and skew (ns)
+     -
+     -
+     - 3.86, 0.523
+     - 4.66, 0.503
+
+The partition's clock tree has more buffers than release 1.1's, since each
+of its 29 gates drives a tree of its own, yet takes 0.73 mW less, because
+the trees behind the gates stop with their registers. Its wire grew by 7%
+with the gates' enables and trees. The top's figures fell at every line
+but the SRAMs, the weight path, which loads every cycle (the record says
+why), and the ingest side, whose port register has no enable in front of
+it.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The flat core_clk skew (0.503 ns) is within its 0.7 ns limit but above
+  the plan's aim of 0.3 ns. The partitions' SRAM clocks arrive 0.110 ns
+  ahead of the earliest register, and the registers alone spread by 0.394
+  ns. The flat insertion delay rose from 3.86 to 4.66 ns (limit 5.1) with
+  the trees behind the new clock gates.
+* The top's placement and clock-tree stages lose 0.143 and 0.379 ns near
+  their margins of 0 and 0.25 ns (``make stage-margins``, run 45), with no
+  escape.
+* The top's timing views keep no bound on the reset inputs (release 1.1's
+  limitation, not measured again).
+* The lost reset of the partition's ``u_fetch.first_word_q`` survives the
+  partition benches; ``make mutant-proof`` proves it equal at the ports.
+* The weight path and the ingest port register load every cycle (record
+  "Release 1.3, power recovery").
+
 Release 1.2
 -----------
 

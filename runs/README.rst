@@ -453,6 +453,27 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,954,713
      - 64.1%
+   * - 44
+     - release 1.3, clock gating at both levels, new clock trees and hold
+       repair, commit 409199b
+     - flow, and sign-off's power, timing and function checks
+     - 0.149 routed; 0.145 sign-off
+     - 0.000
+     - 0.047 routed; 0.061 sign-off
+     - 352, no edge short
+     - 0
+     - 1,988,755
+     - 65.2% (top, routed)
+   * - 45
+     - make signoff on a clean checkout of commit 409199b
+     - whole sign-off, both levels
+     - 0.149 routed; 0.145 sign-off
+     - 0.000
+     - 0.047 routed; 0.061 sign-off
+     - 352, no edge short
+     - 0
+     - 1,988,755
+     - 65.2% (top, routed)
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -655,6 +676,9 @@ Records
 * ``2026-12-23-power-breakdown.rst``: release 1.1's power by group and by
   unit at both levels, and the partition's by bank-write phase and compute
   span (run 43), from which release 1.3's savings are chosen.
+* ``2026-12-24-release-1.3.rst``: release 1.3's clock gating, clock trees
+  and hold repair, the variants tried and taken out, and ``make signoff``
+  from a clean checkout (runs 44 and 45).
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops) of run 28, and a four-state run of the routed top
@@ -676,10 +700,10 @@ draws the routed top with its clock tree, repair and fill.
      - Run
    * - ``azi_part_placed.png``
      - placed partition
-     - 40
+     - 45
    * - ``azi_top_placed.png``
      - placed top
-     - 40
+     - 45
    * - ``azi_top_routed.png``
      - routed top
-     - 40
+     - 45

@@ -13,125 +13,91 @@ range bins a beat.
 
 ![routed top level](runs/azi_top_routed.png)
 
-The routed top level of release 1.1 (run 40 of the runs table), which
-release 1.2 changes only in the wires of 9 nets: the
+The routed top level of release 1.3 (run 45 of the runs table): the
 partition column on the west, the top's logic in the strip on the east, the
 weight table's four SRAM pairs on the east side and the kernel table at the
 south end.
 
 ## Status
 
-Release 1.3, a power recovery at the same clocks, outline, pins,
-floorplan, limits and throughput, is in progress on this branch. Release
-1.2's change to `status_pivot` is now part of `rtl/` and `model/`, the
-top's bench runs `line_ends` and `pivot_kept` as release 1.2 wrote them,
-and the ECO steps that patched a copy of the RTL have left `make equiv`,
-`make signoff` and CI. Releases 1.1 and 1.2 build and sign off together
-from commit 2d1c281, the last commit before that change. The sections
-below describe the signed-off releases 1.1 and 1.2; no figure of release
-1.3 is quoted yet.
+Release 1.3 (`doc/release.rst`) is closed: release 1.2's function with
+less power at the same clocks, outline, pins, floorplan, limits and
+throughput. `make signoff` on a clean checkout of commit 409199b with an
+empty build folder (run 45 of `runs/README.rst`, record
+`runs/2026-12-24-release-1.3.rst`, summary `runs/make-signoff-summary.txt`)
+passed in 62 minutes. `signoff run` gives SIGNOFF PASS for `azi_part` and
+for `azi_top`, in both modes (func, shift) at the slow, typical and fast
+corners, with the kit's extra DRC rules in the top's run and both power
+budgets as goals: 35.85 mW for the partition against 36.87 mW, and 213.23
+mW for the top against 233.89 mW, each partition counted at its own run's
+figure. Release 1.1 took 40.97 and 259.88 mW. Every project check passed
+on the same layout (flat timing with sign-off's extraction, RC
+correlation, stage margins, broadcast stages, scan shift through all 52
+chains, the four-state run, the floorplan checks with their faults, the
+partition abstract's antenna values and the equivalence of both routed
+netlists). `signoff run --release` gives SIGNOFF PASS at both levels on the
+same build, and `make handoff` writes release 1.3's views. The savings and
+their gains are in the release note; the breakdown of release 1.1 that
+chose them is run 43 (`runs/2026-12-23-power-breakdown.rst`).
 
-Release 1.2 (`doc/release.rst`) is closed: `CLEAR` no longer clears
-`status_pivot`, made in metal on two spare gates of release 1.1's top
-(`make eco`, flow reference, section Functional ECO). `make signoff` on a
-clean checkout of commit 966d4df with an empty build folder (run 42 of
-`runs/README.rst`, record `runs/2026-12-23-release-1.2.rst`, summary
-`runs/make-signoff-summary.txt`) built release 1.1's levels and then the
-ECO, and gave SIGNOFF PASS for the partition, for release 1.1's top and for
-the ECO's own configuration, `signoff/azi_top_eco.toml`, in 3 h 49 min. The
-ECO adds, removes, resizes and moves no cell, routes 9 nets again, changes
-Metal1 to Metal5 and Via1 to Via3 alone, and leaves setup and hold at 0.068
-and 0.048 ns. Flat timing, correlation, stage margins, broadcast stages,
-scan shift, the four-state run, the floorplan checks, the equivalence of the
-ECO's top to the patched RTL and the new bench run's failure on release
-1.1's RTL passed on the ECO's layout in the same run. `signoff run
---release` then gave SIGNOFF PASS on run 42's build for the ECO's
-configuration (2,827 s) and for the partition (368 s).
-
-The figures below are release 1.1's. Release 1.1 is release 1.0 with spare cells in
-both levels, no diodes beside the partition pins, a delay cell at the end
-of every scan chain and the kit's extra DRC rules in the top's sign-off.
-Figures are from `make signoff` on a clean checkout of commit a912d05 with
-an empty build folder (run 40 of `runs/README.rst`, record
-`runs/2026-12-23-make-signoff.rst`), and `signoff run --release` at both
-levels on that build. Later commits change documents, records and the
-surviving mutants' proof target, and move the count of unloaded drivers
-that flat timing and correlation share into one procedure, whose rerun on
-run 40's build gave the same figures, and run 42 (`make signoff` of commit
-966d4df) rebuilt run 40's layout byte for byte and wrote the same figures
-to `runs/signoff.csv`. Release 1.0 builds from commit eb309e0, releases 1.1
-and 1.2 from this branch (see Using the repository).
-
-Closed: the block is signed off. `make signoff` passed in 130 minutes:
-`signoff run` gives SIGNOFF PASS for `azi_part` and for `azi_top`, in both
-modes (func, shift) at the slow, typical and fast corners, with the kit's
-extra DRC rules in the top's run, no sign-off row in `signoff/pending` and
-no retimed register, and every project check passes on the same layout
-(flat timing with sign-off's extraction, RC correlation, stage margins,
-broadcast stages, scan shift through all 52 chains, the four-state run, the
-floorplan checks with their faults, the partition abstract's antenna values
-and the equivalence of both routed netlists). `signoff run --release` gives
-SIGNOFF PASS at both levels on the same build (270 s and 2,319 s).
-Each level holds spare groups for metal-only changes (specification,
-section Spare cells), and the top needs no diode at the partition pins.
-`make handoff` writes the hand-off views of both levels. RTL is frozen at
-commit 0a5e573.
+Release 1.3 carries release 1.2's change to `status_pivot` in `rtl/` and
+`model/`, and its bench runs `line_ends` and `pivot_kept` as release 1.2
+wrote them. Releases 1.1 and 1.2 build and sign off together from commit
+2d1c281, the last commit before that change, and release 1.0 from commit
+eb309e0.
 
 Open, each a row of `signoff/pending` under a key of the project's own,
 with its figure:
 
-* The top's placement, clock-tree and global-route stages lose more than
-  their margins near them (0.221, 0.581 and 0.623 ns against 0, 0.25 and
-  0.25 ns in run 40), on single long solver nets and SRAM reads; no
-  endpoint escapes, and the route margin covers its loss (0.033 ns against
-  0.10 ns).
-* The top's ECO stage ends at 0.059 ns in the flow's extraction in run 40,
-  short of its 0.10 ns route margin (sign-off 0.068 ns).
-* The flat core_clk skew (0.523 ns in run 40) is within its 0.7 ns limit but
+* The top's placement and clock-tree stages lose more than their margins
+  near them (0.143 and 0.379 ns against 0 and 0.25 ns in run 45), on SRAM
+  reads and the partitions' reset links; no endpoint escapes.
+* The flat core_clk skew (0.503 ns in run 45) is within its 0.7 ns limit but
   above the plan's aim of 0.3 ns.
 * The top's timing views keep no bound on the reset inputs, and are
-  optimistic there (3.4 ns at `core_rst_n`, slow corner, run 40); the
-  integration notes tell the chip to bound them.
-* One mutant of the partition's draw survives (lost reset of
-  `u_fetch.first_word_q`); the top's draw has none since the partition's
-  clock gates. `make mutant-proof` proves it equal to the RTL at the
-  partition's ports under the interface's rules, and with it every clock
-  gate's enable stuck at 1. The line-bank probe that catches three more runs
-  only in the partition's extra bench, which a release does not count,
-  because the design check refuses its bind in the counted bench.
+  optimistic there (3.4 ns at `core_rst_n`, slow corner, run 40, not
+  measured again); the integration notes tell the chip to bound them.
+* One mutant of the partition's draw survives, the lost reset of
+  `u_fetch.first_word_q`. `make mutant-proof` proves it equal to the RTL
+  at the partition's ports under the interface's rules, with every
+  partition clock gate's enable tied open. The top catches 30 of 30. The
+  line-bank probe that catches more partition mutants runs only in the
+  extra bench, which a release does not count, because the design check
+  refuses its bind in the counted bench.
 
 ## Targets and results
 
-Figures come from run 40 (commit a912d05); run 42 (commit 966d4df) gave
-the same ones, for release 1.1's top and for release 1.2's. Timing is at
-the slow corner (1.08 V, 125 C) with 5% derates and the setup uncertainty,
-and hold at the fast corner, worst over both modes.
+Figures come from run 45 (commit 409199b). Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the setup uncertainty, and hold at the
+fast corner, worst over both modes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup slack, partition | 0 or more | 0.253 ns | sign-off, extracted |
-| Hold slack, partition | 0 or more | 0.044 ns | sign-off, extracted |
-| Setup slack, top | 0 or more | 0.068 ns | sign-off, extracted, partition by its timing view |
-| Hold slack, top | 0 or more | 0.048 ns | sign-off, extracted |
-| Setup and hold, flat | 0 or more | 0.068 ns, 0.044 ns | `make flat-timing`, sign-off extraction |
-| Clock insertion delay | at most 5.1 ns | 3.86 ns | `make flat-timing` |
-| Clock skew | within 0.7 ns | 0.523 ns | `make flat-timing` |
-| Static IR drop | 1.5% a level | 0.135% partition, 0.072% top | sign-off |
+| Setup slack, partition | 0 or more | 0.291 ns | sign-off, extracted |
+| Hold slack, partition | 0 or more | 0.037 ns | sign-off, extracted |
+| Setup slack, top | 0 or more | 0.145 ns | sign-off, extracted, partition by its timing view |
+| Hold slack, top | 0 or more | 0.061 ns | sign-off, extracted |
+| Setup and hold, flat | 0 or more | 0.144 ns, 0.037 ns | `make flat-timing`, sign-off extraction |
+| Clock insertion delay | at most 5.1 ns | 4.66 ns | `make flat-timing` |
+| Clock skew | within 0.7 ns | 0.503 ns | `make flat-timing` |
+| Static IR drop | 1.5% a level | 0.068% partition, 0.082% top | sign-off |
+| Power, partition | at most 36.87 mW (release 1.3) | 35.85 mW (40.97 in release 1.1) | sign-off, workload run, typical corner |
+| Power, top | at most 233.89 mW (release 1.3) | 213.23 mW (259.88 in release 1.1) | sign-off, workload run, partitions at their own figure |
 | Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
 | Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
+| Partition throughput | as release 1.1 | 2,922 cycles for 2,000 results | partition bench, workload run |
 | Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.3, 196 | solver unit bench, RTL of commit 0a5e573 |
-| Weight broadcast | 5 cycles, equal for the four partitions | 5, 5, 5, 5 (384 of 384 MAC input registers) | `make broadcast-stages` |
-| Partition utilization | 62% | 63.2% at placement (spare cells counted), 67.3% routed | floorplan check |
+| Weight broadcast | 5 cycles, equal for the four partitions | 5, 5, 5, 5 | `make broadcast-stages` |
+| Partition utilization | 62% | 63.8% at placement (spare cells counted), 68.5% routed | floorplan check |
 | Outline | 1.3:1, at most 7 mm2 | 2977 x 2290 um, 6,817,330 um2, 1.30:1 | sign-off goal |
 | Channels between partitions | at most 60 um | 59.56 um | floorplan check |
-| Scan chains | at most 1000 flops | 189 (partition), 962 (top) | floorplan check, routed |
-| Spare groups | a group near every logic cell | 15 and 135, every logic cell within 129 and 189 um | floorplan check, routed |
-| Partition size | 26,000 instances estimated | 13,229 cells at MAC_COLUMNS = 8 | sign-off |
-| Top size | 60,000 planned; sign-off allows 90,000 | 71,145 cells (buffers and ties aside); 75,860 synthesized | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 at both levels | sign-off |
-| Coverage | 90% lines and branches | 100% (partition), 98.1% lines, 96.8% branches (top) | sign-off |
-| Power | | 41.0 mW partition, 259.9 mW top | sign-off, workload runs |
-| RC correlation | mean delay within 5%, WNS within 0.2 ns | 0.56%, -0.011 ns (partition); 0.34%, -0.037 ns (top) | `make correlation` |
+| Scan chains | at most 1000 flops | 190 (partition), 962 (top) | floorplan check, routed |
+| Spare groups | a group near every logic cell | 15 and 135, every logic cell within 129 and 165 um | floorplan check, routed |
+| Partition size | 26,000 instances estimated | 13,450 cells at MAC_COLUMNS = 8 | sign-off |
+| Top size | 60,000 planned; sign-off allows 90,000 | 76,072 cells (buffers and ties aside); 81,160 synthesized | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (partition; 28 and 18 at the release bars); 30 of 30, 20 of 20 (top) | sign-off |
+| Coverage | 90% lines and branches | 100% (partition), 98.1% lines, 94.4% branches (top) | sign-off |
+| RC correlation | mean delay within 5%, WNS within 0.2 ns | 0.45%, -0.028 ns (partition); 0.22%, -0.068 ns (top) | `make correlation` |
 | Stage margins | no endpoint passes a stage's margin and fails sign-off | none at either level | `make stage-margins` |
 
 ## Using the repository
@@ -144,26 +110,27 @@ and constraint checks on the routed partition, the floorplan check on the
 placed and the routed levels with its fault step, the check of the
 partition abstract's antenna values, equivalence of the routed netlists,
 the scan shift and four-state runs of the routed netlists and the
-broadcast-stage count. CI took 1,155 s (19 minutes) on a clean clone of
-commit 6981cb5 on this machine, while a release run of the ECO's top shared
-it, against the requirements' aim of 30 minutes, and rebuilt both
-releases' top DEFs byte-identical to run 41's; on the landing of commit
-966d4df it took 1,197 s.
+broadcast-stage count. CI took 547 s (9 minutes) on a clean clone of
+commit 409199b on this machine, against the requirements' aim of 30
+minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
-levels, runs `signoff run` on the partition and then on the top (about 12
-and 100 minutes in run 40, most of the top's in the kit's extra DRC rules),
-and then `make flat-timing` with sign-off's extraction, `correlation`,
+levels, runs `signoff run` on the partition and then on the top (349 and
+2,850 s in run 45, most of the top's in the kit's extra DRC rules), and
+then `make flat-timing` with sign-off's extraction, `correlation`,
 `stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`, the floorplan
 checks and their faults, `check-antenna-lef` and `equiv`. Each step writes
-one line in `build/signoff/summary.txt`. At commit 2d1c281 it also built
-and signed off release 1.2's ECO, and took 3 h 49 min in run 42.
+one line in `build/signoff/summary.txt`; the whole run took 62 minutes in
+run 45. At commit 2d1c281 it also built and signed off release 1.2's ECO,
+and took 3 h 49 min in run 42 on a slower machine.
 `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` and
 `SIGNOFF_RELEASE=1` judges the release bars.
 `make handoff` writes the hand-off views of both levels into
 `build/handoff/`, `make model-accuracy` compares the timing views with the
-netlists, and `make mutant-proof` proves the surviving mutants equal at the
-partition's ports. Single steps are `make kit`, `synth-part`, `place-part`,
+netlists, `make mutant-proof` proves the surviving mutants and every
+partition clock gate's enable tied open equal at the partition's ports, and
+`make power-breakdown` gives sign-off's power by group and unit at both
+levels, with the partition's bank-write phase and compute span apart. Single steps are `make kit`, `synth-part`, `place-part`,
 `cts-part`, `route-part`, `eco-part`, `gds-part`, `views-part`, the same for
 the top, `flat-timing`, `check-floorplan`, `check-routed`,
 `check-antenna-lef`, `picture`, `picture-routed`, `early`, `function`,
@@ -171,8 +138,10 @@ the top, `flat-timing`, `check-floorplan`, `check-routed`,
 or some of its runs. Build output goes to `build/`.
 
 Each release builds from its own commit with `make flow`, or `make signoff`
-to sign it off again: release 1.0 from commit eb309e0, and releases 1.1 and
-1.2 together from commit 2d1c281. There `make eco` first builds release 1.1
+to sign it off again: release 1.0 from commit eb309e0, releases 1.1 and
+1.2 together from commit 2d1c281, and release 1.3 from commit 409199b or
+any later commit of this branch that leaves the flow, RTL and constraints
+as they are. There `make eco` first builds release 1.1
 and then applies the patches in `eco/` to a copy of the RTL, synthesizes it
 and connects the changed cone from spare cells in a copy of release 1.1's
 routed top, in `build/release-1.2/`, and `make signoff` builds and signs off
