@@ -302,8 +302,10 @@ breakdown of release 1.1 (run 43) and the runs of release 1.3.
        expected gain.
      - the breakdown (run 43) and the before-and-after power table of
        release 1.3 (release note)
-     - breakdown done in run 43: the bank-write phase takes 23.2 mW with
-       no command, 14.3 mW of it in clock pins and the clock tree
+     - passed: the breakdown of run 43 found 23.2 mW in the bank-write
+       phase with no command, 14.3 mW of it in clock pins and the clock
+       tree; release 1.3's gates took the partition from 40.97 to 35.85 mW
+       (run 45)
    * - P2
      - An enable on a register that feeds ``res_data`` or ``out_tdata``,
        stuck open, behaves as release 1.1 and changes outputs only in
@@ -318,7 +320,12 @@ breakdown of release 1.1 (run 43) and the runs of release 1.3.
      - ``make mutant-proof`` with each new enable tied open, and the mutant
        check at the release bars in ``make signoff`` and ``--release`` of
        release 1.3
-     - not yet run
+     - passed: every partition enable tied open proved equal; the top's
+       gates keep their enable in their own process; the weight path's
+       gates, which could not, and the gated tap positions, whose lost
+       reset survived, were taken out. Run 45: 29 of 30 and 20 of 20
+       (partition), 30 of 30 and 20 of 20 (top); ``--release`` of the
+       partition 28 of 30 and 18 of 20
    * - P3
      - The locked pending row ``*`` looked like a project key that admits
        no sign-off row.
@@ -337,7 +344,9 @@ breakdown of release 1.1 (run 43) and the runs of release 1.3.
        phase windows of the breakdown are written into scratch
        configurations under ``build/`` by ``make power-breakdown``.
      - reading of both configurations and design descriptions at release
-     - not yet run
+     - passed at commit 409199b: no ``[power]`` table in either
+       configuration, and the counted runs are release 1.1's with
+       ``pivot_kept`` added after them
    * - P5
      - The ECO's patch applied to an RTL that already carries it fails, so
        CI and ``make equiv`` fail at the roll-in. Release 1.1's commit lacks
