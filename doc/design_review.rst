@@ -361,4 +361,8 @@ breakdown of release 1.1 (run 43) and the runs of release 1.3.
      - CI on the roll-in commit, ``signoff lock`` at every release's commit,
        ``make mutant-proof``
      - ``signoff lock``, design, bench (11 runs), coverage and mutants
-       (29 of 30, 20 of 20) passed at the top on commit 06eab56
+       (29 of 30, 20 of 20) passed at the top on commit 06eab56. CI on a
+       clean clone of d4277ad, the roll-in with documents after it, failed
+       at the top's finish stage (-0.013 ns at the weight table's capture,
+       which the roll-in's new synthesis moved); the patch and equivalence
+       steps it had removed did not fail. CI passed on 409199b (547 s)

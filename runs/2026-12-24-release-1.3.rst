@@ -197,6 +197,24 @@ ended at 0.059 ns. The mutant check caught 29 of 30 and 20 of 20 in the
 partition (the lost reset of ``first_word_q`` survives) and 30 of 30 and
 20 of 20 at the top.
 
+A failed CI run
+---------------
+
+CI on a clean clone of commit d4277ad, the roll-in of release 1.2's change
+with the breakdown and the review after it, failed in 574 s at the top's
+finish stage::
+
+   worst setup slack -0.013243713378906249 ns, worst hold slack 0.0865140380859375 ns
+   Error: finish.tcl, 64 negative slack on azi_top that signoff/pending does not list
+
+The worst path ran from ``u_weight_table.g_macro[1]`` to
+``u_weight_table.capture[49]``, and the timing ECO stage could not repair
+it (-0.013 ns before and after). The roll-in changed only
+``status_pivot``'s next state, so the miss came from a different placement
+of the same read path, not from the change. That commit never landed
+alone. The release 1.3 build of commit 409199b ends its ECO stage at 0.149
+ns, and CI passed on it in 547 s.
+
 What was not run
 ----------------
 
