@@ -6,12 +6,14 @@ its four partitions and all 25 SRAMs inside. Its outline is 2977 x 2290 um
 (6,817,330 um2), derived at RTL freeze from the measured cell area as the
 specification describes (section Outline at RTL freeze). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
-routes no wire across it. Release 1.1 is the layout of run 40 of the runs
-table, which ``make signoff`` built from a clean checkout of commit a912d05
-and which signed off at both levels. Release 1.0 (run 37, commit eb309e0)
-still builds from its commit. Each measured figure below names the run that
-gave it, and figures of earlier runs are given only where run 40 did not
-measure them.
+routes no wire across it. Release 1.3 is the layout of run 45 of the runs
+table, which ``make signoff`` built from a clean checkout of commit 409199b
+and which signed off at both levels. It has release 1.2's function with
+less power (section Release 1.3 below). Releases 1.1 and 1.2 (runs 40 and
+42) build from commit 2d1c281, and release 1.0 (run 37) from commit
+eb309e0. Each measured figure below names the run that gave it. Figures of
+run 40 stand where run 45 did not measure them again, and their sections
+say so.
 
 Clocks and resets
 -----------------
@@ -38,7 +40,7 @@ Clocks and resets
 
 ``core_clk`` enters on the south edge at x = 7.68 um (Metal4) and
 ``ingest_clk`` on the north edge at x = 2169.6 um (Metal4), as placed in run
-36 and unchanged in run 40. Inside the block the clock reaches every
+36 and unchanged since. Inside the block the clock reaches every
 register and SRAM clock pin of both levels as follows, in flat timing with
 sign-off's extraction of both levels (rising edge, 5% late derate). The
 earliest arrival is the latest less the skew.
@@ -53,30 +55,31 @@ earliest arrival is the latest less the skew.
      - Run
    * - ``core_clk``
      - slow
-     - 3.334 / 3.857
-     - 0.523
-     - 40
+     - 4.156 / 4.660
+     - 0.503
+     - 45
    * - ``core_clk``
      - fast
-     - 1.437 / 1.651
-     - 0.214
-     - 40
+     - 1.646 / 1.871
+     - 0.224
+     - 45
    * - ``ingest_clk``
      - slow
-     - 1.295 / 1.388
-     - 0.093
-     - 40
+     - 1.476 / 1.564
+     - 0.088
+     - 45
    * - ``ingest_clk``
      - fast
-     - 0.537 / 0.603
-     - 0.066
-     - 40
+     - 0.606 / 0.678
+     - 0.072
+     - 45
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at the slow corner.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, which the top's sign-off of run 40 gave as follows in the
-functional mode.
+functional mode (not measured again for release 1.3, whose core_clk tree
+is up to 0.8 ns longer).
 
 .. list-table::
    :header-rows: 1
@@ -247,21 +250,21 @@ own supply pins at the power of the workload run at the typical corner.
 
    * - Level
      - Limit
-     - VDD, run 40
-     - VSS, run 40
-   * - ``azi_part``, from its TopMetal1 pins, at 40.97 mW
+     - VDD, run 45
+     - VSS, run 45
+   * - ``azi_part``, from its TopMetal1 pins, at 35.85 mW
      - 1.5%
-     - 0.061%
-     - 0.135%
-   * - ``azi_top``, from its TopMetal2 strap ends, at 259.9 mW
+     - 0.068%
+     - 0.055%
+   * - ``azi_top``, from its TopMetal2 strap ends, at 213.2 mW
      - 1.5%
-     - 0.066%
-     - 0.072%
+     - 0.082%
+     - 0.064%
 
 The block thus claims the whole 3% from its strap ends inward, and any drop
 in the chip's grid up to those ends is outside that share and must be
-budgeted by the chip. The drop measured inside the block is at most 0.21%
-(``VSS``, both levels of run 40 added), so a chip that holds 3% end to end
+budgeted by the chip. The drop measured inside the block is at most 0.15%
+(``VDD``, both levels of run 45 added), so a chip that holds 3% end to end
 can give its own grid the rest once it accepts the measured figure in place
 of the block's budget. The drop is static only.
 Dynamic drop and current density were not judged.
@@ -337,6 +340,24 @@ outputs open, so a netlist check of the chip will report their outputs as
 unloaded. The spare flops take the clock tree and are stitched into the scan
 chains (section Scan).
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is a new layout from RTL with release 1.2's function, at the
+same outline, pins, clocks and port budgets. Its power at the typical
+corner with the workload run is 35.85 mW a partition and 213.2 mW for the
+block (run 45), against 40.97 and 259.9 mW in release 1.1. Clock gates now
+hold most of the datapath still between commands and tables, so the
+block's current follows its work more than release 1.1's did, and the
+chip's dynamic drop budget should allow for the step at the start of a
+round. One port behaves differently: ``out_tdata`` holds its last beat, or
+zero after a core reset, while ``out_tvalid`` is low (interface
+specification, section Top-level ports). The functional ECO of release
+1.2 is part of the RTL, so release 1.3's spare gates are all unused.
+
+Release 1.2
+~~~~~~~~~~~
+
 Release 1.2 is release 1.1 with one functional change made in metal (the
 release notes, section Release 1.2). Its layout is the one that ``make
 signoff`` built and signed off from a clean checkout of commit 966d4df (run
@@ -349,8 +370,8 @@ release 1.1's, as sign-off's frozen check confirmed (no cell added, removed,
 resized or moved, 9 nets routed again). Two spare gates of the top,
 ``spare_11_2_aoi0`` and ``spare_11_2_inverter1``, are in use from release
 1.2, and a netlist check of the chip no longer finds their outputs unloaded.
-The views of release 1.2's top are written by ``make handoff`` into
-``build/release-1.2/handoff/azi_top``.
+The views of release 1.2's top are written by ``make handoff`` at commit
+2d1c281 into ``build/release-1.2/handoff/azi_top``.
 
 The project's SDC takes its port budgets from sign-off's port-delay
 script, which counts each budget from the register nearest the mean clock
