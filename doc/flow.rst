@@ -621,8 +621,9 @@ and fails at sign-off (an escape). It also gives the largest loss from the
 stage to sign-off among the endpoints within 0.5 ns above the margin. The
 table gives run 33, before the corner scaling (record RC correlation, stage
 margins and broadcast stages), run 36, with it (record Corner RC,
-register names and pin pitch), and run 40, release 1.1 with its spare cells
-(record Whole sign-off of release 1.1).
+register names and pin pitch), run 40, release 1.1 with its spare cells
+(record Whole sign-off of release 1.1), and run 45, release 1.3 (record
+Release 1.3, power recovery).
 
 .. list-table::
    :header-rows: 1
@@ -633,13 +634,15 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - Largest loss, run 33 (ns)
      - Largest loss, run 36 (ns)
      - Largest loss, run 40 (ns)
-     - Escapes, runs 33, 36 and 40
+     - Largest loss, run 45 (ns)
+     - Escapes, runs 33, 36, 40 and 45
    * - azi_part
      - place
      - 0.00
      - 0.308
      - -0.032
      - 0.032
+     - -0.012
      - 0
    * - azi_part
      - cts
@@ -647,6 +650,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.277
      - 0.005
      - 0.028
+     - -0.006
      - 0
    * - azi_part
      - global_route
@@ -654,6 +658,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.153
      - 0.016
      - 0.010
+     - 0.014
      - 0
    * - azi_part
      - route
@@ -661,6 +666,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.071
      - 0.011
      - 0.010
+     - 0.011
      - 0
    * - azi_top
      - place
@@ -668,6 +674,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.160
      - 0.150
      - 0.221
+     - 0.143
      - 0
    * - azi_top
      - cts
@@ -675,6 +682,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.461
      - 0.428
      - 0.581
+     - 0.379
      - 0
    * - azi_top
      - global_route
@@ -682,6 +690,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.455
      - 0.297
      - 0.623
+     - 0.249
      - 0
    * - azi_top
      - route
@@ -689,6 +698,7 @@ register names and pin pitch), and run 40, release 1.1 with its spare cells
      - 0.409
      - 0.009
      - 0.033
+     - 0.051
      - 0
 
 With the corner scaling, the route stage's extraction reads the endpoints
@@ -699,11 +709,13 @@ endpoint that an earlier stage leaves short is judged again on the routed
 layout before sign-off. The repair can stop short of the margin, however.
 At run 36 the top's ECO stage ended at 0.081 ns of setup slack in the flow's
 extraction, under its route margin of 0.10 ns, and sign-off read 0.130 ns.
-At run 40 it ended at 0.059 ns, and sign-off read 0.068 ns.
+At run 40 it ended at 0.059 ns, and sign-off read 0.068 ns. At run 45,
+release 1.3, it ended at 0.149 ns, and sign-off read 0.145 ns.
 
 In the partition every loss from an earlier stage lies within its margin.
 At the top, placement, the tree and global route lose more than their
-margins. The losses come from single long solver nets that detailed routing
+margins up to release 1.1, and placement and the tree still do at release
+1.3, where global route loses 0.249 ns against its 0.25 ns margin. The losses come from single long solver nets that detailed routing
 lengthens. Over a sample of 4,869 nets of the routed top the global-route
 estimate of wire capacitance is within 3.2% of extraction, and within 2.2%
 over 402 solver nets, but the five nets of one solver path read 20 to 70%
