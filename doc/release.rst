@@ -17,7 +17,11 @@ Release 1.3 is signed off by ``make signoff`` on a clean checkout of commit
 409199b with an empty build folder (run 45 of the runs table, record
 "Release 1.3, power recovery"), which gave SIGNOFF PASS for the partition
 and the top with both power budgets as goals, and every project check
-passed on the same layout. ``signoff run --release`` RELEASE_RUNS.
+passed on the same layout. ``signoff run --release`` then gave SIGNOFF PASS on run 45's build for the
+partition (30 checks, about 225 s, mutants 28 of 30 and 18 of 20 at the
+release bars) and for the top (32 checks, about 1,710 s), and ``make
+handoff`` wrote both levels' views there in 34 s without rebuilding a
+stage.
 
 What changed
 ~~~~~~~~~~~~

@@ -197,6 +197,18 @@ ended at 0.059 ns. The mutant check caught 29 of 30 and 20 of 20 in the
 partition (the lost reset of ``first_word_q`` survives) and 30 of 30 and
 20 of 20 at the top.
 
+Release runs
+------------
+
+On run 45's build, ``signoff run --release`` gave SIGNOFF PASS for the
+partition (30 checks in about 225 s; mutants 28 of 30 and 18 of 20 without
+the extra bench, the lost reset of ``first_word_q`` surviving) and for the
+top (32 checks in about 1,710 s; the kit's extra rules are left out of a
+release by the command's rule). Both record checks passed against
+``runs/signoff.csv``, which run 45 wrote. ``make handoff`` then wrote the
+views of both levels in 34 s without rebuilding a stage. Excerpts are in
+``runs/release-azi_part.txt`` and ``runs/release-azi_top.txt``.
+
 A failed CI run
 ---------------
 
