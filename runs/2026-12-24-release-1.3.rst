@@ -165,6 +165,80 @@ The partition's clock tree has more buffers than release 1.1's, since each
 of its 29 gates drives a tree of its own, but its power fell by 0.73 mW,
 because the trees behind the gates stop with their registers.
 
+Expected and measured gains
+---------------------------
+
+Each gain was estimated before its build from run 43's line (flops, about
+5 to 7.6 uW of clock pin a flop, and the fraction of the workload in which
+the enable is low) and measured as the drop of that register group's
+sign-off power from run 43 to run 44, which has run 45's layout. The clock
+tree below the gates and the layout changes are in the group figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group (run 43 line)
+     - Run 43 (mW)
+     - Expected gain (mW)
+     - Run 44 (mW)
+     - Measured gain (mW)
+   * - Partition products, ``i_product_q`` and ``q_product_q``
+     - 3.62
+     - 1.5
+     - 2.42
+     - 1.20
+   * - Partition ``word_q`` and ``first_word_q``
+     - 3.59
+     - 1.1
+     - 2.90
+     - 0.69
+   * - Partition MAC taps and weights
+     - 2.63
+     - 1.1
+     - 1.83
+     - 0.79
+   * - Partition ``wt_data_q``, ``lb_data_q``, ``tap_pri_q``
+     - 1.46
+     - 0.7
+     - 0.94
+     - 0.51
+   * - Partition column groups
+     - 1.13
+     - 0.5
+     - 0.77
+     - 0.36
+   * - Top router ``stage_beat`` and ``beat``
+     - 4.61
+     - 3.58
+     - 0.67
+     - 3.94
+   * - Top solver lanes, pivot, reciprocal and back substitution
+     - 10.0
+     - 3.9
+     - 5.9
+     - 4.1
+   * - Top geometry of the sequencer and the solver
+     - 2.42
+     - 1.87
+     - 0.07
+     - 2.35
+   * - Top line-bank links ``part_lb_*``
+     - 1.52
+     - 1.06
+     - 0.27
+     - 1.25
+   * - Top result links and merger output
+     - 2.50
+     - 1.84
+     - 0.20
+     - 2.30
+
+The partition's gates saved less than expected, because a command reads
+its words in most cycles of the compute span, so the enables stay high in
+about 70% of those cycles. Over all flip-flops the partition saved 3.65 mW
+and the top 15.5 mW. The clock network saved 0.73 mW in the partition and
+9.9 mW at the top.
+
 Sign-off
 --------
 
