@@ -212,11 +212,12 @@ tree below the gates and the layout changes are in the group figures.
      - 3.58
      - 0.67
      - 3.94
-   * - Top solver lanes, pivot, reciprocal and back substitution
-     - 10.0
-     - 3.9
-     - 5.9
-     - 4.1
+   * - Top solver lanes, pivot unit (square root aside) and back
+       substitution
+     - 11.93
+     - 3.98
+     - 6.87
+     - 5.06
    * - Top geometry of the sequencer and the solver
      - 2.42
      - 1.87
