@@ -219,8 +219,11 @@ Known limitations
 * The top's placement and clock-tree stages lose 0.143 and 0.379 ns near
   their margins of 0 and 0.25 ns (``make stage-margins``, run 45), with no
   escape.
-* The top's timing views keep no bound on the reset inputs (release 1.1's
-  limitation, not measured again).
+* The top's timing views keep no bound on the reset inputs, and read 4.2
+  ns (slow) and 1.7 ns (fast) more setup slack at ``core_rst_n`` than the
+  netlist (``make model-accuracy`` on run 45's build). Every other port of
+  the top's views is within +0.183 and -0.213 ns of the netlist, and the
+  partition's views within +0.029 and -0.116 ns.
 * The lost reset of the partition's ``u_fetch.first_word_q`` survives the
   partition benches; ``make mutant-proof`` proves it equal at the ports.
 * The weight path and the ingest port register load every cycle (record

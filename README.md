@@ -55,8 +55,9 @@ with its figure:
 * The flat core_clk skew (0.503 ns in run 45) is within its 0.7 ns limit but
   above the plan's aim of 0.3 ns.
 * The top's timing views keep no bound on the reset inputs, and are
-  optimistic there (3.4 ns at `core_rst_n`, slow corner, run 40, not
-  measured again); the integration notes tell the chip to bound them.
+  optimistic there (4.2 ns at `core_rst_n`, slow corner, `make
+  model-accuracy` on run 45's build); the integration notes tell the chip
+  to bound them.
 * One mutant of the partition's draw survives, the lost reset of
   `u_fetch.first_word_q`. `make mutant-proof` proves it equal to the RTL
   at the partition's ports under the interface's rules, with every
