@@ -68,7 +68,9 @@ with its figure:
 
 ## Targets and results
 
-Figures come from run 45 (commit 409199b). Timing is at the slow corner
+Figures come from run 45 (commit 409199b); later commits change documents,
+records and the cell-list script's text, and the model accuracy of the
+top's views was measured on run 45's build. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the setup uncertainty, and hold at the
 fast corner, worst over both modes.
 
@@ -112,8 +114,8 @@ placed and the routed levels with its fault step, the check of the
 partition abstract's antenna values, equivalence of the routed netlists,
 the scan shift and four-state runs of the routed netlists and the
 broadcast-stage count. CI took 547 s (9 minutes) on a clean clone of
-commit 409199b on this machine, against the requirements' aim of 30
-minutes.
+commit 409199b on this machine, and 525 s on one of commit f10cddc,
+against the requirements' aim of 30 minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (349 and
