@@ -228,6 +228,15 @@ Known limitations
   partition benches; ``make mutant-proof`` proves it equal at the ports.
 * The weight path and the ingest port register load every cycle (record
   "Release 1.3, power recovery").
+* A gated register that holds its value across a core reset, such as the
+  line-bank links, the result links and ``out_tdata``, would let its lost
+  reset survive if the mutant check drew it, because the benches do not
+  compare data while its valid bit is low. None was drawn in run 45; the
+  gated tap positions, whose lost reset was drawn and survived, load every
+  cycle again.
+* Wire length grew with the gates and their trees, by 7% in the partition
+  (0.77 to 0.82 m) and 3% at the top (7.05 to 7.29 m), so the plan's aim of
+  less wire is not met.
 
 Release 1.2
 -----------
