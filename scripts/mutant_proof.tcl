@@ -158,7 +158,7 @@ set handle [open $work/outputs.txt]
 set outputs [lmap line [split [string trim [read $handle]] \n] {lindex [split $line /] end}]
 close $handle
 set handle [open $excluded]
-set left [split [string trim [read $handle]] \n]
+set left [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
 close $handle
 set lost {}
 foreach output $outputs {
