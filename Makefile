@@ -706,6 +706,23 @@ power-breakdown: scripts/power_breakdown.py $(BUILD)/$(PART)/final.def $(BUILD)/
 		--run compute=$(POWER_DIR)/$(PART)_compute | tee $(POWER_DIR)/$(PART).txt
 	python3 scripts/power_breakdown.py --run workload=$(POWER_DIR)/$(TOP) --registers 40 | tee $(POWER_DIR)/$(TOP).txt
 
+# area by region, class, unit and storage group of both levels
+# It reads the placed and routed DEFs as built and does not rebuild them.
+AREA_DIR := $(BUILD)/area-breakdown
+area_breakdown = python3 scripts/area_breakdown.py --placed $(BUILD)/$(1)/place.def --routed $(BUILD)/$(1)/final.def \
+	--views $(KIT)/views.tcl $(2)
+
+.PHONY: area-breakdown
+area-breakdown: scripts/area_breakdown.py tests/cases/area_breakdown_bad.def
+	rm -rf $(AREA_DIR)
+	mkdir -p $(AREA_DIR)
+	! python3 scripts/area_breakdown.py --placed tests/cases/area_breakdown_bad.def --routed tests/cases/area_breakdown_bad.def \
+		--views $(KIT)/views.tcl 2> $(AREA_DIR)/bad.log
+	grep -q "unknown cell sg13g2_nand2_9" $(AREA_DIR)/bad.log
+	$(call area_breakdown,$(PART)) > $(AREA_DIR)/$(PART).txt
+	$(call area_breakdown,$(TOP),--block $(BUILD)/$(PART)/final.def) > $(AREA_DIR)/$(TOP).txt
+	cat $(AREA_DIR)/$(PART).txt $(AREA_DIR)/$(TOP).txt
+
 # generated tables of the flow reference and the integration notes
 # The pin table reads the routed top as built and does not rebuild it.
 PIN_TABLE_DEF ?= $(BUILD)/$(TOP)/final.def

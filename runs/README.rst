@@ -474,6 +474,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,988,755
      - 65.2% (top, routed)
+   * - 46
+     - release 1.3's layout (run 45), ``make area-breakdown``
+     - area by region, class, unit and storage group of both levels
+     - as run 45 (the same DEFs)
+     - 0.000
+     - as run 45
+     - 352, no edge short
+     - 0
+     - 1,988,755
+     - 65.2% (top, routed)
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -679,6 +689,9 @@ Records
 * ``2026-12-24-release-1.3.rst``: release 1.3's clock gating, clock trees
   and hold repair, the variants tried and taken out, and ``make signoff``
   from a clean checkout (runs 44 and 45).
+* ``2026-12-24-area-breakdown.rst``: release 1.3's area by region, class,
+  unit and storage group at both levels (run 46), from which release 1.4's
+  savings are chosen.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops) of run 28, and a four-state run of the routed top
