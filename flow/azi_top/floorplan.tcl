@@ -52,6 +52,13 @@ for {set index 1} {$index < $partition_count} {incr index} {
   lappend channels [list $channel_bottom $channel_top]
 }
 set column_top [expr {$column_y + ($partition_count - 1) * $partition_pitch + [lindex $partition_size 1]}]
+
+# margins of the column
+# At the shorter die the strip's logic spilled into the rows under u_part0,
+# and global routing overflowed where those cells' wires turned into the
+# strip. The margins keep their rows for the clock root and the pin buffers.
+soft_blockage 0 0 $strip_x $column_y
+soft_blockage 0 $column_top $strip_x $die_height
 set column_middle [expr {($column_y + $column_top) / 2.0}]
 
 # weight table
@@ -203,6 +210,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Sixteen pins at four Metal3 tracks take 27 um of a channel's 40.66.
+set channel_pin_margin 2
 set index 0
 foreach name $partitions {
   if {![dict exists $partition_scan $name]} {
@@ -213,7 +222,7 @@ foreach name $partitions {
     set_io_pin_constraint -pin_names $ports -region bottom:[expr {$column_x + $pin_margin}]-[expr {$strip_x - $macro_halo}]
   } else {
     lassign [lindex $channels [expr {$index - 1}]] channel_bottom channel_top
-    set_io_pin_constraint -pin_names $ports -region left:[expr {$channel_bottom + $pin_margin}]-[expr {$channel_top - $pin_margin}]
+    set_io_pin_constraint -pin_names $ports -region left:[expr {$channel_bottom + $channel_pin_margin}]-[expr {$channel_top - $channel_pin_margin}]
   }
   incr index
 }
