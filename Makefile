@@ -86,7 +86,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call synthesize,$(1))
 
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $(call constraint_files,$(1)) flow/load.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl \
-		flow/$(1)/pdn.tcl flow/scan_swap.tcl $(call settings_files,$(1)) $(FLOW_HOOK_FILES) $(KIT_FILES) \
+		flow/$(1)/pdn.tcl flow/scan_swap.tcl flow/sram_capture.tcl $(call settings_files,$(1)) $(FLOW_HOOK_FILES) $(KIT_FILES) \
 		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib) FORCE
 	$$(hash_stamp)
 

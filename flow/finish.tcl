@@ -39,6 +39,7 @@ foreach pin [all_registers -data_pins] {
 puts "endpoints under the route margin of $route_margin ns: $short_endpoints"
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/final_hold_paths.rpt
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -corner slow -format full_clock_expanded -digits 3 > $build/final_sram_read.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
 report_design_area
 run_hook finish_reports

@@ -7,6 +7,9 @@ read_sdc $env(SDC)
 
 source flow/$level/floorplan.tcl
 source flow/scan_swap.tcl
+if {$sram_capture_fixed} {
+  source flow/sram_capture.tcl
+}
 source flow/$level/pdn.tcl
 run_hook floorplan
 

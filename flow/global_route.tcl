@@ -56,6 +56,7 @@ foreach view_corner $corners {
 }
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/global_route_hold_paths.rpt
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -corner slow -format full_clock_expanded -digits 3 > $build/global_route_sram_read.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/global_route_electrical.rpt
 report_design_area
 run_hook global_route_reports

@@ -65,6 +65,7 @@ report_wns -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -format full_clock_expanded -digits 3 > $build/place_sram_read.rpt
 report_design_area
 run_hook place_reports
 

@@ -6,6 +6,7 @@ set edge_gap 4.8
 
 # placement
 set place_seed 1
+set sram_capture_fixed 0
 
 # repair
 set slew_margin 10

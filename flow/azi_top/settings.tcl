@@ -25,6 +25,10 @@ set pin_pitch_tracks 4
 # tracks for, and 0.80 lengthened the clock tree.
 set place_density 0.85
 set keep_pin_buffers 1
+# The weight table's read path spends the SRAM's access time, and one
+# placement of its capture flops missed by 0.013 ns, so the floorplan fixes
+# them at the SRAM pins.
+set sram_capture_fixed 1
 
 # scan chains: clock, first chain, number of chains
 set scan_chains {core_clk 0 16 ingest_clk 16 4}
