@@ -330,7 +330,7 @@ check-routed: $(BUILD)/$(PART)/final.def $(BUILD)/$(TOP)/final.def
 
 # The checker must refuse a placed partition whose first MX bank is turned to
 # R0, and one that has lost the spare groups of two tile columns.
-check-floorplan-fault: $(BUILD)/$(PART)/place.def
+check-floorplan-fault: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
 	mkdir -p $(BUILD)/ci
 	sed -f tests/cases/floorplan_flipped_bank.sed $< > $(BUILD)/ci/floorplan_flipped_bank.def
 	if CHECK_DEF=$(BUILD)/ci/floorplan_flipped_bank.def $(call check_floorplan,$(PART)); then \
@@ -338,7 +338,10 @@ check-floorplan-fault: $(BUILD)/$(PART)/place.def
 	sed -f tests/cases/spare_groups_lost.sed $< > $(BUILD)/ci/spare_groups_lost.def
 	CHECK_DEF=$(BUILD)/ci/spare_groups_lost.def $(call check_floorplan,$(PART)) > $(BUILD)/ci/spare_groups_lost.log || true
 	grep -q "^FAIL .* a logic cell beyond" $(BUILD)/ci/spare_groups_lost.log || { echo "check_floorplan passed a partition without the spare groups of two tile columns"; exit 1; }
-	@echo "check-floorplan-fault: the flipped bank and the lost spare groups both fail the check"
+	sed -f tests/cases/floorplan_wide_die.sed $(BUILD)/$(TOP)/place.def > $(BUILD)/ci/floorplan_wide_die.def
+	CHECK_DEF=$(BUILD)/ci/floorplan_wide_die.def $(call check_floorplan,$(TOP)) > $(BUILD)/ci/floorplan_wide_die.log || true
+	grep -q "^FAIL .*aspect ratio" $(BUILD)/ci/floorplan_wide_die.log || { echo "check_floorplan passed a top of 1.334:1"; exit 1; }
+	@echo "check-floorplan-fault: the flipped bank, the lost spare groups and the wide die all fail the check"
 
 # antenna values of the partition abstract
 # The check recomputes them from the routed netlist and DEF, then runs once

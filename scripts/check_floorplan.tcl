@@ -57,6 +57,14 @@ if {abs($die_width - $planned_width) > 0.01 || abs($die_height - $planned_height
 } else {
   pass "outline $die_width x $die_height um"
 }
+if {$level eq "azi_top"} {
+  set aspect [expr {$die_width / $die_height}]
+  if {abs($aspect - $aspect_ratio) > $aspect_tolerance} {
+    fail [format "aspect ratio %.4f:1, planned %.2f:1 within %.3f" $aspect $aspect_ratio $aspect_tolerance]
+  } else {
+    pass [format "aspect ratio %.4f:1, die %.0f um2" $aspect [expr {$die_width * $die_height}]]
+  }
+}
 
 # macros
 set macros {}
