@@ -29,6 +29,12 @@ lef = "build/azi_part/views/azi_part.lef"
 gds = "build/azi_part/final.gds"
 lib = { slow = "build/azi_part/views/azi_part_slow.lib", typical = "build/azi_part/views/azi_part_typ.lib", fast = "build/azi_part/views/azi_part_fast.lib" }
 
+# outline of release 1.4, 5% under release 1.3's 6,817,330 um2 at 1.30:1,
+# each side cut by at least 2.53% (specification, section Die)
+[[goal]]
+figure = "die_area_um2"
+max = 6476463
+
 # power budget from release 1.3, 10% under release 1.1's 259.88 mW, with
 # each partition counted at its own run's figure (specification, section
 # Power budget)
