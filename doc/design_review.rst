@@ -34,6 +34,12 @@ limits and throughput, so its plan went through a review of the same kind,
 which found P1 to P5. P3 is not a fault. Their covers are the power
 breakdown of release 1.1 (run 43) and the runs of release 1.3.
 
+Release 1.4 gives back 5% of the die at release 1.3's function, clocks,
+pins by edge, limits and throughput, so its plan went through a review of
+the same kind, which found A1 to A4. A3 is a case that the design already
+handles. Their covers are the area breakdown of release 1.3 (run 46), the
+floorplan of release 1.4 (run 48) and the release 1.4 sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 7 30 14 16
@@ -366,3 +372,56 @@ breakdown of release 1.1 (run 43) and the runs of release 1.3.
        at the top's finish stage (-0.013 ns at the weight table's capture,
        which the roll-in's new synthesis moved); the patch and equivalence
        steps it had removed did not fail. CI passed on 409199b (547 s)
+   * - A1
+     - A cut of 2.5% on each side keeps 0.975 x 0.975 = 95.06% of the area.
+       A die of 2903 x 2232 um is 6,479,496 um2, 3,033 um2 over the goal of
+       6,476,463 um2.
+     - high
+     - Each side is cut by at least 1 - sqrt(0.95) = 2.53%, to at most
+       2232.0 um high and 2901.6 um wide. The die is 2901.4 x 2231.9 um.
+     - sign-off's goal on ``die_area_um2`` in ``signoff/azi_top.toml``, in
+       the release 1.4 sign-off, and the floorplan check's aspect ratio
+     - the floorplan of run 48 is 2901.4 x 2231.9 um, 6,475,635 um2 and
+       1.3000:1. ``check-floorplan-fault`` fails the top widened to 2977 um
+       on its aspect ratio (1.3338:1). The goal is judged in the release 1.4
+       sign-off
+   * - A2
+     - The plan's floorplan table still gives 2040 x 515 um partitions and a
+       925 um strip (2.11 mm2), so the strip's loss could be read as 10 to
+       17% of the strip. Release 1.3's die has 1346.88 x 515 um partitions
+       and a 1614.76 um strip (3.70 mm2, 2.88 mm2 free), where the loss is
+       0.26 mm2 with the height taken from the channels and margins and
+       0.35 mm2 with a lower, wider partition, 7 to 9%.
+     - medium
+     - The plan takes release 1.3's figures from the specification's die
+       table and sizes the top's cell recovery against that loss (9 to 12%
+       of the top's cells to stay at 65.2%, else 72 to 74% of the strip's
+       free area).
+     - the area breakdown of release 1.3 (run 46) and the specification's
+       die table
+     - run 46 gave release 1.3's strip 2,881,398 um2 of free area and run
+       48 gives release 1.4's 2,621,441 um2, both as the floorplan check
+       counts it. The loss is 0.26 mm2, 9.0% of the strip's free area
+   * - A3
+     - After a core reset, a first line group fills the banks, a start sets
+       a table solving, a second group arrives and waits, and the select
+       behind it is never read.
+     - none
+     - None in release 1.4. The design drops and flags such a group and
+       remembers a select that arrives during solving (S1).
+     - early_groups, unchanged and locked
+     - passed in release 1.3's sign-off (run 45). The design and the run
+       are unchanged
+   * - A4
+     - The plan's floorplan table gives 3 x 60 + 30 + 20 um of channels and
+       margins, and its release 1.4 section 3 x 59.56 + 51.32 um. Both add
+       to 230 um, but the new derivation needs one starting point.
+     - low
+     - The starting point is release 1.3's layout as the area record
+       measured it (3 x 59.56 + 30.24 + 21.08 um). Each dimension of the
+       column is derived again from there.
+     - the area breakdown of release 1.3 (run 46) and the specification's
+       derivation, section Area recovery outline
+     - run 46 measured channels of 59.56 um and margins of 30.24 and
+       21.08 um. Run 48 is built with channels of 40.66 um and margins of
+       30.24 and 19.68 um, as derived

@@ -47,7 +47,8 @@ are those under ``build/LEVEL/``, except for the kit set-up.
      - ``synth.v``, ``cells.txt``, ``counts.txt``, ``results.txt``
    * - floorplan
      - ``flow/floorplan.tcl``, ``flow/LEVEL/floorplan.tcl``,
-       ``flow/scan_swap.tcl``, ``flow/LEVEL/pdn.tcl``
+       ``flow/scan_swap.tcl``, ``flow/sram_capture.tcl`` (where
+       ``sram_capture_fixed`` is set), ``flow/LEVEL/pdn.tcl``
      - ``synth.v``, the functional constraints, the settings, the kit
        set-up
      - ``floorplan.odb``
@@ -134,20 +135,21 @@ The stages do the following.
   and the broadcast-stage check looks for that name.
 * The floorplan sets the outline and core, places the macros and pins, cuts
   the rows under the halos, swaps every flop for its scan twin (``SCE`` on
-  ``scan_en``) and builds the power grid. It stops when the macro count or a
-  scan twin is missing. Some pins are placed by hand first (the partition's
-  clock, the top's clocks and the scan ports of its own chains), and the pin
-  placer keeps its pitch only among the pins that it places itself. The
-  level's floorplan script therefore excludes a stretch of one pitch on each
-  side of every hand-placed pin (0.84 um in the partition, 1.92 um at the
-  top) before the placer runs.
+  ``scan_en``), at the top places and fixes the SRAM read capture flops
+  beyond their SRAMs' halos, and builds the power grid. It stops when the
+  macro count or a scan twin is missing. Some pins are placed by hand first
+  (the partition's clock, the top's clocks and the scan ports of its own
+  chains), and the pin placer keeps its pitch only among the pins that it
+  places itself. The level's floorplan script therefore excludes a stretch
+  of one pitch on each side of every hand-placed pin (0.84 um in the
+  partition, 1.92 um at the top) before the placer runs.
 * Placement runs timing-driven global placement, adds the spare groups,
   stitches the scan chains by location, the spare flops with them, ends each
   chain in the port delay cell and a buffer that hold its scan output, moves
-  each SRAM read capture flop to its SRAM pin, buffers the
-  ports (keeping the input buffers at the top), repairs slew, capacitance and
-  fanout, legalizes, and repairs setup to the place margin of the stage
-  table.
+  each SRAM read capture flop that the floorplan has not fixed to its SRAM
+  pin, buffers the ports (keeping the input buffers at the top), repairs
+  slew, capacitance and fanout, legalizes, and repairs setup to the place
+  margin of the stage table.
 * The clock tree stage puts a delay cell before each input under case
   analysis, builds the tree of the level's root, tree and leaf buffers from
   the kit's list with the leaves aimed at the clock slew setting, reads the
@@ -244,7 +246,9 @@ Checks
    * - ``check-floorplan``, ``check-routed``
      - ``place.def``, ``final.def`` of both levels
      - macro orientation and keep-outs, channels, pin edges, routing layers
-       or scan chains break the settings, the cells overfill the free area,
+       or scan chains break the settings, the top's aspect ratio is more
+       than ``aspect_tolerance`` off ``aspect_ratio``, the cells overfill
+       the free area,
        neighbouring pins on an edge and layer stand closer than four tracks
        at the top or two in the partition, or the placed partition is more
        than two points off its 62% utilization. A routed level's
@@ -255,9 +259,11 @@ Checks
        spares that its record names are in use and left out of the last
        two rules
    * - ``check-floorplan-fault``
-     - a placed partition with one bank flipped, and one whose spare groups
-       of two tile columns are renamed away
-     - the check passes either
+     - a placed partition with one bank flipped, one whose spare groups of
+       two tile columns are renamed away, and the placed top widened to
+       2977 um at its height, 1.3338:1 (``tests/cases/floorplan_wide_die.sed``)
+     - the check passes the flipped bank, or its failures do not name the
+       lost spare groups or the wide top's aspect ratio
    * - ``check-antenna-lef``
      - the partition's LEF, ``final.v`` and ``final.def``, the kit's LEF
        views
@@ -761,19 +767,27 @@ Floorplan
      - the kit's core site
    * - ``macro_halo``
      - 12.0 um
-     - the SRAM halo of the specification, section Floorplan. Its value is
-       not derived there
+     - the SRAM halo, which holds the fan-out of an SRAM's pin edge
+       (specification, section Area recovery outline)
    * - ``edge_gap``
      - 4.8 um
      - the macros' gap to the outline, ten sites. Its value is not derived
    * - ``partition_size``, ``top_size``
-     - 1346.88 x 515, 2977 x 2290 um
-     - derived at RTL freeze from the placed cell area at 62% and the
-       1.3:1 aspect ratio (specification, section Derived outline)
+     - 1346.88 x 515, 2901.4 x 2231.9 um
+     - the partition derived at RTL freeze from its placed cell area at 62%
+       (specification, section Derived outline), and the die of release
+       1.4, 5% under the frozen outline at 1.30:1 (specification, section
+       Area recovery outline)
+   * - ``aspect_ratio``, ``aspect_tolerance``
+     - 1.30, 0.005
+     - the requirement's outline. The floorplan check fails the top outside
+       it
    * - ``partition_origin``, ``partition_pitch``
-     - (15.36, 30.24), 574.56 um
+     - (15.36, 30.24), 555.66 um
      - whole sites and rows, so that the partitions' rows and tracks line up
-       with the top's. The south margin holds three rows for the clock root
+       with the top's. The south margin holds three rows for the clock root.
+       The pitch of 147 rows gives channels of 40.66 um and a north margin
+       of 19.68 um (specification, section Area recovery outline)
    * - ``partition_count``
      - 4
      - four range bins side by side
@@ -796,6 +810,25 @@ Floorplan
      - the requirements' edges. Scan ports stand on the edge nearest their
        chain, because on the south edge the partitions' 64 ports crowded the
        corner where the column meets the strip (runs 12 and 13)
+   * - ``sram_capture_fixed``
+     - 0 / 1
+     - at the top the floorplan places the 416 read capture flops of the
+       weight and kernel tables in the two rows beyond each SRAM's halo, in
+       the order of its data pins, and fixes them, so that no later
+       placement, repair or legalization moves them. When they were moved
+       after global placement, release 1.3's CI once failed on the weight
+       table's read path (specification, section Top strip). The partition
+       moves its bank capture flops to their pins after global placement
+
+The top's floorplan script also places soft placement blockages over the
+three channels and, from the west edge to the strip, over the column's south
+and north margins. Without the margin blockages, global placement put 596 of
+the strip's cells into the south margin and global routing overflowed there
+by 2,517 tracks (run 47). With them the overflow was 70 tracks spread over
+the strip (run 48). In a channel the partitions' scan ports keep
+``channel_pin_margin`` (2 um) from the partition edges instead of
+``pin_margin`` (10 um), because sixteen ports at four Metal3 tracks take
+27 um of the 40.66 um channel.
 
 Placement and repair
 ~~~~~~~~~~~~~~~~~~~~
@@ -1001,12 +1034,14 @@ Settings of each block
 ``flow/settings.tcl`` holds the values that hold for any block on this kit,
 and sources two files of the block at its end: ``flow/design.tcl``, the
 design's outline (``partition_size``, ``top_size``, ``partition_origin``,
-``partition_pitch``, ``partition_count``, ``channel_max``,
-``table_east_channel`` and ``utilization_target``), and
+``partition_pitch``, ``partition_count``, ``aspect_ratio``,
+``aspect_tolerance``, ``channel_max``, ``table_east_channel`` and
+``utilization_target``), and
 ``flow/LEVEL/settings.tcl``, the level's own ``pin_edges``,
 ``pin_pitch_tracks``, ``place_density``, ``keep_pin_buffers``,
 ``scan_chains``, ``stage_setup_margin``, ``clock_buffer_distance`` and
-``layer_adjustments``, and at the top ``clock_cluster_diameter``,
+``layer_adjustments``, and at the top ``sram_capture_fixed``,
+``clock_cluster_diameter``,
 ``clock_tree_buffers``, ``clock_leaf_buffer`` and ``clock_root_buffer``,
 which replace the generic values. Every stage's content stamp includes all
 three files, and the split left the rebuilt layouts of both levels

@@ -198,6 +198,14 @@ was not measured.
 Pins and supplies
 -----------------
 
+From release 1.4 the block's outline is 2901.4 x 2231.9 um (6,475,635 um2,
+1.30:1), with its origin at the south-west corner (run 48). Every pin keeps
+its edge, as the table below gives it. ``core_clk`` enters at (7.68, 0) um
+on Metal4, at the south-west corner, and ``ingest_clk`` at the middle of the
+east strip on the north edge (x = 2131.68 um in run 48). Positions along an
+edge in the generated tables further below are those of the earlier
+outline of 2977 x 2290 um.
+
 .. list-table::
    :header-rows: 1
 

@@ -538,14 +538,33 @@ slack to about 0.64 ns and eases the hold requirement of about 1 ns on the
 SRAM inputs at the slow corner. The inputs lose the same 0.3 ns of setup,
 which their short paths from launch registers beside the macro can spare.
 
+At the top the capture registers are placed and fixed by the floorplan
+(section Top strip). The weight table's read path then kept the following
+slack at the slow corner (run 48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slack (ns)
+   * - Placement
+     - 0.255
+   * - Global route
+     - 0.106
+   * - Finished database, the flow's extraction
+     - 0.173
+   * - Sign-off timing
+     - 0.159, the top's worst setup path
+
 Floorplan
 ---------
 
 The partitions form a column along the west edge, and the top owns a strip on
 the east side over the full height. Every partition is placed R0 with all its
-pins on its east edge, facing the strip. The macros, the pins and the soft
-placement blockages are placed by script. The logic is placed by the placer,
-drawn toward its pins and macros.
+pins on its east edge, facing the strip. The macros, the pins, the soft
+placement blockages and the read capture flops of the top's SRAMs are placed
+by script. The rest of the logic is placed by the placer, drawn toward its
+pins and macros.
 
 ::
 
@@ -574,30 +593,43 @@ Die
      - Derivation
      - um
    * - Partition
-     - width from its placed cells at 62% (below)
+     - width from its placed cells at 62% (Derived outline, below)
      - 1346.88 x 515
    * - Partition pitch
-     - 515 + 59.56 (channel), 152 rows
-     - 574.56
+     - 515 + 40.66 (channel), 147 rows
+     - 555.66
    * - Die height
-     - 30.24 (south margin) + 4 x 515 + 3 x 59.56 + 21.08 (north margin)
-     - 2290
+     - 30.24 (south margin) + 4 x 515 + 3 x 40.66 + 19.68 (north margin)
+     - 2231.9
    * - Die width
-     - 1.3 x 2290; 15.36 (west margin) + 1346.88 + 1614.76 (top strip)
-     - 2977
+     - 1.3 x 2231.9, rounded down to 0.1 um; 15.36 (west margin) + 1346.88
+       + 1539.16 (top strip)
+     - 2901.4
 
-The die is 6,817,330 um2 (6.82 mm2) with an aspect ratio of 1.30:1, which
-leaves 2.6% of area before the 7 mm2 limit. The column origin (15.36, 30.24) and the pitch are
-whole numbers of sites and rows, so the partitions' rows and tracks line up
-with the top's. The south margin holds three rows below the partition halos
-for the clock root buffer. A soft placement blockage covers each of the three
-channels between the partitions over the column's width. Global placement
-keeps logic out of them, because link logic placed there crowded the wires
-that run west from the partition pins, so the channels carry wires and hold
-only the cells that legalization and repair put there. The scan chains of
-``u_part1`` to ``u_part3`` enter and leave at the west ends of these channels
-(see Pins). The outline is the one derived at RTL freeze, as described under
-Outline at RTL freeze below.
+The die is 6,475,635 um2 (6.48 mm2) with an aspect ratio of 1.30:1. That is
+828 um2 under the area goal of 6,476,463 um2, 5% under the 6,817,330 um2 of
+the outline derived at RTL freeze. The column origin (15.36, 30.24) and the
+pitch are whole numbers of sites and rows, so the partitions' rows and
+tracks line up with the top's. The partitions stand at y = 30.24, 585.90,
+1141.56 and 1697.22 um, and the column ends at y = 2212.22 um. The south
+margin holds three rows below the partition halos for the clock root buffer
+and for the scan ports of ``u_part0`` with their delay cells. The sizes are
+derived under Area recovery outline below.
+
+Soft placement blockages cover the three channels between the partitions
+over the column's width, and the column's south margin (y = 0 to 30.24 um)
+and north margin (y = 2212.22 to 2231.9 um) from the west edge to the strip
+at x = 1362.24 um. Global placement keeps logic out of them, because link
+logic placed in the channels crowded the wires that run west from the
+partition pins. The channels and margins therefore carry wires and hold only
+the cells that legalization and repair put there. Without the margin
+blockages, global placement put 596 of the strip's cells into the south
+margin, among them 25 broadcast registers and 370 repair buffers, and global
+routing overflowed there by 2,517 tracks against 12 in release 1.3, most
+tightly near (1108.8, 28.8) um (run 47). With them the overflow was 70
+tracks spread over the strip, and the router ended with no violation (run
+48). The scan chains of ``u_part1`` to ``u_part3`` enter and leave at the
+west ends of the channels (see Pins).
 
 Partition
 ~~~~~~~~~
@@ -646,10 +678,10 @@ table), and the outline is a whole number of sites (2,806).
 Top strip
 ~~~~~~~~~
 
-The strip runs from x = 1362.24 um to the east edge, 1614.76 um wide. The
-weight table stands on its east side at x = 2339.94 to 2936.42 um. Its west
+The strip runs from x = 1362.24 um to the east edge, 1539.16 um wide. The
+weight table stands on its east side at x = 2264.58 to 2861.06 um. Its west
 edge is the die width less the 4.8 um edge gap, a 36 um routing channel and
-the SRAM width (2339.72 um), moved 0.22 um east onto the routing grid. The
+the SRAM width (2264.12 um), moved 0.46 um east onto the routing grid. The
 channel lets wires between the pairs and the strip's east side pass east of
 the table. The table is built of four facing pairs, each a lower
 macro placed MX and an upper macro placed R0 with a capture channel of 16
@@ -658,7 +690,7 @@ the pair's 96-bit capture and write registers stand in the 36.48 um left
 between the halos, so each pair has its own channel that opens west toward
 the select register. A pair is 298.04 um tall, the pairs are 10 rows
 (37.8 um) apart, and the stack of 1,305.56 um is centred on the partition
-column (y = 496.8 to 1802.36 um). Pair p, counted from the south, holds SRAMs
+column (y = 468.45 to 1774.01 um). Pair p, counted from the south, holds SRAMs
 ``2p`` and ``2p + 1``.
 
 The kernel table is placed MX at the south end of the strip, two halos east of
@@ -667,12 +699,21 @@ toward the solver.
 
 Soft placement blockages cover the four capture channels, the three gaps of
 10 rows between the pairs and the east channel, which runs from the table to
-the edge gap over the table's height with its halos (y = 484.8 to
-1814.36 um). Global placement keeps out of them. The capture flops are moved
-to their SRAM pins after global placement and legalized in the capture
-channels. Without the blockages, global placement filled the capture
-channels with the broadcast select and the write-data buffers of the other
-pairs, whose wires the channel mouths could not carry.
+the edge gap over the table's height with its halos (y = 456.45 to
+1786.01 um). Global placement keeps out of them. Without the blockages,
+global placement filled the capture channels with the broadcast select and
+the write-data buffers of the other pairs, whose wires the channel mouths
+could not carry.
+
+The 416 read capture flops of the weight and kernel tables (8 x 48 and 32)
+are placed by the floorplan, before global placement, in the two rows
+beyond the halo on each SRAM's pin side. They stand in the order of the
+SRAM's data pins and are fixed there, so that no later placement, repair or
+legalization can move them and the read path (section Read path) does not
+depend on the placer. Release 1.3 moved them to their pins after global
+placement, and one such placement missed the read path by 0.013 ns in CI.
+The partition still moves its bank capture flops to their pins after global
+placement.
 
 The placer keeps the strip's logic together at a target density of 0.85. At
 0.88 the solver's rows held more pins than global routing could serve, and
@@ -689,23 +730,28 @@ of the strip, and the merger along the south edge toward the east pins.
      - Derivation
      - um2
    * - Core
-     - 2971.2 x 2279.34 (603 rows of 6,190 sites)
-     - 6,772,375
+     - 2895.36 x 2222.64 (588 rows of 6,032 sites)
+     - 6,435,343
    * - Partitions with halos
      - 4 x 1370.88 x 539
      - 2,955,617
    * - Weight table with halos
      - 8 x 620.48 x 142.78
-     - 708,739
+     - 708,737
    * - Kernel table with halo
-     - 440.64 x 131.80
+     - 440.64 x 131.80, cut at the core edge
      - 58,076
    * - Free area
      - difference
-     - 3,049,943
+     - 2,712,912
    * - Free area in the strip
      - east of x = 1362.24, less the partitions' halos
-     - 2,881,264
+     - 2,621,290
+
+The figures are computed from the outline and the macro places with exact
+halos. The die record of run 48 counts as the floorplan check does, with
+every halo inset by 0.01 um, and gives 2,713,194 um2 of free area, of which
+2,621,441 um2 lie in the strip.
 
 The soft blockages count as free area, because cells may be legalized in
 them.
@@ -800,8 +846,8 @@ band of 243.84 um between its bank halos and a column of 114.94 um at its
 east end, so 200 um tiles give it two rows of groups along the band and a
 third in the column's north end, and its 15 groups add 0.8 points of
 utilization, inside the floorplan check's two points. The top's strip is
-1614.76 um wide, eight tiles, and the channels between the partitions are
-tiles of their own, so every logic cell lies within 200 um of a group, the
+1539.16 um wide, about eight tiles, and the channels between the partitions
+are tiles of their own, so every logic cell lies within 200 um of a group, the
 capture flops of the weight table within about 100 um of a channel group.
 A spare gate 200 um away adds about 200 um of wire to the net that it
 joins. The floorplan check measures the distance on the placed and the
@@ -856,25 +902,25 @@ their chain.
      - top, north
      - Metal4
      - 1.92
-     - x = 1372.24 to 2967
+     - x = 1372.24 to 2891.4
    * - ``ingest_clk``
      - 1
      - top, north
      - Metal4
      -
-     - x = 2169.62, the strip's middle
+     - x = 2131.82, the strip's middle
    * - ``scan_out[15:0]``, ``scan_in[19:16]``, ``scan_out[19:16]``
      - 24
      - top, north
      - Metal4
      - spread evenly
-     - x = 1372.24 to 2967, one every 66.45
+     - x = 1372.24 to 2891.4, one every 63.30
    * - ``out_t*``, ``status_*``
      - 140
      - top, east
      - Metal3
      - 1.68
-     - y = 10 to 484.8, below the weight table
+     - y = 10 to 456.45, below the weight table's halo
    * - ``core_clk``
      - 1
      - top, south
@@ -892,31 +938,31 @@ their chain.
      - top, south
      - Metal4
      - 1.92
-     - x = 1814.88 to 2967, east of the kernel table
+     - x = 1814.88 to 2891.4, east of the kernel table
    * - ``scan_in[15:0]``
      - 16
      - top, south
      - Metal4
      - spread evenly
-     - x = 1814.88 to 2967, one every 72.01
+     - x = 1814.88 to 2891.4, one every 67.28
    * - ``scan_in[35:28]``, ``scan_out[35:28]`` (``u_part1``)
      - 16
      - top, west
      - Metal3
      - 1.68
-     - y = 555.24 to 594.8, channel below ``u_part1``
+     - y = 547.24 to 583.9, channel below ``u_part1``
    * - ``scan_in[43:36]``, ``scan_out[43:36]`` (``u_part2``)
      - 16
      - top, west
      - Metal3
      - 1.68
-     - y = 1129.8 to 1169.36, channel below ``u_part2``
+     - y = 1102.9 to 1139.56, channel below ``u_part2``
    * - ``scan_in[51:44]``, ``scan_out[51:44]`` (``u_part3``)
      - 16
      - top, west
      - Metal3
      - 1.68
-     - y = 1704.36 to 1743.92, channel below ``u_part3``
+     - y = 1658.56 to 1695.22, channel below ``u_part3``
    * - ``lb_*``
      - 59
      - partition, east
@@ -957,9 +1003,11 @@ the north end, so its input is on the south edge and its output on the north
 edge. The four ``ingest_clk`` chains enter and leave on the north edge, near
 the ingest logic. A partition's chains run east along the channel below it to
 the partition's pins, and those of ``u_part0`` come from the south edge under
-the column. With every scan port on the south edge under the strip, the
-partitions' ports crowded the corner where the column meets the strip and
-the top's chain outputs ran about 2 mm back south. The floorplan check holds
+the column. In a channel the ports keep only 2 um from the partition edges,
+so that all sixteen fit (section Area recovery outline). With every scan
+port on the south edge under the strip, the partitions' ports crowded the
+corner where the column meets the strip and the top's chain outputs ran
+about 2 mm back south. The floorplan check holds
 every pin to its edge.
 
 Routing layers
@@ -1200,11 +1248,14 @@ Outline at RTL freeze
 ---------------------
 
 At RTL freeze the outline is derived from the measured cell areas, and it
-joins the locked limits as a goal on the die area. The partition utilization
-stays at 62%, the aspect ratio at 1.3:1 and the channels at 59.56 um (at most
-60 um), with the margins, core inset and bank placement above. For a partition
-of width W and height H and a strip of width S, the die is 4H + 230 um high
-and 15.36 + W + S um wide. An aspect ratio of 1.3:1 then gives
+joins the locked limits as a goal on the die area. Release 1.4 keeps the
+partition derived here and replaces the die with a smaller one (Area
+recovery outline, below). The partition utilization stays at 62%, the
+aspect ratio at 1.3:1 and the channels at 59.56 um (at most 60 um), with
+margins of 30.24 um south and 21.08 um north and the core inset and bank
+placement above. For a partition of width W and height H and a strip of
+width S, the die is 4H + 230 um high and 15.36 + W + S um wide. An aspect
+ratio of 1.3:1 then gives
 
    W + S = 5.2 H + 283.64,
 
@@ -1275,3 +1326,64 @@ overall (2980 x 2290 um). A first trial at the derived outline (runs 29 and
 and the layout stayed at the wider outline until the flow's extraction read
 the layout as sign-off does (run 33). The planned SRAM clock advance of the
 section Read path was not needed for that, and is not built.
+
+Area recovery outline
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 must give back 5% of the die, so the die area is at most
+6,476,463 um2 against the 6,817,330 um2 derived above, still at 1.30:1. At a
+fixed aspect ratio the area goes with the square of a side, so each side is
+cut by at least 1 - sqrt(0.95) = 2.53%, to at most 2232.0 um high and
+2901.6 um wide.
+
+The strip runs over the whole die height, and for a die of width W_die it
+is S = W_die - 15.36 - W um wide. At a fixed die its area thus depends only
+on the die width and the partition width, not on how the column's height is
+shared between channels and margins. The die is taken as large as the goal
+allows, 2231.9 um high (within 0.1 um of the limit)
+and 2901.4 um wide, which is 828 um2 under the goal.
+
+The partitions keep their height of 515 um and the south margin its
+30.24 um, which holds three rows below the partition halos for the clock
+root buffer and for the scan ports of ``u_part0`` with their delay cells.
+The channels take whole rows of what is left. At a pitch of 147 rows
+(555.66 um) the channels are 40.66 um wide and the north margin is 19.68 um,
+at least the core inset of 3.78 um and the 12 um halo. A pitch of 148 rows
+would leave 8.34 um for the north margin.
+
+A channel holds the halos of the two partitions beside it (24 um, and the
+floorplan check requires a channel wider than that), rows for the scan port
+delay cells and buffers at its west end, and the spare groups. In release
+1.3 each channel held 7 spare groups, 25 to 35 tree buffers leading to the
+spare flops and a dozen repair buffers, and at its west end the 16 scan
+ports of one partition with their delay cells (run 46). A channel of
+40.66 um leaves three rows between the halos. The 16 scan pins of one
+partition at four Metal3 tracks (1.68 um) take 27 um of the west edge, which
+the channel holds with 2 um kept from each partition edge. The 10 um kept
+in release 1.3 would leave only 20.66 um.
+
+A lower, wider partition at the same 62% was considered and not taken. With
+the die height fixed, every micron of partition height given up widens the
+partition, by W - 5.76 = (C / 0.62 + 323,200) / (H - 7.56) (section Outline
+at RTL freeze), and narrows the strip by as much. A taller, narrower partition
+would widen the strip. With channels of two halos and one row (27.78 um) it
+could be at most (2231.9 - 30.24 - 15.78 - 3 x 27.78) / 4 = 525.6 um high,
+and then W = 1319.3 um, which would widen the strip by 27.6 um, about
+61,600 um2. That partition would have to be laid out and signed off anew,
+so release 1.4 keeps the partition signed off in release 1.3, whose layout
+and views are unchanged byte for byte. The partition's 250 signal pins stand
+on its east edge on Metal3 at two tracks (0.84 um) and take 210 um of its
+515 um edge, so the pins do not bind its height.
+
+The SRAM halos stay 12 um. Each SRAM has 268 signal pins (48 ``DOUT``, 48
+``DIN``, 48 ``BM``, 8 ``ADDR``, the controls and the BIST pins, which are
+tied off) along its 596.48 um pin edge on Metal2, on average 2.2 um apart.
+The 12 um halo holds 28 Metal3 tracks in which those nets fan out before
+the first row. The supply connection needs only 2 um of it for the SRAMs'
+macro grid, whose Metal5 straps cross the SRAM's Metal4 pins inside its
+footprint. Release 1.3 routed every SRAM pin edge without a violation at
+12 um, and a smaller halo was not tried.
+
+The strip is 1539.16 um wide, 75.6 um narrower than in release 1.3, and has
+259,956 um2 (9.0%) less free area, 2,621,290 um2 against 2,881,246 um2
+with exact halos (section Top strip).
