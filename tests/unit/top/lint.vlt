@@ -27,6 +27,7 @@ lint_off -rule SYNCASYNCNET -file "*/azi_weight_table.sv" -match "*core_rst_sync
 // each entry or field of a gated register group loads on its own gated clock
 lint_off -rule MULTIDRIVEN -file "*/azi_ingest_fifo.sv" -match "*.storage'"
 lint_off -rule MULTIDRIVEN -file "*/azi_merger.sv" -match "*.storage'"
+lint_off -rule MULTIDRIVEN -file "*/azi_top.sv" -match "*res_data'"
 lint_off -rule MULTIDRIVEN -file "*/azi_sequencer.sv" -match "*.queue'"
 lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.stage_beat'"
 lint_off -rule MULTIDRIVEN -file "*/azi_ingest_router.sv" -match "*.head'"
