@@ -37,11 +37,6 @@ module azi_sequencer
 
   state_t state;
   logic round_table;
-  logic signed [31:0] round_t0;
-  logic signed [31:0] round_spacing;
-  logic signed [3:0][31:0] round_offset;
-  logic signed [3:0][31:0] round_drift;
-  logic [COUNT_BITS-1:0] round_count;
   logic [9:0] requested;
   logic [9:0] issued;
   logic request;
@@ -60,7 +55,6 @@ module azi_sequencer
   logic [CREDIT_BITS-1:0] credits;
   logic issue;
   logic final_issue;
-  logic settings_clk;
   logic requested_load;
   logic requested_clk;
   logic [QUEUE_DEPTH-1:0] entry_write;
@@ -120,38 +114,16 @@ module azi_sequencer
   end
 
   // settings of the round
-  // the active bank is copied at the round start so that the geometry and
-  // the partitions see registers, not the bank multiplexer.
-  azi_clock_gate u_settings_gate (
-    .clk       (core_clk),
-    .enable    (round_start),
-    .scan_en   (scan_en),
-    .gated_clk (settings_clk)
-  );
-
-  always_ff @(posedge settings_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      round_t0 <= '0;
-      round_spacing <= '0;
-      round_offset <= '0;
-      round_drift <= '0;
-      round_count <= '0;
-      cfg_shift <= '0;
-    end else begin
-      round_t0 <= bank[active_table].t0;
-      round_spacing <= bank[active_table].spacing;
-      round_offset <= bank[active_table].offset;
-      round_drift <= bank[active_table].drift;
-      round_count <= bank[active_table].count;
-      cfg_shift <= bank[active_table].shift;
-    end
-  end
+  // The round reads its bank through the select and keeps no copy. Writes
+  // reach only the bank of a free table, and the round's table stays active
+  // until the round ends.
+  assign cfg_shift = bank[round_table].shift;
 
   // geometry, run ahead of issue through a small queue
   // the geometry answers two edges after a request, so requests count the
   // answers still in flight against the free queue entries.
   assign in_flight = {2'd0, strobe[0]} + {2'd0, strobe[1]};
-  assign request = (state == RUN) & (requested != round_count) &
+  assign request = (state == RUN) & (requested != bank[round_table].count) &
                    (queue_count + in_flight < 3'(QUEUE_DEPTH));
 
   azi_geometry u_geometry (
@@ -160,10 +132,10 @@ module azi_sequencer
     .scan_en  (scan_en),
     .load     (request & (requested == 10'd0)),
     .advance  (request & (requested != 10'd0)),
-    .t0       (round_t0),
-    .spacing  (round_spacing),
-    .offset   (round_offset),
-    .drift    (round_drift),
+    .t0       (bank[round_table].t0),
+    .spacing  (bank[round_table].spacing),
+    .offset   (bank[round_table].offset),
+    .drift    (bank[round_table].drift),
     .position (),
     .centre   (),
     .pri      (geometry_pri),
@@ -240,7 +212,7 @@ module azi_sequencer
   // issue, one command a slot
   assign straddle = head[0] | head[9] | head[18] | head[27];
   assign gap = (straddle && MAC_PASSES < 2) ? 3'd2 : 3'(MAC_PASSES);
-  assign final_issue = issued == round_count - 10'd1;
+  assign final_issue = issued == bank[round_table].count - 10'd1;
   assign issue = (state == RUN) & (queue_count != 3'd0) & (credits != '0) & (gap_count == 3'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
