@@ -55,8 +55,8 @@ module azi_backsub (
 
   logic                      busy_q;
   logic                      finish_q;
-  logic signed [20:0]        factor_q [FACTORS];
-  logic [23:0]               scale_q [TAPS];
+  logic signed [20:0]        factor_q [FACTORS - 1];
+  logic [23:0]               scale_q [TAPS - 1];
   logic signed [25:0]        total_q [TAPS];
   logic signed [20:0]        solution_q [TAPS];
   logic [TAPS-1:0]           solved_q;
@@ -217,13 +217,20 @@ module azi_backsub (
   logic signed [20:0] next_factor;
   logic signed [20:0] other_factor;
   logic signed [20:0] other_solution;
+  logic [23:0]        chain_scale;
 
   always_comb begin
     next_factor = '0;
     other_factor = '0;
-    for (int t = 1; t < TAPS; t++) begin
+    for (int t = 1; t < TAPS - 1; t++) begin
       if (chain_result_target == 3'(t)) begin
         next_factor = factor_q[factor_index(3'(t), 3'(t - 1))];
+      end
+    end
+    chain_scale = '0;
+    for (int t = 0; t < TAPS - 1; t++) begin
+      if (chain_result_target == 3'(t)) begin
+        chain_scale = scale_q[t];
       end
     end
     other_solution = '0;
@@ -265,7 +272,7 @@ module azi_backsub (
         input_update_q <= 1'b0;
         input_target_q[0] <= chain_result_target;
         multiplicand_q <= total_saturated;
-        multiplier_q <= signed'({1'b0, scale_q[chain_result_target]});
+        multiplier_q <= signed'({1'b0, chain_scale});
       end else if (chain_update_issue) begin
         input_update_q <= 1'b1;
         input_target_q[0] <= chain_next;
@@ -352,6 +359,9 @@ module azi_backsub (
   end
 
   // factor, scales, totals and solutions
+  // L[7][6] and the scale of total 7 are not kept. The load takes them
+  // straight from the inputs into chain_factor_q and the first scaling, and
+  // no later operation reads them.
   logic load_clk;
 
   azi_clock_gate u_load_gate (
@@ -363,17 +373,21 @@ module azi_backsub (
 
   always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < TAPS; i++) begin
+      for (int i = 0; i < TAPS - 1; i++) begin
         scale_q[i] <= '0;
       end
-      for (int f = 0; f < FACTORS; f++) begin
+      for (int f = 0; f < FACTORS - 1; f++) begin
         factor_q[f] <= '0;
       end
     end else begin
-      for (int i = 0; i < TAPS; i++) begin
+      for (int i = 0; i < TAPS - 1; i++) begin
         scale_q[i] <= scales[i];
+      end
+      for (int i = 1; i < TAPS; i++) begin
         for (int m = 0; m < i; m++) begin
-          factor_q[factor_index(3'(i), 3'(m))] <= factor[i][m][20:0];
+          if (i < TAPS - 1 || m < TAPS - 2) begin
+            factor_q[factor_index(3'(i), 3'(m))] <= factor[i][m][20:0];
+          end
         end
       end
     end
