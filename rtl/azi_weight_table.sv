@@ -14,42 +14,9 @@ module azi_weight_table
   output logic [7:0][47:0]     capture
 );
 
-  logic write_q;
-  logic write_table_q;
-  logic [8:0] write_set_q;
-  logic [SET_BITS-1:0] write_data_q;
   logic [7:0] read_select;
   logic [7:0] write_select;
   logic [7:0][47:0] read_data;
-  logic request_clk;
-
-  // solver write request
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      write_q <= 1'b0;
-    end else begin
-      write_q <= wt_write;
-    end
-  end
-
-  azi_clock_gate u_request_gate (
-    .clk       (core_clk),
-    .enable    (wt_write),
-    .scan_en   (scan_en),
-    .gated_clk (request_clk)
-  );
-
-  always_ff @(posedge request_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      write_table_q <= 1'b0;
-      write_set_q <= '0;
-      write_data_q <= '0;
-    end else begin
-      write_table_q <= wt_table;
-      write_set_q <= wt_set;
-      write_data_q <= wt_data;
-    end
-  end
 
   // eight macros, index 4 * table + 2 * set[8] + half
   for (genvar i = 0; i < 8; i++) begin : g_macro
@@ -58,15 +25,15 @@ module azi_weight_table
     localparam int HALF = i % 2;
 
     assign read_select[i] = read & (read_table == TABLE) & (read_set[8] == UPPER);
-    assign write_select[i] = write_q & (write_table_q == TABLE) & (write_set_q[8] == UPPER);
+    assign write_select[i] = wt_write & (wt_table == TABLE) & (wt_set[8] == UPPER);
 
     azi_sram_256x48 u_sram (
       .clk     (core_clk),
       .scan_en (scan_en),
       .enable  (read_select[i] | write_select[i]),
       .write   (write_select[i]),
-      .addr    (write_select[i] ? write_set_q[7:0] : read_set[7:0]),
-      .wdata   (write_data_q[48 * HALF +: 48]),
+      .addr    (write_select[i] ? wt_set[7:0] : read_set[7:0]),
+      .wdata   (wt_data[48 * HALF +: 48]),
       .rdata   (read_data[i])
     );
   end
