@@ -21,9 +21,6 @@ module azi_merger
   localparam int INDEX_BITS = 5;
 
   logic [LAST_DELAY-1:0] last_line;
-  logic equal_valid;
-  logic equal_last;
-  logic [OUT_BITS-1:0] equal_data;
   logic [DEPTH-1:0][OUT_BITS:0] storage;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
@@ -33,7 +30,6 @@ module azi_merger
   logic pop;
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
-  logic equal_clk;
   logic output_clk;
   logic data_clk;
 
@@ -48,45 +44,17 @@ module azi_merger
 
   assign round_end = last_line[LAST_DELAY-1];
 
-  // equalizing registers
-  // The data registers here and at the output load only with a result, on
-  // a clock gated by the same condition.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      equal_valid <= 1'b0;
-      equal_last <= 1'b0;
-    end else begin
-      equal_valid <= res_valid[0];
-      equal_last <= round_end;
-    end
-  end
-
-  azi_clock_gate u_equal_gate (
-    .clk       (core_clk),
-    .enable    (res_valid[0]),
-    .scan_en   (scan_en),
-    .gated_clk (equal_clk)
-  );
-
-  always_ff @(posedge equal_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      equal_data <= '0;
-    end else if (res_valid[0]) begin
-      equal_data <= res_data;
-    end
-  end
-
-  // result fifo
+  // result fifo, written straight from the result link registers
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       write_index <= '0;
-    end else if (equal_valid) begin
+    end else if (res_valid[0]) begin
       write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
     end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_write[i] = equal_valid & (write_index == INDEX_BITS'(i));
+    assign entry_write[i] = res_valid[0] & (write_index == INDEX_BITS'(i));
 
     azi_clock_gate u_gate (
       .clk       (core_clk),
@@ -99,7 +67,7 @@ module azi_merger
       if (!core_rst_sync_n) begin
         storage[i] <= '0;
       end else begin
-        storage[i] <= {equal_last, equal_data};
+        storage[i] <= {round_end, res_data};
       end
     end
   end
@@ -126,7 +94,7 @@ module azi_merger
       if (pop) begin
         read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
-      count <= count + INDEX_BITS'(equal_valid) - INDEX_BITS'(pop);
+      count <= count + INDEX_BITS'(res_valid[0]) - INDEX_BITS'(pop);
     end
   end
 
@@ -192,7 +160,7 @@ module azi_merger
 
   never_overflows : assert property (
     @(posedge core_clk) disable iff (!core_rst_sync_n)
-    !equal_valid || pop || (count < INDEX_BITS'(DEPTH))
+    !res_valid[0] || pop || (count < INDEX_BITS'(DEPTH))
   );
 
 endmodule

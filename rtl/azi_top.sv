@@ -28,15 +28,17 @@ module azi_top
   output logic [TOP_SCAN_CHAINS-1:0]  scan_out
 );
 
+  localparam int COMMAND_STAGES = 1;
   localparam int TAP_LINK_STAGES = 1;
   localparam int RESULT_LINK_STAGES = 1;
-  localparam int EQUALIZING_STAGES = 1;
   localparam int FIFO_WRITE_STAGES = 1;
   localparam int POP_STAGES = 1;
   localparam int CREDIT_RETURN_STAGES = 1;
-  localparam int CREDIT_LOOP = TAP_LINK_STAGES + PART_RESULT_LATENCY + RESULT_LINK_STAGES +
-                               EQUALIZING_STAGES + FIFO_WRITE_STAGES + POP_STAGES + CREDIT_RETURN_STAGES;
-  localparam int RESULT_FIFO_DEPTH = CREDIT_LOOP + 2;
+  localparam int CREDIT_LOOP = COMMAND_STAGES + TAP_LINK_STAGES + PART_RESULT_LATENCY + RESULT_LINK_STAGES +
+                               FIFO_WRITE_STAGES + POP_STAGES + CREDIT_RETURN_STAGES;
+  // a credit comes back CREDIT_LOOP cycles after its command, so one command
+  // a cycle needs that many credits and entries
+  localparam int RESULT_FIFO_DEPTH = CREDIT_LOOP;
   localparam int LAST_DELAY = TAP_LINK_STAGES + PART_RESULT_LATENCY + RESULT_LINK_STAGES;
   localparam int TOP_CHAINS = TOP_CORE_SCAN_CHAINS + TOP_INGEST_SCAN_CHAINS;
 

@@ -4,8 +4,8 @@ module sequencer_tb;
   import azi_pkg::*;
 
   localparam int LINK_STAGES = 1;
-  localparam int CREDIT_LOOP = LINK_STAGES + PART_RESULT_LATENCY + 2 + 1 + 1 + 1;
-  localparam int DEPTH = CREDIT_LOOP + 2;
+  localparam int CREDIT_LOOP = 1 + LINK_STAGES + PART_RESULT_LATENCY + 1 + 1 + 1 + 1;
+  localparam int DEPTH = CREDIT_LOOP;
   localparam int LAST_DELAY = LINK_STAGES + PART_RESULT_LATENCY + 1;
 
   logic core_clk = 1'b0;
