@@ -128,8 +128,8 @@ Top units
      - Capture, select and one branch register per partition
      - 5 stages
    * - Merger
-     - Equalizing registers, output FIFO and output register
-     - 17 entries of 129 bits at 8 columns
+     - Output FIFO and output register
+     - 15 entries of 129 bits at 8 columns
 
 Ingest FIFO and router
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -153,13 +153,21 @@ Configuration decoder and table control
 The decoder carries out the five writes of a beat in order, one a cycle. The
 settings of one bank (``settings_t`` in ``azi_pkg``) are 350 bits, and there
 are two banks, one bound to each weight table. The solver latches the fill
-table's bank at its start. The sequencer and the partitions read only the
-active table's bank, which cannot change during a round. Table control
-applies the rules of the interface specification, section Tables, rounds and
-commands. Where those rules hold a settings write or a start
-(``status_wait`` high), it is released when the last result of the running
-round has left the partitions. A select that arrives while its table is being
-solved is remembered.
+table's bank at its start. Table control applies the rules of the interface
+specification, section Tables, rounds and commands. Where those rules hold a
+settings write or a start (``status_wait`` high), it is released when the
+last result of the running round has left the partitions. A select that
+arrives while its table is being solved is remembered.
+
+The sequencer and the partitions read the bank of the round's table through
+the bank select, and no copy of it is kept. That bank cannot change during a
+round. A settings write goes only to the fill table's bank and only while
+that table is free, and a start takes only a free table. The round's table is
+active from the round start, and a select can free it only at the round end
+(``round_end``, when the last result has left the partitions). A write to its
+bank therefore reaches ``cfg_shift`` two cycles after ``round_end`` at the
+earliest, six cycles after the value that the output stage uses for the last
+result.
 
 Weight solver
 ~~~~~~~~~~~~~
@@ -193,9 +201,9 @@ Sequencer and weight broadcast
 
 The sequencer starts a round when all sixteen banks hold a complete line group
 and a table is active. It computes the tap positions of each output from the
-active bank, spaces the commands by the rule of the interface specification,
-section Partition ports, and reads the weight set so that taps and weights
-meet at the partitions' MAC input registers.
+bank of the round's table, spaces the commands by the rule of the interface
+specification, section Partition ports, and reads the weight set so that
+taps and weights meet at the partitions' MAC input registers.
 
 After the table read, a weight set passes five registers: the capture
 register at the SRAM's pin edge, the select register between the two tables,
@@ -208,44 +216,50 @@ and a stage count on the netlist check that the four paths are equal.
 Merger
 ~~~~~~
 
-The merger takes the four results of an output in the same cycle, passes them
-through equalizing registers, and writes one 129-bit entry (128 bits of data
-and ``tlast``) into its FIFO. ``out_tready`` drives the output register's load
-enable and the FIFO pop directly. ``out_tdata`` loads only with a beat taken
-from the FIFO, so while ``out_tvalid`` is low it holds the last beat, or zero
-after a core reset.
+The merger writes the four results of an output as one 129-bit entry (128
+bits of data and ``tlast``) into its FIFO. The partitions run in lockstep, and
+their result link registers hold the four results in the same cycle, so the
+FIFO entries load straight from those registers. ``out_tready`` drives the
+output register's load enable and the FIFO pop directly. ``out_tdata`` loads
+only with a beat taken from the FIFO, so while ``out_tvalid`` is low it holds
+the last beat, or zero after a core reset.
 
 The sequencer issues a command only while it holds a credit, and a credit
-returns when an entry leaves the FIFO. The FIFO depth is the credit loop plus
-two entries, so that a full-rate round with ``out_tready`` high never waits
-for a credit.
+returns when an entry leaves the FIFO. The FIFO has one entry for every
+credit and cannot overflow. A credit can be taken again one credit loop
+after the issue that took it, counted from the issue cycle to the first cycle
+in which the returned credit allows an issue. A full-rate round with
+``out_tready`` high therefore needs as many credits as the loop has cycles,
+and the FIFO is exactly that deep.
 
 .. list-table::
    :header-rows: 1
 
    * - Credit loop step
      - Cycles
-   * - Command issue to the tap link register
+   * - Command register of the sequencer (``issue_valid``)
+     - 1
+   * - Tap link register, to the command at the partition pins
      - 1
    * - Command at the partition pins to result at the partition pins
        (``PART_RESULT_LATENCY`` = 8 + ``MAC_PASSES``)
      - 9
-   * - Result link register
+   * - Result link register (``res_valid``)
      - 1
-   * - Equalizing register
+   * - FIFO write, to the entry seen by the pop
      - 1
-   * - FIFO write
+   * - Pop, to the registered credit return (``credit_return``)
      - 1
-   * - Pop
-     - 1
-   * - Registered credit return to the sequencer
+   * - Credit count, to the next issue
      - 1
    * - Loop
      - 15
 
-The loop is 15 cycles and the FIFO 17 entries at 8 columns. At 4 columns they
-are 16 and 18, and at 2 columns 18 and 20. A stage added to this loop adds an
-entry to the FIFO.
+The loop and the FIFO are 15 at 8 columns, 16 at 4 columns and 18 at 2
+columns. Fewer columns would need fewer credits, because commands then come
+at most once every ``MAC_PASSES`` cycles, but the FIFO is kept at the loop.
+A stage added to the loop adds an entry to the FIFO. With one entry fewer, a
+full-rate round waits for a credit once every 14 commands.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -318,9 +332,6 @@ survived the mutant check.
    * - Result links
      - ``res_data``, one gate per partition
      - ``res_valid`` of that partition at its pins
-   * - Merger
-     - ``equal_data``
-     - ``res_valid[0]``
    * - Merger
      - ``out_tdata``
      - a beat leaves the FIFO (``pop``)
@@ -504,7 +515,10 @@ pins run upright on Metal4.
 
 Weight-table SRAM ``4 * table + 2 * j[8] + half`` holds set j of that table at
 address ``j[7:0]``, where half 0 holds weights 0 to 3 and half 1 weights 4 to
-7. One set is read from, or written to, the two SRAMs of one pair.
+7. One set is read from, or written to, the two SRAMs of one pair. The
+solver's set is written in the cycle in which back substitution's output
+registers offer it (``wt_write``), with no register between, and the
+solver's ``done`` follows the last write by two cycles.
 
 The wrappers tie the BIST inputs off, tie ``A_DLY`` to 1 and hold ``A_MEN``
 low while ``scan_en`` is high, so that shift never writes an array.
@@ -536,7 +550,8 @@ logic between, which leaves about 0.34 ns of slack. SRAM clock pins may be
 clocked up to 0.3 ns ahead of the capture registers. That raises the read
 slack to about 0.64 ns and eases the hold requirement of about 1 ns on the
 SRAM inputs at the slow corner. The inputs lose the same 0.3 ns of setup,
-which their short paths from launch registers beside the macro can spare.
+which their paths can spare, because each input comes from a register
+through at most the enable logic and the address select.
 
 At the top the capture registers are placed and fixed by the floorplan
 (section Top strip). The weight table's read path then kept the following
@@ -686,7 +701,7 @@ channel lets wires between the pairs and the strip's east side pass east of
 the table. The table is built of four facing pairs, each a lower
 macro placed MX and an upper macro placed R0 with a capture channel of 16
 rows (60.48 um) between them. The pins of both macros face that channel, and
-the pair's 96-bit capture and write registers stand in the 36.48 um left
+the pair's 96-bit capture registers stand in the 36.48 um left
 between the halos, so each pair has its own channel that opens west toward
 the select register. A pair is 298.04 um tall, the pairs are 10 rows
 (37.8 um) apart, and the stack of 1,305.56 um is centred on the partition
