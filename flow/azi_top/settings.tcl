@@ -22,8 +22,10 @@ set pin_pitch_tracks 4
 
 # placement
 # At 0.88 the solver's lanes packed more pins than global routing could give
-# tracks for, and 0.80 lengthened the clock tree.
-set place_density 0.85
+# tracks for. In the smaller strip 0.85 still left the lanes' storage over
+# the tracks where the lanes meet the broadcast registers, and 0.80 spreads
+# them, for a longer clock tree (runs 50 to 53).
+set place_density 0.80
 set keep_pin_buffers 1
 # The weight table's read path spends the SRAM's access time, and one
 # placement of its capture flops missed by 0.013 ns, so the floorplan fixes
