@@ -124,8 +124,11 @@ floorplan of release 1.4 (run 48) and the release 1.4 sign-off.
      - A credit loop of 14 to 15 cycles against a 16-entry merger FIFO left
        one or two entries to spare.
      - low
-     - The loop is derived in the specification (15 cycles) and the FIFO
-       holds the loop plus two (17 entries).
+     - The loop is derived in the specification, and the FIFO holds
+       exactly the loop. Release 1.3 counted 15 cycles and held 17 entries,
+       but its count left out the sequencer's command register, so the loop
+       was 16. Release 1.4 writes the FIFO from the result link registers
+       without the equalizing register, and the loop and the FIFO are 15.
      - backpressure, workload (no credit stall)
      - pass
    * - S1

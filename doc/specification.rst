@@ -267,11 +267,15 @@ Clock gating
 Registers that hold data for a later valid cycle are clocked through an
 ``azi_clock_gate`` whose enable is the condition under which they take new
 data, so they hold still between reads, commands, results and tables. The
-valid bits, tags and control state beside them are not gated. Every gated
-register also keeps that condition in its own process and takes new data
-only while it holds. Its value then never depends on the gate, for example
-when ``scan_en`` opens every gate, so a mutant of either enable alone
-changes no output and the mutant check's proof settles it.
+valid bits, tags and control state beside them are not gated. The gated
+registers of the table below also keep that condition in their own
+processes and take new data only while it holds. Their values then never
+depend on the gate, for example when ``scan_en`` opens every gate, so a
+mutant of either enable alone changes no output and the mutant check's
+proof settles it. The merger FIFO's entries, the sequencer's command
+registers and the back substitution's load group load on their gated clock
+alone, with no condition in the process, so while ``scan_en`` opens the
+gates they take new data in every cycle.
 
 The weight path (the capture, select and branch registers) and the tap
 positions of the partition links load every cycle. A gate on the weight path
