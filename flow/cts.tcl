@@ -39,7 +39,7 @@ foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
   set name [string map {[ _ ] ""} [$bterm getName]]
-  lappend port_buffers [insert_buffer -buffer_cell $port_delay_cell -net [$net getName] -location $location \
+  lappend port_buffers [insert_buffer -buffer_cell $case_port_delay_cell -net [$net getName] -location $location \
     -buffer_name port_buffer_$name -net_name port_net_$name]
 }
 # Repair would take them out again, since their nets are constant here.

@@ -46,6 +46,7 @@ set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_2}
 set clock_leaf_buffer sg13g2_buf_2
 set clock_root_buffer sg13g2_buf_16
 set port_delay_cell sg13g2_dlygate4sd1_1
+set case_port_delay_cell $port_delay_cell
 
 # antennas
 set antenna_diode sg13g2_antennanp
