@@ -16,20 +16,20 @@ azi_part,wire_length_um,821892
 azi_top,bench_compute_cycles,2865
 azi_top,bench_compute_cycles_allowed,2865
 azi_top,bench_solver_table_cycles,27438
-azi_top,cell_area_um2,1.98875e+06
+azi_top,cell_area_um2,1.92646e+06
 azi_top,compute_cycle_ratio,1
-azi_top,core_area_um2,6.77238e+06
-azi_top,die_area_um2,6.81733e+06
-azi_top,excepted_endpoints,36350
+azi_top,core_area_um2,6.43534e+06
+azi_top,die_area_um2,6.47563e+06
+azi_top,excepted_endpoints,34602
 azi_top,exceptions,18
-azi_top,hold_slack_ns,0.061281
+azi_top,hold_slack_ns,0.042882
 azi_top,max_delays_ns,26.4516
 azi_top,period_ns,6.4516
-azi_top,power_mw,213.225
-azi_top,setup_slack_ns,0.145049
-azi_top,synth_cells,81160
-azi_top,timed_endpoints,108885
-azi_top,wire_length_um,7.28669e+06
+azi_top,power_mw,211.99
+azi_top,setup_slack_ns,0.150186
+azi_top,synth_cells,79546
+azi_top,timed_endpoints,103637
+azi_top,wire_length_um,7.14767e+06
 azi_top_eco,bench_compute_cycles,2865
 azi_top_eco,bench_compute_cycles_allowed,2865
 azi_top_eco,bench_solver_table_cycles,27438
