@@ -484,6 +484,88 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,988,755
      - 65.2% (top, routed)
+   * - 47
+     - release 1.3's RTL in a die of 2901.4 x 2231.9 um with 40.66 um channels,
+       the column's margins open
+     - placement to global route
+     - 0.255 placed; 0.187 global route
+     - 0.000
+     - 0.073 global route
+     - 2,517, most under ``u_part0``
+     - not routed
+     - 2,142,541
+     - 79.0% (placed)
+   * - 48
+     - the same with soft blockages over the column's margins, commit e63ee42
+     - flow, and sign-off's timing and power checks
+     - 0.138 routed; 0.159 sign-off
+     - 0.000
+     - 0.052 routed; 0.047 sign-off
+     - 70
+     - 0
+     - 2,005,714
+     - 73.9% (top, routed)
+   * - 49
+     - run 48 with slew and capacitance repair margins of 0 at the top
+     - flow
+     - 0.247 routed
+     - 0.000
+     - 0.026 routed
+     - 39
+     - 0
+     - 1,999,980
+     - 73.7% (top, routed)
+   * - 50
+     - release 1.4's RTL at placement density 0.85
+     - flow, stopped at the finish stage
+     - -0.159 routed (-0.176 before the ECO stage)
+     - -1.772
+     - 0.050 routed
+     - not kept
+     - 0
+     - not measured
+     - not measured
+   * - 51
+     - run 50 with synthesis keeping the best of four draws, both levels
+     - flow
+     - 0.131 routed
+     - 0.000
+     - 0.049 routed
+     - 1,363, over the solver's lanes
+     - 0
+     - not measured
+     - not measured
+   * - 52
+     - run 51 at placement density 0.80
+     - placement to global route
+     - 0.097 global route
+     - 0.000
+     - 0.059 global route
+     - 680
+     - not routed
+     - not measured
+     - not measured
+   * - 53
+     - release 1.4's RTL at placement density 0.80, commit 9c5f418
+     - flow, and sign-off's timing and power checks
+     - 0.231 routed; 0.243 sign-off
+     - 0.000
+     - 0.049 routed; -0.040 sign-off, shift mode, ``scan_in[15]``
+     - 29
+     - 0
+     - 1,912,969
+     - 70.5% (top, routed)
+   * - 54
+     - run 53 with the top's inputs under case analysis behind
+       ``sg13g2_dlygate4sd3_1``, commit fe245e8
+     - flow, and sign-off's timing and power checks
+     - 0.147 routed; 0.150 sign-off
+     - 0.000
+     - 0.032 routed; 0.043 sign-off
+     - 44
+     - 0
+     - 1,926,456
+     - 71.0% (top, routed)
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
