@@ -38,7 +38,10 @@ Release 1.4 gives back 5% of the die at release 1.3's function, clocks,
 pins by edge, limits and throughput, so its plan went through a review of
 the same kind, which found A1 to A4. A3 is a case that the design already
 handles. Their covers are the area breakdown of release 1.3 (run 46), the
-floorplan of release 1.4 (run 48) and the release 1.4 sign-off.
+floorplan of release 1.4 (run 48) and the release 1.4 sign-off. The
+top's RTL changes of release 1.4 then went through a review of the same
+kind, which traced the credit loop, every write of a settings bank and the
+weight table's writes cycle by cycle against the RTL and found V1.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +431,18 @@ floorplan of release 1.4 (run 48) and the release 1.4 sign-off.
      - run 46 measured channels of 59.56 um and margins of 30.24 and
        21.08 um. Run 48 is built with channels of 40.66 um and margins of
        30.24 and 19.68 um, as derived
+   * - V1
+     - The specification's section Clock gating said that every gated
+       register keeps its condition in its own process. The merger FIFO's
+       entries, the sequencer's command registers and the back
+       substitution's load group load on their gated clock alone, so with
+       ``scan_en`` high or an entry's enable stuck open an entry reloads in
+       every cycle.
+     - low
+     - The sentence now covers the registers of the section's table and
+       names the three groups that load on the gated clock alone. Hold
+       conditions in those processes would cost about 1,900 multiplexers.
+     - the specification, section Clock gating, and the mutant check
+     - fixed in the specification. None of the three groups had changed
+       its gating in release 1.4 but the FIFO's depth
+
