@@ -150,12 +150,12 @@ The stages do the following.
   pin, buffers the ports (keeping the input buffers at the top), repairs
   slew, capacitance and fanout, legalizes, and repairs setup to the place
   margin of the stage table.
-* The clock tree stage puts a delay cell before each input under case
-  analysis, builds the tree of the level's root, tree and leaf buffers from
-  the kit's list with the leaves aimed at the clock slew setting, reads the
-  constraints again with propagated clocks, removes ladders of repair
-  buffers, and repairs electrical limits and setup at its margin, at both
-  corners. Hold is repaired in two passes: the SRAM inputs first to their
+* The clock tree stage puts a delay cell (``case_port_delay_cell``) before
+  each input under case analysis, builds the tree of the level's root, tree
+  and leaf buffers from the kit's list with the leaves aimed at the clock
+  slew setting, reads the constraints again with propagated clocks,
+  removes ladders of repair buffers, and repairs electrical limits and
+  setup at its margin, at both corners. Hold is repaired in two passes: the SRAM inputs first to their
   own margin, with every register out of the hold checks for that pass,
   then every endpoint to the hold margin.
 * Global route routes, repairs on the global routes at its margin, with hold
@@ -355,6 +355,12 @@ A functional ECO, when there is one, adds ``make eco``, its sign-off run and
 the same project checks on the ECO's build folder.
 
 The design is signed off when one such run passes every step.
+
+Run 55, ``make signoff SIGNOFF_RECORD=1`` on a clean checkout of commit
+fe245e8 with an empty build folder, passed every step in 66 min 46 s. The
+flow took 385 s, the partition's sign-off run 365 s and the top's 3,050 s,
+and the project's checks 205 s together, of which the floorplan step took
+100 s.
 
 Restarting a stage
 ------------------
@@ -628,8 +634,10 @@ stage to sign-off among the endpoints within 0.5 ns above the margin. The
 table gives run 33, before the corner scaling (record RC correlation, stage
 margins and broadcast stages), run 36, with it (record Corner RC,
 register names and pin pitch), run 40, release 1.1 with its spare cells
-(record Whole sign-off of release 1.1), and run 45, release 1.3 (record
-Release 1.3, power recovery).
+(record Whole sign-off of release 1.1), run 45, release 1.3 (record
+Release 1.3, power recovery), and run 55, release 1.4 (record Release 1.4,
+area recovery). Run 55 rebuilt the partition of run 45 byte for byte and
+measured the same losses in it.
 
 .. list-table::
    :header-rows: 1
@@ -641,13 +649,15 @@ Release 1.3, power recovery).
      - Largest loss, run 36 (ns)
      - Largest loss, run 40 (ns)
      - Largest loss, run 45 (ns)
-     - Escapes, runs 33, 36, 40 and 45
+     - Largest loss, run 55 (ns)
+     - Escapes, runs 33, 36, 40, 45 and 55
    * - azi_part
      - place
      - 0.00
      - 0.308
      - -0.032
      - 0.032
+     - -0.012
      - -0.012
      - 0
    * - azi_part
@@ -657,6 +667,7 @@ Release 1.3, power recovery).
      - 0.005
      - 0.028
      - -0.006
+     - -0.006
      - 0
    * - azi_part
      - global_route
@@ -664,6 +675,7 @@ Release 1.3, power recovery).
      - 0.153
      - 0.016
      - 0.010
+     - 0.014
      - 0.014
      - 0
    * - azi_part
@@ -673,6 +685,7 @@ Release 1.3, power recovery).
      - 0.011
      - 0.010
      - 0.011
+     - 0.011
      - 0
    * - azi_top
      - place
@@ -681,6 +694,7 @@ Release 1.3, power recovery).
      - 0.150
      - 0.221
      - 0.143
+     - 0.115
      - 0
    * - azi_top
      - cts
@@ -689,6 +703,7 @@ Release 1.3, power recovery).
      - 0.428
      - 0.581
      - 0.379
+     - 0.460
      - 0
    * - azi_top
      - global_route
@@ -697,6 +712,7 @@ Release 1.3, power recovery).
      - 0.297
      - 0.623
      - 0.249
+     - 0.205
      - 0
    * - azi_top
      - route
@@ -705,25 +721,33 @@ Release 1.3, power recovery).
      - 0.009
      - 0.033
      - 0.051
+     - 0.034
      - 0
 
 With the corner scaling, the route stage's extraction reads the endpoints
 near its margin within 0.011 ns of sign-off in the partition and 0.009 ns at
-the top, so the route margin covers the loss from route to sign-off at both
-levels. Since the ECO stage repairs the routed database to that margin, an
-endpoint that an earlier stage leaves short is judged again on the routed
-layout before sign-off. The repair can stop short of the margin, however.
+the top (run 36), and within 0.011 and 0.034 ns in run 55, so the route
+margin covers the loss from route to sign-off at both levels. Since the
+ECO stage repairs the routed database to that margin, an endpoint that an
+earlier stage leaves short is judged again on the routed layout before
+sign-off. The repair can stop short of the margin, however.
 At run 36 the top's ECO stage ended at 0.081 ns of setup slack in the flow's
 extraction, under its route margin of 0.10 ns, and sign-off read 0.130 ns.
 At run 40 it ended at 0.059 ns, and sign-off read 0.068 ns. At run 45,
-release 1.3, it ended at 0.149 ns, and sign-off read 0.145 ns.
+release 1.3, it ended at 0.149 ns, and sign-off read 0.145 ns. At run 55,
+release 1.4, the routed database read 0.147 ns of setup and 0.032 ns of
+hold in the flow's extraction, so the stage had nothing to repair, and
+sign-off read 0.150 ns.
 
 In the partition every loss from an earlier stage lies within its margin.
 At the top, placement, the tree and global route lose more than their
-margins up to release 1.1, and placement and the tree still do at release
-1.3, where global route loses 0.249 ns against its 0.25 ns margin. The losses come from single long solver nets that detailed routing
-lengthens. Over a sample of 4,869 nets of the routed top the global-route
-estimate of wire capacitance is within 3.2% of extraction, and within 2.2%
+margins up to release 1.1, and placement and the tree still do at releases
+1.3 and 1.4, where global route loses 0.249 and 0.205 ns against its
+0.25 ns margin. The losses come from single long solver nets that detailed
+routing lengthens, and at release 1.4 placement's largest loss is on the
+weight table's read path (``u_weight_table.capture[150]``). Over a sample
+of 4,869 nets of the routed top the global-route estimate of wire
+capacitance is within 3.2% of extraction, and within 2.2%
 over 402 solver nets, but the five nets of one solver path read 20 to 70%
 more after routing. Such a spread is not a bias that the layer table could
 take out. Run 35 raised the top's placement and global-route margins to 0.15
@@ -840,10 +864,17 @@ Placement and repair
      - Value
      - Reason
    * - ``place_density``
-     - 0.70 / 0.85
+     - 0.70 / 0.80
      - partition: the placer's default. Top: at 0.88 the solver's rows held
-       more pins than global routing had tracks for, and 0.80 spread the
-       solver and lengthened the clock tree (runs 17 and 19)
+       more pins than global routing had tracks for (runs 17 and 19). In
+       release 1.4's smaller strip the new netlist at 0.85 missed setup by
+       0.159 ns at the finish stage (run 50), and with synthesis keeping
+       the best of four draws it overflowed global routing by 1,363 tracks
+       where the solver's lanes meet the broadcast registers (run 51). At
+       0.80 the lanes spread, global routing overflowed by 29 tracks and
+       the finished database met 0.231 ns (run 53), for a longer clock tree
+       (flat insertion with the flow's extraction 4.62 ns against 4.16 ns in
+       run 48)
    * - ``place_seed``
      - 1
      - the placer's default
@@ -969,7 +1000,18 @@ Clock tree
    * - ``port_delay_cell``
      - ``sg13g2_dlygate4sd1_1``
      - a plain ``sg13g2_buf_2`` before ``scan_in[7]`` left 9 ps of shift
-       hold, and the delay cell leaves at least 86 ps on every scan input
+       hold, and the delay cell leaves at least 86 ps on every scan input.
+       Every chain ends in this cell at both levels
+   * - ``case_port_delay_cell``
+     - ``sg13g2_dlygate4sd1_1`` / ``sg13g2_dlygate4sd3_1``
+     - the cell put before each input under case analysis. Hold repair
+       never sees those paths, because the flow's constraints hold the
+       inputs constant. At the top a chain head behind a scan input can
+       stand on a later clock leaf than the register that the input budget
+       follows, and behind a ``sg13g2_dlygate4sd1_1`` ``scan_in[15]`` missed
+       shift-mode hold by 0.040 ns at the fast corner (run 53). With the
+       larger cell the top's worst hold at sign-off is 0.043 ns (runs 54
+       and 55). The partition keeps ``port_delay_cell``
    * - ``stage_setup_margin``, cts
      - 0.25 ns
      - section Stage margins
@@ -1041,7 +1083,7 @@ design's outline (``partition_size``, ``top_size``, ``partition_origin``,
 ``pin_pitch_tracks``, ``place_density``, ``keep_pin_buffers``,
 ``scan_chains``, ``stage_setup_margin``, ``clock_buffer_distance`` and
 ``layer_adjustments``, and at the top ``sram_capture_fixed``,
-``clock_cluster_diameter``,
+``case_port_delay_cell``, ``clock_cluster_diameter``,
 ``clock_tree_buffers``, ``clock_leaf_buffer`` and ``clock_root_buffer``,
 which replace the generic values. Every stage's content stamp includes all
 three files, and the split left the rebuilt layouts of both levels

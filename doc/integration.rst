@@ -2,18 +2,19 @@ Kuchipudi-AZI integration
 =========================
 
 Kuchipudi-AZI is delivered to the chip as one hard block, ``azi_top``, with
-its four partitions and all 25 SRAMs inside. Its outline is 2977 x 2290 um
-(6,817,330 um2), derived at RTL freeze from the measured cell area as the
-specification describes (section Outline at RTL freeze). Every pin lies on the
+its four partitions and all 25 SRAMs inside. Its outline is 2901.4 x
+2231.9 um (6,475,635 um2), 5% under the outline derived at RTL freeze
+(specification, section Area recovery outline). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
-routes no wire across it. Release 1.3 is the layout of run 45 of the runs
-table, which ``make signoff`` built from a clean checkout of commit 409199b
-and which signed off at both levels. It has release 1.2's function with
-less power (section Release 1.3 below). Releases 1.1 and 1.2 (runs 40 and
-42) build from commit 2d1c281, and release 1.0 (run 37) from commit
-eb309e0. Each measured figure below names the run that gave it. Figures of
-run 40 stand where run 45 did not measure them again, and their sections
-say so.
+routes no wire across it. Release 1.4 is the layout of run 55 of the runs
+table, which ``make signoff`` built from a clean checkout of commit fe245e8
+and which signed off at both levels. It has release 1.3's function in a
+smaller die (section Release 1.4 below), and its partition is release 1.3's
+(run 45), byte for byte. Release 1.3 builds from commit 409199b, releases
+1.1 and 1.2 (runs 40 and 42) from commit 2d1c281, and release 1.0 (run 37)
+from commit eb309e0. Each measured figure below names the run that gave it.
+Figures of runs 40 and 45 stand where run 55 did not measure them again,
+and their sections say so.
 
 Clocks and resets
 -----------------
@@ -39,8 +40,8 @@ Clocks and resets
      - Asserted at any time, released at any time
 
 ``core_clk`` enters on the south edge at x = 7.68 um (Metal4) and
-``ingest_clk`` on the north edge at x = 2169.6 um (Metal4), as placed in run
-36 and unchanged since. Inside the block the clock reaches every
+``ingest_clk`` on the north edge at x = 2131.68 um (Metal4), as placed in
+run 55. Inside the block the clock reaches every
 register and SRAM clock pin of both levels as follows, in flat timing with
 sign-off's extraction of both levels (rising edge, 5% late derate). The
 earliest arrival is the latest less the skew.
@@ -55,31 +56,31 @@ earliest arrival is the latest less the skew.
      - Run
    * - ``core_clk``
      - slow
-     - 4.156 / 4.660
-     - 0.503
-     - 45
+     - 4.023 / 4.597
+     - 0.574
+     - 55
    * - ``core_clk``
      - fast
-     - 1.646 / 1.871
-     - 0.224
-     - 45
+     - 1.595 / 1.841
+     - 0.246
+     - 55
    * - ``ingest_clk``
      - slow
-     - 1.476 / 1.564
-     - 0.088
-     - 45
+     - 1.457 / 1.538
+     - 0.082
+     - 55
    * - ``ingest_clk``
      - fast
-     - 0.606 / 0.678
-     - 0.072
-     - 45
+     - 0.589 / 0.665
+     - 0.075
+     - 55
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew at the slow corner.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, which the top's sign-off of run 40 gave as follows in the
-functional mode (not measured again for release 1.3, whose core_clk tree
-is up to 0.8 ns longer).
+functional mode. They were not measured again for releases 1.3 and 1.4,
+whose core_clk trees are up to 0.8 ns longer.
 
 .. list-table::
    :header-rows: 1
@@ -188,23 +189,21 @@ The views are written from the flow's extraction, not sign-off's, so they
 are estimates (section Estimates). The constraints of both levels leave the
 input driving cell out while the views are written, since the view writer
 would count it into every arc, so the chip counts its own driver once. The
-top's constraints do so from run 36 on, so the release's views (run 40)
-leave it out. The top's views written before, among them those of run 34 in
-the record "Accuracy of the timing models and the hand-off views", hold an
-``sg13g2_buf_4`` driver in each input arc, which makes setup at the block's
-inputs pessimistic and hold optimistic by about that buffer's delay. This
-was not measured.
+top's constraints do so from run 36 on, so the views of every release,
+those of run 55 among them, leave it out. The top's views written before,
+among them those of run 34 in the record "Accuracy of the timing models and
+the hand-off views", hold an ``sg13g2_buf_4`` driver in each input arc,
+which makes setup at the block's inputs pessimistic and hold optimistic by
+about that buffer's delay. This was not measured.
 
 Pins and supplies
 -----------------
 
 From release 1.4 the block's outline is 2901.4 x 2231.9 um (6,475,635 um2,
-1.30:1), with its origin at the south-west corner (run 48). Every pin keeps
+1.30:1), with its origin at the south-west corner (run 55). Every pin keeps
 its edge, as the table below gives it. ``core_clk`` enters at (7.68, 0) um
 on Metal4, at the south-west corner, and ``ingest_clk`` at the middle of the
-east strip on the north edge (x = 2131.68 um in run 48). Positions along an
-edge in the generated tables further below are those of the earlier
-outline of 2977 x 2290 um.
+east strip on the north edge (x = 2131.68 um in run 55).
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +227,7 @@ outline of 2977 x 2290 um.
    * - West and east
      - ``VDD`` and ``VSS`` strap ends on TopMetal2
 
-The tables below are generated from the routed top's DEF of run 40 by
+The tables below are generated from the routed top's DEF of run 55 by
 ``make pin-table`` (``scripts/pin_table.tcl``), and the pins are placed by the
 floorplan script from the port names. Both clocks and the scan ports of the
 top's chains are placed one by one first, and the script excludes a stretch
@@ -258,21 +257,21 @@ own supply pins at the power of the workload run at the typical corner.
 
    * - Level
      - Limit
-     - VDD, run 45
-     - VSS, run 45
+     - VDD, run 55
+     - VSS, run 55
    * - ``azi_part``, from its TopMetal1 pins, at 35.85 mW
      - 1.5%
      - 0.068%
      - 0.055%
-   * - ``azi_top``, from its TopMetal2 strap ends, at 213.2 mW
+   * - ``azi_top``, from its TopMetal2 strap ends, at 211.99 mW
      - 1.5%
-     - 0.082%
-     - 0.064%
+     - 0.068%
+     - 0.067%
 
 The block thus claims the whole 3% from its strap ends inward, and any drop
 in the chip's grid up to those ends is outside that share and must be
-budgeted by the chip. The drop measured inside the block is at most 0.15%
-(``VDD``, both levels of run 45 added), so a chip that holds 3% end to end
+budgeted by the chip. The drop measured inside the block is at most 0.14%
+(``VDD``, both levels of run 55 added), so a chip that holds 3% end to end
 can give its own grid the rest once it accepts the measured figure in place
 of the block's budget. The drop is static only.
 Dynamic drop and current density were not judged.
@@ -322,7 +321,7 @@ sign-off's corners. The views are built and not committed.
      - ``make final-part``, ``make final-top`` (``flow/finish.tcl``)
      - Sign-off's equivalence check against the synthesized netlist, and
        ``make equiv`` against the RTL, which runs in CI and as a step of
-       ``make signoff``. Both passed at both levels in run 40
+       ``make signoff``. Both passed at both levels in run 55
    * - SPEF for each extraction corner of sign-off
      - ``<level>_slow_1p08V_125C.spef``, ``<level>_typ_1p20V_25C.spef``,
        ``<level>_fast_1p32V_m40C.spef``
@@ -342,11 +341,30 @@ sign-off's corners. The views are built and not committed.
 Both levels hold groups of spare cells in their base layers, so that a
 functional change after the base masks can be made in metal alone
 (specification, section Spare cells). The partition holds 15 groups of 17
-cells and the top 135, and ``get_cells spare_*`` finds every spare cell in
-the netlists and databases. The spare gates have their inputs tied and their
+cells and the top 138 (run 55, 135 in release 1.3), and ``get_cells
+spare_*`` finds every spare cell in the netlists and databases. The spare
+gates have their inputs tied and their
 outputs open, so a netlist check of the chip will report their outputs as
 unloaded. The spare flops take the clock tree and are stitched into the scan
 chains (section Scan).
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3 in a smaller die, with the same function,
+clocks, port budgets and partition. Its outline is 2901.4 x 2231.9 um
+against release 1.3's 2977 x 2290 um. Every pin keeps its edge, and only
+the positions along each edge moved (section Pins and supplies).
+``core_clk`` still enters at the south-west corner, at (7.68, 0) um. The
+top's RTL holds 874 fewer flip-flops, and the benches' cycle counts are
+unchanged. The block's power at the typical corner with the workload run is
+211.99 mW, with each partition counted at the 35.85 mW of its own run
+(run 55), against 213.2 mW in release 1.3. The top's inputs that the
+functional constraints hold by case analysis now enter through an
+``sg13g2_dlygate4sd3_1`` in place of an ``sg13g2_dlygate4sd1_1`` (section
+Scan). The top's LEF abstract and timing views are written again from run
+55's layout and replace release 1.3's. The partition's layout and views
+are those of run 45.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -399,7 +417,8 @@ the hand-off views"). On the build of run 40 every figure was equal in both
 modes at both levels (the top's functional mode had 0.059 ns of setup and
 0.129 ns of hold slack and no negative slack), and each copy without
 reference pins gave other figures (the top's functional setup fell to
--2.714 ns).
+-2.714 ns). ``make handoff`` has not been run on release 1.4's build (run
+55), so the read-back was not made again for it.
 
 On the build of run 40 ``make model-accuracy`` measured the Liberty views
 against netlist timing of the same layout with sign-off's extraction, in
@@ -407,7 +426,12 @@ the functional mode. The partition's views were compared with the
 partitions as netlists at every partition pin, and the top's views with the
 top's netlist at every port. The table gives the range of the difference in
 slack, model minus netlist, in ns, so a positive figure is an optimistic
-model.
+model. The table was not measured again for release 1.4 (run 55). On run
+45's build, release 1.3, the top's views read 4.2 ns (slow) and 1.7 ns
+(fast) more setup slack at ``core_rst_n`` than the netlist, every other port
+within +0.183 and -0.213 ns, and the partition's views, which release 1.4
+keeps, within +0.029 and -0.116 ns (the release notes, section Release
+1.3).
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +499,8 @@ The Liberty files keep the library names that they were written with
 abstracts, and are estimates (section Estimates). The SRAMs' fast views are
 characterised at -55 C, not at the fast corner's -40 C. The top's views of
 run 34 were written with the constraints' input driving cell counted into
-their arcs, and those of runs 37 and 40 without it (section Timing views). The
+their arcs, and those of run 37 and every later release without it
+(section Timing views). The
 merged top GDS holds two different cells named ``RM_IHPSG13_1P_ROWDEC6``
 from the two SRAM layouts, the second renamed ``RM_IHPSG13_1P_ROWDEC6$1``,
 so a chip merge that binds cells by name must keep them apart.
@@ -571,10 +596,10 @@ Scan
 
 The block has full scan with separate chains for each clock. All 52 chains are
 reached through the top's ports. A partition's chains pass through the top on
-wire and buffers only. Every one of the 23,764 scan flops (17,736 of the top
-and 1,507 in each partition, the spare flops included) is on a chain, as
-the scan shift check found in run 40. The chain lengths below are those
-that the check traced on the routed netlists of run 40. Every chain ends in
+wire and buffers only. Every one of the 22,925 scan flops (16,865 of the top
+and 1,515 in each partition, the spare flops included) is on a chain, as
+the scan shift check found in run 55. The chain lengths below are those
+that the check traced on the routed netlists of run 55. Every chain ends in
 a port delay cell (``sg13g2_dlygate4sd1_1``) ahead of the buffer that drives
 its scan output, which holds the output in the shift mode.
 
@@ -590,25 +615,25 @@ its scan output, which holds the output in the shift mode.
    * - 0 to 15
      - ``core_clk``
      - top
-     - 961 to 962
+     - 906 to 907
      - south, east of the kernel table
      - north
    * - 16 to 19
      - ``ingest_clk``
      - top
-     - 588 to 589
+     - 589 to 590
      - north
      - north
    * - 20 to 27
      - ``core_clk``
      - ``u_part0``
-     - 188 to 189
+     - 189 to 190
      - south, at the east end of the partition column
      - south, at the east end of the partition column
    * - 20 + 8p to 27 + 8p, p = 1 to 3
      - ``core_clk``
      - ``u_part1`` to ``u_part3``
-     - 188 to 189
+     - 189 to 190
      - west, in the channel below partition p
      - west, in the channel below partition p
 
@@ -660,7 +685,7 @@ constraints bound the resets to half a shift period for that reason.
 Capture cycles are applied with ``scan_en`` low at the shift frequency. The
 SRAMs are not tested by scan, and the registers that take an SRAM's read data
 capture an unknown value unless every SRAM has been read once before the
-capture. The scan shift check of run 40 counted 1,184 such bits in the
+capture. The scan shift check of run 55 counted 1,184 such bits in the
 routed top, 192 in each partition and 416 at the top, and the tester must
 mask them. Run 28 found the same count and placed 384 of the top's bits in
 the weight table's capture registers and 32 in the solver's kernel data
@@ -670,13 +695,17 @@ register.
 and ``make xprop-sim`` checks that no control output of the routed top is
 unknown after reset. Both were first run on the routed netlists of run 28
 (record Scan shift and four-state runs of the routed netlists), both passed
-on those of run 40 in ``make signoff``, and CI runs them on every routed
+on those of run 55 in ``make signoff``, and CI runs them on every routed
 build. They run without cell delays, make one capture only, and never
 combine ``test_mode`` with a reset, so the reset bypass is not simulated.
-Shift timing is judged by sign-off's shift mode. In run 40 the top's hold
-slack over both modes and all corners is at least 0.048 ns (functional mode,
-fast corner) and 0.068 ns in the shift mode, and flat timing across both
-levels gives 0.053 ns of hold in the shift mode at the fast corner. The
+Shift timing is judged by sign-off's shift mode. In run 55 the top's hold
+slack over all corners is at least 0.043 ns in either mode, at the fast
+corner, and flat timing across both levels gives 0.043 ns of hold in the
+shift mode at the fast corner. From release 1.4 the delay cell that the top
+puts before each input under case analysis is an ``sg13g2_dlygate4sd3_1``.
+Behind an ``sg13g2_dlygate4sd1_1``, ``scan_in[15]`` missed shift-mode hold
+by 0.040 ns at the fast corner (run 53), because its chain head stood on a
+later clock leaf than the register that the input budget follows. The
 project delivers no test patterns and no fault coverage figure.
 
 SRAM test pins
@@ -717,7 +746,8 @@ follows, so none of them reaches a pin of the block.
 
 The ties are made by the kit's tie cells, which synthesis and the repair after
 placement put in, and every spare group holds four more (1,916 tie cells in
-the top after placement in run 40, 540 of them in the spare groups). The
+the top after placement in run 40, 540 of them in the spare groups, not
+counted again for release 1.4). The
 block therefore has no memory test access. The SRAMs are neither on a chain
 nor reachable through their BIST ports, and a memory test has to run through
 the block's function.
@@ -725,13 +755,16 @@ the block's function.
 Sign-off
 --------
 
-Both levels of run 40, the layout of release 1.1, passed a whole sign-off
-run in ``make signoff`` (``SIGNOFF PASS``, 745 s for ``azi_part`` and
-6,113 s for ``azi_top``, excerpts in the runs folder). In ``azi_part`` 28
-checks passed and frozen, rebuilt, levels, goals, faults and record were not
-applicable. In ``azi_top`` 31 checks passed and frozen, rebuilt and record
-were not applicable. ``signoff run --release`` then passed at both levels at
-run 40's build (270 s for ``azi_part``, 2,319 s for ``azi_top``). Each level was timed in both modes at the
+Both levels of run 55, the layout of release 1.4, passed a whole sign-off
+run in ``make signoff`` (``SIGNOFF PASS``, 365 s for ``azi_part`` and
+3,050 s for ``azi_top``, excerpts in the runs folder), and the whole of
+``make signoff`` took 66 min 46 s. In ``azi_part`` 29 checks passed and
+frozen, rebuilt, levels, faults and record were not applicable. In
+``azi_top`` 31 checks passed and frozen, rebuilt and record were not
+applicable. ``signoff run --release`` on run 55's build is not yet
+recorded. It passed at both levels on run 45's build, release 1.3 (about
+225 s for ``azi_part`` and 1,710 s for ``azi_top``), and on run 40's,
+release 1.1 (270 s and 2,319 s). Each level was timed in both modes at the
 slow, typical and fast corners with sign-off's own extraction. The checks
 include the testbench on RTL and netlists, coverage, mutants, equivalence,
 the RTL check, crossings, placement, macros, grid, routing, antennas, power,
@@ -751,7 +784,7 @@ matters to it.
    * - The kit's extra DRC rules, in a release run
      - top
      - every whole run of the top runs them since release 1.1 (862 rules
-       and no marker in run 40, where the drc check took 5,936 s).
+       and no marker in run 55, where the drc check took 2,950 s).
        ``signoff run --release`` leaves them out by its own rule over
        10,000 cells. The whole runs of release 1.0 left them out
        (``extra_rules = false``)
@@ -782,7 +815,7 @@ matters to it.
        0.002 um2), and fails on a copy with one gate area changed.
        ``test_mode`` has no load inside and no value. The top's antenna
        repair and sign-off's antenna check therefore judge each crossing net
-       whole (0 nets over a rule at either level in run 40), and the
+       whole (0 nets over a rule at either level in run 55), and the
        diodes that release 1.0 stood beside every partition pin are gone.
        The kit's KLayout antenna deck, in the stricter form that counts a
        driver joined only through a higher metal, was not run
@@ -790,18 +823,18 @@ matters to it.
      - top
      - the top times each partition by its Liberty view. ``make
        flat-timing`` times both levels flat at the slow and fast corners in
-       both modes with sign-off's extraction (setup 0.068 ns, hold 0.044 ns,
-       run 40). The typical corner and crosstalk were not timed flat
+       both modes with sign-off's extraction (setup 0.150 ns, hold 0.037 ns,
+       run 55). The typical corner and crosstalk were not timed flat
    * - A full proof in the RTL check
      - both levels
-     - in run 40, 17,172 of the top's 17,601 next states were proved and 429
-       of its 55,677 compare points rest on 64 random runs of 20,000 cycles,
-       which found no difference. In the partition 1,076 of 1,492 next
-       states were proved and 416 of its 5,381 compare points rest on 64
+     - in run 55, 16,305 of the top's 16,727 next states were proved and 422
+       of its 53,055 compare points rest on 64 random runs of 20,000 cycles,
+       which found no difference. In the partition 1,085 of 1,500 next
+       states were proved and 415 of its 5,405 compare points rest on 64
        random runs of its own, which found no difference. ``make equiv``
        proves both routed netlists equal to the RTL, with ``scan_en`` held
        low and the scan outputs left out, in CI and as a step of ``make
-       signoff``, and passed in run 40
+       signoff``, and passed in run 55
    * - Crossings in the shift mode
      - top
      - not searched. The shift mode's reset entry is listed with its reason
@@ -821,18 +854,18 @@ The following figures rest on an estimate and are marked so wherever they
 are used.
 
 * The Liberty views of both levels are written from the flow's extraction.
-  From run 34 on, and so in run 40, that extraction takes sign-off's
+  From run 34 on, and so in run 55, that extraction takes sign-off's
   capacitance scale at each corner (1.12 at the slow and 0.88 at the fast
   corner), but it is not sign-off's own extraction. Every figure that the
   chip computes with the views is an estimate. The top's
   views written before run 36 also count an ``sg13g2_buf_4`` driver into
   each input arc (section Timing views).
-* The top's sign-off slack in run 40 (setup 0.068 ns, hold 0.048 ns) times
-  the partitions by their views. The flat timing of run 40 with sign-off's
-  extraction of both levels (setup 0.068 ns, hold 0.044 ns) does not, and is
+* The top's sign-off slack in run 55 (setup 0.150 ns, hold 0.043 ns) times
+  the partitions by their views. The flat timing of run 55 with sign-off's
+  extraction of both levels (setup 0.150 ns, hold 0.037 ns) does not, and is
   the figure to use.
-* Power, 259.9 mW in run 40, is that of the workload run at the typical
-  corner without cell delays, with each partition counted at the 40.97 mW
+* Power, 211.99 mW in run 55, is that of the workload run at the typical
+  corner without cell delays, with each partition counted at the 35.85 mW
   of its own run.
 * The static drop is computed at that power with ideal supplies at every
   strap end.

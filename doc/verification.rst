@@ -994,9 +994,9 @@ did not judge them, and left them out of the insertion and skew figures, so
 pin without a clock now stops the run. Flat timing and the correlation check
 accept at most 16 loaded drivers without parasitics. Drivers whose net has
 no load are counted apart (``open_outputs``), since a wrong or foreign SPEF
-leaves thousands of loaded drivers unannotated. In the flat design of run 40
-these are the spare gates' 1,950 open outputs (600 in the four partitions,
-1,350 at the top) and one buffer without loads in each partition. The equivalence fault step covers the
+leaves thousands of loaded drivers unannotated. In the flat design of run 55
+these are the spare gates' 1,980 open outputs (600 in the four partitions,
+1,380 at the top) and one buffer without loads in each partition. The equivalence fault step covers the
 partition alone. At the top, changed gates ended with no answer rather than
 a difference (run record "Equivalence of the routed netlists to the RTL",
 section Bad inputs).
