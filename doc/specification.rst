@@ -559,7 +559,7 @@ through at most the enable logic and the address select.
 
 At the top the capture registers are placed and fixed by the floorplan
 (section Top strip). The weight table's read path then kept the following
-slack at the slow corner (run 48).
+slack at the slow corner (run 55).
 
 .. list-table::
    :header-rows: 1
@@ -569,11 +569,11 @@ slack at the slow corner (run 48).
    * - Placement
      - 0.255
    * - Global route
-     - 0.106
+     - 0.140
    * - Finished database, the flow's extraction
-     - 0.173
+     - 0.147
    * - Sign-off timing
-     - 0.159, the top's worst setup path
+     - 0.150, the top's worst setup path
 
 Floorplan
 ---------
@@ -888,16 +888,16 @@ routed levels and fails above 200 um.
      - 2,885 um2 (0.8% of the free area)
      - 129 um
    * - Top
-     - 114 by tile, 21 in the weight table
-     - 2,295
-     - 135
-     - 25,964 um2 (0.9% of the free area)
-     - 182 um placed, 189 um routed
+     - 117 by tile, 21 in the weight table
+     - 2,346
+     - 138
+     - 26,541 um2 (1.0% of the free area)
+     - 177 um placed and routed
 
-The figures are those of release 1.1 (run 40 of the runs table), placed and
-routed alike where one figure is given.
-The top's spare flops lengthen its ``core_clk`` chains from 954 to at most
-962 flops.
+The partition's figures are those of release 1.1 (run 40 of the runs
+table) and the top's those of release 1.4 (run 55), placed and routed alike
+where one figure is given. With its spare flops the top's ``core_clk``
+chains are at most 907 flops long.
 
 Pins
 ~~~~
@@ -1179,6 +1179,8 @@ top's cut of 26.0 mW, and the top's own logic must give the other 9.6 mW.
 Both budgets are goals in the levels' sign-off configurations. The
 breakdown of release 1.1's power by group, phase and unit is in the runs
 (run 43).
+Release 1.4 measures 35.85 mW for the partition and 211.99 mW for the top
+(run 55).
 
 Test
 ----
