@@ -566,6 +566,16 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,926,456
      - 71.0% (top, routed)
+   * - 55
+     - make signoff on a clean checkout of commit fe245e8
+     - whole sign-off, both levels
+     - 0.147 routed; 0.150 sign-off
+     - 0.000
+     - 0.032 routed; 0.043 sign-off
+     - 44
+     - 0
+     - 1,926,456
+     - 71.0% (top, routed)
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -774,6 +784,9 @@ Records
 * ``2026-12-24-area-breakdown.rst``: release 1.3's area by region, class,
   unit and storage group at both levels (run 46), from which release 1.4's
   savings are chosen.
+* ``2026-12-24-release-1.4.rst``: release 1.4's floorplan, the top's RTL
+  changes and the closure trials (runs 47 to 54), ``make signoff`` from a
+  clean checkout (run 55), and the release runs.
 * ``2026-12-22-scan-and-xprop.rst``: a shift through every scan chain of
   the routed partition (8 chains, 186 to 187 flops) and of the routed top (52
   chains, up to 954 flops) of run 28, and a four-state run of the routed top
