@@ -1,6 +1,231 @@
 Kuchipudi-AZI releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function, clocks, pins by edge, limits,
+throughput and power budgets in a die 5% smaller: 2901.4 x 2231.9 um
+(6,475,635 um2, 1.30:1) against release 1.3's 2977 x 2290 um
+(6,817,330 um2), under the goal of 6,476,463 um2 (specification, section
+Area recovery outline). It is a new build from RTL. The partition is
+release 1.3's, and its layout and views are the same byte for byte.
+
+Release 1.4 is signed off by ``make signoff`` on a clean checkout of commit
+fe245e8 with an empty build folder (run 55 of the runs table, record
+"Release 1.4, area recovery"), which gave SIGNOFF PASS for the partition
+and the top with the area goal and both power budgets as goals, and every
+project check passed on the same layout. ``signoff run --release`` then gave SIGNOFF PASS on run 55's build for the
+partition (30 checks, about 310 s, mutants 28 of 30 and 18 of 20 at the
+release bars) and for the top (32 checks, about 1,560 s), and ``make
+handoff`` wrote both levels' views there in 36 s without rebuilding a
+stage.
+
+What changed
+~~~~~~~~~~~~
+
+Each change was chosen from the area breakdown of release 1.3 (run 46,
+record "Area breakdown of release 1.3"). The strip runs over the whole die
+height, so the height came from where it costs the strip nothing, and the
+top's cells shrank where the specification's rates did not need them.
+
+* The channels between the partitions are 40.66 um in place of 59.56 um,
+  the north margin 19.68 um in place of 21.08 um, and soft placement
+  blockages cover the column's margins. The strip is 1539.16 um wide in
+  place of 1614.76 um.
+* The top's RTL holds 874 flip-flops and 5 clock gates fewer: the
+  sequencer reads the round's settings bank in place of a round copy, back
+  substitution drops two registers that no update reads, the weight table
+  writes each set as the solver offers it, and the merger's FIFO is written
+  from the result link registers and holds exactly its 15-cycle credit
+  loop (specification, sections Sequencer and weight broadcast and
+  Merger). The outputs, their order and every bench figure are unchanged.
+* The weight and kernel tables' read capture flops are placed and fixed by
+  the floorplan at their SRAM pins (specification, section Top strip).
+* The top places at a density of 0.80 in place of 0.85, and its inputs
+  under case analysis stand behind a ``sg13g2_dlygate4sd3_1`` (flow
+  reference, sections Placement and repair and Clock tree).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are those of runs 45 and 46 (the same layout), and
+release 1.4's those of run 55. The partition's figures are the same in both
+releases.
+
+.. list-table:: Floorplan
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Die (um)
+     - 2977 x 2290
+     - 2901.4 x 2231.9
+   * - Die area (um2)
+     - 6,817,330
+     - 6,475,635
+   * - Partition outline (um)
+     - 1346.88 x 515
+     - 1346.88 x 515
+   * - Channels between partitions (um)
+     - 59.56
+     - 40.66
+   * - West, south and north margins (um)
+     - 15.36, 30.24, 21.08
+     - 15.36, 30.24, 19.68
+   * - Strip width (um)
+     - 1614.76
+     - 1539.16
+   * - Free area of the strip (um2)
+     - 2,881,398
+     - 2,621,441
+   * - Top's cells in the strip, routed
+     - 68.8% of its free area
+     - 73.2% of its free area
+   * - Top's cells, routed, over the whole free area
+     - 65.2%
+     - 71.0%
+   * - Global-route overflow, partition and top
+     - 0, 12
+     - 0, 44
+
+.. list-table:: Routed cell area by class (um2)
+   :header-rows: 1
+
+   * - Class
+     - Partition
+     - Top 1.3
+     - Top 1.4
+   * - Logic
+     - 112,175
+     - 528,685
+     - 516,400
+   * - Flip-flops
+     - 95,276
+     - 1,117,855
+     - 1,062,337
+   * - Clock gates
+     - 894
+     - 9,377
+     - 9,223
+   * - Tree buffers
+     - 6,407
+     - 73,255
+     - 71,320
+   * - Hold cells
+     - 5,432
+     - 27,789
+     - 15,060
+   * - Repair buffers
+     - 16,705
+     - 166,847
+     - 181,903
+   * - Repair gates
+     - 494
+     - 28,996
+     - 33,686
+   * - Spare cells
+     - 2,885
+     - 25,964
+     - 26,541
+   * - Tie cells
+     - 4,594
+     - 9,986
+     - 9,986
+   * - Total
+     - 244,862
+     - 1,988,755
+     - 1,926,456
+
+.. list-table:: Layout, power and timing
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top 1.3
+     - Top 1.4
+   * - Synthesized cells
+     - 13,450
+     - 81,160
+     - 79,546
+   * - Flip-flops (spare flops aside)
+     - 1,500
+     - 17,601
+     - 16,727
+   * - Wire length (m)
+     - 0.82
+     - 7.29
+     - 7.15
+   * - Clock buffers
+     - 566
+     - 5,148
+     - 4,801
+   * - Hold cells (hold repair)
+     - 692
+     - 3,458
+     - 1,868
+   * - Power, sign-off (mW)
+     - 35.85
+     - 213.23
+     - 211.99
+   * - Top's own cells (mW): clock network, sequential, combinational,
+       SRAMs, leakage
+     -
+     - 69.84: 16.38, 34.12, 16.14, 3.20, 0.027
+     - 68.61: 15.48, 33.93, 16.01, 3.20, 0.026
+   * - Setup and hold slack at sign-off (ns)
+     - 0.291, 0.037
+     - 0.145, 0.061
+     - 0.150, 0.043
+   * - Flat setup and hold (ns)
+     -
+     - 0.144, 0.037
+     - 0.150, 0.037
+   * - Flat core_clk insertion and skew (ns)
+     -
+     - 4.66, 0.503
+     - 4.60, 0.574
+   * - Static drop, VDD
+     - 0.068%
+     - 0.082%
+     - 0.068%
+   * - Longest scan chain (flops)
+     - 190
+     - 962
+     - 907
+
+The top's flip-flops fell by 55,518 um2. Its hold cells fell by half with
+the new placement and tree, and its repair buffers and gates rose by
+19,746 um2 in the denser strip. The top's power fell by 1.2 mW with the
+flip-flops.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The flat core_clk skew (0.574 ns) is within its 0.7 ns limit but above
+  the plan's aim of 0.3 ns, and rose from release 1.3's 0.503 ns with the
+  placement density of 0.80, which spreads the solver.
+* The top's placement and clock-tree stages lose 0.115 and 0.460 ns near
+  their margins of 0 and 0.25 ns (``make stage-margins``, run 55), with no
+  escape.
+* The top's timing views keep no bound on the reset inputs, and read 4.1
+  ns (slow) and 1.6 ns (fast) more setup slack at ``core_rst_n`` than the
+  netlist (``make model-accuracy`` on run 55's build). Every other port of
+  the top's views is within +0.155 and -0.188 ns of the netlist, and the
+  partition's views within +0.028 and -0.116 ns.
+* The lost reset of the partition's ``u_fetch.first_word_q`` survives the
+  partition benches; ``make mutant-proof`` proves it equal at the ports.
+* The partition keeps release 1.3's layout. About 12,000 um2 of its cells
+  (tie cells, hold cells at its pin registers and bank inputs, tree and
+  read-data buffers) could come out, which would narrow it by about 38 um
+  at 62% and widen the strip by as much, but that needs the partition laid
+  out and signed off anew (record "Release 1.4, area recovery").
+* The layout gives each tied SRAM pin a tie cell of its own (1,374 at the
+  top, 632 in the partition).
+* Release 1.3's limitations on the weight path, the ingest port register
+  and gated registers that hold across a reset still stand.
+
 Release 1.3
 -----------
 
