@@ -38,7 +38,7 @@ Release 1.4 gives back 5% of the die at release 1.3's function, clocks,
 pins by edge, limits and throughput, so its plan went through a review of
 the same kind, which found A1 to A4. A3 is a case that the design already
 handles. Their covers are the area breakdown of release 1.3 (run 46), the
-floorplan of release 1.4 (run 48) and the release 1.4 sign-off. The
+floorplan of release 1.4 (run 48) and the release 1.4 sign-off (run 55). The
 top's RTL changes of release 1.4 then went through a review of the same
 kind, which traced the credit loop, every write of a settings bank and the
 weight table's writes cycle by cycle against the RTL and found V1.
@@ -389,8 +389,8 @@ weight table's writes cycle by cycle against the RTL and found V1.
        the release 1.4 sign-off, and the floorplan check's aspect ratio
      - the floorplan of run 48 is 2901.4 x 2231.9 um, 6,475,635 um2 and
        1.3000:1. ``check-floorplan-fault`` fails the top widened to 2977 um
-       on its aspect ratio (1.3338:1). The goal is judged in the release 1.4
-       sign-off
+       on its aspect ratio (1.3338:1). The goal passed in the release 1.4
+       sign-off (run 55) at 6,475,635 um2
    * - A2
      - The plan's floorplan table still gives 2040 x 515 um partitions and a
        925 um strip (2.11 mm2), so the strip's loss could be read as 10 to
@@ -416,8 +416,8 @@ weight table's writes cycle by cycle against the RTL and found V1.
      - None in release 1.4. The design drops and flags such a group and
        remembers a select that arrives during solving (S1).
      - early_groups, unchanged and locked
-     - passed in release 1.3's sign-off (run 45). The design and the run
-       are unchanged
+     - passed in the sign-offs of release 1.3 (run 45) and release 1.4
+       (run 55). The run is unchanged
    * - A4
      - The plan's floorplan table gives 3 x 60 + 30 + 20 um of channels and
        margins, and its release 1.4 section 3 x 59.56 + 51.32 um. Both add

@@ -417,21 +417,20 @@ the hand-off views"). On the build of run 40 every figure was equal in both
 modes at both levels (the top's functional mode had 0.059 ns of setup and
 0.129 ns of hold slack and no negative slack), and each copy without
 reference pins gave other figures (the top's functional setup fell to
--2.714 ns). ``make handoff`` has not been run on release 1.4's build (run
-55), so the read-back was not made again for it.
+-2.714 ns). On the build of run 55, release 1.4, the read-back gave equal
+figures again in both modes at both levels (the top's functional mode had
+0.147 ns of setup and 0.161 ns of hold slack), and the copies without
+reference pins differed again (the top's functional setup fell to
+-3.566 ns). ``make handoff`` wrote both levels' views there in 36 s
+without rebuilding a stage.
 
-On the build of run 40 ``make model-accuracy`` measured the Liberty views
-against netlist timing of the same layout with sign-off's extraction, in
-the functional mode. The partition's views were compared with the
-partitions as netlists at every partition pin, and the top's views with the
-top's netlist at every port. The table gives the range of the difference in
-slack, model minus netlist, in ns, so a positive figure is an optimistic
-model. The table was not measured again for release 1.4 (run 55). On run
-45's build, release 1.3, the top's views read 4.2 ns (slow) and 1.7 ns
-(fast) more setup slack at ``core_rst_n`` than the netlist, every other port
-within +0.183 and -0.213 ns, and the partition's views, which release 1.4
-keeps, within +0.029 and -0.116 ns (the release notes, section Release
-1.3).
+On the build of run 55, release 1.4, ``make model-accuracy`` measured the
+Liberty views against netlist timing of the same layout with sign-off's
+extraction, in the functional mode. The partition's views were compared
+with the partitions as netlists at every partition pin, and the top's views
+with the top's netlist at every port. The table gives the range of the
+difference in slack, model minus netlist, in ns, so a positive figure is an
+optimistic model.
 
 .. list-table::
    :header-rows: 1
@@ -442,54 +441,55 @@ keeps, within +0.029 and -0.116 ns (the release notes, section Release
      - Setup
      - Hold
    * - Partition
-     - 921 partition pins
+     - 924 partition pins
      - slow
-     - -0.034 to +0.024
-     - -0.026 to +0.028
+     - -0.033 to +0.028
+     - -0.116 to +0.028
    * - 
      - 
      - fast
-     - -0.012 to +0.010
-     - -0.010 to +0.010
+     - -0.011 to +0.013
+     - -0.052 to +0.009
    * - Top
      - 399 ports, resets aside
      - slow
-     - -0.108 to +0.043
-     - -0.059 to +0.089
+     - -0.188 to +0.069
+     - -0.102 to +0.155
    * - 
      - 
      - fast
-     - -0.035 to +0.016
-     - -0.021 to +0.030
+     - -0.062 to +0.026
+     - -0.034 to +0.052
    * - Top
      - ``core_rst_n``
      - slow
-     - +3.436
+     - +4.082
      - 
    * - 
      - 
      - fast
-     - +1.442
+     - +1.617
      -
    * - Top
      - ``ingest_rst_n``
      - slow
-     - +1.151
+     - +1.313
      - 
    * - 
      - 
      - fast
-     - +0.479
+     - +0.530
      -
 
-The partition's largest differences are at its ``res_data[26]`` output,
-where at the slow corner the model reads setup 34 ps worse and hold 28 ps
-better than the netlist. Run 34 made the same comparison against the flow's
-own extraction, from which the views are written, and found both models
-within 11 ps (resets aside), so the differences come from the two
-extractions. The top's model reads the hold slack of its outputs up to 89 ps
-better than the netlist at the slow corner and 30 ps at the fast corner
-(run 40, both at the status outputs), which the chip should keep as
+The partition's largest setup differences are at its ``res_valid`` and
+``res_data`` outputs, where at the slow corner the model reads setup up to
+33 ps worse than the netlist, and its largest hold difference is at the
+``core_rst_n`` pins (116 ps worse). Run 34 made the same comparison against
+the flow's own extraction, from which the views are written, and found both
+models within 11 ps (resets aside), so the differences come from the two
+extractions. The top's model reads the hold slack of its outputs up to
+155 ps better than the netlist at the slow corner and 52 ps at the fast
+corner (run 55, both at ``status_solving``), which the chip should keep as
 margin. The reset inputs are bounded by ``set_max_delay
 -ignore_clock_latency``, which the model does not keep, so the chip must
 bound both resets itself and not take their slack from the model.
@@ -761,10 +761,10 @@ run in ``make signoff`` (``SIGNOFF PASS``, 365 s for ``azi_part`` and
 ``make signoff`` took 66 min 46 s. In ``azi_part`` 29 checks passed and
 frozen, rebuilt, levels, faults and record were not applicable. In
 ``azi_top`` 31 checks passed and frozen, rebuilt and record were not
-applicable. ``signoff run --release`` on run 55's build is not yet
-recorded. It passed at both levels on run 45's build, release 1.3 (about
-225 s for ``azi_part`` and 1,710 s for ``azi_top``), and on run 40's,
-release 1.1 (270 s and 2,319 s). Each level was timed in both modes at the
+applicable. ``signoff run --release`` passed at both levels on run 55's build
+(about 310 s for ``azi_part`` and 1,560 s for ``azi_top``), as it did on
+run 45's, release 1.3 (225 s and 1,710 s), and on run 40's, release 1.1
+(270 s and 2,319 s). Each level was timed in both modes at the
 slow, typical and fast corners with sign-off's own extraction. The checks
 include the testbench on RTL and netlists, coverage, mutants, equivalence,
 the RTL check, crossings, placement, macros, grid, routing, antennas, power,
