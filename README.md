@@ -13,50 +13,56 @@ range bins a beat.
 
 ![routed top level](runs/azi_top_routed.png)
 
-The routed top level of release 1.3 (run 45 of the runs table): the
+The routed top level of release 1.4 (run 55 of the runs table): the
 partition column on the west, the top's logic in the strip on the east, the
 weight table's four SRAM pairs on the east side and the kernel table at the
 south end.
 
 ## Status
 
-Release 1.3 (`doc/release.rst`) is closed: release 1.2's function with
-less power at the same clocks, outline, pins, floorplan, limits and
-throughput. `make signoff` on a clean checkout of commit 409199b with an
-empty build folder (run 45 of `runs/README.rst`, record
-`runs/2026-12-24-release-1.3.rst`, summary `runs/make-signoff-summary.txt`)
-passed in 62 minutes. `signoff run` gives SIGNOFF PASS for `azi_part` and
+Release 1.4 (`doc/release.rst`) is closed: release 1.3's function, clocks,
+pins by edge, limits, throughput and power budgets in a die 5% smaller,
+2901.4 x 2231.9 um (6,475,635 um2, 1.30:1) against release 1.3's 2977 x
+2290 um (6,817,330 um2). `make signoff` on a clean checkout of commit
+fe245e8 with an empty build folder (run 55 of `runs/README.rst`, record
+`runs/2026-12-24-release-1.4.rst`, summary `runs/make-signoff-summary.txt`)
+passed in 67 minutes. `signoff run` gives SIGNOFF PASS for `azi_part` and
 for `azi_top`, in both modes (func, shift) at the slow, typical and fast
-corners, with the kit's extra DRC rules in the top's run and both power
-budgets as goals: 35.85 mW for the partition against 36.87 mW, and 213.23
-mW for the top against 233.89 mW, each partition counted at its own run's
-figure. Release 1.1 took 40.97 and 259.88 mW. Every project check passed
+corners, with the kit's extra DRC rules in the top's run, the area goal of
+at most 6,476,463 um2 and both power budgets as goals: 35.85 mW for the
+partition against 36.87 mW, and 211.99 mW for the top against 233.89 mW,
+each partition counted at its own run's figure. Every project check passed
 on the same layout (flat timing with sign-off's extraction, RC
 correlation, stage margins, broadcast stages, scan shift through all 52
 chains, the four-state run, the floorplan checks with their faults, the
 partition abstract's antenna values and the equivalence of both routed
 netlists). `signoff run --release` gives SIGNOFF PASS at both levels on the
-same build, and `make handoff` writes release 1.3's views. The savings and
-their gains are in the release note; the breakdown of release 1.1 that
-chose them is run 43 (`runs/2026-12-23-power-breakdown.rst`).
+same build, and `make handoff` writes release 1.4's views.
 
-Release 1.3 carries release 1.2's change to `status_pivot` in `rtl/` and
-`model/`, and its bench runs `line_ends` and `pivot_kept` as release 1.2
-wrote them. Releases 1.1 and 1.2 build and sign off together from commit
-2d1c281, the last commit before that change, and release 1.0 from commit
-eb309e0.
+The savings were chosen from the area breakdown of release 1.3 (run 46,
+`runs/2026-12-24-area-breakdown.rst`). The die's height came from the
+channels between the partitions (59.56 to 40.66 um), derived in the
+specification (section Area recovery outline), and the top's RTL holds 874
+flip-flops fewer, where the specification's rates did not need them. The
+partition is release 1.3's, and its layout and views are unchanged byte
+for byte.
+
+Release 1.4 builds from commit fe245e8 or any later commit of this branch
+that leaves the flow, RTL and constraints as they are. Release 1.3 builds
+from commit 409199b, releases 1.1 and 1.2 together from commit 2d1c281, and
+release 1.0 from commit eb309e0.
 
 Open, each a row of `signoff/pending` under a key of the project's own,
 with its figure:
 
 * The top's placement and clock-tree stages lose more than their margins
-  near them (0.143 and 0.379 ns against 0 and 0.25 ns in run 45), on SRAM
-  reads and the partitions' reset links; no endpoint escapes.
-* The flat core_clk skew (0.503 ns in run 45) is within its 0.7 ns limit but
+  near them (0.115 and 0.460 ns against 0 and 0.25 ns in run 55), on SRAM
+  reads and the solver's back substitution; no endpoint escapes.
+* The flat core_clk skew (0.574 ns in run 55) is within its 0.7 ns limit but
   above the plan's aim of 0.3 ns.
 * The top's timing views keep no bound on the reset inputs, and are
-  optimistic there (4.2 ns at `core_rst_n`, slow corner, `make
-  model-accuracy` on run 45's build); the integration notes tell the chip
+  optimistic there (4.1 ns at `core_rst_n`, slow corner, `make
+  model-accuracy` on run 55's build); the integration notes tell the chip
   to bound them.
 * One mutant of the partition's draw survives, the lost reset of
   `u_fetch.first_word_q`. `make mutant-proof` proves it equal to the RTL
@@ -68,39 +74,40 @@ with its figure:
 
 ## Targets and results
 
-Figures come from run 45 (commit 409199b); later commits change documents,
-records and the cell-list script's text, and the model accuracy of the
-top's views was measured on run 45's build. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and the setup uncertainty, and hold at the
-fast corner, worst over both modes.
+Figures come from run 55 (commit fe245e8); later commits change documents,
+records and pictures only. The partition's figures equal run 45's, since its
+layout is the same. Timing is at the slow corner (1.08 V, 125 C) with 5%
+derates and the setup uncertainty, and hold at the fast corner, worst over
+both modes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Setup slack, partition | 0 or more | 0.291 ns | sign-off, extracted |
 | Hold slack, partition | 0 or more | 0.037 ns | sign-off, extracted |
-| Setup slack, top | 0 or more | 0.145 ns | sign-off, extracted, partition by its timing view |
-| Hold slack, top | 0 or more | 0.061 ns | sign-off, extracted |
-| Setup and hold, flat | 0 or more | 0.144 ns, 0.037 ns | `make flat-timing`, sign-off extraction |
-| Clock insertion delay | at most 5.1 ns | 4.66 ns | `make flat-timing` |
-| Clock skew | within 0.7 ns | 0.503 ns | `make flat-timing` |
-| Static IR drop | 1.5% a level | 0.068% partition, 0.082% top | sign-off |
+| Setup slack, top | 0 or more | 0.150 ns | sign-off, extracted, partition by its timing view |
+| Hold slack, top | 0 or more | 0.043 ns | sign-off, extracted |
+| Setup and hold, flat | 0 or more | 0.150 ns, 0.037 ns | `make flat-timing`, sign-off extraction |
+| Clock insertion delay | at most 5.1 ns | 4.60 ns | `make flat-timing` |
+| Clock skew | within 0.7 ns | 0.574 ns | `make flat-timing` |
+| Static IR drop | 1.5% a level | 0.068% partition, 0.068% top | sign-off |
+| Die area | at most 6,476,463 um2 (release 1.4) | 2901.4 x 2231.9 um, 6,475,635 um2, 1.30:1 (6,817,330 in release 1.3) | sign-off goal, floorplan check |
+| Outline | 1.3:1, at most 7 mm2 | as above | sign-off goal |
 | Power, partition | at most 36.87 mW (release 1.3) | 35.85 mW (40.97 in release 1.1) | sign-off, workload run, typical corner |
-| Power, top | at most 233.89 mW (release 1.3) | 213.23 mW (259.88 in release 1.1) | sign-off, workload run, partitions at their own figure |
+| Power, top | at most 233.89 mW (release 1.3) | 211.99 mW (213.23 in release 1.3) | sign-off, workload run, partitions at their own figure |
 | Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
 | Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
 | Partition throughput | as release 1.1 | 2,922 cycles for 2,000 results | partition bench, workload run |
-| Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.3, 196 | solver unit bench, RTL of commit 0a5e573 |
+| Solver interval and fill | at most 56 cycles a set, 200 cycles fill | 53.31, 196 | solver unit bench, commit fe245e8 |
 | Weight broadcast | 5 cycles, equal for the four partitions | 5, 5, 5, 5 | `make broadcast-stages` |
 | Partition utilization | 62% | 63.8% at placement (spare cells counted), 68.5% routed | floorplan check |
-| Outline | 1.3:1, at most 7 mm2 | 2977 x 2290 um, 6,817,330 um2, 1.30:1 | sign-off goal |
-| Channels between partitions | at most 60 um | 59.56 um | floorplan check |
-| Scan chains | at most 1000 flops | 190 (partition), 962 (top) | floorplan check, routed |
-| Spare groups | a group near every logic cell | 15 and 135, every logic cell within 129 and 165 um | floorplan check, routed |
+| Channels between partitions | at most 60 um | 40.66 um | floorplan check |
+| Scan chains | at most 1000 flops | 190 (partition), 907 (top) | floorplan check, routed |
+| Spare groups | a group near every logic cell | 15 and 138, every logic cell within 129 and 177 um | floorplan check, routed |
 | Partition size | 26,000 instances estimated | 13,450 cells at MAC_COLUMNS = 8 | sign-off |
-| Top size | 60,000 planned; sign-off allows 90,000 | 76,072 cells (buffers and ties aside); 81,160 synthesized | sign-off |
+| Top size | 60,000 planned; sign-off allows 90,000 | 79,546 synthesized; routed cells 1,926,456 um2, 71.0% of the free area | sign-off, floorplan check |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (partition; 28 and 18 at the release bars); 30 of 30, 20 of 20 (top) | sign-off |
 | Coverage | 90% lines and branches | 100% (partition), 98.1% lines, 94.4% branches (top) | sign-off |
-| RC correlation | mean delay within 5%, WNS within 0.2 ns | 0.45%, -0.028 ns (partition); 0.22%, -0.068 ns (top) | `make correlation` |
+| RC correlation | mean delay within 5%, WNS within 0.2 ns | 0.45%, -0.028 ns (partition); 0.24%, 0.026 ns (top) | `make correlation` |
 | Stage margins | no endpoint passes a stage's margin and fails sign-off | none at either level | `make stage-margins` |
 
 ## Using the repository
@@ -113,18 +120,18 @@ and constraint checks on the routed partition, the floorplan check on the
 placed and the routed levels with its fault step, the check of the
 partition abstract's antenna values, equivalence of the routed netlists,
 the scan shift and four-state runs of the routed netlists and the
-broadcast-stage count. CI took 547 s (9 minutes) on a clean clone of
-commit 409199b on this machine, and 525 s on one of commit f10cddc,
+broadcast-stage count. CI took 653 s (11 minutes) on a clean clone of
+commit fe245e8 on this machine, while a release sign-off ran beside it,
 against the requirements' aim of 30 minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
-levels, runs `signoff run` on the partition and then on the top (349 and
-2,850 s in run 45, most of the top's in the kit's extra DRC rules), and
+levels, runs `signoff run` on the partition and then on the top (365 and
+3,050 s in run 55, most of the top's in the kit's extra DRC rules), and
 then `make flat-timing` with sign-off's extraction, `correlation`,
 `stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`, the floorplan
 checks and their faults, `check-antenna-lef` and `equiv`. Each step writes
-one line in `build/signoff/summary.txt`; the whole run took 62 minutes in
-run 45. At commit 2d1c281 it also built and signed off release 1.2's ECO,
+one line in `build/signoff/summary.txt`; the whole run took 67 minutes in
+run 55. At commit 2d1c281 it also built and signed off release 1.2's ECO,
 and took 3 h 49 min in run 42 on a slower machine.
 `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` and
 `SIGNOFF_RELEASE=1` judges the release bars.
@@ -133,7 +140,9 @@ and took 3 h 49 min in run 42 on a slower machine.
 netlists, `make mutant-proof` proves the surviving mutants and every
 partition clock gate's enable tied open equal at the partition's ports, and
 `make power-breakdown` gives sign-off's power by group and unit at both
-levels, with the partition's bank-write phase and compute span apart. Single steps are `make kit`, `synth-part`, `place-part`,
+levels, with the partition's bank-write phase and compute span apart, and
+`make area-breakdown` the die by region and the cell area of both levels
+by class, unit and storage group. Single steps are `make kit`, `synth-part`, `place-part`,
 `cts-part`, `route-part`, `eco-part`, `gds-part`, `views-part`, the same for
 the top, `flat-timing`, `check-floorplan`, `check-routed`,
 `check-antenna-lef`, `picture`, `picture-routed`, `early`, `function`,
@@ -142,14 +151,15 @@ or some of its runs. Build output goes to `build/`.
 
 Each release builds from its own commit with `make flow`, or `make signoff`
 to sign it off again: release 1.0 from commit eb309e0, releases 1.1 and
-1.2 together from commit 2d1c281, and release 1.3 from commit 409199b or
-any later commit of this branch that leaves the flow, RTL and constraints
-as they are. There `make eco` first builds release 1.1
-and then applies the patches in `eco/` to a copy of the RTL, synthesizes it
-and connects the changed cone from spare cells in a copy of release 1.1's
-routed top, in `build/release-1.2/`, and `make signoff` builds and signs off
-both releases. On this branch `make eco` is the stage for the next
-metal-only change (flow reference, section Functional ECO).
+1.2 together from commit 2d1c281, release 1.3 from commit 409199b, and
+release 1.4 from commit fe245e8 or any later commit of this branch that
+leaves the flow, RTL and constraints as they are. At commit 2d1c281 `make
+eco` first builds release 1.1 and then applies the patches in `eco/` to a
+copy of the RTL, synthesizes it and connects the changed cone from spare
+cells in a copy of release 1.1's routed top, in `build/release-1.2/`, and
+`make signoff` builds and signs off both releases. On this branch `make
+eco` is the stage for the next metal-only change (flow reference, section
+Functional ECO).
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the sign-off command
 `signoff`, OpenROAD (pictures and the floorplan check), Verilator, Yosys
