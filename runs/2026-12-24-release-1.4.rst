@@ -9,8 +9,9 @@ chosen from the area record of release 1.3 (run 46,
 ``2026-12-24-area-breakdown.rst``). Runs 47 to 49 judged the new floorplan
 with release 1.3's RTL, runs 50 to 54 the top's new RTL in it, and run 55
 is ``make signoff`` on a clean checkout of commit fe245e8 with an empty
-build folder. The partition is release 1.3's, and every run built its
-final DEF byte for byte as run 45 did (SHA-256 9627c459...).
+build folder. The partition is release 1.3's, and every run but 51, which
+synthesized it anew, built its final DEF byte for byte as run 45 did
+(SHA-256 9627c459...).
 
 Floorplan
 ---------
@@ -29,10 +30,12 @@ the partition edges in place of 10 um. The specification, section Area
 recovery outline, gives the whole derivation, with the lower and the taller
 partition that were not taken and the SRAM halos.
 
-The expected loss of the strip was 0.26 mm2 of free area (7%), for the
+The expected loss of the strip was 0.26 mm2 (7% of the strip), for the
 top's cells at 72 to 74% of the strip's free area unless they shrank.
 Measured, the free area east of the column fell from 2,881,398 to
-2,621,441 um2 (-259,957 um2, 9.0%).
+2,621,441 um2 (-259,957 um2, 9.0% of that free area), and with the
+savings below the top's routed cells in the strip stand at 73.2% of it
+(68.8% in release 1.3).
 
 .. list-table:: Floorplan trials, release 1.3's RTL
    :header-rows: 1
