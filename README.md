@@ -120,9 +120,10 @@ and constraint checks on the routed partition, the floorplan check on the
 placed and the routed levels with its fault step, the check of the
 partition abstract's antenna values, equivalence of the routed netlists,
 the scan shift and four-state runs of the routed netlists and the
-broadcast-stage count. CI took 653 s (11 minutes) on a clean clone of
-commit fe245e8 on this machine, while a release sign-off ran beside it,
-against the requirements' aim of 30 minutes.
+broadcast-stage count. CI took 574 s (10 minutes) on a clean clone of
+commit d484f8a on this machine, and 653 s on one of commit fe245e8 while a
+release sign-off ran beside it, against the requirements' aim of 30
+minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (365 and
