@@ -329,7 +329,8 @@ check-routed: $(BUILD)/$(PART)/final.def $(BUILD)/$(TOP)/final.def
 	CHECK_DEF=$(BUILD)/$(TOP)/final.def CHECK_USED_SPARES=$(wildcard $(BUILD)/$(TOP)/functional_eco.txt) $(call check_floorplan,$(TOP))
 
 # The checker must refuse a placed partition whose first MX bank is turned to
-# R0, and one that has lost the spare groups of two tile columns.
+# R0, one that has lost the spare groups of two tile columns, and a placed top
+# widened to 1.334:1.
 check-floorplan-fault: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
 	mkdir -p $(BUILD)/ci
 	sed -f tests/cases/floorplan_flipped_bank.sed $< > $(BUILD)/ci/floorplan_flipped_bank.def

@@ -341,7 +341,7 @@ repair buffers each (mostly ``rebuffer*`` ``sg13g2_buf_8``), and the west
 margin 23 scan output buffers. Of the 114 tree buffers in the channels and
 the south margin, 26 are the leaves of the spare flops there (one of them
 also drives two of the top's flops), and 74 of the other 88 are
-single-load repeaters that lead to them. Besides the spare
+single-load repeaters that drive them. Besides the spare
 groups, the channels carry only these repeaters and a dozen repair buffers
 each, so their width is set by the wires that cross them and the scan ports
 at their west ends, not by cells.

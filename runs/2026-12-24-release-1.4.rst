@@ -22,7 +22,7 @@ die was therefore made as tall as the goal allows, 2901.4 x 2231.9 um
 (6,475,635 um2, 1.3000:1), and the partitions kept their 1346.88 x 515 um.
 The 58.1 um of height came from the channels, 59.56 to 40.66 um (a pitch of
 147 rows in place of 152), and the north margin, 21.08 to 19.68 um. A
-channel held only spare groups, the tree buffers that lead to their flops,
+channel held only spare groups, the tree buffers that clock their flops,
 a dozen repair buffers and, at its west end, one partition's 16 scan ports
 (run 46). At 40.66 um it keeps two halos and three rows, and the 16 scan
 pins take 27 um of it at four Metal3 tracks, so they now stand 2 um from
