@@ -60,7 +60,8 @@
       "+test=early_groups",
       "+test=line_ends",
       "+test=bad_packets",
-      "+test=pivot_kept"
+      "+test=pivot_kept",
+      "+test=clear_order"
     ]
   },
   "spec": "doc/specification.rst",

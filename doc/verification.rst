@@ -188,6 +188,14 @@ run's time, so the cases use as few fills as their checks allow.
      - After the ``CLEAR`` ``status_pivot`` is high and the other four
        sticky flags low, and after the core reset every flag is low
      - E1
+   * - clear_order
+     - ``+test=clear_order``
+     - A configuration packet whose ``CLEAR`` stands in pair 0 to 4, then
+       at once a header of another type, or a configuration packet with a
+       typed payload beat, each at six phases of ``ingest_clk``
+     - ``status_err_packet`` high 100 cycles later, since the malformed
+       packet follows the ``CLEAR`` in the stream
+     - S4
 
 Release 1.2 changed the clearing of ``status_pivot`` (interface
 specification, section Top-level ports) and, with it, the last check of

@@ -42,6 +42,14 @@ INGEST_DEPTH = 16
 CORE_CYCLES_PER_BEAT = 1.3
 ROUND_OVERHEAD = 64
 
+# An idle wait settles the stream when it outlasts the beats still waiting.
+# A configuration beat holds the decoder for at most eleven cycles (five
+# pairs, a start taking two), and a beat takes well under STREAM_LATENCY core
+# cycles from the ingest port to the decoder. A line group header or a held
+# write can wait for a round, so no wait settles those.
+CONFIG_BEAT_CYCLES = 12
+STREAM_LATENCY = 24
+
 TRACKED = ("table_ready", "solving", "err_packet", "err_refused", "err_dropped", "clamp", "pivot")
 FLAGS = ("err_packet", "err_refused", "err_dropped", "clamp", "pivot")
 # status_pivot reports on the weight tables, so only a core reset clears it
@@ -182,6 +190,7 @@ class Block:
         self.ingest_in_packet = False
         self.ingest_header = 0
         self.ingest_dropping = False
+        self.last_group_header = 0
         self.ended = False
         self.beats_sent = 0
         self.solves = 0
@@ -465,6 +474,8 @@ class Block:
         field = data >> 240
         packet = self.packet
         if packet is None:
+            if field == TYPE_LINE_GROUP:
+                self.last_group_header = self.position
             if field == TYPE_LINE_GROUP and not last:
                 if self.group_header():
                     self.packet = {"kind": "group", "beats": 0, "words": []}
@@ -592,6 +603,13 @@ class Block:
             self.explicit_sync = max(self.explicit_sync, rise)
         self.wait_passed()
 
+    def idle_wait(self, cycles):
+        sync = self.sync_position()
+        if self.hold is not None or self.last_group_header > sync:
+            return
+        if cycles >= STREAM_LATENCY + CONFIG_BEAT_CYCLES * (self.position - sync):
+            self.explicit_sync = self.position
+
     def wait_passed(self):
         if self.current_round is not None:
             self.current_round["waited"] = True
@@ -705,6 +723,7 @@ class Block:
             self.clock += int(fields[1]) * CORE_CYCLES_PER_BEAT
         elif kind == "D":
             self.clock += int(fields[1])
+            self.idle_wait(int(fields[1]))
             self.wait_passed()
         elif kind == "Q":
             self.wait_beats(int(fields[1]))

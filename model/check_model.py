@@ -125,6 +125,15 @@ def racy_check():
     assert not refused([bad, "S err_packet 1", "K err_packet 1"])
 
 
+@check("an idle wait settles the stream only when it is long enough")
+def idle_wait():
+    bad = "B 1 %064x" % (0x0003 << 240)
+    assert not refused([bad, "D 100", "K err_packet 1"])
+    assert refused([bad, "D 20", "K err_packet 1"])
+    group = "B 0 %064x" % (model.TYPE_LINE_GROUP << 240)
+    assert refused([group, bad, "D 1000", "K err_packet 1"])
+
+
 @check("write long after a start without a wait is refused")
 def solver_budget():
     kernel = model.config_payload([(model.REG_KERNEL + e, 0x40000000) for e in range(256)])

@@ -639,8 +639,36 @@ def bad_packets():
     return case
 
 
+# The malformed packet follows the CLEAR in the stream, so its flag must
+# survive, whatever pair holds the CLEAR and whatever the clock phase. Each
+# pass starts a few core cycles later than the one before, which moves the
+# ingest edges by about 1.5 ns against the core edges.
+def clear_order():
+    case = Case("clear_order", 12)
+    phases = 6
+    first = True
+    for kind in ("header", "payload"):
+        for pair in range(model.PAIRS_PER_BEAT):
+            for phase in range(phases):
+                if not first:
+                    case.add("D %d" % (1 + phase))
+                    case.reset("core")
+                first = False
+                case.note("%s error after a clear in pair %d, phase step %d" % (kind, pair, phase))
+                case.config([(model.REG_NONE, 0)] * pair + [case.command("clear")])
+                if kind == "header":
+                    case.beat(model.header_beat(0x0033), 1)
+                else:
+                    case.beat(model.header_beat(model.TYPE_CONFIG))
+                    case.beat(model.header_beat(0x0007), 1)
+                case.add("D 100")
+                case.check("err_packet", 1)
+    case.end()
+    return case
+
+
 CASES = [smoke, workload, backpressure, midsegment, swap, reset_core, reset_ingest,
-         early_groups, line_ends, bad_packets, pivot_kept]
+         early_groups, line_ends, bad_packets, pivot_kept, clear_order]
 
 
 def generate(names):

@@ -41,6 +41,7 @@ module azi_ingest_router
   logic [2:0] stage_valid;
   logic [2:0][256:0] stage_beat;
   logic [2:0] stage_free;
+  logic beat_valid;
   logic take;
   logic push;
   logic flush;
@@ -69,10 +70,12 @@ module azi_ingest_router
   logic buffer_open;
 
   // read pipeline
-  // a beat is acted upon two cycles after it is read. If an ingest reset cut
-  // the read, the synchronized ingest flag has dropped core_open by then and
-  // the beat is flushed instead of being decoded.
+  // a beat is acted upon two cycles after it is read. An ingest reset that
+  // cuts the read drops core_open by then, or in that very cycle if the
+  // synchronizer resolves one edge late, so stage 2 is decoded only while
+  // core_open is high.
   assign beat = stage_beat[2];
+  assign beat_valid = stage_valid[2] & core_open;
   assign stage_free[2] = ~stage_valid[2] | take;
   assign stage_free[1] = ~stage_valid[1] | stage_free[2];
   assign stage_free[0] = ~stage_valid[0] | stage_free[1];
@@ -165,6 +168,9 @@ module azi_ingest_router
   end
 
   // packet state
+  // a header that raises a flag, and a bad configuration beat, wait for the
+  // decoder to go idle, so that a CLEAR still in its beat takes effect before
+  // the flag is raised.
   always_comb begin
     state_next = state;
     take = 1'b0;
@@ -177,7 +183,7 @@ module azi_ingest_router
 
     case (state)
       HEADER: begin
-        if (stage_valid[2]) begin
+        if (beat_valid) begin
           if (type_field == TYPE_LINE_GROUP) begin
             if (decoder_idle && !banks_full) begin
               take = 1'b1;
@@ -198,7 +204,7 @@ module azi_ingest_router
             if (!last) begin
               state_next = CONFIG;
             end
-          end else begin
+          end else if (decoder_idle) begin
             take = 1'b1;
             err_packet = 1'b1;
             if (!last) begin
@@ -209,7 +215,7 @@ module azi_ingest_router
       end
 
       LINE: begin
-        if (stage_valid[2]) begin
+        if (beat_valid) begin
           if (!payload_ok) begin
             take = 1'b1;
             flush = 1'b1;
@@ -236,13 +242,12 @@ module azi_ingest_router
       end
 
       CONFIG: begin
-        if (stage_valid[2]) begin
+        if (beat_valid && cfg_ready) begin
+          take = 1'b1;
           if (!payload_ok) begin
-            take = 1'b1;
             err_packet = 1'b1;
             state_next = last ? HEADER : DROP;
-          end else if (cfg_ready) begin
-            take = 1'b1;
+          end else begin
             cfg_valid = 1'b1;
             if (last) begin
               state_next = HEADER;
@@ -252,7 +257,7 @@ module azi_ingest_router
       end
 
       DROP: begin
-        if (stage_valid[2]) begin
+        if (beat_valid) begin
           take = 1'b1;
           if (last) begin
             state_next = HEADER;

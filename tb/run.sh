@@ -18,8 +18,9 @@ declare -A plusargs=(
   [line_ends]="+test=line_ends"
   [bad_packets]="+test=bad_packets"
   [pivot_kept]="+test=pivot_kept"
+  [clear_order]="+test=clear_order"
 )
-order="smoke workload backpressure midsegment swap reset_core reset_ingest early_groups line_ends bad_packets pivot_kept"
+order="smoke workload backpressure midsegment swap reset_core reset_ingest early_groups line_ends bad_packets pivot_kept clear_order"
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then

@@ -328,6 +328,38 @@ module ingest_tb;
     end
   end
 
+  // An ingest reset falls just before the core edge of a read, and the first
+  // stage of the ingest-to-core synchronizer resolves to its old value at that
+  // edge, so core_open falls one edge late. The beat read at that edge comes
+  // from FIFO storage that the reset has cleared.
+  logic [1:0][1:0] sync_held;
+
+  task automatic cut_read(input bit final_read, input string name);
+    int packets;
+    int drops;
+    packets = packet_errors;
+    drops = drop_errors;
+    do begin
+      @(negedge core_clk);
+    end while (!(fifo_read && (final_read ? (u_router.state == 3'd1 && fifo_rdata[256])
+                                          : (u_router.state == 3'd0 && u_router.stage_valid[2]))));
+    $display("INFO %s: cut at %0t, %0d beats in the FIFO", name, $time, fifo_used);
+
+    #(CORE_HALF - 0.3);
+    ingest_rst_n = 1'b0;
+    sync_held = u_reset_ctrl.u_ingest_to_core.stage;
+    force u_reset_ctrl.u_ingest_to_core.stage = sync_held;
+    @(posedge core_clk);
+    #(1);
+    release u_reset_ctrl.u_ingest_to_core.stage;
+    repeat (5) @(negedge ingest_clk);
+    ingest_rst_n = 1'b1;
+
+    wait_core(100);
+    check_count({name, ": packet errors"}, packet_errors, packets);
+    check_count({name, ": dropped groups"}, drop_errors, drops);
+  endtask
+
   initial begin
     int edges;
     int load_cycles;
@@ -471,6 +503,39 @@ module ingest_tb;
     check_group(12, "group after restart");
     check_config("restart at a header");
     check_count("packet errors after restart", packet_errors, 0);
+    free_banks();
+
+    // ingest reset cutting a read between packets, with beats waiting
+    groups_done = 0;
+    fork
+      begin
+        send_config(19, 6, 1'b1);
+        repeat (12) begin
+          send(1'b1, {TYPE_CONFIG, 240'd0});
+        end
+      end
+      begin
+        wait (received_cfg.size() == 6);
+        cut_read(1'b0, "cut header read");
+      end
+    join
+    check_config("after a cut header read");
+
+    // ingest reset cutting the read of a group's final beat
+    clear_banks();
+    fork
+      begin
+        send_group(20, -1, GROUP_BEATS - 1, 0);
+        wait_core(10);
+        send_group(20, GROUP_BEATS - 1, GROUP_BEATS, 0);
+      end
+      cut_read(1'b1, "cut final beat");
+    join
+    check_count("groups after a cut final beat", groups_done, 0);
+    clear_banks();
+    send_group(21, -1, GROUP_BEATS, 0);
+    expect_groups(1, "group after a cut final beat");
+    check_group(21, "group after a cut final beat");
     free_banks();
 
     // malformed packets and a group that no table can use

@@ -19,6 +19,9 @@ lint_off -file "*/sg13g2_sram/verilog/*"
 lint_off -file "*/sg13g2_stdcell/verilog/*"
 lint_off -rule SPECIFYIGN -file "*/sg13g2_stdcell/verilog/*"
 
+// the ingest bench forces the first stage of the ingest-to-core synchronizer
+lint_off -rule SYNCASYNCNET -file "*/azi_sync.sv" -match "*u_ingest_to_core.stage*"
+
 // the core reset is also sampled by the assertions' disable clauses
 lint_off -rule SYNCASYNCNET -file "*/azi_top.sv" -match "*core_rst_sync_n'*"
 lint_off -rule SYNCASYNCNET -file "*/azi_merger.sv" -match "*core_rst_sync_n'*"
