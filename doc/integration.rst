@@ -895,9 +895,9 @@ source that must not lose data keeps to the following:
   waits for ``status_table_ready`` before it sends ``SELECT``, and sends that
   line group after the select. Without the wait, the select takes effect at
   the end of whichever round is running when the table becomes ready.
-* After a core reset, ``SELECT`` is sent before the second line group, or the
-  source waits for ``status_table_ready`` before sending more line groups.
-  Otherwise a line group is dropped and ``status_err_dropped`` is set.
+* A source that sends ``SELECT`` after its ``START`` and before the second
+  line group never loses one. Otherwise a line group can be dropped, and
+  ``status_err_dropped`` is set.
 * ``out_tready`` may be held low for any time. No output is lost, and the
   block stops taking input when its line banks and FIFOs are full.
 

@@ -31,7 +31,9 @@ Clocks and resets
 
 Both clocks must run while either reset is asserted, and each reset must be
 held low for at least four cycles of the slower clock (32 ns), because the two
-domains exchange a reset handshake. In scan mode (``test_mode`` high) the reset
+domains exchange a reset handshake. ``ingest_clk`` may stop outside a reset.
+Either clock may run below its rated frequency. The throughput figures hold
+at the rated ones. In scan mode (``test_mode`` high) the reset
 synchronizers are bypassed and both resets act directly.
 
 Top-level ports
@@ -130,7 +132,7 @@ Top-level ports
      - out
      - 1
      - core_clk
-     - Sticky. The solver clamped a tap index at a line end
+     - Sticky. The solver or a round clamped a tap index at a line end
    * - ``status_pivot``
      - out
      - 1
@@ -204,13 +206,14 @@ Every packet starts with a header beat. The packet type is held in header bits
 
 A packet is also dropped up to its ``tlast`` and flagged in
 ``status_err_packet`` when a payload beat has a nonzero bit in 255:240, or when
-a line group's ``tlast`` does not fall on its 820th payload beat. A line group
+a line group's ``tlast`` does not fall on its 820th payload beat. In a
+configuration packet, the writes of the beats before it stay. A line group
 that is dropped after some of its words were written leaves the line banks
 empty, and the next line group loads from the start.
 
 Because a payload beat never carries a packet type, the router resynchronizes
 on the next header after any cut packet. A source that continues a packet cut
-by a reset sees the rest of it dropped and flagged, and a source that restarts
+by an ingest reset sees the rest of it dropped and flagged, and a source that restarts
 at a header is served normally.
 
 Line group
@@ -300,6 +303,9 @@ core reset are given in the table.
        ``status_pivot``), bit 1 ``SELECT``, bit 0 ``START``,
        carried out in that order when several are set
 
+Data bits above a register's field are ignored. ``COUNT`` is checked on all
+32 bits.
+
 Any other address is ignored and sets ``status_err_packet``. The kernel table
 is a single 256 x 32 SRAM. Its contents are not changed by a reset.
 
@@ -386,7 +392,8 @@ core reset and alternates at every accepted start.
    * - line group header
      - the banks hold a complete group, no table is active and no select is
        pending
-     - the group is dropped up to its ``tlast``, ``status_err_dropped``
+     - the group is dropped up to its ``tlast`` unchecked,
+       ``status_err_dropped`` alone
    * - line group header
      - the banks hold a complete group, and a table is active or a select is
        pending
@@ -409,8 +416,7 @@ cycle.
 
 The last rule keeps the stream moving: a configuration packet behind a line
 group that no table can use is still read. A source that sends ``SELECT``
-before the second line group, or waits for ``status_table_ready`` before
-sending more line groups, never loses one.
+after its ``START`` and before the second line group never loses one.
 
 A round uses the settings of the active table's bank (``COUNT``, ``SHIFT`` and
 the geometry) from its first command to its last result. No write reaches that

@@ -182,8 +182,9 @@ Accuracy
 
 ``model/solver_accuracy.py`` compares the weights with a double-precision
 solve of the same kernel table, interpolated the same way, for 512 outputs of
-four normal geometries (kernel bandwidth 3, Kaiser window, phase centres spread
-over about one PRI). The limit is 2 steps of 2^-10.
+four normal geometries (kernel bandwidth 3, Kaiser window of beta 5, zero at 4
+PRIs, phase centres spread over about one PRI). The limit is 2 steps of
+2^-10. The limit is checked on these four geometries only.
 
 .. list-table::
    :header-rows: 1

@@ -144,8 +144,8 @@ Word w of a line group goes to partition ``w mod 4``, so a beat of five words
 gives at most two words to one partition, and four beats give exactly five
 words to each. The router therefore reads four beats in five core cycles,
 which is 124 million beats a second against the 125 million that the ingest
-port can deliver (99.2%). The ingest stream is the slower side, and the
-router waits on the FIFO.
+port can deliver (99.2%). The router is the slower side, and
+``ingest_tready`` falls to match it.
 
 Configuration decoder and table control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
