@@ -20,7 +20,7 @@ endef
 
 # $(1) level, $(2) stage, $(3) corner
 layout_env = LEVEL=$(1) STAGE=$(2) CORNER=$(or $(3),slow) BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) \
-	SDC=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" FLOW_HOOKS=tools/hooks
+	SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" FLOW_HOOKS=tools/hooks
 
 layout = mkdir -p $(BUILD)/$(1)/logs && $(layout_env) \
 	$(PNR_TOOL) -exit -no_splash -threads $(if $(3),$(VIEW_THREADS),$(THREADS)) \
@@ -30,7 +30,7 @@ layout = mkdir -p $(BUILD)/$(1)/logs && $(layout_env) \
 # functional ECO of the top
 # $(1) level: the stage runs on a copy of the frozen database in ECO_BUILD
 functional_eco = mkdir -p $(ECO_BUILD)/$(1)/logs && LEVEL=$(1) STAGE=eco CORNER=slow BUILD_DIR=$(ECO_BUILD) KIT_DIR=$(KIT) \
-	SDC=$(SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" FLOW_HOOKS=tools/hooks \
+	SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" FLOW_HOOKS=tools/hooks \
 	ECO_PLAN=$(ECO_BUILD)/$(1)/plan.txt ECO_PREFIX=$(ECO_PREFIX) ECO_START=$(BUILD)/$(1)/final.odb \
 	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(ECO_BUILD)/$(1)/logs/functional_eco.log flow/functional_eco.tcl > /dev/null \
 	|| { tail -30 $(ECO_BUILD)/$(1)/logs/functional_eco.log; exit 1; }
