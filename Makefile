@@ -25,10 +25,12 @@ BLOCKS_azi_top := $(PART)
 # DESIGN_<level> names another design description, such as a release's
 rtl_files = $(if $(wildcard $(or $(DESIGN_$(1)),designs/$(1).json)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(or $(DESIGN_$(1)),designs/$(1).json)),rtl/azi_pkg.sv $(filter-out rtl/azi_pkg.sv,$(wildcard rtl/*.sv)))
 
-# constraints of the functional mode, and every file they read
+# constraints of the functional and the shift mode, and every file they read
 SDC_azi_part ?= constraints/azi_part.func.sdc
 SDC_azi_top ?= constraints/azi_top.func.sdc
-constraint_files = $(SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
+SHIFT_SDC_azi_part ?= constraints/azi_part.shift.sdc
+SHIFT_SDC_azi_top ?= constraints/azi_top.shift.sdc
+constraint_files = $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
 
 # settings: the generic ones, the design's outline and the level's own
 settings_files = flow/settings.tcl flow/design.tcl flow/$(1)/settings.tcl
@@ -113,11 +115,34 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.hash
 	$$(foreach corner,$(CORNERS),test -s $(BUILD)/$(1)/views/$(1)_$$(corner).lib &&) test -s $$@
 
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+
+# timing views of the shift mode, from the shift constraints, with the
+# blocks' shift views
+$(BUILD)/$(1)/views_shift.hash: $(BUILD)/$(1)/$(VIEWS_FROM).odb $(if $(filter final,$(VIEWS_FROM)),$(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef)) \
+		flow/load.tcl flow/views.tcl $(SHIFT_SDC_$(1)) $(wildcard constraints/$(1).*.tcl) \
+		$(foreach block,$(BLOCKS_$(1)),$(call shift_views,$(block))) FORCE
+	$$(hash_stamp)
+
+$(BUILD)/$(1)/views/$(1)_shift_slow.lib: $(BUILD)/$(1)/views_shift.hash
+	status=0; pids=""; \
+	$$(foreach corner,$(CORNERS),{ $$(call shift_view_session,$(1),$$(corner)); } & pids="$$$$pids $$$$!";) \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; exit $$$$status
+	$$(foreach file,$(call shift_views,$(1)),test -s $$(file) &&) true
+
+$(filter-out %_slow.lib,$(call shift_views,$(1))): $(BUILD)/$(1)/views/$(1)_shift_slow.lib
 endef
 
-# timing views of the hardened blocks at every corner
+shift_views = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_shift_$(corner).lib)
+
+# $(1) level, $(2) corner
+shift_view_session = mkdir -p $(BUILD)/$(1)/logs && LEVEL=$(1) STAGE=views CORNER=$(2) VIEW_MODE=shift BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) \
+	SDC=$(SHIFT_SDC_$(1)) MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
+	$(PNR_TOOL) -exit -no_splash -threads $(VIEW_THREADS) -log $(BUILD)/$(1)/logs/views_shift_$(2).log flow/views.tcl > /dev/null \
+	|| { tail -30 $(BUILD)/$(1)/logs/views_shift_$(2).log; exit 1; }
+
+# timing views of the hardened blocks at every corner, in both modes
 block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef \
-	$(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+	$(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib) $(call shift_views,$(block)))
 
 # stages after placement
 # $(1) level
@@ -177,10 +202,10 @@ $(eval $(call route_rules,$(TOP)))
 synth-part: $(BUILD)/$(PART)/synth.v
 floorplan-part: $(BUILD)/$(PART)/floorplan.odb
 place-part: $(BUILD)/$(PART)/place.odb
-views-part: $(BUILD)/$(PART)/views/$(PART).lef
+views-part: $(BUILD)/$(PART)/views/$(PART).lef $(BUILD)/$(PART)/views/$(PART)_shift_slow.lib
 
 # the top's abstract and timing views, for the chip that instantiates it
-views-top: $(BUILD)/$(TOP)/views/$(TOP).lef
+views-top: $(BUILD)/$(TOP)/views/$(TOP).lef $(BUILD)/$(TOP)/views/$(TOP)_shift_slow.lib
 synth-top: $(BUILD)/$(TOP)/synth.v
 floorplan-top: $(BUILD)/$(TOP)/floorplan.odb
 place-top: $(BUILD)/$(TOP)/place.odb
@@ -228,7 +253,7 @@ eco_liberty = $(shell sed -n 's/^set cell_lib(slow) //p' $(KIT)/views.tcl) \
 # and the ECO's database as built
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT=$(KIT) DESIGN_$(TOP)=$(ECO_DESIGN) \
 	-o $(KIT)/kit.done -o $(ECO_BUILD)/$(TOP)/eco.odb $(foreach file,$(ECO_LINKED),-o $(ECO_BUILD)/$(TOP)/$(file)) \
-	$(foreach file,floorplan.odb place.odb place.def final.odb final.gds views/$(PART).lef,-o $(ECO_BUILD)/$(PART)/$(file))
+	$(foreach file,floorplan.odb place.odb place.def final.odb final.gds views/$(PART).lef views/$(PART)_shift_slow.lib,-o $(ECO_BUILD)/$(PART)/$(file))
 
 # the project's checks on the ECO's layout, against its own sign-off run
 eco_checks = $(eco_make) -o $(ECO_BUILD)/$(TOP)/final.odb SIGNOFF_OUT_$(TOP)=$(SIGNOFF_OUT_$(TOP)_eco) \
@@ -287,7 +312,7 @@ eco-stage: $(ECO_BUILD)/$(TOP)/eco.odb
 
 # the ECO's final database, GDS and views
 eco: eco-stage
-	$(eco_make) $(ECO_BUILD)/$(TOP)/final.gds $(ECO_BUILD)/$(TOP)/views/$(TOP).lef
+	$(eco_make) $(ECO_BUILD)/$(TOP)/final.gds $(ECO_BUILD)/$(TOP)/views/$(TOP).lef $(ECO_BUILD)/$(TOP)/views/$(TOP)_shift_slow.lib
 
 # The ECO's figures: sign-off's frozen figures and slack from its run of the
 # ECO's layout, the stage's own record, and the GDS layers of the top that
@@ -317,6 +342,21 @@ signoff-layout-part: $(BUILD)/$(PART)/final.def $(BUILD)/$(PART)/final.gds
 	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) \
 		--only slack,electrical,routing,antenna,placement,macros,grid,constrained,sdc,exceptions \
 		--out $(BUILD)/ci/$(PART)-layout
+
+# The flow's slack gate, run again on the finished top, must stop on a
+# shift-mode hold miss: the fault's constraints let the scan inputs change
+# 2 ns before the clock edge at the port.
+check-slack-gate-fault: $(BUILD)/$(TOP)/final.odb tests/cases/shift_hold_fault.sed flow/gate.tcl flow/slack_gate.tcl
+	mkdir -p $(BUILD)/ci
+	$(call layout,$(TOP),gate)
+	sed -f tests/cases/shift_hold_fault.sed $(SHIFT_SDC_$(TOP)) > $(BUILD)/ci/$(TOP).shift_hold_fault.sdc
+	! cmp -s $(SHIFT_SDC_$(TOP)) $(BUILD)/ci/$(TOP).shift_hold_fault.sdc
+	if $(call layout_env,$(TOP),gate) SHIFT_SDC=$(BUILD)/ci/$(TOP).shift_hold_fault.sdc \
+		$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(TOP)/logs/gate_fault.log flow/gate.tcl > /dev/null; then \
+		echo "the slack gate passed a top that misses shift-mode hold"; exit 1; fi
+	grep -q "slack gate $(TOP) func: .*worst hold slack 0\.[0-9]* ns" $(BUILD)/$(TOP)/logs/gate_fault.log
+	grep "slack gate $(TOP) shift: .*worst hold slack -[0-9.]* ns" $(BUILD)/$(TOP)/logs/gate_fault.log
+	grep -q "negative slack on $(TOP) that signoff/pending does not list" $(BUILD)/$(TOP)/logs/gate_fault.log
 
 # floorplan and scan targets of the placed levels
 check-floorplan: $(BUILD)/$(PART)/place.def $(BUILD)/$(TOP)/place.def
@@ -386,7 +426,7 @@ function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(PART).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(PART)-function
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(TOP)-function
 
-ci: function flow early check-floorplan check-floorplan-fault check-routed check-antenna-lef signoff-layout-part equiv scan-sim xprop-sim broadcast-stages
+ci: function flow early check-floorplan check-floorplan-fault check-slack-gate-fault check-routed check-antenna-lef signoff-layout-part equiv scan-sim xprop-sim broadcast-stages
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/ci $(KIT)
@@ -740,8 +780,9 @@ pin-table: scripts/pin_table.tcl scripts/rst.tcl
 	tclsh scripts/pin_table.tcl $(PIN_TABLE_DEF) doc/top_pins.rst
 
 # hand-off views and the accuracy of their timing models
-# Each level's views are copied from its final database, views and
-# extraction into one folder, named after sign-off's corners. The SDC is
+# Each level's views, the timing views of both modes among them, are copied
+# from its final database, views and extraction into one folder, named after
+# sign-off's corners. The SDC is
 # written back by the timer with sign-off's port delays resolved and read
 # again alone, where it must give the figures of the project's SDC at the
 # slow corner, and a copy without its reference pins must not.
@@ -755,11 +796,11 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-handoff_inputs = $(addprefix $(HANDOFF_INPUT)/$(1)/,final.odb final.def final.gds gds.hash final.v final_power.v views.hash \
-	$(foreach corner,$(CORNERS),final_$(corner).spef views/$(1)_$(corner).lib) views/$(1).lef)
+handoff_inputs = $(addprefix $(HANDOFF_INPUT)/$(1)/,final.odb final.def final.gds gds.hash final.v final_power.v views.hash views_shift.hash \
+	$(foreach corner,$(CORNERS),final_$(corner).spef views/$(1)_$(corner).lib views/$(1)_shift_$(corner).lib) views/$(1).lef)
 
 # $(1) level, $(2) mode, $(3) step, $(4) SDC, $(5) log
-handoff_session = LEVEL=$(1) HANDOFF_STEP=$(3) SDC=constraints/$(1).$(2).sdc HANDOFF_SDC=$(4) \
+handoff_session = LEVEL=$(1) HANDOFF_STEP=$(3) HANDOFF_MODE=$(2) SDC=constraints/$(1).$(2).sdc HANDOFF_SDC=$(4) \
 	HANDOFF_FIGURES=$(HANDOFF_DIR)/check/$(1).$(2).figures BUILD_DIR=$(HANDOFF_INPUT) KIT_DIR=$(KIT) \
 	MACROS="$(MACROS_$(1))" BLOCKS="$(BLOCKS_$(1))" \
 	$(PNR_TOOL) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/check/$(5).log flow/handoff.tcl > /dev/null
@@ -785,8 +826,9 @@ endef
 define handoff_level
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/check
-	grep -q "$$(sha256sum < $(HANDOFF_INPUT)/$(1)/final.odb | cut -d ' ' -f 1)" $(HANDOFF_INPUT)/$(1)/views.hash \
-		|| { echo "the views of $(1) are of another database"; exit 1; }
+	$(foreach stamp,views views_shift,grep -q "$$(sha256sum < $(HANDOFF_INPUT)/$(1)/final.odb | cut -d ' ' -f 1)" $(HANDOFF_INPUT)/$(1)/$(stamp).hash \
+		|| { echo "the views in $(1)/$(stamp).hash are of another database"; exit 1; }
+	)
 	python3 flow/handoff_gds.py --gds $(HANDOFF_INPUT)/$(1)/final.gds --def $(HANDOFF_INPUT)/$(1)/final.def \
 		--stamp $(HANDOFF_INPUT)/$(1)/gds.hash --top $(1) --views $(KIT)/views.tcl --macros "$(MACROS_$(1))" \
 		$(foreach block,$(BLOCKS_$(1)),--block-lef $(HANDOFF_INPUT)/$(block)/views/$(block).lef)
@@ -795,6 +837,7 @@ define handoff_level
 	cp $(HANDOFF_INPUT)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(HANDOFF_INPUT)/$(1)/final_power.v $(HANDOFF_DIR)/$(1)/$(1)_power.v
 	$(foreach corner,$(CORNERS),cp $(HANDOFF_INPUT)/$(1)/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(SIGNOFF_CORNER_$(corner)).lib
+	cp $(HANDOFF_INPUT)/$(1)/views/$(1)_shift_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_shift_$(SIGNOFF_CORNER_$(corner)).lib
 	cp $(HANDOFF_INPUT)/$(1)/final_$(corner).spef $(HANDOFF_DIR)/$(1)/$(1)_$(SIGNOFF_CORNER_$(corner)).spef
 	)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))
@@ -821,40 +864,63 @@ handoff-top: flow/handoff.tcl flow/handoff_gds.py $(KIT)/views.tcl $(call handof
 # accuracy of the timing models
 # The partitions' timing models are compared with the partitions as netlists
 # at every partition pin, and the top's own model with the top's netlist at
-# every port, in the functional mode at the slow and the fast corner.
+# every port, in each mode with that mode's views and the top's constraints
+# of the mode, at the slow and the fast corner.
 # MODEL_SOURCE = signoff takes both netlists and each corner's extraction
 # from the sign-off runs in SIGNOFF_OUT_<level>, which must be of the same
 # layout, and flow takes the flow's own from HANDOFF_INPUT. A pin that
-# cannot be matched between two views fails the target.
+# cannot be matched between two views fails the target, and so does a scan
+# pin of the shift mode that neither view times.
 MODEL_DIR := $(BUILD)/model-accuracy
 MODEL_SOURCE ?= signoff
 MODEL_THREADS ?= 4
+MODEL_MODES := func shift
 MODEL_CORNERS := slow fast
 MODEL_VIEWS := hier flat model
+MODEL_TIMED_func :=
+MODEL_TIMED_shift := --timed 'scan=(^|/)scan_(in|out)\['
 
 model_signoff = $(filter signoff,$(MODEL_SOURCE))
 model_netlist = $(if $(model_signoff),$(SIGNOFF_OUT_$(1))/layout/final.v,$(HANDOFF_INPUT)/$(1)/final.v)
 model_spef = $(if $(model_signoff),$(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(HANDOFF_INPUT)/$(1)/final_$(2).spef)
 
-# $(1) view, $(2) corner
-model_session = mkdir -p $(MODEL_DIR)/$(2)/$(1) && MODEL_VIEW=$(1) MODEL_CORNER=$(2) MODEL_REPORT_DIR=$(MODEL_DIR)/$(2)/$(1) \
-	KIT_DIR=$(KIT) MACROS="$(MACROS_$(TOP))" MODEL_SDC=constraints/$(TOP).func.sdc \
+# $(1) level, $(2) mode, $(3) corner
+model_lib = $(HANDOFF_INPUT)/$(1)/views/$(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+
+# $(1) view, $(2) corner, $(3) mode
+model_session = mkdir -p $(MODEL_DIR)/$(3)/$(2)/$(1) && MODEL_VIEW=$(1) MODEL_MODE=$(3) MODEL_CORNER=$(2) \
+	MODEL_REPORT_DIR=$(MODEL_DIR)/$(3)/$(2)/$(1) KIT_DIR=$(KIT) MACROS="$(MACROS_$(TOP))" MODEL_SDC=constraints/$(TOP).$(3).sdc \
 	MODEL_TOP_NETLIST=$(call model_netlist,$(TOP)) MODEL_TOP_SPEF=$(call model_spef,$(TOP),$(2)) \
 	MODEL_PART_NETLIST=$(call model_netlist,$(PART)) MODEL_PART_SPEF=$(call model_spef,$(PART),$(2)) \
-	MODEL_PART_LIB=$(HANDOFF_INPUT)/$(PART)/views/$(PART)_$(2).lib MODEL_TOP_LIB=$(HANDOFF_INPUT)/$(TOP)/views/$(TOP)_$(2).lib \
-	$(PNR_TOOL) -exit -no_splash -threads $(MODEL_THREADS) -log $(MODEL_DIR)/$(2)/$(1).log scripts/model_accuracy.tcl > /dev/null \
-	|| { grep -h "^MODEL\|rror" $(MODEL_DIR)/$(2)/$(1).log | tail -20; exit 1; }
+	MODEL_PART_LIB=$(call model_lib,$(PART),$(3),$(2)) MODEL_TOP_LIB=$(call model_lib,$(TOP),$(3),$(2)) \
+	$(PNR_TOOL) -exit -no_splash -threads $(MODEL_THREADS) -log $(MODEL_DIR)/$(3)/$(2)/$(1).log scripts/model_accuracy.tcl > /dev/null \
+	|| { grep -h "^MODEL\|rror" $(MODEL_DIR)/$(3)/$(2)/$(1).log | tail -20; exit 1; }
 
-# $(1) corner, $(2) flat table
-model_compare = python3 scripts/model_compare.py --corner $(1) --hier $(MODEL_DIR)/$(1)/hier/slack.tsv --flat $(2) \
-	--model $(MODEL_DIR)/$(1)/model/slack.tsv
+# $(1) mode, $(2) corner, $(3) hier table, $(4) flat table
+model_compare = python3 scripts/model_compare.py --mode $(1) --corner $(2) $(MODEL_TIMED_$(1)) --hier $(3) --flat $(4) \
+	--model $(MODEL_DIR)/$(1)/$(2)/model/slack.tsv
 
-model-accuracy: scripts/model_accuracy.tcl scripts/model_compare.py $(KIT)/views.tcl constraints/$(TOP).func.sdc
-	rm -rf $(addprefix $(MODEL_DIR)/,$(MODEL_CORNERS) summary.txt)
+# The compare must fail on a functional flat table without one partition
+# pin, and on shift tables in which one partition scan input is timed by
+# neither view.
+model-accuracy: scripts/model_accuracy.tcl scripts/model_compare.py $(KIT)/views.tcl $(foreach mode,$(MODEL_MODES),constraints/$(TOP).$(mode).sdc)
+	rm -rf $(addprefix $(MODEL_DIR)/,$(MODEL_MODES) summary.txt)
 	$(if $(model_signoff),$(foreach level,$(PART) $(TOP),$(call signoff_current,$(level),$(HANDOFF_INPUT));))
-	$(foreach corner,$(MODEL_CORNERS),$(foreach view,$(MODEL_VIEWS),$(call model_session,$(view),$(corner));))
-	$(foreach corner,$(MODEL_CORNERS),$(call model_compare,$(corner),$(MODEL_DIR)/$(corner)/flat/slack.tsv) | tee -a $(MODEL_DIR)/summary.txt;)
-	grep -v -P "^partition\tu_part2/res_data\[0\]\t" $(MODEL_DIR)/slow/flat/slack.tsv > $(MODEL_DIR)/slow/flat_missing_pin.tsv
-	if $(call model_compare,slow,$(MODEL_DIR)/slow/flat_missing_pin.tsv) > $(MODEL_DIR)/slow/missing_pin.txt; then \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach view,$(MODEL_VIEWS),$(call model_session,$(view),$(corner),$(mode));)))
+	status=0; $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),\
+		$(call model_compare,$(mode),$(corner),$(MODEL_DIR)/$(mode)/$(corner)/hier/slack.tsv,$(MODEL_DIR)/$(mode)/$(corner)/flat/slack.tsv) \
+		>> $(MODEL_DIR)/summary.txt || status=1;)) \
+	grep -v "^ACCURACY_PIN" $(MODEL_DIR)/summary.txt; exit $$status
+	grep -v -P "^partition\tu_part2/res_data\[0\]\t" $(MODEL_DIR)/func/slow/flat/slack.tsv > $(MODEL_DIR)/func/slow/flat_missing_pin.tsv
+	if $(call model_compare,func,slow,$(MODEL_DIR)/func/slow/hier/slack.tsv,$(MODEL_DIR)/func/slow/flat_missing_pin.tsv) \
+		> $(MODEL_DIR)/func/slow/missing_pin.txt; then \
 		echo "model-accuracy: the comparison passed a flat table without u_part2/res_data[0]"; exit 1; fi
-	grep "unmatched u_part2/res_data\[0\] only in the model" $(MODEL_DIR)/slow/missing_pin.txt
+	grep "unmatched u_part2/res_data\[0\] only in the model" $(MODEL_DIR)/func/slow/missing_pin.txt
+	$(foreach view,hier flat,sed -E 's/^(partition\tu_part2\/scan_in\[0\]\tinput)\t.*/\1\tnone\tnone/' \
+		$(MODEL_DIR)/shift/slow/$(view)/slack.tsv > $(MODEL_DIR)/shift/slow/$(view)_untimed_pin.tsv &&) true
+	! cmp -s $(MODEL_DIR)/shift/slow/flat/slack.tsv $(MODEL_DIR)/shift/slow/flat_untimed_pin.tsv \
+		|| { echo "model-accuracy: u_part2/scan_in[0] matched no line of the shift table"; exit 1; }
+	if $(call model_compare,shift,slow,$(MODEL_DIR)/shift/slow/hier_untimed_pin.tsv,$(MODEL_DIR)/shift/slow/flat_untimed_pin.tsv) \
+		> $(MODEL_DIR)/shift/slow/untimed_pin.txt; then \
+		echo "model-accuracy: the comparison passed shift tables with u_part2/scan_in[0] untimed"; exit 1; fi
+	grep "unmatched u_part2/scan_in\[0\] setup is timed in neither view" $(MODEL_DIR)/shift/slow/untimed_pin.txt

@@ -97,12 +97,14 @@ are those under ``build/LEVEL/``, except for the kit set-up.
        hardened blocks' LEF and GDS
      - ``final.gds``
    * - views
-     - ``flow/views.tcl``, one session for each corner
+     - ``flow/views.tcl``, one session for each corner and mode
      - ``final.odb`` and that corner's SPEF (``final_CORNER.spef``), or
-       ``place.odb`` with ``VIEWS_FROM=place``
-
-     - ``views/LEVEL.lef``, ``views/LEVEL_slow.lib``,
-       ``views/LEVEL_typ.lib``, ``views/LEVEL_fast.lib``
+       ``place.odb`` with ``VIEWS_FROM=place``, the constraints of the mode,
+       and the hardened blocks' views of the mode
+     - ``views/LEVEL.lef``, the functional mode's ``views/LEVEL_slow.lib``,
+       ``views/LEVEL_typ.lib``, ``views/LEVEL_fast.lib``, and the shift
+       mode's ``views/LEVEL_shift_slow.lib``, ``views/LEVEL_shift_typ.lib``,
+       ``views/LEVEL_shift_fast.lib``
 
 Every layout stage starts in ``flow/load.tcl``. It reads the database of the
 stage before (the floorplan reads the kit's LEF and the hardened blocks'
@@ -177,7 +179,17 @@ The stages do the following.
   that no view takes another corner's delays, with ``timing_views`` set. The
   constraints of both levels then leave the input driving cell out, since a
   timing view would count the driver into every arc. The abstract is written
-  with the slow session.
+  with the functional mode's slow session.
+* Each mode has views of its own, because the constraints of one mode hold
+  pins constant that the other times. The functional views keep no arc at
+  ``scan_in``, and the shift views, written from the shift constraints,
+  carry setup and hold at every ``scan_in`` and clock to output at every
+  ``scan_out``. ``scan_en`` and ``test_mode`` are held constant in both
+  modes and have no arc. A shift session reads the hardened blocks' shift
+  views only, since a second Liberty view of a cell replaces its delays but
+  adds none of the arcs that the first lacks. The library of a view is named
+  after its file (``azi_part_shift_slow`` and so on) and the cell after the
+  level in both modes.
 
 Functional ECO
 ~~~~~~~~~~~~~~
@@ -303,9 +315,12 @@ Checks
        alone does not give the project SDC's slow-corner figures, or a copy
        of it without reference pins does
    * - ``model-accuracy``
-     - the hand-off views and the netlists of both levels, with sign-off's
-       extraction by default
-     - a pin of a view cannot be matched with the netlist timing
+     - the hand-off views of both modes and the netlists of both levels,
+       with sign-off's extraction by default
+     - a pin of a view cannot be matched with the netlist timing in either
+       mode, a scan pin is timed by neither side in the shift mode, or the
+       copy of a functional table without one partition pin, or of the
+       shift tables with one partition ``scan_in`` untimed, passes
 
 ``make ci`` runs ``function``, ``flow``, ``early``, ``check-floorplan``,
 ``check-floorplan-fault``, ``check-routed``, ``check-antenna-lef``,
@@ -395,7 +410,8 @@ following.
 * The top's synthesis and floorplan read the partition's LEF and slow
   Liberty, and its stages from the clock tree on read the partition's views
   at every corner. A partition rebuilt with new views therefore rebuilds the
-  top from synthesis.
+  top from synthesis, and new shift views alone rebuild it from the clock
+  tree.
 * ``VIEWS_FROM=place`` writes the partition's views from its placement, so
   that the top can start before the partition routes.
 

@@ -175,15 +175,44 @@ their data pins.
 Timing views
 ~~~~~~~~~~~~
 
-The chip times the block with its Liberty views at the slow, typical and fast
-corners and places it with its LEF abstract (section Hand-off views). Each
-view is read at its own corner, one corner a session, so that no corner takes
-another's delays. The arcs start at the block's clock pins, so they hold the
-block's clock insertion, its port registers and the paths behind its pins,
-and the chip needs to add nothing for them. The budgets above are what
-sign-off held the block to. The views give what the block uses as built, so
-a chip path that meets them at every corner works with the block, within the
-accuracy of the views.
+The chip times the block with its Liberty views at the slow, typical and
+fast corners and places it with its LEF abstract (section Hand-off views).
+Each view is read at its own corner, one corner a session, so that no corner
+takes another's delays. Each level has a set of views for each mode, and the
+chip times each of its modes with the block's views of that mode. The arcs
+start at the block's clock pins, so they hold the block's clock insertion,
+its port registers and the paths behind its pins, and the chip needs to add
+nothing for them. The budgets above are what sign-off held the block to. The
+views give what the block uses as built, so a chip path that meets them at
+every corner works with the block, within the accuracy of the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Written from
+     - ``scan_in``
+     - ``scan_out``
+   * - Functional (``<level>_<corner>.lib``)
+     - the functional constraints, ``scan_en``, ``test_mode`` and every
+       ``scan_in`` at 0
+     - no arc
+     - clock to output, not to be timed
+   * - Shift (``<level>_shift_<corner>.lib``)
+     - the shift constraints, 40 ns clocks, ``scan_en`` and ``test_mode``
+       at 1
+     - setup and hold
+     - clock to output
+
+The scan arcs of the shift views refer to ``ingest_clk`` for chains 16 to 19
+and to ``core_clk`` for every other chain, and the functional ports keep
+their arcs in both sets. The top's shift views time each partition by its
+own shift views. The functional constraints cut the paths to the scan
+outputs, but the view writer keeps no exception that ends at a pin, so the
+functional views still have an arc at every ``scan_out``, which the chip
+must not time in that mode. ``scan_en`` and ``test_mode`` are held constant
+in both modes and have no arc (section Scan). Hand-offs of release 1.4 and
+earlier hold the functional views only.
 
 The views are written from the flow's extraction, not sign-off's, so they
 are estimates (section Estimates). The constraints of both levels leave the
@@ -308,7 +337,8 @@ sign-off's corners. The views are built and not committed.
      - ``make views-part``, ``make views-top`` (``flow/views.tcl``)
      - Written from this final database, whose hash ``make handoff`` finds
        in the views' stamp
-   * - Liberty at the slow (1.08 V, 125 C), typical and fast corners
+   * - Liberty of the functional mode at the slow (1.08 V, 125 C), typical
+       and fast corners
      - ``<level>_slow_1p08V_125C.lib``, ``<level>_typ_1p20V_25C.lib``,
        ``<level>_fast_1p32V_m40C.lib``
      - ``flow/views.tcl``, one corner a session, with the flow's
@@ -316,6 +346,14 @@ sign-off's corners. The views are built and not committed.
      - Netlist timing with sign-off's extraction at the slow and fast
        corners (``make model-accuracy``, ``scripts/model_accuracy.tcl``),
        figures below
+   * - Liberty of the shift mode at the same corners
+     - ``<level>_shift_slow_1p08V_125C.lib``,
+       ``<level>_shift_typ_1p20V_25C.lib``,
+       ``<level>_shift_fast_1p32V_m40C.lib``
+     - ``flow/views.tcl`` from ``constraints/<level>.shift.sdc``, one
+       corner a session, with the flow's extraction of that corner
+     - Netlist timing in the shift mode at the slow and fast corners
+       (``make model-accuracy``), figures below
    * - Netlist with the scan chains stitched, without and with supply pins
      - ``<level>.v``, ``<level>_power.v``
      - ``make final-part``, ``make final-top`` (``flow/finish.tcl``)
@@ -494,16 +532,62 @@ margin. The reset inputs are bounded by ``set_max_delay
 -ignore_clock_latency``, which the model does not keep, so the chip must
 bound both resets itself and not take their slack from the model.
 
+The shift views were compared in the same way with the top's shift
+constraints on the build of run 55, against the flow's own extraction
+(``MODEL_SOURCE=flow``). Sign-off's extraction was not used for this
+comparison. In the shift mode every scan pin is compared, 64 partition pins
+and 104 ports, and the comparison fails on a scan pin that neither side
+times. The functional views came within 7 ps of the same extraction in the
+same run, resets aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift model
+     - Pins, resets aside
+     - Corner
+     - Setup
+     - Hold
+   * - Partition
+     - 984 partition pins
+     - slow
+     - -0.009 to +0.004
+     - -0.004 to +0.009
+   * - 
+     - 
+     - fast
+     - -0.003 to +0.003
+     - -0.008 to +0.002
+   * - Top
+     - 503 ports
+     - slow
+     - -0.014 to +0.007
+     - -0.008 to +0.009
+   * - 
+     - 
+     - fast
+     - -0.005 to +0.005
+     - -0.006 to +0.004
+
+The largest differences, up to 14 ps, are at the scan outputs of
+``u_part3`` and at the top's ``scan_out[50]`` and ``scan_out[51]``. The
+resets are bounded in the shift mode too by ``set_max_delay
+-ignore_clock_latency`` and their hold check is cut. The shift views read
+more setup slack than the netlist at ``core_rst_n`` (3.937 ns at the slow
+and 1.573 ns at the fast corner), at ``ingest_rst_n`` (1.295 and 0.547 ns)
+and at the partitions' ``core_rst_n`` pins (1.844 and 0.755 ns).
+
 The Liberty files keep the library names that they were written with
-(``azi_part_slow`` and so on). They rest on the flow's extraction and on
+(``azi_part_slow``, ``azi_part_shift_slow`` and so on), and the cell of both
+modes is named after the level. They rest on the flow's extraction and on
 abstracts, and are estimates (section Estimates). The SRAMs' fast views are
 characterised at -55 C, not at the fast corner's -40 C. The top's views of
 run 34 were written with the constraints' input driving cell counted into
-their arcs, and those of run 37 and every later release without it
-(section Timing views). The
-merged top GDS holds two different cells named ``RM_IHPSG13_1P_ROWDEC6``
-from the two SRAM layouts, the second renamed ``RM_IHPSG13_1P_ROWDEC6$1``,
-so a chip merge that binds cells by name must keep them apart.
+their arcs, and those of run 37 and every later release without it (section
+Timing views). The merged top GDS holds two different cells named
+``RM_IHPSG13_1P_ROWDEC6`` from the two SRAM layouts, the second renamed
+``RM_IHPSG13_1P_ROWDEC6$1``, so a chip merge that binds cells by name must
+keep them apart.
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +622,11 @@ so a chip merge that binds cells by name must keep them apart.
    * - ``gds-part``, ``gds-top``
      - Merged GDS of the level
    * - ``views-part``
-     - Partition LEF and Liberty at three corners, from the database that
-       ``VIEWS_FROM`` names (``final`` by default, ``place`` for early views)
+     - Partition LEF, and Liberty of both modes at three corners, from the
+       database that ``VIEWS_FROM`` names (``final`` by default, ``place``
+       for early views)
    * - ``views-top``
-     - Top LEF and Liberty at three corners, for the chip
+     - Top LEF, and Liberty of both modes at three corners, for the chip
    * - ``layout-part``
      - ``gds-part`` and ``views-part``
    * - ``flow`` (default)
@@ -568,9 +653,9 @@ so a chip merge that binds cells by name must keep them apart.
        check and the SDC read back alone, each also on a faulty copy, where
        it must fail. ``HANDOFF_INPUT`` names a folder of copies of the build
    * - ``model-accuracy``
-     - Slack of the partition's and the top's Liberty views against netlist
-       timing at the partition pins and the top's ports, with sign-off's
-       extraction (``MODEL_SOURCE=signoff``) or the flow's
+     - Slack of the partition's and the top's Liberty views of both modes
+       against netlist timing at the partition pins and the top's ports,
+       with sign-off's extraction (``MODEL_SOURCE=signoff``) or the flow's
    * - ``correlation``, ``stage-margins``
      - The flow's global-route estimate and each stage's endpoint slacks
        against a finished sign-off run of the same layout

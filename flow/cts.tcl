@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/settings.tcl
 
-read_sdc $env(SDC)
+read_constraints
 set_wire_rc -signal -layers $signal_layers
 set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -9,11 +9,10 @@ set clock_tree_options {}
 run_hook cts
 
 # buffers on inputs under case analysis
-# Placement's port buffering skips inputs that the constraints hold constant
-# (scan_in in the functional mode), but shift mode times them. Each input
-# that drives anything other than buffers gets a delay cell here, because
-# hold repair never sees these paths and the chain heads are right behind
-# the pins.
+# Placement's port buffering skips inputs that the functional constraints
+# hold constant (scan_in), so each input that drives anything other than
+# buffers gets the ports' delay cell here. Hold repair then pads the shift
+# paths behind it.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -42,7 +41,8 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers [insert_buffer -buffer_cell $case_port_delay_cell -net [$net getName] -location $location \
     -buffer_name port_buffer_$name -net_name port_net_$name]
 }
-# Repair would take them out again, since their nets are constant here.
+# Repair would take them out again, since their nets are constant in the
+# functional mode.
 set_dont_touch $port_buffers
 puts "port buffers: [llength $port_buffers] inserted"
 detailed_placement
@@ -71,7 +71,9 @@ foreach cell [list $clock_root_buffer $clock_leaf_buffer] {
 set leaf_option [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
 
 # clock tree
-set_max_transition -clock_path $clock_sink_slew [all_clocks]
+in_every_mode {
+  set_max_transition -clock_path $clock_sink_slew [all_clocks]
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
@@ -85,7 +87,7 @@ detailed_placement
 
 # port delays from the built tree
 set ::clock_tree_built 1
-read_sdc $env(SDC)
+read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3 > $build/cts_latency.rpt
@@ -124,9 +126,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-foreach view_corner $corners {
-  puts "corner $view_corner"
-  report_checks -path_delay min_max -corner $view_corner -format slack_only -digits 3
+foreach scene $scenes {
+  puts "scene $scene"
+  report_checks -path_delay min_max -corner $scene -format slack_only -digits 3
 }
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/cts_hold_paths.rpt

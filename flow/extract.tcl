@@ -3,7 +3,7 @@
 # sign-off's extraction does; estimates made after this, such as those of an
 # ECO's new wires, take them too. One extraction gives the typical SPEF, and
 # each other corner's is the same with its capacitance unit scaled, as
-# sign-off writes its corners. Each corner of the session reads its own.
+# sign-off writes its corners. Each scene of the session reads its corner's.
 
 source $kit_dir/extraction_rc.tcl
 define_process_corner -ext_model_index 0 X
@@ -37,6 +37,8 @@ proc extract_spef {base} {
     write_corner_spef ${base}_typ.spef ${base}_$spef_corner.spef [dict get $::corner_cap_scale $spef_corner]
   }
   foreach view_corner $::corners {
-    read_spef -corner $view_corner ${base}_$view_corner.spef
+    foreach scene [corner_scenes $view_corner] {
+      read_spef -corner $scene ${base}_$view_corner.spef
+    }
   }
 }

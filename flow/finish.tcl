@@ -2,7 +2,7 @@ source flow/load.tcl
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-read_sdc $env(SDC)
+read_constraints
 run_hook finish
 
 # final views
@@ -21,9 +21,9 @@ extract_spef $build/final
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-foreach view_corner $corners {
-  puts "corner $view_corner"
-  report_checks -path_delay min_max -corner $view_corner -format slack_only -digits 3
+foreach scene $scenes {
+  puts "scene $scene"
+  report_checks -path_delay min_max -corner $scene -format slack_only -digits 3
 }
 report_clock_skew -digits 3
 
@@ -44,22 +44,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/fi
 report_design_area
 run_hook finish_reports
 
-# negative slack stops the flow unless the open items list it
-set setup_worst [sta::worst_slack -max]
-set hold_worst [sta::worst_slack -min]
-puts "worst setup slack $setup_worst ns, worst hold slack $hold_worst ns"
-if {$setup_worst < 0.0 || $hold_worst < 0.0} {
-  set listed 0
-  set handle [open signoff/pending]
-  foreach line [split [read $handle] \n] {
-    set key [lindex $line 0]
-    if {[string match "*:slack*" $key] && [string match [lindex [split $key :] 0] $level]} {
-      set listed 1
-    }
-  }
-  close $handle
-  if {!$listed} {
-    error "negative slack on $level that signoff/pending does not list"
-  }
-  puts "negative slack on $level is listed in signoff/pending"
-}
+source flow/slack_gate.tcl

@@ -3,7 +3,7 @@ source flow/settings.tcl
 
 read_verilog $build/synth.v
 link_design $level
-read_sdc $env(SDC)
+read_constraints
 
 source flow/$level/floorplan.tcl
 source flow/scan_swap.tcl

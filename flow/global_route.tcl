@@ -2,7 +2,7 @@ source flow/load.tcl
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-read_sdc $env(SDC)
+read_constraints
 set_wire_rc -signal -layers $signal_layers
 set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -50,9 +50,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-foreach view_corner $corners {
-  puts "corner $view_corner"
-  report_checks -path_delay min_max -corner $view_corner -format slack_only -digits 3
+foreach scene $scenes {
+  puts "scene $scene"
+  report_checks -path_delay min_max -corner $scene -format slack_only -digits 3
 }
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/global_route_hold_paths.rpt

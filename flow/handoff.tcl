@@ -1,11 +1,13 @@
 set level $env(LEVEL)
 set build $env(BUILD_DIR)/$level
 set step $env(HANDOFF_STEP)
+set mode $env(HANDOFF_MODE)
 source $env(KIT_DIR)/views.tcl
 
 # routed database and every extraction corner
 # The written SDC names its reference pins, so it is read back in a session
-# of the slow corner alone, and both sessions report the slow corner.
+# of the slow corner alone, and both sessions report the slow corner. Blocks
+# are timed by their views of the same mode.
 set corners [expr {$step eq "write" ? {slow typ fast} : {slow}}]
 read_db $build/final.odb
 if {[llength $corners] > 1} {
@@ -18,7 +20,8 @@ foreach corner $corners {
     read_liberty {*}$corner_option $macro_lib($macro,$corner)
   }
   foreach block $env(BLOCKS) {
-    read_liberty {*}$corner_option $env(BUILD_DIR)/$block/views/${block}_$corner.lib
+    set block_view [expr {$mode eq "func" ? "${block}_$corner" : "${block}_${mode}_$corner"}]
+    read_liberty {*}$corner_option $env(BUILD_DIR)/$block/views/$block_view.lib
   }
   read_spef {*}$corner_option $build/final_$corner.spef
 }

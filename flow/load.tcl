@@ -7,7 +7,7 @@ source $kit_dir/views.tcl
 
 # physical views, or the database of the stage before
 set view_source [expr {[info exists env(VIEW_SOURCE)] ? $env(VIEW_SOURCE) : "place"}]
-set previous [dict get [list floorplan "" place floorplan cts place global_route cts route global_route eco route finish eco views $view_source] $stage]
+set previous [dict get [list floorplan "" place floorplan cts place global_route cts route global_route eco route finish eco gate final views $view_source] $stage]
 if {$previous eq ""} {
   read_lef $tech_lef
   read_lef $cell_lef
@@ -23,19 +23,94 @@ if {$previous eq ""} {
 
 # timing views
 # Stages after the tree repair setup and hold together, so they load the
-# slow and the fast corner in one session.
-set corners [expr {$stage in {cts global_route route eco finish} ? {slow fast} : [list $corner]}]
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
+# slow and the fast corner in one session. Every layout stage times both
+# modes, each corner of each mode a scene of its own, so that repair and the
+# slack gate also see the shift paths, which the functional constraints hold
+# constant. A view is written in a session of one mode and one corner.
+set corners [expr {$stage in {cts global_route route eco finish gate} ? {slow fast} : [list $corner]}]
+set modes [expr {$stage eq "views" ? {} : {func shift}}]
+proc scene_name {mode view_corner} {
+  expr {$mode eq "func" ? $view_corner : "${mode}_$view_corner"}
 }
-foreach view_corner $corners {
-  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
-  read_liberty {*}$corner_option $cell_lib($view_corner)
+proc corner_scenes {view_corner} {
+  lmap mode $::modes {scene_name $mode $view_corner}
+}
+proc read_library {path} {
+  set known [lmap library [get_libs *] {get_name $library}]
+  read_liberty $path
+  set added [lmap library [get_libs *] {
+    set name [get_name $library]
+    if {$name in $known} continue
+    set name
+  }]
+  if {[llength $added] != 1} {
+    error "$path gave the libraries {$added}"
+  }
+  lindex $added 0
+}
+if {[llength $modes] == 0} {
+  read_liberty $cell_lib($corner)
   foreach macro $env(MACROS) {
-    read_liberty {*}$corner_option $macro_lib($macro,$view_corner)
+    read_liberty $macro_lib($macro,$corner)
   }
   foreach block $env(BLOCKS) {
-    read_liberty {*}$corner_option $env(BUILD_DIR)/$block/views/${block}_$view_corner.lib
+    read_liberty $env(BUILD_DIR)/$block/views/${block}_$corner.lib
+  }
+  set scenes {}
+} else {
+  foreach view_corner $corners {
+    foreach mode $modes {
+      set libraries($mode,$view_corner) {}
+    }
+    foreach path [concat [list $cell_lib($view_corner)] [lmap macro $env(MACROS) {set macro_lib($macro,$view_corner)}]] {
+      set library [read_library $path]
+      foreach mode $modes {
+        lappend libraries($mode,$view_corner) $library
+      }
+    }
+    # A block's cell takes its pins and arcs from the first view read, and a
+    # later view only its delays, so the shift view, which holds the
+    # functional arcs and the scan inputs' checks, is read first.
+    foreach block $env(BLOCKS) {
+      foreach mode [lreverse $modes] {
+        lappend libraries($mode,$view_corner) [read_library $env(BUILD_DIR)/$block/views/${block}_[scene_name $mode $view_corner].lib]
+      }
+    }
+  }
+  set scenes {}
+  foreach mode $modes {
+    set_mode $mode
+    foreach view_corner $corners {
+      set scene [scene_name $mode $view_corner]
+      define_scene $scene -mode $mode -liberty $libraries($mode,$view_corner)
+      lappend scenes $scene
+    }
+  }
+  set_mode func
+}
+
+# constraints of every mode
+# Each read adds to what the modes hold, as a second read of one SDC does.
+proc read_constraints {} {
+  if {[llength $::modes] == 0} {
+    read_sdc $::env(SDC)
+    return
+  }
+  set_mode func
+  read_sdc $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+}
+
+# runs a script once in each mode, for constraints that the flow adds itself
+proc in_every_mode {script} {
+  foreach mode [expr {[llength $::modes] == 0 ? {func} : $::modes}] {
+    if {[llength $::modes] > 0} {
+      set_mode $mode
+    }
+    uplevel 1 $script
+  }
+  if {[llength $::modes] > 0} {
+    set_mode func
   }
 }
 
@@ -43,13 +118,15 @@ foreach view_corner $corners {
 source $kit_dir/layers_$level.tcl
 source $kit_dir/layer_rc.tcl
 foreach view_corner $corners {
-  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
   set cap_scale [dict get $corner_cap_scale $view_corner]
-  foreach {layer resistance capacitance} $layer_rc_table {
-    set_layer_rc {*}$corner_option -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $cap_scale}]
-  }
-  foreach {via resistance} $via_rc_table {
-    set_layer_rc {*}$corner_option -via $via -resistance $resistance
+  foreach scene [expr {[llength $scenes] == 0 ? {{}} : [corner_scenes $view_corner]}] {
+    set corner_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    foreach {layer resistance capacitance} $layer_rc_table {
+      set_layer_rc {*}$corner_option -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $cap_scale}]
+    }
+    foreach {via resistance} $via_rc_table {
+      set_layer_rc {*}$corner_option -via $via -resistance $resistance
+    }
   }
 }
 set dont_use {}
@@ -80,8 +157,12 @@ proc repair_hold {} {
       lappend registers $cell
     }
   }
-  set_false_path -hold -to $registers
+  in_every_mode {
+    set_false_path -hold -to $registers
+  }
   repair_timing -hold -hold_margin $::sram_hold_margin
-  unset_path_exceptions -hold -to $registers
+  in_every_mode {
+    unset_path_exceptions -hold -to $registers
+  }
   repair_timing -hold -hold_margin $::hold_margin
 }

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/settings.tcl
 
-read_sdc $env(SDC)
+read_constraints
 set_wire_rc -signal -layers $signal_layers
 set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

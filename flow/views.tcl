@@ -1,5 +1,21 @@
+# A view of the shift mode takes each block's shift view. The blocks are kept
+# from the loader, which would read their functional views first, because a
+# second view of a cell only replaces its delays and loses the scan arcs.
+set view_mode [expr {[info exists env(VIEW_MODE)] ? $env(VIEW_MODE) : "func"}]
+set view_blocks $env(BLOCKS)
+if {$view_mode ne "func"} {
+  set env(BLOCKS) {}
+}
+
 source flow/load.tcl
 source flow/settings.tcl
+
+if {$view_mode ne "func"} {
+  foreach block $view_blocks {
+    read_liberty $env(BUILD_DIR)/$block/views/${block}_${view_mode}_$corner.lib
+  }
+}
+set view_name [expr {$view_mode eq "func" ? "${level}_$corner" : "${level}_${view_mode}_$corner"}]
 
 # The constraints leave out the driving cell under timing_views, since the
 # model would count it into every arc.
@@ -15,7 +31,7 @@ if {$previous eq "final"} {
 }
 
 file mkdir $build/views
-write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name $view_name $build/views/$view_name.lib
+if {$view_mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }

@@ -1,9 +1,10 @@
 set view $env(MODEL_VIEW)
+set mode $env(MODEL_MODE)
 set corner $env(MODEL_CORNER)
 
 proc need_file {path} {
   if {![file readable $path] || [file size $path] == 0} {
-    puts "MODEL view=$::view corner=$::corner error=\"missing or empty input $path\""
+    puts "MODEL view=$::view mode=$::mode corner=$::corner error=\"missing or empty input $path\""
     exit 1
   }
 }
@@ -60,7 +61,7 @@ if {$view eq "model"} {
 }
 set partitions [lsort [lmap cell [get_cells -quiet -filter "ref_name == azi_part"] {get_full_name $cell}]]
 if {$view ne "model" && [llength $partitions] != 4} {
-  puts "MODEL view=$view corner=$corner error=\"[llength $partitions] partition instances\""
+  puts "MODEL view=$view mode=$mode corner=$corner error=\"[llength $partitions] partition instances\""
   exit 1
 }
 if {$view eq "flat"} {
@@ -103,4 +104,4 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   slack_line $handle port $port
 }
 close $handle
-puts "MODEL view=$view corner=$corner partitions=[llength $partitions] setup_wns=[format %.3f [worst_slack -max]] hold_wns=[format %.3f [worst_slack -min]]"
+puts "MODEL view=$view mode=$mode corner=$corner partitions=[llength $partitions] setup_wns=[format %.3f [worst_slack -max]] hold_wns=[format %.3f [worst_slack -min]]"

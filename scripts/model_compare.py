@@ -1,13 +1,24 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--mode", required=True)
 parser.add_argument("--corner", required=True)
+parser.add_argument("--timed", action="append", default=[], metavar="NAME=REGEX",
+                    help="pins that both views must time for setup and hold, reported apart as NAME")
 parser.add_argument("--hier", required=True, help="slack table of the top with the partitions' models")
 parser.add_argument("--flat", required=True, help="slack table of the top with the partitions as netlists")
 parser.add_argument("--model", required=True, help="slack table of the top's own model in its wrapper")
 args = parser.parse_args()
+prefix = f"mode={args.mode} corner={args.corner}"
+timed = []
+for option in args.timed:
+    name, separator, pattern = option.partition("=")
+    if not separator or not name or not pattern:
+        sys.exit(f"model accuracy: --timed {option} is not NAME=REGEX")
+    timed.append((name, re.compile(pattern)))
 
 
 def read_table(path, kind):
@@ -23,6 +34,22 @@ def read_table(path, kind):
     if not table:
         sys.exit(f"model accuracy: no {kind} in {path}")
     return table
+
+
+def report(label, differences, pins=True):
+    for check, entries in differences.items():
+        if not entries:
+            continue
+        largest = max(entries, key=lambda entry: (abs(entry[0]), entry[1]))
+        optimistic = max(entries)
+        pessimistic = min(entries)
+        print(f"ACCURACY {prefix} compare={label} check={check} pins={len(entries)} "
+              f"largest={largest[0]:+.3f} at={largest[1]} model={largest[2]:.3f} netlist={largest[3]:.3f} "
+              f"optimistic={max(optimistic[0], 0.0):+.3f} pessimistic={min(pessimistic[0], 0.0):+.3f}")
+        if pins:
+            for difference, name, model_slack, netlist_slack in sorted(entries, key=lambda entry: -abs(entry[0]))[:5]:
+                print(f"ACCURACY_PIN {prefix} compare={label} check={check} difference={difference:+.3f} "
+                      f"pin={name} model={model_slack:.3f} netlist={netlist_slack:.3f}")
 
 
 # $model - $netlist for each check, at every pin that both time
@@ -45,18 +72,23 @@ def compare(label, model, netlist):
     for check, differences in worst.items():
         if not differences:
             unmatched.append(f"no {check} slack to compare")
+    report(label, worst)
+
+    # pins that the mode's constraints time, each of which must be compared
+    for name, pattern in timed:
+        pins = sorted(pin for pin in set(model) | set(netlist) if pattern.search(pin))
+        if not pins:
+            unmatched.append(f"no {name} pin")
             continue
-        largest = max(differences, key=lambda entry: (abs(entry[0]), entry[1]))
-        optimistic = max(differences)
-        pessimistic = min(differences)
-        print(f"ACCURACY corner={args.corner} compare={label} check={check} pins={len(differences)} "
-              f"largest={largest[0]:+.3f} at={largest[1]} model={largest[2]:.3f} netlist={largest[3]:.3f} "
-              f"optimistic={max(optimistic[0], 0.0):+.3f} pessimistic={min(pessimistic[0], 0.0):+.3f}")
-        for difference, name, model_slack, netlist_slack in sorted(differences, key=lambda entry: -abs(entry[0]))[:5]:
-            print(f"ACCURACY_PIN corner={args.corner} compare={label} check={check} difference={difference:+.3f} "
-                  f"pin={name} model={model_slack:.3f} netlist={netlist_slack:.3f}")
+        for pin in pins:
+            for index, check in enumerate(("setup", "hold")):
+                if all(pin in table and table[pin][1][index] is None for table in (model, netlist)):
+                    unmatched.append(f"{pin} {check} is timed in neither view")
+        report(f"{label}/{name}", {check: [entry for entry in entries if pattern.search(entry[1])]
+                                    for check, entries in worst.items()}, pins=False)
+
     for line in unmatched:
-        print(f"ACCURACY corner={args.corner} compare={label} unmatched {line}")
+        print(f"ACCURACY {prefix} compare={label} unmatched {line}")
     return not unmatched
 
 

@@ -73,9 +73,3 @@ set clock_root_buffer sg13g2_buf_4
 # the partition's adjustments it used all of Metal2 and Metal4 that they
 # leave, so the top keeps more of those layers.
 set layer_adjustments {Metal2 0.50 Metal3 0.45 Metal4 0.10 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
-
-# ports under case analysis
-# A chain head behind a scan input can stand on a later leaf than the
-# register that the input budget follows. Behind a sg13g2_dlygate4sd1_1,
-# scan_in[15] missed shift-mode hold by 0.04 ns at the fast corner (run 53).
-set case_port_delay_cell sg13g2_dlygate4sd3_1
