@@ -10,7 +10,7 @@ source flow/settings.tcl
 # kept routes. A database that meets both passes through unchanged.
 
 set ::clock_tree_built 1
-read_sdc $env(SDC)
+read_constraints
 set_wire_rc -signal -layers $signal_layers
 set_wire_rc -clock -layers [lrange $signal_layers end-1 end]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -50,11 +50,86 @@ foreach inst [$block getInsts] {
 
 # Hold is repaired only where it is missed: the earlier stages kept their
 # margin, and repairing every endpoint under it again costs thousands of
-# buffers on a routed database.
+# buffers on a routed database. Registers behind a delayed gate lose hold
+# slack by the delay, so with useful skew every endpoint gets the margin.
 remove_fillers
 global_route -start_incremental
+
+# useful skew behind clock gates
+# Where the registers behind a clock gate miss setup and the paths that
+# they launch have room, the gate's clock is delayed by a chain of tree
+# buffers, one at a time, until they meet the route margin. This takes up
+# skew that the tree left against such registers, which sizing can no longer
+# win on a routed database. Hold repair below pads what the delay costs.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_buf_*" $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match "sg13g2_*df*" $master]} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+proc worst_pin_slack {registers pin_names} {
+  set worst 1e30
+  foreach register $registers {
+    foreach name $pin_names {
+      set pin [get_pins -quiet $register/$name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+set skew_buffers 0
+foreach gate [$block getInsts] {
+  if {![string match "*lgcp*" [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers $gate]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set gate_name [$gate getName]
+  set location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}]
+  for {set step 0} {$step < $useful_skew_buffers} {incr step} {
+    set capture [worst_pin_slack $registers {D SCD}]
+    set launch [worst_pin_slack $registers {Q}]
+    if {$capture >= $setup_target || $launch < $setup_target + ($setup_target - $capture)} {
+      break
+    }
+    insert_buffer -buffer_cell $useful_skew_buffer -load_pins [get_pins $gate_name/CLK] -location $location \
+      -buffer_name skew_buffer -net_name skew_net
+    incr skew_buffers
+  }
+  if {$step > 0} {
+    puts [format "eco: %d buffers ahead of %s, %d registers, setup %.3f ns, launch %.3f ns" \
+      $step $gate_name [llength $registers] [worst_pin_slack $registers {D SCD}] [worst_pin_slack $registers {Q}]]
+  }
+}
+puts "eco: $skew_buffers useful skew buffers"
+
 repair_timing -setup -setup_margin $setup_target
-if {[sta::worst_slack -min] < 0.0} {
+if {$skew_buffers > 0} {
+  repair_timing -hold -hold_margin $hold_margin
+} elseif {[sta::worst_slack -min] < 0.0} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 

@@ -24,6 +24,13 @@ set scan_chain_max 1000
 set hold_margin 0.03
 set sram_hold_margin 0.10
 
+# useful skew in the ECO stage
+# A sg13g2_buf_2 driving one clock gate adds about 0.1 ns, so six of them
+# cover a gate whose registers the tree clocks up to 0.6 ns early, the
+# top's whole spread of clock arrivals.
+set useful_skew_buffer sg13g2_buf_2
+set useful_skew_buffers 6
+
 # clock tree
 # The kit's fanout limit of 8 applies to clock nets too, so leaves take eight
 # sinks at most. The skew limit keeps the tree inside the plan's aim of
