@@ -28,8 +28,9 @@ and in sign-off, which reads the layout flat.
      - ``shift``
 
 Every file sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a
-tool that reads them must be allowed to read that folder. The flow reads the
-functional file of its level. Sign-off reads both, one mode at a time.
+tool that reads them must be allowed to read that folder. The flow reads both
+files of its level, each into a mode of its own, in every layout stage.
+Sign-off reads both, one mode at a time.
 
 Clocks
 ~~~~~~

@@ -113,7 +113,14 @@ set. It applies the layer RC table at each corner of the session with that
 corner's capacitance scale (section Layer RC) and sets the don't-use list.
 The floorplan and placement load the slow corner. From the clock tree on, a
 session loads the slow and the fast corner together, so that setup and hold
-repair see both. The functional constraints are read again with
+repair see both. Every layout stage times both modes: each corner of each
+mode is a scene of its own (``slow``, ``fast``, ``shift_slow``,
+``shift_fast``), ``read_constraints`` reads the functional and the shift
+constraints into their modes, and repair, reports and the slack gate cover
+all scenes. The shift scenes time a hardened block by its shift views, which
+are read before its functional views, because a cell takes its arcs from the
+first Liberty read and a later view gives only delays. Constraints that the
+flow adds itself are set in each mode. The constraints are read again with
 ``clock_tree_built`` set once the tree exists, which propagates the clocks
 and counts the port delays from the mean clock arrival at the port
 registers. Each stage calls the hooks of
@@ -152,7 +159,7 @@ The stages do the following.
   pin, buffers the ports (keeping the input buffers at the top), repairs
   slew, capacitance and fanout, legalizes, and repairs setup to the place
   margin of the stage table.
-* The clock tree stage puts a delay cell (``case_port_delay_cell``) before
+* The clock tree stage puts the ports' delay cell (``case_port_delay_cell``) before
   each input under case analysis, builds the tree of the level's root, tree
   and leaf buffers from the kit's list with the leaves aimed at the clock
   slew setting, reads the constraints again with propagated clocks,
@@ -165,13 +172,21 @@ The stages do the following.
   antenna values and places the fill. It stops on overflow.
 * Detailed route stops on a router marker or an antenna violation.
 * The ECO stage extracts the routed database, writes the SPEF of each corner
-  and repairs where setup is under the route margin or hold is negative.
-  Only new and resized cells are legalized, and the nets whose pins changed
-  lose their wiring and are routed again. A database that meets both passes
-  through unchanged.
+  and repairs where setup is under the route margin, hold is negative or a
+  pin misses its slew limit. A long net can pass the estimates of the
+  earlier stages and miss its slew limit once extracted, so slew is repaired
+  on the extracted wires.
+  Where the registers behind a clock gate miss the route margin and the
+  paths that they launch keep it, it first delays the gate's clock by a
+  chain of buffers (useful skew), one at a time, and then repairs hold to
+  the hold margin at every endpoint. Only new and resized cells are legalized, and the nets whose pins changed
+  lose their wiring and are routed again. A database that meets all three
+  passes through unchanged.
 * Finish writes the final database, DEF and netlists before it extracts,
   since the extraction drops the router's patches, then reports and stops on
-  negative setup or hold slack that ``signoff/pending`` does not list.
+  negative setup or hold slack in either mode that ``signoff/pending`` does
+  not list (``flow/slack_gate.tcl``, one line for each mode). ``flow/gate.tcl``
+  runs the same gate on a finished database.
 * The GDS merge reads the DEF with the layouts of the kit's cells and SRAMs
   and of each hardened block. It stops on a placed cell without a layout, and
   on a block's copy of a kit SRAM that differs from the kit's.
@@ -276,6 +291,12 @@ Checks
        2977 um at its height, 1.3338:1 (``tests/cases/floorplan_wide_die.sed``)
      - the check passes the flipped bank, or its failures do not name the
        lost spare groups or the wide top's aspect ratio
+   * - ``check-slack-gate-fault``
+     - the finished top, its SPEF, and a copy of the shift constraints with
+       the scan inputs' minimum input delay at -2 ns
+       (``tests/cases/shift_hold_fault.sed``)
+     - the slack gate fails the top with its own constraints, or passes the
+       copy, or fails it for another reason than shift-mode hold
    * - ``check-antenna-lef``
      - the partition's LEF, ``final.v`` and ``final.def``, the kit's LEF
        views
@@ -323,7 +344,7 @@ Checks
        shift tables with one partition ``scan_in`` untimed, passes
 
 ``make ci`` runs ``function``, ``flow``, ``early``, ``check-floorplan``,
-``check-floorplan-fault``, ``check-routed``, ``check-antenna-lef``,
+``check-floorplan-fault``, ``check-slack-gate-fault``, ``check-routed``, ``check-antenna-lef``,
 ``signoff-layout-part``, ``equiv``, ``scan-sim``, ``xprop-sim`` and
 ``broadcast-stages``. The whole sign-off runs and the
 targets that read them (``flat-timing``, ``correlation``, ``stage-margins``,
@@ -1019,15 +1040,10 @@ Clock tree
        hold, and the delay cell leaves at least 86 ps on every scan input.
        Every chain ends in this cell at both levels
    * - ``case_port_delay_cell``
-     - ``sg13g2_dlygate4sd1_1`` / ``sg13g2_dlygate4sd3_1``
-     - the cell put before each input under case analysis. Hold repair
-       never sees those paths, because the flow's constraints hold the
-       inputs constant. At the top a chain head behind a scan input can
-       stand on a later clock leaf than the register that the input budget
-       follows, and behind a ``sg13g2_dlygate4sd1_1`` ``scan_in[15]`` missed
-       shift-mode hold by 0.040 ns at the fast corner (run 53). With the
-       larger cell the top's worst hold at sign-off is 0.043 ns (runs 54
-       and 55). The partition keeps ``port_delay_cell``
+     - ``sg13g2_dlygate4sd1_1``
+     - the cell put before each input that placement's port buffering
+       skips because the functional constraints hold it constant. Hold
+       repair pads the shift paths behind it in the shift scenes
    * - ``stage_setup_margin``, cts
      - 0.25 ns
      - section Stage margins
@@ -1042,7 +1058,13 @@ Clock tree
        tree stage to the routed database. On the partition's present tree
        0.03 ns took 515 hold buffers in place of 621 at 0.10 ns, and
        sign-off read 0.051 ns of hold. The ECO stage repairs missed hold to
-       this margin
+       this margin, and every endpoint after useful skew
+   * - ``useful_skew_buffer``, ``useful_skew_buffers``
+     - ``sg13g2_buf_2``, 6
+     - the ECO stage's chain ahead of a clock gate whose registers miss the
+       route margin while the paths that they launch keep it, one buffer at
+       a time (about 0.1 ns each). Six cover the top's spread of clock
+       arrivals
 
 Global route, fill and detailed route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1099,7 +1121,7 @@ design's outline (``partition_size``, ``top_size``, ``partition_origin``,
 ``pin_pitch_tracks``, ``place_density``, ``keep_pin_buffers``,
 ``scan_chains``, ``stage_setup_margin``, ``clock_buffer_distance`` and
 ``layer_adjustments``, and at the top ``sram_capture_fixed``,
-``case_port_delay_cell``, ``clock_cluster_diameter``,
+``clock_cluster_diameter``,
 ``clock_tree_buffers``, ``clock_leaf_buffer`` and ``clock_root_buffer``,
 which replace the generic values. Every stage's content stamp includes all
 three files, and the split left the rebuilt layouts of both levels

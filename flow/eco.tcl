@@ -4,10 +4,11 @@ source flow/settings.tcl
 # Timing ECO on the routed database
 # The stage times the routed database with the flow's extraction at both
 # corners, which reads the layout as sign-off's does. Where setup slack is
-# under the route stage's margin or hold slack is negative, it repairs on the
-# extracted parasitics, legalizes only the new and resized cells, removes the
-# wiring of every net whose pins changed or moved, and routes again from the
-# kept routes. A database that meets both passes through unchanged.
+# under the route stage's margin, hold slack is negative or a pin misses its
+# slew limit, it repairs on the extracted parasitics, legalizes only the new
+# and resized cells, removes the wiring of every net whose pins changed or
+# moved, and routes again from the kept routes. A database that meets all
+# three passes through unchanged.
 
 set ::clock_tree_built 1
 read_constraints
@@ -33,8 +34,10 @@ proc extracted_slack {name} {
 
 set setup_target [dict get $stage_setup_margin route]
 lassign [extracted_slack before] setup_before hold_before
-if {$setup_before >= $setup_target && $hold_before >= 0.0} {
-  puts "eco: setup meets the route margin of $setup_target ns and hold is met, nothing to repair"
+set slew_misses [sta::max_slew_violation_count]
+puts "eco before: $slew_misses pins over their slew limit"
+if {$setup_before >= $setup_target && $hold_before >= 0.0 && $slew_misses == 0} {
+  puts "eco: setup meets the route margin of $setup_target ns, hold and slew are met, nothing to repair"
   write_db $build/eco.odb
   exit
 }
@@ -54,6 +57,13 @@ foreach inst [$block getInsts] {
 # slack by the delay, so with useful skew every endpoint gets the margin.
 remove_fillers
 global_route -start_incremental
+
+# slew
+# A long net can pass the estimates of the earlier stages and miss its slew
+# limit once extracted, so the stage buffers it on the extracted wires.
+if {$slew_misses > 0} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 
 # useful skew behind clock gates
 # Where the registers behind a clock gate miss setup and the paths that
