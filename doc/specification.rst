@@ -147,6 +147,14 @@ which is 124 million beats a second against the 125 million that the ingest
 port can deliver (99.2%). The router is the slower side, and
 ``ingest_tready`` falls to match it.
 
+A beat is decoded two core cycles after it is read, and only while the
+ingest domain is open (``core_open``), so a word that an ingest reset
+cleared under a read is flushed even when the synchronizer passes the reset
+one edge late. A header of another type and a configuration payload beat
+with a type wait until the decoder is idle before they raise
+``status_err_packet``, so that a ``CLEAR`` ahead of them in the stream
+takes effect first. A line-group header waits for the decoder in any case.
+
 Configuration decoder and table control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
