@@ -173,9 +173,10 @@ The stages do the following.
 * Detailed route stops on a router marker or an antenna violation.
 * The ECO stage extracts the routed database, writes the SPEF of each corner
   and repairs where setup is under the route margin, hold is negative or a
-  pin misses its slew limit. A long net can pass the estimates of the
-  earlier stages and miss its slew limit once extracted, so slew is repaired
-  on the extracted wires.
+  pin of a cell misses its slew or capacitance limit. A long net can pass
+  the estimates of the earlier stages and miss its limits once extracted,
+  so they are repaired on the extracted wires. SRAM and partition pins whose
+  limits no cell meets are left to sign-off's list of macro pins.
   Where the registers behind a clock gate miss the route margin and the
   paths that they launch keep it, it first delays the gate's clock by a
   chain of buffers (useful skew), one at a time, and then repairs hold to

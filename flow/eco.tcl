@@ -5,7 +5,7 @@ source flow/settings.tcl
 # The stage times the routed database with the flow's extraction at both
 # corners, which reads the layout as sign-off's does. Where setup slack is
 # under the route stage's margin, hold slack is negative or a pin misses its
-# slew limit, it repairs on the extracted parasitics, legalizes only the new
+# slew or capacitance limit, it repairs on the extracted parasitics, legalizes only the new
 # and resized cells, removes the wiring of every net whose pins changed or
 # moved, and routes again from the kept routes. A database that meets all
 # three passes through unchanged.
@@ -34,10 +34,31 @@ proc extracted_slack {name} {
 
 set setup_target [dict get $stage_setup_margin route]
 lassign [extracted_slack before] setup_before hold_before
-set slew_misses [sta::max_slew_violation_count]
-puts "eco before: $slew_misses pins over their slew limit"
-if {$setup_before >= $setup_target && $hold_before >= 0.0 && $slew_misses == 0} {
-  puts "eco: setup meets the route margin of $setup_target ns, hold and slew are met, nothing to repair"
+# Pins of the SRAMs and hardened blocks whose limits no cell can meet are
+# left to sign-off's list of macro pins.
+proc electrical_misses {} {
+  set report $::build/eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set misses 0
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set path [split [lindex $line 0] /]
+    set inst [[ord::get_db_block] findInst [string map {\[ \\\[ \] \\\]} [join [lrange $path 0 end-1] /]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr misses
+  }
+  close $handle
+  return $misses
+}
+set electrical_before [electrical_misses]
+puts "eco before: $electrical_before pins over their slew or capacitance limit"
+if {$setup_before >= $setup_target && $hold_before >= 0.0 && $electrical_before == 0} {
+  puts "eco: setup meets the route margin of $setup_target ns, hold, slew and capacitance are met, nothing to repair"
   write_db $build/eco.odb
   exit
 }
@@ -58,10 +79,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# slew
+# slew and capacitance
 # A long net can pass the estimates of the earlier stages and miss its slew
-# limit once extracted, so the stage buffers it on the extracted wires.
-if {$slew_misses > 0} {
+# or capacitance limit once extracted, so the stage buffers it on the
+# extracted wires.
+if {$electrical_before > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
