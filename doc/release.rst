@@ -1,6 +1,97 @@
 Kuchipudi-AZI releases
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of the ingest router's error flags, and its
+flow times, repairs and gates the shift mode as well as the functional one
+at both levels, with timing views of the shift mode in the hand-off. It is
+a new build from RTL in release 1.4's floorplan, with the same clocks,
+pins, limits and throughput, and the same area and power goals.
+
+Release 1.5 is not yet signed off as a whole. ``make signoff`` on a clean
+checkout of commit ad52ced with an empty build folder (run 64 of the runs
+table, record "Release 1.5, error flags and the shift mode in the flow")
+built both levels and gave SIGNOFF PASS for the partition. For the top,
+every check but the DRC, which was still running, had passed when this
+note was written, and the project's checks that follow in ``make signoff``
+had not run on this layout. CI passed on a clean clone of the same commit,
+and ``make handoff`` wrote both levels' views of both modes from the same
+layout in 97 s. ``signoff run --release`` was not run on this release.
+
+What changed
+~~~~~~~~~~~~
+
+* A header of another type and a typed configuration payload beat wait
+  for the idle decoder before they raise ``status_err_packet``, so a
+  ``CLEAR`` ahead of them in the stream no longer clears their flag, and
+  the router decodes a beat only while the ingest domain is open, so an
+  ingest reset that cuts a read raises no flag even when its synchronizer
+  passes it one edge late (specification, section Ingest FIFO and router).
+  The bench run ``clear_order`` and two cuts in ``ingest_tb`` failed on
+  release 1.4's RTL and pass now.
+* Every layout stage holds both modes at each of its corners. Hold repair
+  covers the paths from ``scan_in`` and into the partitions' scan pins, and
+  the flow's slack gate stops on negative slack in either mode at both
+  levels. CI runs the gate on the finished top and on a copy of the shift
+  constraints that makes shift-mode hold fail (``make
+  check-slack-gate-fault``). The top's inputs under case analysis stand
+  behind the ports' ``sg13g2_dlygate4sd1_1`` again, since repair now pads
+  their paths.
+* Each level has Liberty views of the shift mode at the three corners,
+  written from the shift constraints, which ``make handoff`` delivers and
+  ``make model-accuracy`` compares with the netlists (integration notes,
+  section Timing views).
+* The ECO stage delays the clock gate of registers that miss the route
+  margin where the paths that they launch have room, and repairs slew and
+  capacitance that only the extracted wires show (flow reference, section
+  Stages). In run 64 it put three buffers ahead of the solver pivot's
+  ``u_out_gate``.
+
+Figures
+~~~~~~~
+
+Release 1.4's figures are those of run 55 and release 1.5's those of run
+64, at sign-off unless marked flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Partition setup / hold (ns)
+     - 0.291 / 0.037
+     - 0.290 / 0.063
+   * - Partition power (mW)
+     - 35.85
+     - 36.52 (goal 36.87)
+   * - Partition static drop
+     - 0.068%
+     - 0.129%
+   * - Top setup / hold over both modes (ns)
+     - 0.150 / 0.043
+     - 0.206 / 0.084
+   * - Top shift-mode hold, flow extraction (ns)
+     - 0.032
+     - 0.042
+   * - Top power (mW)
+     - 211.99
+     - about 215.3 (own cells 69.26; goal 233.89)
+   * - Top static drop
+     - 0.068%
+     - 0.07%
+   * - Top global-route overflow
+     - 44
+     - 167
+   * - Useful skew buffers, ECO hold buffers at the top
+     - none
+     - 3, 830
+   * - CI on a clean clone
+     - 574 s
+     - 1,332 s, beside a sign-off run
+
 Release 1.4
 -----------
 

@@ -576,6 +576,96 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 1,926,456
      - 71.0% (top, routed)
+   * - 56
+     - azi_top, router mended, both modes in the flow, commit bab89df
+     - finish, slack gate failed
+     - -0.326 routed (global route -1.623 before repair, -0.635 after)
+     - -4.811
+     - 0.037 routed
+     - 172
+     - 0
+     - 
+     - 
+   * - 57
+     - azi_top, router mended, functional mode only, release 1.4's partition
+     - finish
+     - 0.193 routed (global route -0.466, 0.020)
+     - 0.000
+     - 0.048 routed
+     - 40
+     - 0
+     - 
+     - 
+   * - 58
+     - azi_top, run 57's netlist, both modes, run 56's partition
+     - finish
+     - 0.150 routed (global route -1.651, 0.055)
+     - 0.000
+     - 0.061 routed
+     - 99
+     - 0
+     - 
+     - 
+   * - 59
+     - azi_top, run 56's netlist, functional mode only, release 1.4's partition
+     - finish
+     - 0.217 routed (global route -0.530, 0.162)
+     - 0.000
+     - 0.055 routed
+     - 
+     - 0
+     - 
+     - 
+   * - 60
+     - azi_top, run 56 with high repair effort at global route, and at the ECO stage
+     - finish
+     - -0.303 and -0.326 routed
+     - 
+     - 0.036 and 0.037 routed
+     - 
+     - 0
+     - 
+     - 
+   * - 61
+     - azi_top, ECO stage with useful skew at clock gates on run 56's routed top
+     - finish
+     - 0.110 routed
+     - 0.000
+     - 0.083 routed
+     - 
+     - 0
+     - 
+     - 
+   * - 62
+     - CI on a clean clone of commit 62f7bdb
+     - partition sign-off layout checks failed (slew 2.644 ns at rebuffer922/A)
+     - 0.290 sign-off (partition)
+     - 0.000
+     - 0.063 sign-off (partition)
+     - 
+     - 0
+     - 
+     - 
+   * - 63
+     - make signoff on a clean checkout of commit 8ee30c9
+     - partition passed, top failed (304.4 fF at rebuffer51482/X, shift mode)
+     - 0.290 (partition); 0.180 routed (top)
+     - 0.000
+     - 0.063; 0.085 routed (0.042 shift)
+     - 2; 167
+     - 0
+     - 
+     - 
+   * - 64
+     - make signoff on a clean checkout of commit ad52ced
+     - flow, partition sign-off, top sign-off but the DRC
+     - 0.178 routed; 0.206 sign-off (partition 0.290)
+     - 0.000
+     - 0.085 routed (0.042 shift); 0.084 sign-off (partition 0.063)
+     - 2; 167
+     - 0
+     - 
+     - 
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -654,6 +744,15 @@ folder: it rebuilt release 1.1's DEFs and release 1.2's top DEF byte for
 byte, and gave SIGNOFF PASS for the partition, the base top and the ECO's
 top, with every project check passing on both tops, in 3 h 49 min. Rows 41
 and 42 show the ECO's top, whose figures equal release 1.1's.
+
+Runs 56 to 64 are release 1.5 (run record "Release 1.5, error flags and
+the shift mode in the flow"). Their rows show the top unless they name the
+partition. Slack marked routed is the flow's own at the finish stage, worst
+over both modes from run 56 on, with global route's before and after repair
+in brackets. Runs 57 to 61 start from run 56's netlist, tree or routed
+database as their rows say, and run 60 gives the global-route and the ECO
+variant in one row. Run 64 is ``make signoff`` on a clean checkout of commit
+ad52ced with an empty build folder.
 
 Cell counts
 -----------
@@ -784,6 +883,10 @@ Records
 * ``2026-12-24-area-breakdown.rst``: release 1.3's area by region, class,
   unit and storage group at both levels (run 46), from which release 1.4's
   savings are chosen.
+* ``2026-12-24-release-1.5.rst``: the router's error flags, both modes in
+  the flow, the top's setup miss at the solver's pivot and its useful skew
+  in the ECO stage, the two electrical misses that only extraction showed
+  (runs 56 to 63), and ``make signoff`` from a clean checkout (run 64).
 * ``2026-12-24-release-1.4.rst``: release 1.4's floorplan, the top's RTL
   changes and the closure trials (runs 47 to 54), ``make signoff`` from a
   clean checkout (run 55), and the release runs.
@@ -808,10 +911,10 @@ draws the routed top with its clock tree, repair and fill.
      - Run
    * - ``azi_part_placed.png``
      - placed partition
-     - 45
+     - 64
    * - ``azi_top_placed.png``
      - placed top
-     - 45
+     - 64
    * - ``azi_top_routed.png``
      - routed top
-     - 45
+     - 64

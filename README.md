@@ -13,44 +13,51 @@ range bins a beat.
 
 ![routed top level](runs/azi_top_routed.png)
 
-The routed top level of release 1.4 (run 55 of the runs table): the
+The routed top level of release 1.5 (run 64 of the runs table): the
 partition column on the west, the top's logic in the strip on the east, the
 weight table's four SRAM pairs on the east side and the kernel table at the
 south end.
 
 ## Status
 
-Release 1.4 (`doc/release.rst`) is closed: release 1.3's function, clocks,
-pins by edge, limits, throughput and power budgets in a die 5% smaller,
-2901.4 x 2231.9 um (6,475,635 um2, 1.30:1) against release 1.3's 2977 x
-2290 um (6,817,330 um2). `make signoff` on a clean checkout of commit
-fe245e8 with an empty build folder (run 55 of `runs/README.rst`, record
-`runs/2026-12-24-release-1.4.rst`, summary `runs/make-signoff-summary.txt`)
-passed in 67 minutes. `signoff run` gives SIGNOFF PASS for `azi_part` and
-for `azi_top`, in both modes (func, shift) at the slow, typical and fast
-corners, with the kit's extra DRC rules in the top's run, the area goal of
-at most 6,476,463 um2 and both power budgets as goals: 35.85 mW for the
-partition against 36.87 mW, and 211.99 mW for the top against 233.89 mW,
-each partition counted at its own run's figure. Every project check passed
-on the same layout (flat timing with sign-off's extraction, RC
-correlation, stage margins, broadcast stages, scan shift through all 52
-chains, the four-state run, the floorplan checks with their faults, the
-partition abstract's antenna values and the equivalence of both routed
-netlists). `signoff run --release` gives SIGNOFF PASS at both levels on the
-same build, and `make handoff` writes release 1.4's views.
+Release 1.5 (`doc/release.rst`) mends two faults of the ingest router's
+error flags (a `CLEAR` could clear the flag of a malformed packet that
+followed it, and an ingest reset that cut a read could raise it), and its
+flow times, repairs and gates the scan shift mode as well as the functional
+one at both levels, with Liberty views of the shift mode in the hand-off.
+Function, clocks, pins, floorplan, limits and throughput are release 1.4's.
+Release 1.5 is not yet signed off as a whole. `make signoff` on a clean
+checkout of commit ad52ced with an empty build folder (run 64 of
+`runs/README.rst`, record `runs/2026-12-24-release-1.5.rst`) built both
+levels, and `signoff run` gave SIGNOFF PASS for `azi_part` (36.52 mW
+against its 36.87 mW goal, setup 0.290 ns, hold 0.063 ns). For `azi_top` every check but the DRC, which was still running, had passed when these figures were written: setup 0.206 ns and hold 0.084 ns over both modes and corners, 215.3 mW against the 233.89 mW goal (own cells 69.26 mW from the power step's instance table, each partition at 36.52 mW), and a static drop of 0.07%. The
+project's checks that follow in `make signoff` (flat timing, RC
+correlation, stage margins, broadcast stages, scan shift, four-state run,
+floorplan and antenna checks, equivalence) had not run on this layout when
+these figures were written, so release 1.5's figures below come from the
+flow, CI and the sign-off steps named. CI passed on a clean clone of commit
+ad52ced, with the flow's slack gate in both modes at both levels, and
+`make handoff` wrote both levels' views of both modes from the same layout.
+Release 1.4 (run 55) is the last release signed off as a whole.
 
-The savings were chosen from the area breakdown of release 1.3 (run 46,
-`runs/2026-12-24-area-breakdown.rst`). The die's height came from the
-channels between the partitions (59.56 to 40.66 um), derived in the
-specification (section Area recovery outline), and the top's RTL holds 874
-flip-flops fewer, where the specification's rates did not need them. The
-partition is release 1.3's, and its layout and views are unchanged byte
-for byte.
+Sign-off's top run times the partitions by their functional Liberty views
+in both modes, since it takes one view of a block for each corner, so the
+paths into the partitions' scan inputs are timed at the top by the flow's
+shift scenes, which read the partitions' shift views, and by `make
+flat-timing`, which reads their netlists (integration notes, section
+Scan).
 
-Release 1.4 builds from commit fe245e8 or any later commit of this branch
-that leaves the flow, RTL and constraints as they are. Release 1.3 builds
-from commit 409199b, releases 1.1 and 1.2 together from commit 2d1c281, and
-release 1.0 from commit eb309e0.
+Release 1.5 builds from commit ad52ced or any later commit of this branch
+that leaves the flow, RTL and constraints as they are. Release 1.4 builds
+from commit fe245e8, release 1.3 from commit 409199b, releases 1.1 and 1.2
+together from commit 2d1c281, and release 1.0 from commit eb309e0.
+
+Open for release 1.5: the top's DRC check and the project's checks that
+`make signoff` runs after the sign-off runs (listed above) have not
+finished on run 64's layout, and `make model-accuracy` and `signoff run
+--release` have not run on it; each rerun of `make signoff` on commit
+ad52ced rebuilds the same layout (run 64's DEFs equal those of CI's clean
+clone byte for byte).
 
 Open, each a row of `signoff/pending` under a key of the project's own,
 with its figure:
@@ -62,8 +69,8 @@ with its figure:
   above the plan's aim of 0.3 ns.
 * The top's timing views keep no bound on the reset inputs, and are
   optimistic there (4.1 ns at `core_rst_n`, slow corner, `make
-  model-accuracy` on run 55's build); the integration notes tell the chip
-  to bound them.
+  model-accuracy` on run 55's build; 3.9 ns in the shift views); the
+  integration notes tell the chip to bound them.
 * One mutant of the partition's draw survives, the lost reset of
   `u_fetch.first_word_q`. `make mutant-proof` proves it equal to the RTL
   at the partition's ports under the interface's rules, with every
@@ -74,26 +81,27 @@ with its figure:
 
 ## Targets and results
 
-Figures come from run 55 (commit fe245e8); later commits change documents,
-records and pictures only. The partition's figures equal run 45's, since its
-layout is the same. Timing is at the slow corner (1.08 V, 125 C) with 5%
+Figures marked run 64 come from release 1.5's layout (commit ad52ced,
+sign-off steps as far as they had run, see Status); the others are
+release 1.4's, run 55 (commit fe245e8), and were not measured again on
+release 1.5's layout. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and the setup uncertainty, and hold at the fast corner, worst over
 both modes.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup slack, partition | 0 or more | 0.291 ns | sign-off, extracted |
-| Hold slack, partition | 0 or more | 0.037 ns | sign-off, extracted |
-| Setup slack, top | 0 or more | 0.150 ns | sign-off, extracted, partition by its timing view |
-| Hold slack, top | 0 or more | 0.043 ns | sign-off, extracted |
-| Setup and hold, flat | 0 or more | 0.150 ns, 0.037 ns | `make flat-timing`, sign-off extraction |
+| Setup slack, partition | 0 or more | 0.290 ns (run 64) | sign-off, extracted |
+| Hold slack, partition | 0 or more | 0.063 ns (run 64) | sign-off, extracted |
+| Setup slack, top | 0 or more | 0.206 ns (run 64) | sign-off, extracted, partition by its timing view |
+| Hold slack, top | 0 or more | 0.084 ns (run 64) | sign-off, extracted |
+| Setup and hold, flat | 0 or more | 0.150 ns, 0.037 ns (run 55) | `make flat-timing`, sign-off extraction |
 | Clock insertion delay | at most 5.1 ns | 4.60 ns | `make flat-timing` |
 | Clock skew | within 0.7 ns | 0.574 ns | `make flat-timing` |
-| Static IR drop | 1.5% a level | 0.068% partition, 0.068% top | sign-off |
+| Static IR drop | 1.5% a level | 0.129% partition, 0.07% top (run 64) | sign-off |
 | Die area | at most 6,476,463 um2 (release 1.4) | 2901.4 x 2231.9 um, 6,475,635 um2, 1.30:1 (6,817,330 in release 1.3) | sign-off goal, floorplan check |
 | Outline | 1.3:1, at most 7 mm2 | as above | sign-off goal |
-| Power, partition | at most 36.87 mW (release 1.3) | 35.85 mW (40.97 in release 1.1) | sign-off, workload run, typical corner |
-| Power, top | at most 233.89 mW (release 1.3) | 211.99 mW (213.23 in release 1.3) | sign-off, workload run, partitions at their own figure |
+| Power, partition | at most 36.87 mW (release 1.3) | 36.52 mW (run 64; 35.85 in release 1.4, 40.97 in release 1.1) | sign-off, workload run, typical corner |
+| Power, top | at most 233.89 mW (release 1.3) | about 215.3 mW (run 64, power check passed; 211.99 in release 1.4) | sign-off, workload run, partitions at their own figure |
 | Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
 | Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
 | Partition throughput | as release 1.1 | 2,922 cycles for 2,000 results | partition bench, workload run |
@@ -117,13 +125,13 @@ command's lock, design, bench, coverage and mutant checks at both levels,
 the flow at full size through detailed routing, the ECO stage and GDS at
 both levels, the early sign-off checks on each placed DEF, sign-off's layout
 and constraint checks on the routed partition, the floorplan check on the
-placed and the routed levels with its fault step, the check of the
+placed and the routed levels with its fault step, the flow's slack gate on
+the finished top in both modes with its fault step, the check of the
 partition abstract's antenna values, equivalence of the routed netlists,
 the scan shift and four-state runs of the routed netlists and the
-broadcast-stage count. CI took 574 s (10 minutes) on a clean clone of
-commit d484f8a on this machine, and 653 s on one of commit fe245e8 while a
-release sign-off ran beside it, against the requirements' aim of 30
-minutes.
+broadcast-stage count. CI took 1,332 s (22 minutes) on a clean clone of
+commit ad52ced on this machine while the sign-off of run 64 ran beside it,
+against the requirements' aim of 30 minutes.
 
 The sign-off of the block is `make signoff`, outside CI: it rebuilds both
 levels, runs `signoff run` on the partition and then on the top (365 and
@@ -132,12 +140,14 @@ then `make flat-timing` with sign-off's extraction, `correlation`,
 `stage-margins`, `broadcast-stages`, `scan-sim`, `xprop-sim`, the floorplan
 checks and their faults, `check-antenna-lef` and `equiv`. Each step writes
 one line in `build/signoff/summary.txt`; the whole run took 67 minutes in
-run 55. At commit 2d1c281 it also built and signed off release 1.2's ECO,
+run 55. In run 64 the flow took 954 s and the partition's sign-off 666 s,
+beside a CI run. At commit 2d1c281 it also built and signed off release 1.2's ECO,
 and took 3 h 49 min in run 42 on a slower machine.
 `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` and
 `SIGNOFF_RELEASE=1` judges the release bars.
 `make handoff` writes the hand-off views of both levels into
-`build/handoff/`, `make model-accuracy` compares the timing views with the
+`build/handoff/`, with Liberty views of the functional and the shift mode,
+`make model-accuracy` compares the timing views of both modes with the
 netlists, `make mutant-proof` proves the surviving mutants and every
 partition clock gate's enable tied open equal at the partition's ports, and
 `make power-breakdown` gives sign-off's power by group and unit at both
@@ -152,9 +162,10 @@ or some of its runs. Build output goes to `build/`.
 
 Each release builds from its own commit with `make flow`, or `make signoff`
 to sign it off again: release 1.0 from commit eb309e0, releases 1.1 and
-1.2 together from commit 2d1c281, release 1.3 from commit 409199b, and
-release 1.4 from commit fe245e8 or any later commit of this branch that
-leaves the flow, RTL and constraints as they are. At commit 2d1c281 `make
+1.2 together from commit 2d1c281, release 1.3 from commit 409199b,
+release 1.4 from commit fe245e8, and release 1.5 from commit ad52ced or any
+later commit of this branch that leaves the flow, RTL and constraints as
+they are. At commit 2d1c281 `make
 eco` first builds release 1.1 and then applies the patches in `eco/` to a
 copy of the RTL, synthesizes it and connects the changed cone from spare
 cells in a copy of release 1.1's routed top, in `build/release-1.2/`, and
