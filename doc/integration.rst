@@ -397,9 +397,8 @@ Liberty views of the shift mode at both levels (section Timing views). The
 router no longer lets a ``CLEAR`` clear the error flag of a malformed packet
 behind it, and an ingest reset that cuts a read raises no flag (interface
 specification, section Packets). The block's power at the typical corner
-with the workload run is about 215.3 mW, with each partition counted at
-the 36.52 mW of its own run (run 64, the power step's instance table),
-against 211.99 mW in release 1.4. The
+with the workload run is 215.34 mW, with each partition counted at the
+36.52 mW of its own run (run 64), against 211.99 mW in release 1.4. The
 top's inputs that the functional constraints hold by case analysis enter
 through an ``sg13g2_dlygate4sd1_1`` again, as every other input does, and
 the flow repairs the hold of their shift paths.
@@ -859,8 +858,10 @@ Sign-off
 --------
 
 In run 64, the layout of release 1.5, ``make signoff`` gave ``SIGNOFF
-PASS`` for ``azi_part`` in 666 s. For ``azi_top`` every check but the DRC, which was still running, had
-passed when these figures were written. Both levels of run 55, the
+PASS`` for ``azi_part`` in 666 s, and ``SIGNOFF FAIL`` for ``azi_top``
+in 5,831 s: 30 checks passed, and the fault check failed because flat
+timing misses the core_clk skew limit (0.767 ns against 0.7 ns, a row of
+``signoff/pending``). Both levels of run 55, the
 layout of release 1.4, passed a whole sign-off run in ``make signoff``
 (``SIGNOFF PASS``, 365 s for ``azi_part`` and 3,050 s for ``azi_top``,
 excerpts in the runs folder), and the whole of ``make signoff`` took 66 min
@@ -971,7 +972,7 @@ are used.
   functional views, in the shift mode too. Flat timing with sign-off's
   extraction of both levels does not, and is the figure to use; it was last
   run on run 55 (setup 0.150 ns, hold 0.037 ns).
-* Power, about 215.3 mW in run 64, is that of the workload run at the typical
+* Power, 215.34 mW in run 64, is that of the workload run at the typical
   corner without cell delays, with each partition counted at the 36.52 mW
   of its own run.
 * The static drop is computed at that power with ideal supplies at every

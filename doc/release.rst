@@ -13,10 +13,12 @@ pins, limits and throughput, and the same area and power goals.
 Release 1.5 is not yet signed off as a whole. ``make signoff`` on a clean
 checkout of commit ad52ced with an empty build folder (run 64 of the runs
 table, record "Release 1.5, error flags and the shift mode in the flow")
-built both levels and gave SIGNOFF PASS for the partition. For the top,
-every check but the DRC, which was still running, had passed when this
-note was written, and the project's checks that follow in ``make signoff``
-had not run on this layout. CI passed on a clean clone of the same commit,
+built both levels and gave SIGNOFF PASS for the partition. The top's
+sign-off gave SIGNOFF FAIL: 30 checks passed, and its fault check failed
+because flat timing misses the core_clk skew limit (0.767 ns against
+0.7 ns). ``make correlation`` misses at the top (WNS difference -0.251 ns
+against 0.2 ns). Both are rows of ``signoff/pending``, and the steps of
+``make signoff`` after the stage margins had not finished. CI passed on a clean clone of the same commit,
 and ``make handoff`` wrote both levels' views of both modes from the same
 layout in 97 s. ``signoff run --release`` was not run on this release.
 
@@ -78,7 +80,10 @@ Release 1.4's figures are those of run 55 and release 1.5's those of run
      - 0.042
    * - Top power (mW)
      - 211.99
-     - about 215.3 (own cells 69.26; goal 233.89)
+     - 215.34 (goal 233.89)
+   * - Flat core_clk skew (ns)
+     - 0.574
+     - 0.767, over the 0.7 limit
    * - Top static drop
      - 0.068%
      - 0.07%

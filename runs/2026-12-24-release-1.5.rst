@@ -144,15 +144,24 @@ slack gate read, with its own extraction:
 
 At the top the ECO stage put three ``sg13g2_buf_2`` ahead of
 ``u_out_gate`` (setup -0.099 to 0.178 ns), buffered the one pin over its
-capacitance limit and repaired hold with 830 buffers. Every check of the
-top's sign-off but the DRC had passed when this record was written: slack
-at sign-off 0.206 ns setup and 0.084 ns hold over both modes and corners,
-power about 215.3 mW (own cells 69.26 mW in the power step's instance
-table, each partition at 36.52 mW) against the 233.89 mW goal, and a
-static drop of 0.07%. The DRC and the project's checks that ``make
-signoff`` runs after the top's sign-off (flat timing, correlation, stage
-margins, broadcast stages, scan shift, four-state run, floorplan and
-antenna checks, equivalence) had not finished, and ``make model-accuracy``
+capacitance limit and repaired hold with 830 buffers. The top's
+sign-off (5,831 s) gave SIGNOFF FAIL. 30 checks passed: slack 0.206 ns
+setup and 0.084 ns hold over both modes and corners, 215.34 mW against the
+233.89 mW goal, a static drop of 0.07%, DRC and LVS clean. The fault
+check failed::
+
+  error flat_timing_clock_leaf_cut: the command fails without the fault: make[1]: *** [Makefile:474: flat-timing] Error 1
+  FLAT mode=func corner=slow figure=core_clk_skew value=0.770 limit=<=0.7 result=FAIL
+
+``make flat-timing`` with sign-off's extraction then read the same miss
+(0.767 ns at the slow corner in both modes; setup 0.205 ns), and ``make
+correlation`` missed at the top::
+
+  CORR level=azi_top figure=wns_difference value=-0.251 limit=|x|<=0.2 result=FAIL
+
+``make stage-margins`` passed. Neither miss is analysed yet; both are rows
+of ``signoff/pending``. The later steps of ``make signoff`` had not
+finished when this record was written, and ``make model-accuracy``
 and ``signoff run --release`` were not run on this build. CI passed on a
 clean clone of the same commit in 1,332 s beside this run, and ``make
 handoff`` wrote both levels' views of both modes in 97 s.

@@ -658,7 +658,7 @@ core less the macros grown by their 12 um halos, as
      - 
    * - 64
      - make signoff on a clean checkout of commit ad52ced
-     - flow, partition sign-off, top sign-off but the DRC
+     - flow, partition sign-off passed; top sign-off failed (flat core_clk skew 0.767 ns), correlation failed (WNS -0.251 ns)
      - 0.178 routed; 0.206 sign-off (partition 0.290)
      - 0.000
      - 0.085 routed (0.042 shift); 0.084 sign-off (partition 0.063)

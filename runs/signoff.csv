@@ -1,35 +1,35 @@
 name,figure,value
 azi_part,bench_cycles,2922
 azi_part,bench_results,2000
-azi_part,cell_area_um2,244862
+azi_part,cell_area_um2,260564
 azi_part,core_area_um2,679304
 azi_part,die_area_um2,693643
 azi_part,excepted_endpoints,0
 azi_part,exceptions,5
-azi_part,hold_slack_ns,0.037282
+azi_part,hold_slack_ns,0.062864
 azi_part,period_ns,6.4516
-azi_part,power_mw,35.8456
-azi_part,setup_slack_ns,0.291125
+azi_part,power_mw,36.5207
+azi_part,setup_slack_ns,0.290406
 azi_part,synth_cells,13450
 azi_part,timed_endpoints,9398
-azi_part,wire_length_um,821892
+azi_part,wire_length_um,831107
 azi_top,bench_compute_cycles,2865
 azi_top,bench_compute_cycles_allowed,2865
 azi_top,bench_solver_table_cycles,27438
-azi_top,cell_area_um2,1.92646e+06
+azi_top,cell_area_um2,1.92155e+06
 azi_top,compute_cycle_ratio,1
 azi_top,core_area_um2,6.43534e+06
 azi_top,die_area_um2,6.47563e+06
 azi_top,excepted_endpoints,34602
 azi_top,exceptions,18
-azi_top,hold_slack_ns,0.042882
+azi_top,hold_slack_ns,0.083902
 azi_top,max_delays_ns,26.4516
 azi_top,period_ns,6.4516
-azi_top,power_mw,211.99
-azi_top,setup_slack_ns,0.150186
-azi_top,synth_cells,79546
+azi_top,power_mw,215.344
+azi_top,setup_slack_ns,0.206255
+azi_top,synth_cells,79790
 azi_top,timed_endpoints,103637
-azi_top,wire_length_um,7.14767e+06
+azi_top,wire_length_um,6.94436e+06
 azi_top_eco,bench_compute_cycles,2865
 azi_top_eco,bench_compute_cycles_allowed,2865
 azi_top_eco,bench_solver_table_cycles,27438

@@ -30,12 +30,8 @@ Release 1.5 is not yet signed off as a whole. `make signoff` on a clean
 checkout of commit ad52ced with an empty build folder (run 64 of
 `runs/README.rst`, record `runs/2026-12-24-release-1.5.rst`) built both
 levels, and `signoff run` gave SIGNOFF PASS for `azi_part` (36.52 mW
-against its 36.87 mW goal, setup 0.290 ns, hold 0.063 ns). For `azi_top` every check but the DRC, which was still running, had passed when these figures were written: setup 0.206 ns and hold 0.084 ns over both modes and corners, 215.3 mW against the 233.89 mW goal (own cells 69.26 mW from the power step's instance table, each partition at 36.52 mW), and a static drop of 0.07%. The
-project's checks that follow in `make signoff` (flat timing, RC
-correlation, stage margins, broadcast stages, scan shift, four-state run,
-floorplan and antenna checks, equivalence) had not run on this layout when
-these figures were written, so release 1.5's figures below come from the
-flow, CI and the sign-off steps named. CI passed on a clean clone of commit
+against its 36.87 mW goal, setup 0.290 ns, hold 0.063 ns). For `azi_top` sign-off gave SIGNOFF FAIL: 30 checks passed (setup 0.206 ns and hold 0.084 ns over both modes and corners, 215.34 mW against the 233.89 mW goal, a static drop of 0.07%, DRC and LVS clean), and its fault check failed because the project's flat timing, which the fault step runs without its fault, misses the core_clk skew limit: 0.767 ns against 0.7 ns at the slow corner with sign-off's extraction. `make correlation` also misses at the top: the global-route estimate's WNS differs from sign-off's by -0.251 ns against 0.2 ns. Both are rows of `signoff/pending`. Flat setup and hold pass (0.205 ns, 0.248 ns slow-corner hold), and `make stage-margins` passed; the steps of `make signoff` after those had not finished at this commit.  Release 1.5's figures below come from the flow, CI and
+the sign-off steps named. CI passed on a clean clone of commit
 ad52ced, with the flow's slack gate in both modes at both levels, and
 `make handoff` wrote both levels' views of both modes from the same layout.
 Release 1.4 (run 55) is the last release signed off as a whole.
@@ -52,8 +48,9 @@ that leaves the flow, RTL and constraints as they are. Release 1.4 builds
 from commit fe245e8, release 1.3 from commit 409199b, releases 1.1 and 1.2
 together from commit 2d1c281, and release 1.0 from commit eb309e0.
 
-Open for release 1.5: the top's DRC check and the project's checks that
-`make signoff` runs after the sign-off runs (listed above) have not
+Open for release 1.5: the flat skew and correlation misses below, and the
+steps of `make signoff` after the stage margins (broadcast stages, scan
+shift, four-state run, floorplan and antenna checks, equivalence) have not
 finished on run 64's layout, and `make model-accuracy` and `signoff run
 --release` have not run on it; each rerun of `make signoff` on commit
 ad52ced rebuilds the same layout (run 64's DEFs equal those of CI's clean
@@ -61,6 +58,14 @@ clone byte for byte).
 
 Open, each a row of `signoff/pending` under a key of the project's own,
 with its figure:
+
+* Flat core_clk skew on release 1.5's layout is 0.767 ns at the slow
+  corner against the 0.7 ns limit (run 64, sign-off's extraction; 0.574 ns
+  in run 55), so the top's sign-off fault check fails too. The cause is not
+  yet analysed.
+* RC correlation at the top: the global-route estimate's WNS differs from
+  sign-off's by -0.251 ns against 0.2 ns (run 64; mean delay 0.51%), since
+  the ECO stage's useful skew changes the worst path after global route.
 
 * The top's placement and clock-tree stages lose more than their margins
   near them (0.115 and 0.460 ns against 0 and 0.25 ns in run 55), on SRAM
@@ -94,14 +99,14 @@ both modes.
 | Hold slack, partition | 0 or more | 0.063 ns (run 64) | sign-off, extracted |
 | Setup slack, top | 0 or more | 0.206 ns (run 64) | sign-off, extracted, partition by its timing view |
 | Hold slack, top | 0 or more | 0.084 ns (run 64) | sign-off, extracted |
-| Setup and hold, flat | 0 or more | 0.150 ns, 0.037 ns (run 55) | `make flat-timing`, sign-off extraction |
+| Setup and hold, flat | 0 or more | 0.205 ns (run 64, slow); 0.150 ns, 0.037 ns (run 55) | `make flat-timing`, sign-off extraction |
 | Clock insertion delay | at most 5.1 ns | 4.60 ns | `make flat-timing` |
-| Clock skew | within 0.7 ns | 0.574 ns | `make flat-timing` |
+| Clock skew | within 0.7 ns | 0.767 ns, missed (run 64; 0.574 in run 55) | `make flat-timing` |
 | Static IR drop | 1.5% a level | 0.129% partition, 0.07% top (run 64) | sign-off |
 | Die area | at most 6,476,463 um2 (release 1.4) | 2901.4 x 2231.9 um, 6,475,635 um2, 1.30:1 (6,817,330 in release 1.3) | sign-off goal, floorplan check |
 | Outline | 1.3:1, at most 7 mm2 | as above | sign-off goal |
 | Power, partition | at most 36.87 mW (release 1.3) | 36.52 mW (run 64; 35.85 in release 1.4, 40.97 in release 1.1) | sign-off, workload run, typical corner |
-| Power, top | at most 233.89 mW (release 1.3) | about 215.3 mW (run 64, power check passed; 211.99 in release 1.4) | sign-off, workload run, partitions at their own figure |
+| Power, top | at most 233.89 mW (release 1.3) | 215.34 mW (run 64; 211.99 in release 1.4) | sign-off, workload run, partitions at their own figure |
 | Weight table fill | at most 32,768 core cycles | 27,438 | bench, workload run |
 | Compute cycles against the spacing rule | ratio at most 1.0 | 2,865 / 2,865 = 1.0 | bench, workload run |
 | Partition throughput | as release 1.1 | 2,922 cycles for 2,000 results | partition bench, workload run |
