@@ -5,9 +5,11 @@ source flow/settings.tcl
 # The stage times the routed database with the flow's extraction at both
 # corners, which reads the layout as sign-off's does. Where setup slack is
 # under the route stage's margin, hold slack is negative or a pin misses its
-# slew or capacitance limit, it repairs on the extracted parasitics, legalizes only the new
-# and resized cells, removes the wiring of every net whose pins changed or
-# moved, and routes again from the kept routes. A database that meets all
+# slew or capacitance limit, it repairs on the extracted parasitics, first
+# delaying the clock gates of registers that miss setup where their launch
+# paths have room. It legalizes only the new and resized cells, removes the
+# wiring of every net whose pins changed or moved, and routes again from the
+# kept routes. A database that meets all
 # three passes through unchanged.
 
 set ::clock_tree_built 1
@@ -72,10 +74,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hold is repaired only where it is missed: the earlier stages kept their
-# margin, and repairing every endpoint under it again costs thousands of
-# buffers on a routed database. Registers behind a delayed gate lose hold
-# slack by the delay, so with useful skew every endpoint gets the margin.
 remove_fillers
 global_route -start_incremental
 
@@ -158,6 +156,10 @@ foreach gate [$block getInsts] {
 }
 puts "eco: $skew_buffers useful skew buffers"
 
+# Hold is repaired only where it is missed: the earlier stages kept their
+# margin, and repairing every endpoint under it again costs thousands of
+# buffers on a routed database. Registers behind a delayed gate lose hold
+# slack by the delay, so with useful skew every endpoint gets the margin.
 repair_timing -setup -setup_margin $setup_target
 if {$skew_buffers > 0} {
   repair_timing -hold -hold_margin $hold_margin

@@ -53,8 +53,10 @@ if {[llength $modes] == 0} {
   foreach macro $env(MACROS) {
     read_liberty $macro_lib($macro,$corner)
   }
+  # a view of one mode reads the blocks' views of that mode
+  set view_mode [expr {[info exists env(VIEW_MODE)] ? $env(VIEW_MODE) : "func"}]
   foreach block $env(BLOCKS) {
-    read_liberty $env(BUILD_DIR)/$block/views/${block}_$corner.lib
+    read_liberty $env(BUILD_DIR)/$block/views/${block}_[scene_name $view_mode $corner].lib
   }
   set scenes {}
 } else {

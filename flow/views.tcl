@@ -1,21 +1,7 @@
-# A view of the shift mode takes each block's shift view. The blocks are kept
-# from the loader, which would read their functional views first, because a
-# second view of a cell only replaces its delays and loses the scan arcs.
-set view_mode [expr {[info exists env(VIEW_MODE)] ? $env(VIEW_MODE) : "func"}]
-set view_blocks $env(BLOCKS)
-if {$view_mode ne "func"} {
-  set env(BLOCKS) {}
-}
-
 source flow/load.tcl
 source flow/settings.tcl
 
-if {$view_mode ne "func"} {
-  foreach block $view_blocks {
-    read_liberty $env(BUILD_DIR)/$block/views/${block}_${view_mode}_$corner.lib
-  }
-}
-set view_name [expr {$view_mode eq "func" ? "${level}_$corner" : "${level}_${view_mode}_$corner"}]
+set view_name ${level}_[scene_name $view_mode $corner]
 
 # The constraints leave out the driving cell under timing_views, since the
 # model would count it into every arc.
