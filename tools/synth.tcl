@@ -64,6 +64,9 @@ read_rtl {*}$rtl_options {*}$env(SYNTH_FILES)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+foreach margin $env(SYNTH_MARGIN) {
+  read_sdc $margin
+}
 
 synthesize -effort high -stages $out/stages
 

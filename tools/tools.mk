@@ -9,7 +9,7 @@ FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 # $(1) level
 define synthesize
 	mkdir -p $(BUILD)/$(1)/logs
-	SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_SDC=$(SDC_$(1)) SYNTH_OUT=$(BUILD)/$(1) \
+	SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_SDC=$(SDC_$(1)) SYNTH_MARGIN="$(SYNTH_MARGIN_$(1))" SYNTH_OUT=$(BUILD)/$(1) \
 	SYNTH_MACROS="$(MACROS_$(1))" \
 	SYNTH_BLOCKS="$(foreach block,$(BLOCKS_$(1)),$(block):$(BUILD)/$(block)/views/$(block)_slow.lib:$(BUILD)/$(block)/views/$(block).lef)" \
 	KIT_DIR=$(KIT) THREADS=$(THREADS) \
