@@ -30,6 +30,8 @@ SDC_azi_part ?= constraints/azi_part.func.sdc
 SDC_azi_top ?= constraints/azi_top.func.sdc
 SHIFT_SDC_azi_part ?= constraints/azi_part.shift.sdc
 SHIFT_SDC_azi_top ?= constraints/azi_top.shift.sdc
+# extra constraints that synthesis alone reads after the functional ones
+SYNTH_MARGIN_azi_top ?= constraints/azi_top.synth_margin.sdc
 constraint_files = $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(wildcard constraints/$(1).*.tcl)
 
 # settings: the generic ones, the design's outline and the level's own
@@ -80,7 +82,7 @@ $(KIT_FILES) $(KIT)/extraction_rc.tcl: $(KIT)/kit.done
 # stages of one level
 # $(1) level
 define level_rules
-$(BUILD)/$(1)/synth.hash: $(call rtl_files,$(1)) $(call constraint_files,$(1)) tools/synth.tcl $(KIT)/views.tcl $(KIT)/dont_use.txt $(KIT)/layer_rc.tcl \
+$(BUILD)/$(1)/synth.hash: $(call rtl_files,$(1)) $(call constraint_files,$(1)) $(SYNTH_MARGIN_$(1)) tools/synth.tcl $(KIT)/views.tcl $(KIT)/dont_use.txt $(KIT)/layer_rc.tcl \
 		$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib) FORCE
 	$$(hash_stamp)
 

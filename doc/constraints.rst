@@ -32,6 +32,14 @@ tool that reads them must be allowed to read that folder. The flow reads both
 files of its level, each into a mode of its own, in every layout stage.
 Sign-off reads both, one mode at a time.
 
+Synthesis of the top also reads ``constraints/azi_top.synth_margin.sdc``
+after the functional file. It raises the late derate from 1.05 to 1.10,
+because synthesis times ideal clocks and the top's tree spreads its
+registers by about 0.4 to 0.5 ns. Without it, synthesis of release 1.5
+kept a build whose path from the square root to the pivot's ``out_scale``
+missed setup by 0.326 ns after the tree clocked ``u_out_gate`` early. The
+layout stages and sign-off never read it.
+
 Clocks
 ~~~~~~
 
