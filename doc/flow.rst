@@ -180,7 +180,10 @@ The stages do the following.
   Where the registers behind a clock gate miss the route margin and the
   paths that they launch keep it, it first delays the gate's clock by a
   chain of buffers (useful skew), one at a time, and then repairs hold to
-  the hold margin at every endpoint. Only new and resized cells are legalized, and the nets whose pins changed
+  the hold margin at every endpoint. A buffer that would clock the gate's
+  registers later than every other register is taken out again, so useful
+  skew stays inside the tree's spread and never widens the flat skew that
+  the requirements bound. Only new and resized cells are legalized, and the nets whose pins changed
   lose their wiring and are routed again. A database that meets all three
   passes through unchanged.
 * Finish writes the final database, DEF and netlists before it extracts,
@@ -1065,7 +1068,8 @@ Clock tree
      - the ECO stage's chain ahead of a clock gate whose registers miss the
        route margin while the paths that they launch keep it, one buffer at
        a time (about 0.1 ns each). Six cover the top's spread of clock
-       arrivals
+       arrivals; the chain also stops where one more buffer would clock the
+       registers later than every other register
 
 Global route, fill and detailed route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

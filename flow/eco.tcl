@@ -91,6 +91,9 @@ if {$electrical_before > 0} {
 # buffers, one at a time, until they meet the route margin. This takes up
 # skew that the tree left against such registers, which sizing can no longer
 # win on a routed database. Hold repair below pads what the delay costs.
+# The delay stays inside the tree's spread: a buffer that would clock the
+# gate's registers later than every other register is taken out again, so
+# that useful skew never widens the skew that the flat limit bounds.
 proc gated_registers {gate} {
   set registers {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -128,6 +131,25 @@ proc worst_pin_slack {registers pin_names} {
   }
   return $worst
 }
+proc latest_arrival {pins} {
+  set latest -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+proc register_clock_pins {registers} {
+  set pins {}
+  foreach register $registers {
+    lappend pins {*}[get_pins -quiet $register/CLK]
+  }
+  return $pins
+}
+set all_clock_pins [all_registers -clock_pins]
 set skew_buffers 0
 foreach gate [$block getInsts] {
   if {![string match "*lgcp*" [[$gate getMaster] getName]]} {
@@ -139,19 +161,46 @@ foreach gate [$block getInsts] {
   }
   set gate_name [$gate getName]
   set location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}]
+  set bound ""
   for {set step 0} {$step < $useful_skew_buffers} {incr step} {
     set capture [worst_pin_slack $registers {D SCD}]
     set launch [worst_pin_slack $registers {Q}]
     if {$capture >= $setup_target || $launch < $setup_target + ($setup_target - $capture)} {
       break
     }
-    insert_buffer -buffer_cell $useful_skew_buffer -load_pins [get_pins $gate_name/CLK] -location $location \
-      -buffer_name skew_buffer -net_name skew_net
+    set gated_pins [register_clock_pins $registers]
+    if {$bound eq ""} {
+      set gated [dict create]
+      foreach pin $gated_pins {
+        dict set gated [get_full_name $pin] 1
+      }
+      set other_pins {}
+      foreach pin $all_clock_pins {
+        if {![dict exists $gated [get_full_name $pin]]} {
+          lappend other_pins $pin
+        }
+      }
+      set bound [latest_arrival $other_pins]
+    }
+    set buffer [insert_buffer -buffer_cell $useful_skew_buffer -load_pins [get_pins $gate_name/CLK] -location $location \
+      -buffer_name skew_buffer -net_name skew_net]
+    set latest [latest_arrival $gated_pins]
+    if {$latest > $bound} {
+      set buffer_name [get_full_name $buffer]
+      if {[$block findInst $buffer_name] eq "NULL"} {
+        error "eco: inserted skew buffer $buffer_name not found"
+      }
+      remove_buffers $buffer_name
+      puts [format "eco: %s stops at %d buffers, one more clocks its registers at %.3f ns, past the tree's latest %.3f ns" \
+        $gate_name $step $latest $bound]
+      break
+    }
     incr skew_buffers
   }
   if {$step > 0} {
-    puts [format "eco: %d buffers ahead of %s, %d registers, setup %.3f ns, launch %.3f ns" \
-      $step $gate_name [llength $registers] [worst_pin_slack $registers {D SCD}] [worst_pin_slack $registers {Q}]]
+    puts [format "eco: %d buffers ahead of %s, %d registers, setup %.3f ns, launch %.3f ns, clock %.3f ns, tree's latest %.3f ns" \
+      $step $gate_name [llength $registers] [worst_pin_slack $registers {D SCD}] [worst_pin_slack $registers {Q}] \
+      [latest_arrival [register_clock_pins $registers]] $bound]
   }
 }
 puts "eco: $skew_buffers useful skew buffers"
