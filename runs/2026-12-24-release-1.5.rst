@@ -165,3 +165,111 @@ finished when this record was written, and ``make model-accuracy``
 and ``signoff run --release`` were not run on this build. CI passed on a
 clean clone of the same commit in 1,332 s beside this run, and ``make
 handoff`` wrote both levels' views of both modes in 97 s.
+
+Flat skew and correlation (runs 65 and 66)
+------------------------------------------
+
+The flat arrivals of run 64 put the 24 ``out_scale`` registers behind the
+three skew buffers last, 0.263 ns after every other register::
+
+  4.269 3.863 u_solver.u_engine.u_pivot.out_scale[5]$_DFFE_PP0P_/CLK
+  4.006 3.625 u_solver.u_engine.g_slot[1].g_scale[1].value_q[14]$_DFF_PP0_/CLK
+  ...
+  3.502 3.169 u_part2/u_banks.g_bank[0].u_sram.u_macro/A_CLK
+
+Without them the spread was 0.504 ns. The useful skew therefore caused the
+skew miss, and since it is added after global route, it also moved the
+worst path away from the estimate that the correlation compares
+(global route -0.045 ns, sign-off 0.206 ns). The miss it closed came from
+the netlist: with the layout's own derate of 1.05, synthesis rated its
+effort-2 build 0.1% better than its effort-3 build and kept it, and its
+5.5 ns path from the square root to ``out_scale`` could not take the
+0.34 ns by which the tree clocked ``u_out_gate`` early.
+
+Two changes followed:
+
+* Synthesis of the top reads ``constraints/azi_top.synth_margin.sdc``, a
+  late derate of 1.10, since it times ideal clocks and the top's tree
+  spreads its registers by about 0.5 ns. It then kept its effort-3 build
+  (78,969 cells against 79,803, the same 16,727 registers, and an estimate
+  that meets the clock with 0.01 ns to spare under the larger derate).
+  The partition's synthesis reads no such file, and its layout is byte for
+  byte that of run 64.
+* The ECO stage's useful skew may no longer clock a gate's registers later
+  than every other register of the level: a buffer that would is taken out
+  again.
+
+Run 65 built the top from this netlist on run 64's partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup / hold (ns)
+     - Note
+   * - Placement
+     - 0.274 / -
+     - 
+   * - Clock tree
+     - 0.187 / 0.031
+     - 
+   * - Global route, before / after repair
+     - -2.066 / 0.042, hold 0.064
+     - overflow 10 (167 in run 64)
+   * - ECO, before / after
+     - 0.067 / 0.136, hold 0.041
+     - the bound stopped the chain at ``u_solver.u_engine.g_lane[2].u_lane.u_input_gate`` (4.047 ns against 4.004 ns); one resized cell
+   * - Finish, shift mode
+     - 4.673 / 0.041
+     - 
+
+Sign-off's slack check on it (``--only slack,electrical``) read 0.126 ns
+of setup and 0.028 ns of hold, and ``make flat-timing`` with the flow's
+extraction a core_clk skew of 0.475 ns.
+
+Run 66
+------
+
+``make signoff SIGNOFF_RECORD=1`` on a clean checkout of commit ed42f01
+with an empty build folder rebuilt run 65's layout (the DEFs of both
+levels equal run 65's and those of CI's clean clone byte for byte; the
+partition's equals run 64's) and passed every step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow
+     - PASS, 814 s; slack gate at the top 0.136 / 0.041 ns (functional),
+       4.673 / 0.041 ns (shift)
+   * - ``azi_part`` sign-off
+     - SIGNOFF PASS, 728 s: setup 0.290 ns, hold 0.063 ns, 36.52 mW
+   * - ``azi_top`` sign-off
+     - SIGNOFF PASS, 5,990 s (DRC 5,856 s of it, beside CI): 31 checks,
+       setup 0.126 ns and hold 0.028 ns over both modes and corners,
+       214.58 mW against 233.89 mW, 78,956 synthesized cells
+   * - flat timing, sign-off extraction
+     - PASS: core_clk skew 0.449 ns, insertion 3.496 to 3.944 ns; setup
+       0.125 ns, hold 0.028 ns (fast corner)
+   * - correlation
+     - PASS: top 0.51% and 0.011 ns, partition 0.86% and -0.036 ns
+   * - stage margins
+     - PASS: no escapes; the top's placement and global-route stages lose
+       up to 0.160 and 0.503 ns near their margins
+   * - broadcast stages, scan shift, four-state run, floorplan checks,
+       antenna values, equivalence
+     - PASS
+
+The flat skew that failed sign-off's fault check in run 64 is 0.449 ns,
+and the fault check passes. ``make model-accuracy`` with sign-off's
+extraction passed in 31 s. Away from the resets the views read within
+0.115 ns of the netlists, the largest at the top's ``scan_in[1]`` (setup,
+shift mode, slow corner, 0.115 ns optimistic against 29.572 ns of slack);
+at the top's resets they are optimistic by up to 3.5 ns, a row of
+``signoff/pending``. ``make handoff`` wrote
+both levels' views of both modes in 69 s on CI's clone of the same layout.
+CI passed on a clean clone of commit ed42f01 in 1,500 s beside this run.
+``signoff run --release`` then passed on the same build: ``azi_part`` in
+328 s (30 checks) and ``azi_top`` in 3,273 s (32 checks, with the record
+compared against ``runs/signoff.csv``).

@@ -666,6 +666,26 @@ core less the macros grown by their 12 um halos, as
      - 0
      - 
      - 
+   * - 65
+     - azi_top, synthesis with a late derate of 1.10 and useful skew bounded by the tree's latest arrival, on run 64's partition
+     - finish
+     - 0.136 routed (global route -2.066, 0.042); 0.126 sign-off slack check
+     - 0.000
+     - 0.041 routed (0.041 shift); 0.028 sign-off slack check
+     - 10
+     - 0
+     - 
+     - 
+   * - 66
+     - make signoff on a clean checkout of commit ed42f01
+     - every step passed; SIGNOFF PASS at both levels
+     - 0.136 routed; 0.126 sign-off (partition 0.290)
+     - 0.000
+     - 0.041 routed (0.041 shift); 0.028 sign-off (partition 0.063)
+     - 2; 10
+     - 0
+     - 
+     - 
 
 The target at placement is a WNS no worse than -0.32 ns (5% of the period) at
 each level. Runs 6 and 7 were what ``make flow`` built from a clean checkout
@@ -886,7 +906,9 @@ Records
 * ``2026-12-24-release-1.5.rst``: the router's error flags, both modes in
   the flow, the top's setup miss at the solver's pivot and its useful skew
   in the ECO stage, the two electrical misses that only extraction showed
-  (runs 56 to 63), and ``make signoff`` from a clean checkout (run 64).
+  (runs 56 to 63), ``make signoff`` from a clean checkout (run 64), the
+  cause of its flat skew and correlation misses and the synthesis margin
+  that mends them (run 65), and ``make signoff`` of the mend (run 66).
 * ``2026-12-24-release-1.4.rst``: release 1.4's floorplan, the top's RTL
   changes and the closure trials (runs 47 to 54), ``make signoff`` from a
   clean checkout (run 55), and the release runs.
@@ -911,10 +933,10 @@ draws the routed top with its clock tree, repair and fill.
      - Run
    * - ``azi_part_placed.png``
      - placed partition
-     - 64
+     - 66
    * - ``azi_top_placed.png``
      - placed top
-     - 64
+     - 66
    * - ``azi_top_routed.png``
      - routed top
-     - 64
+     - 66

@@ -16,20 +16,20 @@ azi_part,wire_length_um,831107
 azi_top,bench_compute_cycles,2865
 azi_top,bench_compute_cycles_allowed,2865
 azi_top,bench_solver_table_cycles,27438
-azi_top,cell_area_um2,1.92155e+06
+azi_top,cell_area_um2,1.90831e+06
 azi_top,compute_cycle_ratio,1
 azi_top,core_area_um2,6.43534e+06
 azi_top,die_area_um2,6.47563e+06
 azi_top,excepted_endpoints,34602
 azi_top,exceptions,18
-azi_top,hold_slack_ns,0.083902
+azi_top,hold_slack_ns,0.027884
 azi_top,max_delays_ns,26.4516
 azi_top,period_ns,6.4516
-azi_top,power_mw,215.344
-azi_top,setup_slack_ns,0.206255
-azi_top,synth_cells,79790
+azi_top,power_mw,214.576
+azi_top,setup_slack_ns,0.125668
+azi_top,synth_cells,78956
 azi_top,timed_endpoints,103637
-azi_top,wire_length_um,6.94436e+06
+azi_top,wire_length_um,6.79733e+06
 azi_top_eco,bench_compute_cycles,2865
 azi_top_eco,bench_compute_cycles_allowed,2865
 azi_top_eco,bench_solver_table_cycles,27438
