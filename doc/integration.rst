@@ -6,15 +6,15 @@ its four partitions and all 25 SRAMs inside. Its outline is 2901.4 x
 2231.9 um (6,475,635 um2), 5% under the outline derived at RTL freeze
 (specification, section Area recovery outline). Every pin lies on the
 block's edge. The block uses every routing layer up to TopMetal2, so the chip
-routes no wire across it. Release 1.5 is the layout of run 64 of the runs
-table, which ``make signoff`` built from a clean checkout of commit ad52ced
+routes no wire across it. Release 1.5 is the layout of run 66 of the runs
+table, which ``make signoff`` built from a clean checkout of commit ed42f01
 and which signed off at both levels. It has release 1.4's outline and pins
 with the router's flags mended and the shift mode in the flow and the
 views (section Release 1.5 below). Release 1.4 (run 55) builds from commit
 fe245e8, release 1.3 from commit 409199b, releases 1.1 and 1.2 (runs 40 and
 42) from commit 2d1c281, and release 1.0 (run 37) from commit eb309e0. Each
 measured figure below names the run that gave it. Figures of runs 40, 45
-and 55 are those of the earlier releases' layouts, and stand where run 64
+and 55 are those of the earlier releases' layouts, and stand where run 66
 did not measure them again.
 
 Clocks and resets
@@ -397,8 +397,8 @@ Liberty views of the shift mode at both levels (section Timing views). The
 router no longer lets a ``CLEAR`` clear the error flag of a malformed packet
 behind it, and an ingest reset that cuts a read raises no flag (interface
 specification, section Packets). The block's power at the typical corner
-with the workload run is 215.34 mW, with each partition counted at the
-36.52 mW of its own run (run 64), against 211.99 mW in release 1.4. The
+with the workload run is 214.58 mW, with each partition counted at the
+36.52 mW of its own run (run 66), against 211.99 mW in release 1.4. The
 top's inputs that the functional constraints hold by case analysis enter
 through an ``sg13g2_dlygate4sd1_1`` again, as every other input does, and
 the flow repairs the hold of their shift paths.
@@ -806,8 +806,8 @@ the partitions by their functional views in both modes, since it takes one
 Liberty view of a block for each corner, so the paths into the partitions'
 ``scan_in`` pins are timed at the top by the flow's shift scenes, which
 read the partitions' shift views, and by flat timing, which reads their
-netlists. In run 64 the flow read 0.042 ns of shift-mode hold at the top
-and sign-off 0.084 ns over both modes. The project delivers no test patterns and no fault
+netlists. In run 66 the flow read 0.041 ns of shift-mode hold at the top
+and sign-off 0.028 ns over both modes. The project delivers no test patterns and no fault
 coverage figure.
 
 SRAM test pins
@@ -857,19 +857,16 @@ the block's function.
 Sign-off
 --------
 
-In run 64, the layout of release 1.5, ``make signoff`` gave ``SIGNOFF
-PASS`` for ``azi_part`` in 666 s, and ``SIGNOFF FAIL`` for ``azi_top``
-in 5,831 s: 30 checks passed, and the fault check failed because flat
-timing misses the core_clk skew limit (0.767 ns against 0.7 ns, a row of
-``signoff/pending``). Both levels of run 55, the
-layout of release 1.4, passed a whole sign-off run in ``make signoff``
-(``SIGNOFF PASS``, 365 s for ``azi_part`` and 3,050 s for ``azi_top``,
-excerpts in the runs folder), and the whole of ``make signoff`` took 66 min
-46 s. In ``azi_part`` 29 checks passed and
-frozen, rebuilt, levels, faults and record were not applicable. In
-``azi_top`` 31 checks passed and frozen, rebuilt and record were not
-applicable. ``signoff run --release`` was not run on run 64's build. It
-passed at both levels on run 55's build
+In run 66, the layout of release 1.5, ``make signoff`` gave ``SIGNOFF
+PASS`` for ``azi_part`` in 728 s and for ``azi_top`` in 5,990 s, most of
+it in the kit's extra DRC rules, and the whole of ``make signoff`` took
+2 h 12 min beside a CI run (excerpts in the runs folder). In
+``azi_part`` 29 checks passed and frozen, rebuilt, levels, faults and
+record were not applicable. In ``azi_top`` 31 checks passed and frozen,
+rebuilt and record were not applicable. ``signoff run --release`` then
+passed at both levels on run 66's build (328 s for ``azi_part``, 30
+checks, and 3,273 s for ``azi_top``, 32 checks), as it did on run
+55's build, release 1.4
 (about 310 s for ``azi_part`` and 1,560 s for ``azi_top``), as it did on
 run 45's, release 1.3 (225 s and 1,710 s), and on run 40's, release 1.1
 (270 s and 2,319 s). Each level was timed in both modes at the
@@ -968,11 +965,11 @@ are used.
   chip computes with the views is an estimate. The top's
   views written before run 36 also count an ``sg13g2_buf_4`` driver into
   each input arc (section Timing views).
-* The top's sign-off slack in run 64 (setup 0.206 ns, hold 0.084 ns) times the partitions by their
-  functional views, in the shift mode too. Flat timing with sign-off's
-  extraction of both levels does not, and is the figure to use; it was last
-  run on run 55 (setup 0.150 ns, hold 0.037 ns).
-* Power, 215.34 mW in run 64, is that of the workload run at the typical
+* The top's sign-off slack in run 66 (setup 0.126 ns, hold 0.028 ns) times
+  the partitions by their functional views, in the shift mode too. Flat
+  timing with sign-off's extraction of both levels does not, and is the
+  figure to use; on run 66 it read setup 0.125 ns and hold 0.028 ns.
+* Power, 214.58 mW in run 66, is that of the workload run at the typical
   corner without cell delays, with each partition counted at the 36.52 mW
   of its own run.
 * The static drop is computed at that power with ideal supplies at every

@@ -10,17 +10,23 @@ at both levels, with timing views of the shift mode in the hand-off. It is
 a new build from RTL in release 1.4's floorplan, with the same clocks,
 pins, limits and throughput, and the same area and power goals.
 
-Release 1.5 is not yet signed off as a whole. ``make signoff`` on a clean
-checkout of commit ad52ced with an empty build folder (run 64 of the runs
-table, record "Release 1.5, error flags and the shift mode in the flow")
-built both levels and gave SIGNOFF PASS for the partition. The top's
-sign-off gave SIGNOFF FAIL: 30 checks passed, and its fault check failed
-because flat timing misses the core_clk skew limit (0.767 ns against
-0.7 ns). ``make correlation`` misses at the top (WNS difference -0.251 ns
-against 0.2 ns). Both are rows of ``signoff/pending``, and the steps of
-``make signoff`` after the stage margins had not finished. CI passed on a clean clone of the same commit,
-and ``make handoff`` wrote both levels' views of both modes from the same
-layout in 97 s. ``signoff run --release`` was not run on this release.
+Release 1.5 is signed off. ``make signoff`` on a clean checkout of commit
+ed42f01 with an empty build folder (run 66 of the runs table, record
+"Release 1.5, error flags and the shift mode in the flow") built both
+levels and gave SIGNOFF PASS for the partition and for the top, and every
+project step on the same layout passed: flat timing with sign-off's
+extraction, RC correlation, stage margins, broadcast stages, scan shift,
+the four-state run, the floorplan checks, the abstract's antenna values
+and equivalence. ``signoff run --release`` passed at both levels on the
+same build, as did ``make model-accuracy`` and ``make handoff``, and CI
+passed on a clean clone of the same commit.
+
+The first sign-off of this release, run 64 on commit ad52ced, failed at
+the top: useful skew that the ECO stage added at the solver pivot's clock
+gate ``u_out_gate`` took the flat core_clk skew to 0.767 ns against
+0.7 ns, and moved the worst path after global route, so the top's RC
+correlation missed by -0.251 ns against 0.2 ns. Both are mended at their
+cause (below).
 
 What changed
 ~~~~~~~~~~~~
@@ -48,14 +54,20 @@ What changed
 * The ECO stage delays the clock gate of registers that miss the route
   margin where the paths that they launch have room, and repairs slew and
   capacitance that only the extracted wires show (flow reference, section
-  Stages). In run 64 it put three buffers ahead of the solver pivot's
-  ``u_out_gate``.
+  Stages). It never clocks a gate's registers later than every other
+  register of the level, so useful skew cannot widen the flat skew; in
+  run 66 it added none.
+* Synthesis of the top keeps a late derate of 1.10, 5% over the layout's,
+  since it times ideal clocks and the top's tree spreads its registers by
+  about 0.5 ns (timing constraints, section Timing constraints and
+  budgets). Its netlist of 78,956 cells (79,790 in run 64) closes at the
+  route margin without useful skew.
 
 Figures
 ~~~~~~~
 
 Release 1.4's figures are those of run 55 and release 1.5's those of run
-64, at sign-off unless marked flow.
+66, at sign-off unless marked flow.
 
 .. list-table::
    :header-rows: 1
@@ -74,28 +86,34 @@ Release 1.4's figures are those of run 55 and release 1.5's those of run
      - 0.129%
    * - Top setup / hold over both modes (ns)
      - 0.150 / 0.043
-     - 0.206 / 0.084
+     - 0.126 / 0.028
    * - Top shift-mode hold, flow extraction (ns)
      - 0.032
-     - 0.042
+     - 0.041
    * - Top power (mW)
      - 211.99
-     - 215.34 (goal 233.89)
+     - 214.58 (goal 233.89)
    * - Flat core_clk skew (ns)
      - 0.574
-     - 0.767, over the 0.7 limit
+     - 0.449
+   * - Flat setup / hold (ns)
+     - 0.150 / 0.037
+     - 0.125 / 0.028
+   * - RC correlation at the top, mean delay / WNS
+     - 0.24% / 0.026 ns
+     - 0.51% / 0.011 ns
    * - Top static drop
      - 0.068%
-     - 0.07%
+     - 0.082%
    * - Top global-route overflow
      - 44
-     - 167
+     - 10
    * - Useful skew buffers, ECO hold buffers at the top
      - none
-     - 3, 830
+     - none, none
    * - CI on a clean clone
      - 574 s
-     - 1,332 s, beside a sign-off run
+     - 1,500 s, beside a sign-off run
 
 Release 1.4
 -----------
