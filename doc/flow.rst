@@ -142,10 +142,8 @@ The stages do the following.
   RTL names in places. The MAC's input register ``weight_q``, for example,
   is named after each column's weight wire (``u_mac.g_column[k].weight[j]``),
   and the broadcast-stage check looks for that name.
-  Synthesis of the top also reads ``constraints/azi_top.synth_margin.sdc``,
-  a late derate of 1.10 in place of the layout's 1.05, because it times
-  ideal clocks and the top's tree spreads its registers by about 0.5 ns
-  (timing constraints, section Timing constraints and budgets).
+  Synthesis of the top also reads its margin file (timing constraints,
+  section Timing constraints and budgets).
 * The floorplan sets the outline and core, places the macros and pins, cuts
   the rows under the halos, swaps every flop for its scan twin (``SCE`` on
   ``scan_en``), at the top places and fixes the SRAM read capture flops

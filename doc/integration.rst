@@ -865,11 +865,10 @@ it in the kit's extra DRC rules, and the whole of ``make signoff`` took
 record were not applicable. In ``azi_top`` 31 checks passed and frozen,
 rebuilt and record were not applicable. ``signoff run --release`` then
 passed at both levels on run 66's build (328 s for ``azi_part``, 30
-checks, and 3,273 s for ``azi_top``, 32 checks), as it did on run
-55's build, release 1.4
-(about 310 s for ``azi_part`` and 1,560 s for ``azi_top``), as it did on
-run 45's, release 1.3 (225 s and 1,710 s), and on run 40's, release 1.1
-(270 s and 2,319 s). Each level was timed in both modes at the
+checks, and 3,273 s for ``azi_top``, 32 checks). It had passed on run
+55's build, release 1.4 (about 310 s and 1,560 s), on run 45's, release
+1.3 (225 s and 1,710 s), and on run 40's, release 1.1 (270 s and
+2,319 s). Each level was timed in both modes at the
 slow, typical and fast corners with sign-off's own extraction. The checks
 include the testbench on RTL and netlists, coverage, mutants, equivalence,
 the RTL check, crossings, placement, macros, grid, routing, antennas, power,

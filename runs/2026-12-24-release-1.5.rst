@@ -191,7 +191,8 @@ Two changes followed:
 * Synthesis of the top reads ``constraints/azi_top.synth_margin.sdc``, a
   late derate of 1.10, since it times ideal clocks and the top's tree
   spreads its registers by about 0.5 ns. It then kept its effort-3 build
-  (78,969 cells against 79,803, the same 16,727 registers, and an estimate
+  (78,969 cells against 79,803 by synthesis's own count, 78,956 against
+  79,790 by sign-off's, the same 16,727 registers, and an estimate
   that meets the clock with 0.01 ns to spare under the larger derate).
   The partition's synthesis reads no such file, and its layout is byte for
   byte that of run 64.

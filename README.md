@@ -43,13 +43,8 @@ and 32 checks, excerpts `runs/release-azi_part.txt` and
 `runs/release-azi_top.txt`), as did `make model-accuracy` with sign-off's
 extraction and `make handoff`.
 
-The first sign-off of release 1.5 (run 64, commit ad52ced) failed at the
-top: the ECO stage's useful skew at the solver pivot's clock gate
-`u_out_gate` took the flat skew to 0.767 ns and moved the worst path after
-global route, so correlation missed too. Synthesis of the top now keeps a
-late derate of 1.10 (`constraints/azi_top.synth_margin.sdc`), which gives
-a netlist that closes without useful skew, and the ECO stage's useful skew
-can no longer clock a gate's registers after every other register.
+The flat skew and top correlation misses of the first sign-off (run 64,
+commit ad52ced) are closed; the release note says what mended them.
 
 Sign-off's top run times the partitions by their functional Liberty views
 in both modes, since it takes one view of a block for each corner, so the
